@@ -1,0 +1,224 @@
+PAM4 MLSD detector: interface
+=============================
+
+This is what the detector shows at its ports and registers. The algorithm
+behind the data ports is in the design plan (``plan.rst``), under
+"Algorithm".
+
+Top-level ports
+---------------
+
+All ports but the AHB-Lite ones are on ``dsp_clk``. Bus bit 0 is the first
+in time wherever time order applies.
+
+===============  ===  =====  =========  ================================================================
+Port             Dir  Width  Clock      Meaning
+===============  ===  =====  =========  ================================================================
+``dsp_clk``      in   1                 detector clock, 1.0 GHz
+``dsp_rst_n``    in   1      async      dsp domain reset, active low, asserted asynchronously
+``ahb_clk``      in   1                 AHB-Lite clock, 400 MHz, asynchronous to ``dsp_clk``
+``ahb_rst_n``    in   1      async      AHB domain reset, active low, asserted asynchronously
+``eq_valid``     in   1      dsp_clk    beat valid
+``eq_sample``    in   192    dsp_clk    32 samples, 6-bit two's complement, symbol ``s`` in ``[6s+5:6s]``
+``eq_dfe``       in   64     dsp_clk    DFE decision of symbol ``s`` in ``[2s+1:2s]``, level index
+``cw_lock``      in   1      dsp_clk    FEC alignment lock
+``cw_beat``      in   7      dsp_clk    number modulo 85 of the beats that hold a codeword's first symbol
+``cw_offset``    in   5      dsp_clk    symbol index of that first symbol in its beat
+``fec_valid``    out  1      dsp_clk    output beat valid, never stalled
+``fec_strobe``   out  1      dsp_clk    aligned beat 0 of a codeword
+``fec_beat``     out  7      dsp_clk    number modulo 85 of the input beat that holds the output beat's first symbol
+``fec_data``     out  64     dsp_clk    Gray bits, bit ``2q`` left and ``2q+1`` right bit of symbol ``q``
+``fec_rel``      out  256    dsp_clk    reliability of bit ``k`` in ``[4k+3:4k]``
+``fec_erase``    out  64     dsp_clk    erasure flag of bit ``k``
+``ahb_hsel``     in   1      ahb_clk    AHB-Lite slave select
+``ahb_haddr``    in   12     ahb_clk    byte address
+``ahb_htrans``   in   2      ahb_clk    transfer type
+``ahb_hwrite``   in   1      ahb_clk    write
+``ahb_hsize``    in   3      ahb_clk    transfer size
+``ahb_hburst``   in   3      ahb_clk    burst type, not used
+``ahb_hprot``    in   4      ahb_clk    protection, not used
+``ahb_hwdata``   in   32     ahb_clk    write data
+``ahb_hready``   in   1      ahb_clk    previous transfer complete
+``ahb_hreadyout``out  1      ahb_clk    this slave's transfer complete
+``ahb_hrdata``   out  32     ahb_clk    read data
+``ahb_hresp``    out  1      ahb_clk    0 OKAY, 1 ERROR
+``scan_en``      in   1      shift      scan shift enable
+``scan_mode``    in   1      static     test mode, bypasses the reset synchronizers
+``scan_in``      in   37     shift      chain inputs: ``[31:0]`` tile chains (tile ``t`` chain ``c`` at ``4t+c``), ``[35:32]`` top dsp chains, ``[36]`` top AHB chain
+``scan_out``     out  37     shift      chain outputs, numbered as ``scan_in``
+===============  ===  =====  =========  ================================================================
+
+Samples, DFE decisions and ``cw_`` values are taken only in cycles with
+``eq_valid`` high, and only while a beat can be accepted (see
+"Configuration"). ``cw_beat`` and ``cw_offset`` must stay constant while
+``cw_lock`` is high; the detector takes them when it locks.
+
+While ``fec_valid`` is low, ``fec_strobe`` and ``fec_erase`` are 0 and
+``fec_beat``, ``fec_data`` and ``fec_rel`` keep their last values. After a
+reset of the dsp domain those three are undefined until the first output
+beat.
+
+Tile ports
+----------
+
+``mlsd_tile`` has registers on both sides. ``W = 4 + 2*OVERLAP``.
+
+=================  ===  ======  ======================================================================
+Port               Dir  Width   Meaning
+=================  ===  ======  ======================================================================
+``dsp_clk``        in   1       clock
+``dsp_rst_n``      in   1       synchronous reset, active low, from the top's reset synchronizer
+``win_valid``      in   1       window valid
+``win_bank``       in   1       level bank of this window's beat
+``win_sample``     in   6W      window sample ``j`` in ``[6j+5:6j]``
+``win_dfe``        in   8       DFE decision of core symbol ``k`` in ``[2k+1:2k]``
+``cfg_write``      in   1       write ``cfg_level`` into bank ``cfg_bank``
+``cfg_bank``       in   1       bank to write
+``cfg_level``      in   112     level ``L[p][c]`` in ``[7i+6:7i]`` with ``i = 4p + c``
+``det_valid``      out  1       results valid, ``TILE_LATENCY`` cycles after ``win_valid``
+``det_result``     out  44      core symbol ``k`` in ``[11k+10:11k]``: level ``[1:0]``, left reliability ``[5:2]``, right reliability ``[9:6]``, disagreement ``[10]``
+``scan_en``        in   1       scan shift enable
+``scan_in``        in   4       chain inputs
+``scan_out``       out  4       chain outputs
+=================  ===  ======  ======================================================================
+
+Registers
+---------
+
+Word accesses only; a narrower access is served as a word access. Writes to
+read-only or unmapped addresses are ignored, and unmapped addresses read 0,
+with an OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+
+Configuration registers are a staging copy on the AHB side. They take effect
+only through a commit.
+
+=================  ==========  ===  ===========================================================  =======
+Register           Address     R/W  Fields                                                       Reset
+=================  ==========  ===  ===========================================================  =======
+``LEVEL0-15``      0x000-03C   RW   ``[6:0]`` level ``L[p][c]``, register ``4p + c``               0
+``CTRL``           0x040       RW   ``[0]`` ENABLE, ``[1]`` LOG_ARM                               0
+``BURST``          0x044       RW   ``[3:0]`` burst length B, ``[5:4]`` shift S                   0
+``ERASE``          0x048       RW   ``[4:0]`` erasure limit E                                     0
+``COMMIT``         0x04C       RW   write: ``[0]`` = 1 requests a commit; read: ``[0]`` BUSY,       0
+                                    ``[1]`` DSP_READY
+``STATUS``         0x080       R    ``[0]`` LOADED, ``[1]`` FRAMING, ``[2]`` LOG_ARMED,             dsp
+                                    ``[3]`` LOG_FULL
+``CFG_BEAT``       0x084       R    number of the first beat under the last loaded                dsp
+                                    configuration
+``BEAT_COUNT``     0x088       R    beats accepted                                                dsp
+``CW_COUNT``       0x08C       R    codewords completed                                           dsp
+``CW_DROPPED``     0x090       R    codewords dropped by loss of lock                             dsp
+``LOG_STATUS``     0x094       R    ``[8:0]`` entries written (0 to 256), ``[31:16]`` entries     dsp
+                                    lost, saturating at 65535
+``HIST0``          0x100       R    ``[9:0]`` bin 0, ``[25:16]`` bin 1; a read takes a new         dsp
+                                    snapshot copy
+``HIST1-7``        0x104-11C   R    bins ``2w`` and ``2w+1`` of the copy, as ``HIST0``              0
+``HIST_INFO``      0x120       R    ``[15:0]`` codeword number of the copy, ``[20:16]`` T,          0
+                                    ``[31]`` VALID
+``LOG``            0x800-FFF   R    entry ``k`` at ``0x800 + 8k``: beat number, then mask          SRAM
+=================  ==========  ===  ===========================================================  =======
+
+"dsp" marks registers kept in the dsp domain, which are cleared by its
+reset. Counters are 32 bits and wrap. The codeword number of a snapshot is
+the low 16 bits of ``CW_COUNT`` once that codeword was counted. VALID is 0
+until a codeword has completed since the dsp domain's reset.
+
+Transfers
+~~~~~~~~~
+
+Configuration registers, ``COMMIT``, ``HIST1-7`` and ``HIST_INFO`` answer
+with no wait state. Every read of a dsp-domain register, of ``HIST0`` or of
+the log crosses to the dsp domain by a four-phase handshake, and
+``ahb_hreadyout`` stays low until the word is back. ``HIST0`` copies the
+whole snapshot (bins, T, codeword number and VALID) to the AHB side in one
+handshake, so that ``HIST0`` to ``HIST_INFO`` read in order always describe
+one codeword. An ERROR response takes two cycles, as AHB-Lite requires.
+
+Configuration
+-------------
+
+A write of 1 to ``COMMIT[0]`` copies the staging registers into the commit
+copy and sends it to the dsp domain by a four-phase handshake. ``BUSY`` is
+set from the write until the handshake has closed. A commit written while
+``BUSY`` is set is held and starts when the handshake closes, with the
+staging registers as they are then. Writes to the staging registers while a
+commit is open change only the staging copy. The commit copy changes only
+while no handshake is open.
+
+The dsp domain loads a configuration whole, at the input stage. A load
+waits until the beat tagged by the previous load has reached the realigner,
+because the tiles keep only two level banks. The next accepted beat is the
+first beat under the new configuration, and ``CFG_BEAT`` gives its number.
+
+Burst log
+---------
+
+A load with LOG_ARM set arms the log from its tagged beat: the entry count
+and the lost count return to 0 and entries are written from index 0. The
+log is full at 256 entries and then holds. While the log is not armed no
+entry is written or counted. A log read takes the SRAM; an entry that meets
+a read waits in a holding register and is written in a later cycle without
+a read. An entry is lost, and counted, when the log is full, or when it
+arrives while the SRAM serves a read and the holding register is occupied.
+On the equalizer's rate pattern, which never has two idle cycles in a row
+but has an idle cycle every few beats, the holding register empties between
+reads and no entry is lost to reads. Entries at or beyond the entry count
+read as whatever the SRAM holds.
+
+Requests that meet
+------------------
+
+===================================================  =================================================================
+Case                                                 Outcome
+===================================================  =================================================================
+Log read and log write in the same cycle             The read is served; the write waits one cycle in the holding register.
+Log read of the entry being written                  The read returns the old content; the entry count has not yet counted it.
+``HIST0`` read and a codeword's end in one cycle     The copy holds the previous codeword; HIST_INFO tells which.
+Commit during traffic                                The configuration switches at one beat boundary, given by ``CFG_BEAT``.
+Staging writes during an open commit                 Only the staging copy changes; the open commit is not affected.
+``COMMIT`` write during an open commit               Held, then started once the handshake closes.
+===================================================  =================================================================
+
+Resets
+------
+
+Each domain has an active-low reset that asserts asynchronously and
+releases through a two-flop synchronizer. Inside, flops have a synchronous
+reset or none.
+
+Reset of the dsp domain alone
+  The pipeline, the codeword buffer, the realigner, the histogram, the
+  counters, the log pointers and the loaded configuration are cleared, and
+  ``fec_valid`` falls. The log SRAM keeps its content. No beat is accepted
+  during the reset or until the first load after it. The AHB side sees the
+  domain leave reset (``COMMIT.DSP_READY`` rises, at least 8 ``dsp_clk``
+  cycles after the internal reset ends) and sends its commit copy again, as
+  if ``COMMIT`` had been written. Lock is disarmed, so a ``cw_lock`` held
+  high through the reset is ignored until it has been low. The FEC must
+  drop ``cw_lock`` and search again after such a reset, since beat numbers
+  restart at 0.
+
+Reset of the AHB domain alone
+  The staging registers return to their defaults, the histogram copy is
+  cleared, and open handshakes are abandoned. The commit copy keeps the last
+  commit, so that a later reset of the dsp domain alone reloads the
+  configuration the detector runs on; it is reset only when the dsp domain is
+  in reset too. The detector keeps running on the configuration it last
+  loaded.
+
+Transfers around resets
+  * While the AHB internal reset is active, ``ahb_hreadyout`` is low. An
+    address phase presented then is captured (these flops have no reset)
+    and served once the reset ends.
+  * A transfer to a dsp-domain register, ``HIST0`` or the log while the dsp
+    domain is in reset ends with ERROR. So does a read that is waiting for
+    its word when the dsp domain enters reset, unless the word arrives first;
+    the two outcomes are equally allowed. The AHB side then starts no new
+    handshake until the dsp side's acknowledge is low.
+  * The dsp side acts only on a request that rises after its reset ends,
+    and clears its acknowledge and read word only once it sees the request
+    low.
+  * After the AHB internal reset ends the AHB side starts no handshake for
+    4 ``ahb_clk`` cycles, so that the acknowledge of a request cut short by
+    the reset has reached it.
+  * An access in the first cycle after either reset ends is served normally.

@@ -1,0 +1,251 @@
+PAM4 MLSD detector: design plan
+===============================
+
+The detector takes one lane of a 26.5625 GBd PAM4 receiver after the
+equalizer. Every ``dsp_clk`` cycle (1.0 GHz) it can accept a beat of 32
+equalized samples with the DFE's tentative decisions. Eight hardened tiles
+run a four-state 1+alpha*D sequence detector with soft output over the beat.
+The spine then marks bursts after DFE disagreements, realigns the bits to
+RS(544,514) codewords, keeps each codeword in a buffer while its erasure
+threshold is set, and sends it to the FEC with a 4-bit reliability and an
+erasure flag per bit. An AHB-Lite slave on ``ahb_clk`` (400 MHz) holds the
+configuration, the status counters, the histogram of the last codeword and
+the burst log.
+
+The kit is ASAP7. The top level is ``pam4_mlsd`` and the hardened tile is
+``mlsd_tile`` (instances ``u_tile_0`` to ``u_tile_7``). Ports, registers and
+the rules where requests meet are in the interface specification
+(``interface.rst``). This document gives the algorithm exactly enough for a
+bit-exact model, the pipeline, clocking and resets, and the physical plan.
+
+Algorithm
+---------
+
+Numbers
+~~~~~~~
+
+A sample ``y`` is 6-bit two's complement (-32 to 31). A level ``L[p][c]``
+is 7-bit two's complement (-64 to 63), written by firmware, one for each
+previous level index ``p`` and current level index ``c`` (0 to 3, 0 is the
+lowest level). Its register index is ``4p + c``. The branch metric is the
+L1 distance::
+
+    BM(y, p, c) = |y - L[p][c]|          0 to 95, 7 bits unsigned
+
+Symbol and bit order
+~~~~~~~~~~~~~~~~~~~~
+
+Symbol 0 of a beat is the first in time. A beat's symbol ``s`` of the
+stream is followed by symbol ``s + 1``, and symbol 31 of beat ``n`` by
+symbol 0 of the next accepted beat ``n + 1``. Idle cycles do not count.
+
+Each level index maps to two Gray bits, written left to right. The left bit
+is first in time:
+
+===========  =========  ==========
+Level index  Left bit   Right bit
+===========  =========  ==========
+0            0          0
+1            0          1
+2            1          1
+3            1          0
+===========  =========  ==========
+
+Symbol ``q`` of an output beat gives bit ``2q`` (left) and bit ``2q + 1``
+(right) of ``fec_data``, of ``fec_erase``, and of the reliabilities, where
+the reliability of bit ``k`` is ``fec_rel[4k+3:4k]``. So a beat whose
+symbol 0 has level 1 carries ``fec_data[0] = 0`` and ``fec_data[1] = 1``.
+
+Windows
+~~~~~~~
+
+Tile ``t`` (0 to 7) decides symbols ``4t`` to ``4t + 3`` of each beat, its
+core symbols. Its window holds ``W = 4 + 2*OVERLAP`` samples, from symbol
+``4t - OVERLAP`` to ``4t + 3 + OVERLAP``. Positions below 0 take the
+previous beat's samples and positions above 31 the next beat's. Before the
+first accepted beat after a reset the previous beat's samples are 0.
+``OVERLAP`` is a constant of the package ``mlsd_pkg`` (6 at present).
+
+We number window positions ``j = 0 .. W-1`` and write ``x[j]`` for the
+sample there. The core symbols are at ``j = OVERLAP .. OVERLAP + 3``.
+
+Forward and backward recursions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both recursions start from all-zero metrics at their end of the window::
+
+    alpha[-1][c]  = 0
+    alpha[j][c]   = min over p of ( alpha[j-1][p] + BM(x[j], p, c) )    j = 0 .. OVERLAP+3
+
+    beta[W-1][c]  = 0
+    beta[j][c]    = min over n of ( BM(x[j+1], c, n) + beta[j+1][n] )   j = W-2 down to OVERLAP
+
+The forward recursion takes ``OVERLAP + 4`` steps and the backward one
+``OVERLAP + 3``. The hardware keeps path metrics modulo 512 (9 bits) and
+compares two metrics ``a`` and ``b`` by the sign of ``(a - b) mod 512`` read
+as a 9-bit signed number. This is exact because the metrics of one step
+spread by at most 95 and the candidates of a step by at most 190, both below
+256. The model computes with unbounded integers, which gives the same
+results.
+
+Soft output
+~~~~~~~~~~~
+
+For each core symbol ``j``, both metric sets are first taken relative to
+their state 0, which is exact in 9-bit signed arithmetic::
+
+    a[c] = alpha[j][c] - alpha[j][0]      -95 .. 95
+    b[c] = beta[j][c]  - beta[j][0]       -95 .. 95
+    S[c] = a[c] + b[c]                    11-bit signed
+
+``S[c]`` is the best path metric through level ``c`` at symbol ``j``, less
+a constant common to all four levels. It equals the minimum of the 16 path
+sums ``alpha[j-1][p] + BM(x[j], p, c) + beta[j][c]`` over ``p``, less the
+same constant, so the 16 sums need not be formed. Taking both metrics
+relative to state 0 before adding avoids the overflow of a 9-bit modulo sum,
+whose spread can reach 285.
+
+* The decision is the level ``c`` with the smallest ``S[c]``. On a tie the
+  lowest index wins.
+* The reliability of the left bit is
+  ``min(15, |min(S[2], S[3]) - min(S[0], S[1])|)``.
+* The reliability of the right bit is
+  ``min(15, |min(S[1], S[2]) - min(S[0], S[3])|)``.
+* The disagreement flag is set when the decision differs from the DFE's
+  decision for that symbol.
+
+Burst marking
+~~~~~~~~~~~~~
+
+Let ``B`` (0 to 15) and ``S`` (0 to 3) be the burst length and shift of the
+beat's configuration. Symbol ``s`` of the stream is marked when any of the
+``B`` symbols before it, ``s - B`` to ``s - 1``, has its disagreement flag
+set. The flags of earlier beats count whatever their configuration was, and
+the last 15 flags of the previous beat are kept for this. ``B = 0`` marks
+nothing. Both reliabilities of a marked symbol are shifted right by ``S``
+bits (a logical shift of the 4-bit value). After a reset the kept flags are
+0.
+
+Burst log
+~~~~~~~~~
+
+Every accepted beat with at least one disagreement flag gives a log entry:
+the beat's 32-bit number (see "Beat numbers") and its 32-bit disagreement
+mask, with symbol ``s`` in bit ``s``. Entries are written to the log SRAM
+while it is armed and not full; see the interface specification for arming,
+reading and losses.
+
+Beat numbers
+~~~~~~~~~~~~
+
+The first beat accepted after a reset of the dsp domain is beat 0, and every
+accepted beat counts one (a 32-bit number that wraps). ``fec_beat`` carries
+the beat number modulo 85.
+
+Framing
+~~~~~~~
+
+The realigner works on accepted beats in order. Each beat carries the
+values of ``cw_lock``, ``cw_beat`` and ``cw_offset`` that were sampled in
+its ``eq_valid`` cycle. Values in idle cycles are ignored.
+
+The realigner is in one of three states: pass-through, waiting and framing.
+It starts in pass-through after a reset, with lock disarmed.
+
+* Lock is armed by the first beat that carries ``cw_lock = 0``. While lock
+  is disarmed, ``cw_lock = 1`` is ignored. So after a reset of the dsp
+  domain alone, a lock that the FEC still holds from before the reset is
+  ignored until the FEC drops it and locks again.
+* In pass-through, an armed beat with ``cw_lock = 1`` captures ``cw_beat``
+  (CB) and ``cw_offset`` (CO) and moves to waiting. Later changes of
+  ``cw_beat`` and ``cw_offset`` are ignored until lock falls.
+* In waiting, the first beat ``m`` whose number modulo 85 equals CB (the
+  beat that captured may itself be ``m``) starts a codeword at its symbol
+  CO, and the realigner moves to framing. A ``cw_beat`` of 85 or more never
+  matches.
+* A codeword is the 2720 symbols from symbol CO of beat ``m`` onwards. Its
+  aligned beat ``i`` (0 to 84) is symbols ``CO .. 31`` of beat ``m + i``
+  followed by symbols ``0 .. CO-1`` of beat ``m + i + 1``. Codeword bit
+  ``64i + k`` is bit ``k`` of aligned beat ``i``. The next codeword starts
+  right after, at symbol CO of beat ``m + 85``.
+* A beat that carries ``cw_lock = 0`` in waiting or framing returns the
+  realigner to pass-through. In framing, every codeword that this beat
+  contributes symbols to is dropped whole and counted. Pass-through resumes
+  with this beat, whole.
+
+Records
+~~~~~~~
+
+The realigner writes one 320-bit record per output beat into the codeword
+buffer: 64 bits and their 256 reliability bits, after burst marking.
+
+* In pass-through and waiting, each beat is one record, as received.
+* In framing, each aligned beat is one record. The symbols ``0 .. CO-1`` of
+  the beat that starts the first codeword after waiting are not output.
+* A record carries the number modulo 85 of the beat that holds its first
+  symbol, and a strobe on aligned beat 0 of a codeword.
+
+RS symbol minimum, histogram and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a codeword, RS symbol ``r`` (0 to 543) is codeword bits ``10r`` to
+``10r + 9``, which are always whole PAM4 symbols, and may straddle two
+aligned beats. Its minimum is the lowest of its ten reliabilities after
+burst marking. The histogram of a codeword counts, for each value ``v`` from
+0 to 15, the RS symbols whose minimum is ``v``. Its bins add up to 544.
+
+When a codeword is complete, its threshold ``T`` is the largest value in
+0 .. 16 for which the number of RS symbols with a minimum below ``T`` is at
+most ``E``, the erasure limit of the configuration of beat ``m``. A bit of
+the codeword is flagged as erased when its RS symbol's minimum is below
+``T``. Pass-through records carry no erasure flags and no strobe. A dropped
+codeword changes neither the histogram snapshot nor the codeword count.
+
+Output
+~~~~~~
+
+Records leave in the order they were written. Pass-through records leave as
+soon as they are at the head of the buffer. The 85 records of a codeword
+leave on consecutive cycles, starting a fixed number of cycles after its
+last record is written (see "Pipeline and latency"). While ``fec_valid`` is
+low, ``fec_strobe`` and ``fec_erase`` are 0 and the other ``fec_`` outputs
+keep their values.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration is the 16 levels, ``B``, ``S``, ``E``, the enable and the
+log arm bit. The dsp domain loads a new one whole at the input stage, and
+the next accepted beat is the first beat under it (the tagged beat; its
+number is given by the status register ``CFG_BEAT``). Each beat uses the
+levels, ``B`` and ``S`` of its own configuration. A codeword uses the ``E``
+of its beat ``m``. While the enable is 0 no beat is accepted. A load with
+the log arm bit set re-arms the log from the tagged beat on. The detector
+accepts no beat until its first load after a reset.
+
+Stream end and long gaps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat's record depends on the next accepted beat, and the hardware also
+waits for the beat after that before writing it (see below). A beat
+therefore waits, with no flush and no time-out, until two more beats have
+been accepted. The model writes record ``n`` when beat ``n + 2`` is
+accepted, and the hardware gives the same records whatever the gaps.
+
+Pipeline and latency
+--------------------
+
+(To be completed with the RTL: stage table, the constants ``K_W`` from the
+``eq_`` ports to the buffer write, ``K_R`` from a pass-through write to the
+``fec_`` ports, and the exit delay ``X`` from a codeword's last write to its
+first output beat.)
+
+Clocks and resets
+-----------------
+
+(To be completed.)
+
+Floorplan, power and test
+-------------------------
+
+(To be completed.)
