@@ -120,7 +120,9 @@ Register           Address     R/W  Fields                                      
 
 "dsp" marks registers kept in the dsp domain, which are cleared by its
 reset. Counters are 32 bits and wrap. The codeword number of a snapshot is
-the low 16 bits of ``CW_COUNT`` once that codeword was counted. VALID is 0
+the low 16 bits of ``CW_COUNT`` once that codeword was counted, so the first
+codeword after a reset is number 1. FRAMING is 1 only while codewords are
+being framed, not while the realigner waits for its first codeword start. VALID is 0
 until a codeword has completed since the dsp domain's reset.
 
 Transfers
@@ -155,6 +157,8 @@ Burst log
 
 A load with LOG_ARM set arms the log from its tagged beat: the entry count
 and the lost count return to 0 and entries are written from index 0. The
+entry of the beat before the tagged one still goes to the old log. A load
+with LOG_ARM clear leaves the log as it is. The
 log is full at 256 entries and then holds. While the log is not armed no
 entry is written or counted. A log read takes the SRAM; an entry that meets
 a read waits in a holding register and is written in a later cycle without

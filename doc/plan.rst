@@ -140,7 +140,8 @@ Beat numbers
 
 The first beat accepted after a reset of the dsp domain is beat 0, and every
 accepted beat counts one (a 32-bit number that wraps). ``fec_beat`` carries
-the beat number modulo 85.
+the beat number modulo 85, kept by a counter of its own, so the codeword
+phase does not move when the 32-bit number wraps.
 
 Framing
 ~~~~~~~
@@ -169,9 +170,13 @@ It starts in pass-through after a reset, with lock disarmed.
   ``64i + k`` is bit ``k`` of aligned beat ``i``. The next codeword starts
   right after, at symbol CO of beat ``m + 85``.
 * A beat that carries ``cw_lock = 0`` in waiting or framing returns the
-  realigner to pass-through. In framing, every codeword that this beat
-  contributes symbols to is dropped whole and counted. Pass-through resumes
-  with this beat, whole.
+  realigner to pass-through. In framing, the codeword in progress is dropped
+  whole and counted, together with its records already written. A codeword
+  counts as in progress when it has started before this beat and is not
+  complete without it: with ``cw_offset`` above 0, that includes the
+  codeword whose last symbols lie in this beat, and with ``cw_offset`` = 0,
+  a loss on a codeword's first beat drops nothing. Pass-through resumes with
+  this beat, whole.
 
 Records
 ~~~~~~~

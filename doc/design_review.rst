@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case,
+and the plan was changed before the RTL was written. A second reading of
+the plan added R9 and R10. The last column names the test or run that must
+show the fix; its state is given in "Status" below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The codeword phase was given on input beats, which the FEC never
+       sees. It sees output beats about 25 cycles later, by a count that
+       varies with the valid pattern. One beat off moves every codeword by
+       64 bits and nothing decodes.
+     - high
+     - Every beat is numbered modulo 85 at the input and carries its number
+       to ``fec_beat``. The FEC answers with ``cw_beat`` and ``cw_offset``,
+       constant while ``cw_lock`` is high, and the realigner frames from the
+       next beat with that number.
+     - bench ``lock``; bench ``workload``
+   * - R2
+     - Branch metrics carried through the tile pipeline: 86 sets of
+       16 x 7 bits, about 9,600 scan flops in one tile, more area than the
+       tile's outline.
+     - high
+     - The pipeline carries the 6-bit samples, and each step computes its
+       32 branch metrics one cycle ahead.
+     - first tile synthesis (cell count and area)
+   * - R3
+     - Writes after a commit changed the registers being sent; an AHB reset
+       during the handshake loaded a mix of defaults and old values; one
+       load switched levels, B, S and E at once while about 14 beats were
+       in flight.
+     - high
+     - Staging copy and commit copy, the latter changed only with no
+       handshake open and kept through an AHB reset alone. The first beat
+       under a new configuration is tagged, the tiles keep two level banks
+       selected per beat, E switches with the next codeword, and
+       ``CFG_BEAT`` gives the tagged beat.
+     - bench ``commit``
+   * - R4
+     - Clock gates enabled by valid blocked the synchronous reset. With
+       B = 15, S = 3 and a disagreement at symbol 31 before a reset in
+       traffic, the first beat after it had 30 reliabilities shifted.
+     - high
+     - Every gate's enable includes the reset, and all state that spans
+       beats is cleared by it.
+     - bench ``dsp_reset``
+   * - R5
+     - The first address phase after ``ahb_rst_n`` rose was dropped with
+       an OKAY response; an AHB reset during a log read completed it with
+       0; a dsp reset just after the acknowledge gave OKAY with 0 or ERROR
+       at random.
+     - high
+     - Address phase in flops without reset and ``ahb_hreadyout`` low
+       until the internal reset ends. The dsp side clears its acknowledge
+       and word only once the request is low. A transfer to the dsp domain
+       in or entering its reset ends with ERROR.
+     - bench ``ahb_reset``
+   * - R6
+     - With 9-bit modulo path sums, levels -64 where the previous or
+       current level is 3 and 31 elsewhere, and every sample 31, the best
+       path (sum 0) lost to level 3 (sum 285, read as -227).
+     - medium
+     - Forward and backward metrics are taken relative to their state 0
+       before they are added, in 11-bit signed arithmetic.
+     - bench ``overflow``; model self-test
+   * - R7
+     - A beat waits in the feeder and the realigner for its successors, so
+       a gap adds to its latency, and a stream that stops leaves its last
+       beats unwritten.
+     - medium
+     - The latency bound is stated for the equalizer's rate pattern. Held
+       beats wait for their successors with no flush, exactly as the model
+       does.
+     - bench ``workload`` (figures); bench ``gaps``
+   * - R8
+     - A histogram read word by word spans two or three codewords, whose
+       bins do not add up to 544.
+     - medium
+     - A snapshot is taken at each codeword's end, and a read of ``HIST0``
+       copies it whole to the AHB side; ``HIST_INFO`` names its codeword.
+     - bench ``hist``
+   * - R9
+     - After a reset of the dsp domain alone, the FEC still holds
+       ``cw_lock`` with its old phase. Beat numbers restart at 0, so that
+       phase now frames 84 of 85 alignments wrongly, while the model,
+       restarting the same way, agrees with the hardware.
+     - high
+     - Lock is disarmed by the reset and armed only by a beat with
+       ``cw_lock`` low, so a lock held through the reset is ignored. The
+       FEC must drop lock and search again after such a reset.
+     - bench ``lock`` (lock held high through a dsp reset)
+   * - R10
+     - The order of the two Gray bits within ``fec_data`` was not stated.
+       Levels 1 and 3 come out exchanged for an FEC that reads the left bit
+       first, and a model and bench written from the same table agree with
+       the hardware.
+     - high
+     - The left Gray bit is first in time and goes to ``fec_data[2q]``, the
+       right one to ``fec_data[2q+1]``, with the reliabilities and erasure
+       flags in the same order.
+     - bench ``gray`` (expected beat typed in from the table); model
+       self-test
+
+Status
+------
+
+(Filled in from the runs.)
