@@ -140,7 +140,11 @@ Configuration
 -------------
 
 A write of 1 to ``COMMIT[0]`` copies the staging registers into the commit
-copy and sends it to the dsp domain by a four-phase handshake. ``BUSY`` is
+copy and sends it to the dsp domain by a four-phase handshake. A commit
+written while the dsp domain is in reset copies the staging registers at
+once and is sent when the domain leaves reset. ``BUSY`` stays set through a
+reset of the dsp domain until the resend has closed. Nothing is loaded at
+power-up: ``STATUS.LOADED`` stays 0 until the first commit. ``BUSY`` is
 set from the write until the handshake has closed. A commit written while
 ``BUSY`` is set is held and starts when the handshake closes, with the
 staging registers as they are then. Writes to the staging registers while a
@@ -159,7 +163,8 @@ A load with LOG_ARM set arms the log from its tagged beat: the entry count
 and the lost count return to 0 and entries are written from index 0. The
 entry of the beat before the tagged one still goes to the old log. A load
 with LOG_ARM clear leaves the log as it is. The
-log is full at 256 entries and then holds. While the log is not armed no
+log stays armed until a reset of the dsp domain. It is full (LOG_FULL) once
+256 entries are written, and then holds. While the log is not armed no
 entry is written or counted. A log read takes the SRAM; an entry that meets
 a read waits in a holding register and is written in a later cycle without
 a read. An entry is lost, and counted, when the log is full, or when it
@@ -204,7 +209,8 @@ Reset of the dsp domain alone
 
 Reset of the AHB domain alone
   The staging registers return to their defaults, the histogram copy is
-  cleared, and open handshakes are abandoned. The commit copy keeps the last
+  cleared, and open handshakes and commits not yet sent are abandoned and
+  not restarted. The commit copy keeps the last
   commit, so that a later reset of the dsp domain alone reloads the
   configuration the detector runs on; it is reset only when the dsp domain is
   in reset too. The detector keeps running on the configuration it last
@@ -214,8 +220,11 @@ Transfers around resets
   * While the AHB internal reset is active, ``ahb_hreadyout`` is low. An
     address phase presented then is captured (these flops have no reset)
     and served once the reset ends.
-  * A transfer to a dsp-domain register, ``HIST0`` or the log while the dsp
-    domain is in reset ends with ERROR. So does a read that is waiting for
+  * A transfer, read or write, to a dsp-domain register, ``HIST0`` or the
+    log while ``COMMIT.DSP_READY`` is 0 ends with ERROR. DSP_READY is 0
+    during the dsp domain's reset and for 8 ``dsp_clk`` cycles after it, plus
+    the synchronizer's delay; writes to those addresses are otherwise
+    ignored with OKAY. So does a read that is waiting for
     its word when the dsp domain enters reset, unless the word arrives first;
     the two outcomes are equally allowed. The AHB side then starts no new
     handshake until the dsp side's acknowledge is low.
