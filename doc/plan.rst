@@ -240,11 +240,41 @@ accepted, and the hardware gives the same records whatever the gaps.
 Pipeline and latency
 --------------------
 
-(To be completed with the RTL: stage table, the constants ``K_W`` from the
-``eq_`` ports to the buffer write, ``K_R`` from a pass-through write to the
-``fec_`` ports, and the exit delay ``X`` from a codeword's last write to its
-first output beat.)
+Let ``a(n)`` be the cycle in which beat ``n`` is on the ``eq_`` ports with
+``eq_valid`` high. A beat is launched into the tiles once its successor has
+been accepted, and its record is written once the tiles' results for the
+beat after it have reached the realigner. Every record, pass-through or
+aligned, whose first symbol lies in beat ``n`` is written to the buffer in
+cycle ``a(n+2) + K_W``.
 
+=========================================================  ===========================
+Stage                                                      Cycles
+=========================================================  ===========================
+input register and accept                                  1
+feeder launch register                                     1
+column register (tile ``win_`` ports)                      1
+tile: input register, branch metrics, ``OVERLAP + 4``      ``TILE_LATENCY`` =
+trellis steps, three soft-output stages, output register   ``OVERLAP + 9`` = 15
+spine capture                                              1
+burst marking and Gray mapping                             1
+realigner: rotation, merge, record write                   3
+total from ``a(n+1)`` to the write, ``K_W``                23 (``OVERLAP + 17``)
+=========================================================  ===========================
+
+The latency of beat ``n``, from the ports to the write of the last record
+that holds its symbols, is ``a(n+2) - a(n) + K_W``. On the equalizer's rate
+pattern ``a(n+2) - a(n)`` is at most 3, so the worst beat takes 26 cycles
+against the bound of 34. OVERLAP = 8 would add 2.
+
+On the output side, a pass-through record reaches the ``fec_`` ports
+``K_R`` = 7 cycles after its write when nothing older is in the buffer. A
+codeword's threshold is ready 6 cycles after its last write, and its first
+beat reaches the ports ``X`` = 7 cycles after that write, against the bound
+of 8. Its 85 beats then leave on consecutive cycles.
+
+A codeword is read only once its last record is written, and the reader
+starts two cycles later, so at most 87 of the 128 buffer entries are in
+use. The next codeword cannot complete before the previous one has left.
 Clocks and resets
 -----------------
 
