@@ -82,6 +82,14 @@ Port               Dir  Width   Meaning
 ``scan_out``       out  4       chain outputs
 =================  ===  ======  ======================================================================
 
+A ``cfg_write`` in cycle ``c`` at the tile's ports is used by windows that
+enter at ``c + 1`` or later. The last window that uses the bank's old levels
+must have entered by cycle ``c - (OVERLAP + 3)``. The synchronous reset
+drops the windows in flight, windows offered during the reset and a
+``cfg_write`` during the reset; ``det_valid`` is low from the first cycle
+after the reset is sampled. The level banks are not reset. ``det_result``
+holds its value between results.
+
 Registers
 ---------
 
