@@ -1,0 +1,135 @@
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "outline: no LEF gives the master $name"
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc pitch_of {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {double([$layer getPitch]) / $dbu}]
+}
+
+# MACROS
+lassign [master_size mlsd_tile] tile_width tile_height
+lassign [master_size fakeregfile_128x64] buffer_width buffer_height
+lassign [master_size fakeram_256x64] log_upright_width log_upright_height
+set log_width $log_upright_height             ;# turned R90
+set log_height $log_upright_width
+
+# GRIDS
+set tech [[ord::get_db] getTech]
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} { set site [$lib findSite asap7sc7p5t] }
+}
+set dbu [$tech getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set m3_pitch [pitch_of M3]
+set m4_pitch [pitch_of M4]
+set m5_pitch [pitch_of M5]
+set m6_pitch [pitch_of M6]
+set m7_pitch [pitch_of M7]
+
+# A tile keeps one M6 track in three free for the top
+set reserved_pitch [expr {3 * $m6_pitch}]
+set tile_x_grid [expr {9 * $m5_pitch}]        ;# 0.432 um, also eight sites
+
+# Routing capacity per micron of a layer pair, with half the tracks left to
+# local wiring, power and blockages
+set usable 0.5
+set horizontal_per_um [expr {$usable * (1 / $m4_pitch + 1 / $m6_pitch)}]
+set vertical_per_um [expr {$usable * (1 / $m3_pitch + 1 / $m5_pitch + 1 / $m7_pitch)}]
+
+# SPINE HEIGHT
+# The spine is sized by its horizontal wires at two cuts. At the west column
+# of the buffer SRAM row, the record for the four columns further east
+# (4 x 80 write pins) and the first column's read word (64) cross; over the
+# macros only M6 is free, the rest goes through the strips above and below.
+set sram_row_wires 384
+set over_sram [expr {floor($buffer_height / $m6_pitch) * $usable}]
+set sram_strip [expr {max(0.0, $sram_row_wires - $over_sram) / 2 / $horizontal_per_um}]
+set spine_for_sram [expr {$buffer_height + 2 * $sram_strip}]
+
+# At the middle, the samples and decisions for columns 2 and 3 (201), the
+# results of columns 0 and 1 (180), the levels (114) and control (50) cross.
+# Buses along the rows may also take the tiles' reserved M6 tracks.
+set middle_wires 545
+set over_rows [expr {2 * floor($tile_height / $reserved_pitch) * $usable}]
+set spine_for_middle [expr {max(0.0, $middle_wires - $over_rows) / $horizontal_per_um}]
+set spine_height [expr {max($spine_for_sram, $spine_for_middle)}]
+
+# CHANNELS
+# Channels between tiles hold no cells. The middle one carries the south
+# edge's wires (about 190) north to the spine; all three are equal so that
+# the columns keep one pitch.
+set south_wires 190
+set channel [snap_up [expr {$south_wires / $vertical_per_um}] $tile_x_grid]
+
+# Tap insertion cuts the rows within this halo of a macro, which clears the
+# channels of rows; they would be too short for tap cells anyway
+set row_halo_x [snap_up [expr {$channel / 2}] $site_width]
+set row_halo_y $row_height
+
+# Buffer SRAM pins face west into a channel that takes the 144 write and
+# read wires of one column, and the hold buffers on its inputs
+set buffer_channel [snap_up [expr {144 / $vertical_per_um}] $tile_x_grid]
+set log_channel [snap_up [expr {137 / $vertical_per_um}] $row_height]
+
+# Input registers (west) and readout logic (east) sit in full-height strips.
+# Rows narrower than 14 um beside a macro get no tap cells, which sets their
+# width beyond the row halo.
+set strip_width [snap_up [expr {14.0 + $row_halo_x}] $site_width]
+
+# Pins need no ring, only room for their vias outside the tiles
+set core_margin [snap_up 1.0 $row_height]
+
+# DIE AND TILE POSITIONS
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 $core_margin
+set column_x {}
+set x [snap_up [expr {$core_x0 + $strip_width}] $tile_x_grid]
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x $x
+  set x [snap_up [expr {$x + $tile_width + $channel}] $tile_x_grid]
+}
+set rows_right [expr {[lindex $column_x 3] + $tile_width}]
+set core_x1 [expr {[snap_up [expr {$rows_right + $strip_width - $core_x0}] $site_width] + $core_x0}]
+
+# Both rows start on a multiple of three M6 tracks: the tile's die height
+# maps its track grid onto itself under MX, and its reserved set with it
+set south_y [snap_up $core_y0 $reserved_pitch]
+set spine_y0 [expr {$south_y + $tile_height}]
+set north_y [snap_up [expr {$spine_y0 + $spine_height}] $reserved_pitch]
+set north_top [expr {$north_y + $tile_height}]
+set spine_y1 $north_y
+set core_y1 [expr {[snap_up [expr {$north_top - $core_y0}] $row_height] + $core_y0}]
+
+set die_width [expr {$core_x1 + $core_x0}]
+set die_height [expr {$core_y1 + $core_y0}]
+
+# SRAM POSITIONS
+# Five buffer columns at the east end of the spine, each behind its pin channel
+set buffer_pitch [expr {$buffer_channel + $buffer_width}]
+set buffer_x0 [expr {$rows_right - 5 * $buffer_pitch + $buffer_channel}]
+set buffer_y [expr {[snap_up [expr {($spine_y0 + $spine_y1 - $buffer_height) / 2 - $core_y0}] $row_height] + $core_y0}]
+
+# Log SRAM turned R90 across the middle channel, its pins facing south over
+# the AHB logic; two thirds of the free spine height stay above it
+set middle_x [expr {([lindex $column_x 1] + $tile_width + [lindex $column_x 2]) / 2}]
+set log_x [snap_up [expr {$middle_x - $log_width / 2}] $tile_x_grid]
+set log_free [expr {$spine_height - $log_height}]
+set log_y [expr {[snap_up [expr {$spine_y0 + max($log_channel, $log_free / 3) - $core_y0}] $row_height] + $core_y0}]
+
+foreach name {tile_width tile_height spine_height spine_for_sram spine_for_middle channel buffer_channel
+              log_channel strip_width die_width die_height} {
+  puts [format "outline: %-18s %8.3f um" $name [set $name]]
+}

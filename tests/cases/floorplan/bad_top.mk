@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M8
+export MACRO_ROWS_HALO_X = 3.024
+export MACRO_ROWS_HALO_Y = 0.270
