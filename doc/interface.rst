@@ -88,7 +88,8 @@ must have entered by cycle ``c - (OVERLAP + 3)``. The synchronous reset
 drops the windows in flight, windows offered during the reset and a
 ``cfg_write`` during the reset; ``det_valid`` is low from the first cycle
 after the reset is sampled. The level banks are not reset. ``det_result``
-holds its value between results.
+can take any value while the reset is sampled, and holds it from the first
+cycle after until the next result; it also holds between results.
 
 Registers
 ---------

@@ -67,13 +67,17 @@ class Bench:
         cfg_write, cfg_bank, level_word = 0, 0, 0
         if write is not None:
             cfg_bank, levels = write
-            assert self.can_write(cfg_bank) and (window is None or cfg_bank != bank)
+            assert reset or (self.can_write(cfg_bank) and (window is None or cfg_bank != bank))
             cfg_write = 1
             level_word = mlsd.pack_fields(levels, 7)
         self.lines.append("%d %d %d %x %x %d %d %x %x" % (
             0 if reset else 1, valid, bank, sample_word, dfe_word,
             cfg_write, cfg_bank, level_word, expected))
-        if write is not None:
+
+        # A reset drops the windows in flight and a write offered with it.
+        if reset:
+            self.last_use = [-1000, -1000]
+        elif write is not None:
             self.banks[cfg_bank] = list(write[1])
 
     def idle(self, count=1):
@@ -88,7 +92,6 @@ class Bench:
     def reset(self, count):
         for _ in range(count):
             self.step(reset=True)
-        self.last_use = [-1000, -1000]
 
 
 # LEVEL SETS
@@ -106,6 +109,13 @@ def tie_levels(rng):
     classes = [rng.randrange(3) for _ in range(4)]
     table = [[rng.randint(-40, 40) for _ in range(3)] for _ in range(3)]
     return [table[classes[p]][classes[c]] for p in range(4) for c in range(4)]
+
+
+def far_levels(rng, side, spread):
+    """Levels on the far side from the samples, with a random advantage for each previous state."""
+    advantage = [rng.randint(0, spread) for _ in range(4)]
+    return [max(-64, min(63, -side * (64 - advantage[p] - rng.randint(0, spread // 2))))
+            for p in range(4) for c in range(4)]
 
 
 # WINDOW SOURCES
@@ -127,6 +137,11 @@ def channel_windows(rng, overlap, count, sigma):
 
 def random_window(rng, width):
     return [rng.randint(-32, 31) for _ in range(width)], [rng.randrange(4) for _ in range(4)]
+
+
+def far_window(rng, side, near, width):
+    samples = [side * rng.randint(near, 31) for _ in range(width)]
+    return samples, [rng.randrange(4) for _ in range(4)]
 
 
 def clean_window(rng, levels, width, noise=0):
@@ -257,6 +272,23 @@ def scenario_saturation(rng, bench):
             bench.step(window=(0, window, dfe))
 
 
+def scenario_wrap(rng, bench):
+    """Samples far from every level, so the 9-bit metrics wrap at a different step in each window.
+
+    The metrics grow by about 40 a step. Every fourth level set keeps every branch metric above
+    80, which takes the metrics past 256 after three steps.
+    """
+    for count in range(48):
+        side = rng.choice([-1, 1])
+        bank = rng.randrange(2)
+        extreme = count % 4 == 3
+        bench.write(bank, far_levels(rng, side, 6 if extreme else 40))
+        for _ in range(25):
+            near = rng.randint(26, 31) if extreme else rng.randint(0, 25)
+            gap(rng, bench, "rate")
+            bench.step(window=(bank,) + far_window(rng, side, near, bench.width))
+
+
 def scenario_reset(rng, bench):
     """A reset with windows in flight and one window offered during the reset."""
     for hold in (1, 2, 5):
@@ -268,6 +300,20 @@ def scenario_reset(rng, bench):
         bench.write(0, channel.ideal_levels())
         for window, dfe in channel_windows(rng, bench.overlap, 20, channel.SIGMA):
             bench.step(window=(0, window, dfe))
+
+
+def scenario_reset_banks(rng, bench):
+    """Banks keep their levels through a reset, which drops the writes offered during it."""
+    for bank in (0, 1):
+        bench.write(bank, random_levels(rng))
+        for _ in range(10):
+            bench.step(window=(bank,) + random_window(rng, bench.width))
+        bench.step(window=(bank,) + random_window(rng, bench.width),
+                   write=(bank, random_levels(rng)), reset=True)
+        bench.step(write=(bank, random_levels(rng)), reset=True)
+        for _ in range(20):
+            gap(rng, bench, "rate")
+            bench.step(window=(bank,) + random_window(rng, bench.width))
 
 
 def main():
@@ -289,7 +335,9 @@ def main():
     scenario_saturation(rng, bench)
     scenario_extremes(rng, bench)
     scenario_random(rng, bench)
+    scenario_wrap(rng, bench)
     scenario_reset(rng, bench)
+    scenario_reset_banks(rng, bench)
     bench.idle(4)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

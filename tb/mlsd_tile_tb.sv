@@ -43,6 +43,7 @@ module mlsd_tile_tb;
   int          offered = 0;
   int          dropped = 0;
   logic        holding = 1'b0;
+  logic        reset_sampled = 1'b0;
   logic [43:0] held_result;
 
   initial begin
@@ -121,10 +122,16 @@ module mlsd_tile_tb;
 
   // OUTPUT CHECK
   // Called mid-cycle, when the outputs of cycle n are stable. det_result must also hold
-  // its value between results, which keeps the wires to the spine quiet.
+  // its value between results, which keeps the wires to the spine quiet. It may take any
+  // value while a reset is sampled, and holds it from the cycle after.
   task automatic check_outputs(input int n);
     pending_t head;
 
+    if (reset_sampled) begin
+      reset_sampled = 1'b0;
+      holding       = 1'b1;
+      held_result   = det_result;
+    end
     if (!det_valid && holding && det_result !== held_result) begin
       fail($sformatf("cycle %0d: det_result changed without det_valid", n));
     end
@@ -164,7 +171,8 @@ module mlsd_tile_tb;
     if (!entry.rst_n) begin
       dropped += pending.size();
       pending.delete();
-      holding = 1'b0;
+      holding       = 1'b0;
+      reset_sampled = 1'b1;
     end else if (entry.valid) begin
       pending.push_back('{result: entry.expected, cycle: n});
       offered++;
