@@ -1,0 +1,27 @@
+THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,OUT_DIR,SOURCES)
+synthesize = SYNTH_LIBS="$(KIT_SS_LIBS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+  gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1
+
+# LAYOUT
+# The flow's stages run in the place-and-route tool, from the netlist of synthesis.
+# $(call layout,CONFIG,WORK_HOME,TARGETS)
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(shell command -v laypnr) YOSYS_EXE=$(shell command -v yosys) \
+  NUM_CORES=$(THREADS) $(3)
+# Own scripts on a saved stage, with the same tool.
+LAYOUT_SHELL = laypnr -no_init -no_splash -threads $(THREADS) -exit
+# An SDC line that matches nothing is only a warning as the router reads the constraints.
+# $(call constraints_matched,LOG)
+constraints_matched = ! grep -E '(WARNING|ERROR) STA-[0-9]+\].*(not found|does nothing|matched nothing)' $(1)
+
+# EQUIVALENCE
+# $(call equivalence,WORK,TOP,NETLIST,STAGES,SOURCES,CLOCKS,REMOVED_OUTPUTS,CONSTANTS)
+equivalence = EQ_LIBS="$(KIT_SS_LIBS)" EQ_CLOCKS="$(6)" EQ_REMOVE="$(7)" EQ_CONSTANTS="$(8)" THREADS=$(THREADS) \
+  tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# SIMULATION
+# $(call bench,DESIGN_JSON,LOG_DIR): every run of the design's testbench
+bench = python3 tools/bench.py $(1) $(2)
