@@ -1,0 +1,114 @@
+include flow/common/kit.mk
+include tools/tools.mk
+
+BUILD := build
+PICTURE := openroad -no_init -no_splash -exit
+
+.PHONY: all model bench clean
+all: place-tile equiv-tile early-tile
+
+# MODEL
+model:
+	python3 model/test_model.py
+
+# BENCH
+bench: $(patsubst designs/%.json,bench-%,$(wildcard designs/*.json))
+
+bench-%: designs/%.json
+	$(call bench,$<,$(BUILD)/bench/$*)
+
+# TILE
+TILE_BUILD := $(BUILD)/tile
+TILE_SOURCES := rtl/mlsd_pkg.sv rtl/clock_gate.sv \
+  $(sort $(filter-out rtl/mlsd_tile.sv,$(wildcard rtl/mlsd_tile_*.sv))) rtl/mlsd_tile.sv
+TILE_FUNC_SDC := constraints/mlsd_tile.func.sdc
+TILE_NETLIST := $(TILE_BUILD)/synth/mlsd_tile.v
+TILE_CONFIG := flow/tile/config.mk
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/mlsd_tile/base
+TILE_REPORTS := $(TILE_BUILD)/reports/asap7/mlsd_tile/base
+TILE_LOGS := $(TILE_BUILD)/logs/asap7/mlsd_tile/base
+TILE_SETTINGS := $(TILE_CONFIG) flow/common/kit.mk
+
+.PHONY: synth-tile place-tile
+
+# Synthesis
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_SOURCES) $(TILE_FUNC_SDC) tools/synth.tcl
+	rm -rf $(TILE_BUILD)/synth
+	mkdir -p $(TILE_BUILD)/synth
+	$(call synthesize,mlsd_tile,$(TILE_FUNC_SDC),$(TILE_BUILD)/synth,$(TILE_SOURCES))
+	cat $(TILE_BUILD)/synth/cell_counts.txt
+
+# Layout stages
+# Each stage is redone when its input or its own scripts change, and leaves a database and a DEF.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	cp $< $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_RESULTS)
+	cp $< $@
+
+define tile_stage
+$(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_SETTINGS)
+	$$(call layout,$(TILE_CONFIG),$(TILE_BUILD),$(4))
+	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
+endef
+
+$(eval $(call tile_stage,1_synth,1_2_yosys.v 1_2_yosys.sdc,,do-1_synth))
+$(eval $(call tile_stage,2_1_floorplan,1_synth.odb constraints.ok,$(addprefix flow/tile/,outline.tcl pins.tcl floorplan.tcl tracks.tcl) flow/common/scan.tcl,do-2_1_floorplan))
+$(eval $(call tile_stage,2_2_floorplan_macro,2_1_floorplan.odb,,do-2_2_floorplan_macro))
+$(eval $(call tile_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
+$(eval $(call tile_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/tile/pdn.tcl flow/tile/m6_straps.tcl flow/tile/tracks.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call tile_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,flow/tile/scan_chains.tcl flow/common/scan.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call tile_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,do-3_2_place_iop))
+$(eval $(call tile_stage,3_3_place_gp,3_2_place_iop.odb,,do-3_3_place_gp))
+$(eval $(call tile_stage,3_4_place_resized,3_3_place_gp.odb,,do-3_4_place_resized))
+$(eval $(call tile_stage,3_5_place_dp,3_4_place_resized.odb,flow/tile/placed.tcl flow/common/scan.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# Every SDC line matches something
+$(TILE_RESULTS)/constraints.ok: $(TILE_RESULTS)/1_synth.odb
+	$(call constraints_matched,$(TILE_LOGS)/1_synth.log)
+	touch $@
+
+place-tile: $(TILE_RESULTS)/3_5_place_dp.odb $(TILE_REPORTS)/placed_timing.txt $(TILE_BUILD)/mlsd_tile.png
+
+$(TILE_REPORTS)/placed_timing.txt: $(TILE_RESULTS)/3_5_place_dp.odb flow/tile/placed_timing.tcl $(TILE_FUNC_SDC)
+	TIMING_LIBS="$(KIT_SS_LIBS)" LAYOUT_ODB=$< SDC=$(TILE_FUNC_SDC) RC=$(KIT_DIR)/setRC.tcl REPORT=$@ \
+	  $(LAYOUT_SHELL) flow/tile/placed_timing.tcl > $(@:.txt=.log) 2>&1
+	cat $@ | head -12
+
+$(TILE_BUILD)/mlsd_tile.png: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" \
+	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/common/picture.tcl > $(@:.png=.png.log) 2>&1
+	test -s $@
+
+# Equivalence
+# Both netlists against the RTL, with the scan outputs left out and scan_en held low.
+.PHONY: equiv-tile
+equiv-tile: $(TILE_BUILD)/equivalence/synth.ok $(TILE_BUILD)/equivalence/placed.ok
+
+$(TILE_RESULTS)/3_place.v: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/write_netlist.tcl
+	LAYOUT_ODB=$< NETLIST=$@ PHYSICAL_CELLS="TAPCELL*" $(LAYOUT_SHELL) flow/common/write_netlist.tcl > $@.log 2>&1
+
+tile_equivalence = $(call equivalence,$(TILE_BUILD)/equivalence/$(1),mlsd_tile,$(2),$(TILE_BUILD)/synth/stages,\
+  $(TILE_SOURCES),dsp_clk,scan_out,scan_en=0)
+
+$(TILE_BUILD)/equivalence/synth.ok: $(TILE_NETLIST) tools/equivalence.sh flow/common/drop_outputs.py
+	$(call tile_equivalence,synth,$<)
+	touch $@
+
+$(TILE_BUILD)/equivalence/placed.ok: $(TILE_RESULTS)/3_place.v $(TILE_NETLIST) tools/equivalence.sh flow/common/drop_outputs.py
+	$(call tile_equivalence,placed,$<)
+	touch $@
+
+# Early sign-off
+.PHONY: early-tile
+early-tile: $(TILE_RESULTS)/3_5_place_dp.odb signoff/mlsd_tile.toml
+	signoff run signoff/mlsd_tile.toml --early $(<:.odb=.def)
+
+clean::
+	rm -rf $(TILE_BUILD)
+
+-include flow/top/top.mk
