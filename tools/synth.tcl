@@ -34,8 +34,11 @@ foreach cell [get_cells *] {
   dict incr counts total
   if {[regexp {^(DFF|SDF)} $master]} { dict incr counts flops }
   if {[regexp {^ICG} $master]} { dict incr counts clock_gates }
-  regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
-  dict incr counts vt_$flavour
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+    dict incr counts vt_$flavour
+  } else {
+    dict incr counts macros
+  }
 }
 set report [open $out_dir/cell_counts.txt w]
 dict for {name value} $counts {
