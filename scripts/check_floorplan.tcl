@@ -390,7 +390,7 @@ proc scan_flop {inst} {
 
 # Buffers and inverters that repair put on the chain are passed through
 proc repeater {inst} {
-  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)[^_]*_ASAP7} [[$inst getMaster] getName]]
 }
 
 proc next_stop {net} {
