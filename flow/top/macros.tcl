@@ -40,6 +40,42 @@ foreach name $tiles {
   }
 }
 
+# RESERVED TRACKS ON THE TOP GRID
+# The gaps between the tile's M6 obstructions are its reserved tracks. In
+# either row each of them must fall on one of the top's M6 tracks.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set track_origin [lindex $m6_tracks 0]
+set track_pitch [expr {[lindex $m6_tracks 1] - $track_origin}]
+set spans [lsort -integer -index 0 [lmap obstruction [$master getObstructions] {
+  if {[$obstruction getTechLayer] ne $m6} continue
+  list [$obstruction yMin] [$obstruction yMax]
+}]]
+set reserved {}
+foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+  if {[lindex $upper 0] > [lindex $lower 1]} {
+    lappend reserved [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+}
+if {[llength $reserved] == 0} {
+  error "macros: mlsd_tile leaves no M6 track free"
+}
+foreach name $tiles {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach track $reserved {
+    switch [$inst getOrient] {
+      R0 { set y [expr {[$box yMin] + $track}] }
+      MX { set y [expr {[$box yMax] - $track}] }
+      default { error "macros: $name is placed [$inst getOrient]" }
+    }
+    if {($y - $track_origin) % $track_pitch != 0 || $y < $track_origin || $y > [lindex $m6_tracks end]} {
+      error "macros: reserved M6 track of $name at y [expr {double($y) / [$block getDbUnitsPerMicron]}] um is off the top's M6 tracks"
+    }
+  }
+}
+puts "macros: [llength $reserved] reserved M6 tracks of each tile lie on the top's M6 tracks"
+
 # BUFFER SRAMS
 # Upright, pins to the west, in name order from west to east
 set buffers [instances_of fakeregfile_128x64]

@@ -101,6 +101,15 @@ for {set column 0} {$column < 4} {incr column} {
   lappend column_x $x
   set x [snap_up [expr {$x + $tile_width + $channel}] $tile_x_grid]
 }
+set max_channel 10.0
+foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+  set gap [expr {$right - $left - $tile_width}]
+  if {$gap > $max_channel + 1e-6} {
+    error [format "outline: the channel at x %.3f um is %.3f um wide, more than %.1f um" \
+      [expr {$left + $tile_width}] $gap $max_channel]
+  }
+  puts [format "outline: channel at x %8.3f  %8.3f um" [expr {$left + $tile_width}] $gap]
+}
 set rows_right [expr {[lindex $column_x 3] + $tile_width}]
 set core_x1 [expr {[snap_up [expr {$rows_right + $strip_width - $core_x0}] $site_width] + $core_x0}]
 

@@ -46,7 +46,7 @@ $(TOP_NETLIST): KIT_DONT_USE := $(filter-out DFFASRHQNx1_*,$(KIT_DONT_USE))
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SYNTH_SOURCES) $(TOP_FUNC_SDC) tools/synth.tcl
+$(TOP_NETLIST): $(TOP_SYNTH_SOURCES) $(TOP_TILE_LIB) $(TOP_FUNC_SDC) tools/synth.tcl
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,pam4_mlsd,$(TOP_FUNC_SDC),$(TOP_BUILD)/synth,$(TOP_SYNTH_SOURCES))
@@ -97,20 +97,21 @@ $(TOP_REPORTS)/floorplan_check.txt: $(TOP_RESULTS)/2_4_floorplan_pdn.odb scripts
 	  || (tail -20 $(@:.txt=.log); false)
 
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_REPORTS)/placed_check.txt $(TOP_REPORTS)/placed_timing.txt \
-  $(TOP_BUILD)/pam4_mlsd_placed.png
+  $(TOP_BUILD)/pam4_mlsd.png
 
 $(TOP_REPORTS)/placed_check.txt: $(TOP_RESULTS)/3_5_place_dp.odb scripts/check_floorplan.tcl
 	$(call TOP_CHECK_ENV,$(<:.odb=.def),$@) CHECK_PLACED=1 $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(@:.txt=.log) 2>&1 \
 	  || (tail -20 $(@:.txt=.log); false)
 
-$(TOP_REPORTS)/placed_timing.txt: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/placed_timing.tcl $(TOP_FUNC_SDC)
+# Without the tile's timing view its ports stay untimed, which fails here
+$(TOP_REPORTS)/placed_timing.txt: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/placed_timing.tcl $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS)
 	TIMING_LIBS="$(KIT_SS_LIBS) $(TOP_MACRO_LIBS)" LAYOUT_ODB=$< SDC=$(TOP_FUNC_SDC) RC=$(KIT_DIR)/setRC.tcl REPORT=$@ \
-	  $(LAYOUT_SHELL) flow/top/placed_timing.tcl > $(@:.txt=.log) 2>&1
-	head -16 $@
+	  $(LAYOUT_SHELL) flow/top/placed_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@; false)
+	sed -n '1,/^crossing/p' $@
 
-$(TOP_BUILD)/pam4_mlsd_placed.png: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/picture.tcl
+$(TOP_BUILD)/pam4_mlsd.png: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" \
-	  DEF=$(<:.odb=.def) PNG=$@ openroad -no_init -no_splash -exit flow/top/picture.tcl > $(@:.png=.png.log) 2>&1
+	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/top/picture.tcl > $(@:.png=.png.log) 2>&1
 	test -s $@
 
 early-top: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) signoff/pam4_mlsd.toml
