@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% derates and 30 ps setup uncertainty, from ideal clocks before the
+clock tree. Hold is the worst hold slack at SS before any hold repair.
+Overflow is global-route overflow, where a global route was run. Each run
+has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - tile-synth-1
+     - ``mlsd_tile``
+     - synthesis, OVERLAP 4 to 8
+     - (estimate) +2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,784 at OVERLAP 6
+     - 3,525
+     - ``tile_first_synthesis.rst``
+   * - tile-place-1
+     - ``mlsd_tile``
+     - global placement, scan stitched
+     - 0 (worst +54.5)
+     - 0
+     - +7.0
+     - not run
+     - not run
+     - 26,187 and 1,040 taps
+     - 8,128 core
+     - ``tile_placement.rst``
+   * - top-place-1
+     - ``pam4_mlsd``
+     - global placement, tile estimated, no tile timing
+     - 0 (worst +69.8)
+     - 0
+     - +26.7
+     - 4
+     - not run
+     - 24,220 (synthesis)
+     - 97,447 die
+     - ``top_placement.rst``
+   * - top-place-2
+     - ``pam4_mlsd``
+     - global placement with tile views
+     - -19.1
+     - -99.2
+     - +28.0
+     - not run
+     - not run
+     - 23,665 synthesis, 34,610 placed
+     - 97,447 die
+     - ``top_placement.rst``
