@@ -84,6 +84,60 @@ $(TILE_BUILD)/mlsd_tile.png: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/pictur
 	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/common/picture.tcl > $(@:.png=.png.log) 2>&1
 	test -s $@
 
+# Stages after placement
+# These read route.mk, which adds the fast corner and the settings of the tree and the router.
+TILE_ROUTE_CONFIG := flow/tile/route.mk
+TILE_ROUTE_SETTINGS := $(TILE_SETTINGS) $(TILE_ROUTE_CONFIG)
+
+define tile_route_stage
+$(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_ROUTE_SETTINGS)
+	$$(call layout,$(TILE_ROUTE_CONFIG),$(TILE_BUILD),$(4))
+	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
+endef
+
+$(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
+$(eval $(call tile_route_stage,5_1_grt,4_1_cts.odb,flow/tile/global_route.tcl,do-5_1_grt))
+$(eval $(call tile_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
+$(eval $(call tile_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call tile_route_stage,6_1_fill,5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc))
+# The flow's own DEF of this stage has lost the M6 reservation, so the stage's DEF is written again from its database.
+$(eval $(call tile_route_stage,6_final,6_1_fill.odb,flow/common/final_spef.tcl,do-6_final.sdc do-6_report))
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(call layout,$(TILE_ROUTE_CONFIG),$(TILE_BUILD),do-gds)
+
+.PHONY: route-tile
+route-tile: $(TILE_RESULTS)/6_final.gds $(TILE_REPORTS)/reserved_tracks.txt $(TILE_BUILD)/mlsd_tile_routed.png \
+  $(foreach stage,cts grt final,$(foreach corner,SS FF,$(TILE_REPORTS)/$(stage)_timing_$(corner).txt))
+
+# Stage timing
+# One corner a session, on the committed constraints and the stage's parasitics. Scan enable
+# stays free, as in the flow, so that shift paths are timed too.
+tile_stage_timing = TIMING_LIBS="$(KIT_$(2)_LIBS)" LAYOUT_ODB=$(3) SDC=$(TILE_FUNC_SDC) SCAN_EN_FREE=1 RC=$(KIT_DIR)/setRC.tcl \
+  PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/tile/stage_timing.tcl > $(1:.txt=.log) 2>&1
+
+$(TILE_REPORTS)/cts_timing_%.txt: $(TILE_RESULTS)/4_1_cts.odb flow/tile/stage_timing.tcl $(TILE_FUNC_SDC)
+	$(call tile_stage_timing,$@,$*,$<,placement)
+	head -6 $@
+
+$(TILE_REPORTS)/grt_timing_%.txt: $(TILE_RESULTS)/5_1_grt.odb flow/tile/stage_timing.tcl $(TILE_FUNC_SDC)
+	$(call tile_stage_timing,$@,$*,$<,$(TILE_RESULTS)/route.guide)
+	head -6 $@
+
+$(TILE_REPORTS)/final_timing_%.txt: $(TILE_RESULTS)/6_final.odb flow/tile/stage_timing.tcl $(TILE_FUNC_SDC)
+	$(call tile_stage_timing,$@,$*,$<,$(TILE_RESULTS)/6_final.spef)
+	head -6 $@
+
+# Reserved tracks and picture
+$(TILE_REPORTS)/reserved_tracks.txt: $(TILE_RESULTS)/6_final.odb scripts/check_reserved_tracks.tcl flow/tile/tracks.tcl
+	LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def REPORT=$@ $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl > $(@:.txt=.log) 2>&1
+	cat $@
+
+$(TILE_BUILD)/mlsd_tile_routed.png: $(TILE_RESULTS)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" \
+	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/common/picture.tcl > $(@:.png=.png.log) 2>&1
+	test -s $@
+
 # Equivalence
 # Both netlists against the RTL, with the scan outputs left out and scan_en held low.
 .PHONY: equiv-tile
@@ -107,6 +161,40 @@ $(TILE_BUILD)/equivalence/placed.ok: $(TILE_RESULTS)/3_place.v $(TILE_NETLIST) t
 .PHONY: early-tile
 early-tile: $(TILE_RESULTS)/3_5_place_dp.odb signoff/mlsd_tile.toml
 	signoff run signoff/mlsd_tile.toml --early $(<:.odb=.def)
+
+# Views for the top
+# Abstract and timing views come from one stage of the tile's layout, its SPEF read where
+# the stage has one. Each corner's view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+TILE_VIEW_STAGE ?= 3_5_place_dp
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_ODB := $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_SDC := $(TILE_VIEWS)/mlsd_tile.views.sdc
+TILE_VIEW_TREE := $(if $(filter 1 2 3,$(firstword $(subst _, ,$(TILE_VIEW_STAGE)))),0,1)
+TILE_VIEW_LIBS_slow := $(KIT_SS_LIBS)
+TILE_VIEW_LIBS_typ := $(KIT_TT_LIBS)
+TILE_VIEW_LIBS_fast := $(KIT_FF_LIBS)
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/mlsd_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mlsd_tile_$(corner).lib)
+
+$(TILE_VIEWS)/mlsd_tile.lef: $(TILE_VIEW_ODB) flow/tile/views_lef.tcl flow/tile/tracks.tcl
+	mkdir -p $(TILE_VIEWS)
+	LAYOUT_ODB=$< VIEW_LEF=$@ $(LAYOUT_SHELL) flow/tile/views_lef.tcl > $(@:.lef=.lef.log) 2>&1 \
+	  || (tail -20 $(@:.lef=.lef.log); rm -f $@; false)
+	grep '^Views:' $(@:.lef=.lef.log)
+
+# The top derates the tile's arcs and drives its pins itself. A driving cell here would
+# count a port buffer into every arc, and a derate here would count twice.
+$(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_VIEWS)
+	grep -v -E '^\s*(set_driving_cell|set_timing_derate)\s' $< > $@
+
+$(TILE_VIEWS)/mlsd_tile_%.lib: $(TILE_VIEW_ODB) $(TILE_VIEW_SDC) flow/tile/views_timing.tcl
+	TIMING_LIBS="$(TILE_VIEW_LIBS_$*)" LAYOUT_ODB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_CLOCK_TREE=$(TILE_VIEW_TREE) \
+	  VIEW_SPEF=$(wildcard $(TILE_RESULTS)/$(TILE_VIEW_STAGE).spef) RC=$(KIT_DIR)/setRC.tcl \
+	  VIEW_LIBRARY=mlsd_tile_$* VIEW_LIB=$@ $(LAYOUT_SHELL) flow/tile/views_timing.tcl > $(@:.lib=.log) 2>&1 \
+	  || (tail -20 $(@:.lib=.log); rm -f $@; false)
 
 clean::
 	rm -rf $(TILE_BUILD)

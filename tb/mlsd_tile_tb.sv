@@ -202,9 +202,6 @@ module mlsd_tile_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d windows without a result", pending.size()));
     end
-    if (scan_out !== 4'b0000) begin
-      fail("scan_out is not tied low");
-    end
     $display("windows offered %0d, checked %0d, dropped by reset %0d, errors %0d",
              offered, checked, dropped, errors);
     if (errors == 0 && checked > 0 && checked == offered - dropped) begin

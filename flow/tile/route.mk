@@ -1,0 +1,29 @@
+# Read by the stages after placement, so that the fast corner and these settings leave the
+# placed stages as they are.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SS_LIBS)
+export FAST_LIB_FILES = $(KIT_FF_LIBS)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT)/flow/common/clock_wires.tcl
+# The skew bound keeps the port registers within 30 ps of the mean arrival, as sign-off asks,
+# and the slew aim in ps is sign-off's limit at the typical corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+# Port delays count from the tree's mean arrival, so the constraints are read again once the
+# tree stands, and timing is repaired in the hook that does it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/common/clock_tree.tcl
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 10                # ps
+export HOLD_SLACK_MARGIN = 10                 # ps, some of which the top's flat timing takes
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/common/final_spef.tcl
