@@ -166,7 +166,7 @@ early-tile: $(TILE_RESULTS)/3_5_place_dp.odb signoff/mlsd_tile.toml
 # Abstract and timing views come from one stage of the tile's layout, its SPEF read where
 # the stage has one. Each corner's view is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
-TILE_VIEW_STAGE ?= 3_5_place_dp
+TILE_VIEW_STAGE ?= 6_final
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_ODB := $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_SDC := $(TILE_VIEWS)/mlsd_tile.views.sdc
