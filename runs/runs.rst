@@ -65,3 +65,34 @@ has a record beside this file.
      - 23,665 synthesis, 34,610 placed
      - 97,447 die
      - ``top_placement.rst``
+   * - top-place-3
+     - ``pam4_mlsd``
+     - global placement with views of the routed tile
+     - 0 (worst +1.9)
+     - 0
+     - +21.1
+     - not run
+     - not run
+     - synthesis again on the new views
+     - 97,447 die
+     - ``top_placement.rst``
+   * - tile-route-1
+     - ``mlsd_tile``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 0 (worst +24.6 flow, +33.5 sign-off)
+     - 0
+     - +2.0 FF flow, +7.4 sign-off
+     - 0
+     - 0
+     - 29,003 and taps, filler
+     - 4,594 cells, 8,266 die
+     - ``tile_signoff.rst``
+
+Pictures
+--------
+
+The pictures beside this file are drawn by ``flow/common/picture.tcl``
+(tile) and ``flow/top/picture.tcl`` (top) from the stage's DEF, as the
+``place-tile``, ``route-tile`` and ``place-top`` targets leave them under
+``build/``, and reduced to 64 colours with ImageMagick's ``convert``
+(``make pictures`` copies them here again).

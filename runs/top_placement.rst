@@ -54,3 +54,20 @@ alone are about 12,200 cells and 3,600 flops. Placement added about
 sends to all eight tiles and 1,275 on the feeder's column registers; the
 scan-enable tree takes 922. A level register per column would cut the
 first group.
+
+Third run (top-place-3). With the views written from the routed and
+extracted tile (``TILE_VIEW_STAGE = 6_final``), synthesis and placement
+were run again. The top's own paths now meet at placement::
+
+    wns max 0.0
+    tns max 0.0
+    worst slack min 21.1
+
+    kind           endpoints  failing      worst        tns
+    spine-to-tile       1800        0      114.8        0.0
+    tile-to-spine        384        0      242.4        0.0
+    spine              17316        0        1.9        0.0
+    crossing             362        0      819.0        0.0
+
+The threshold-to-erasure path is still the worst in the spine, with
+1.9 ps to spare.
