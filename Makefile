@@ -209,3 +209,40 @@ pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_B
 	convert $(TILE_BUILD)/mlsd_tile_routed.png -colors 64 runs/mlsd_tile_routed.png
 	convert $(TOP_BUILD)/pam4_mlsd.png -colors 64 runs/pam4_mlsd_placed.png
 	convert $(TOP_BUILD)/pam4_mlsd.png -resize 1200x -colors 64 runs/pam4_mlsd_small.png
+
+# FLOORPLAN CHECKS
+# The placed tile against its floorplan and scan targets, and the check itself
+# against a top floorplan made with faults, on which it must fail.
+TILE_CHECK_ENV = CHECK_LEVEL=tile CHECK_DEF=$(1) CHECK_LEFS="$(KIT_LEFS)" \
+  CHECK_CONFIG="$(TILE_CONFIG) flow/common/kit.mk" CHECK_REPORT=$(2)
+
+.PHONY: check-tile check-bad-inputs
+check-tile: $(TILE_REPORTS)/placed_check.txt
+
+$(TILE_REPORTS)/placed_check.txt: $(TILE_RESULTS)/3_5_place_dp.odb scripts/check_floorplan.tcl
+	$(call TILE_CHECK_ENV,$(<:.odb=.def),$@) CHECK_PLACED=1 $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail -20 $(@:.txt=.log); rm -f $@; false)
+	tail -1 $@
+
+check-bad-inputs:
+	mkdir -p $(BUILD)/bad_inputs
+	! CHECK_LEVEL=top CHECK_DEF=tests/cases/floorplan/bad_top.def \
+	  CHECK_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef tests/cases/floorplan/mlsd_tile_small.lef" \
+	  CHECK_CONFIG=tests/cases/floorplan/bad_top.mk $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/bad_inputs/floorplan.log 2>&1
+	grep -E '^check_floorplan: [0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/bad_inputs/floorplan.log
+
+# CONTINUOUS INTEGRATION
+# The test command: the model's self-test and the function checks of both levels,
+# then the tile through placement with its floorplan check, equivalence and early
+# sign-off, the tile's views, and the top placed on them with its early sign-off.
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function: model
+	signoff run signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlsd_tile
+	signoff run signoff/pam4_mlsd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pam4_mlsd
+
+ci-layout:
+	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs
+	$(MAKE) route-tile views-tile
+	$(MAKE) place-top early-top
