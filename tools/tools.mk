@@ -25,3 +25,12 @@ equivalence = EQ_LIBS="$(KIT_SS_LIBS)" EQ_CLOCKS="$(6)" EQ_REMOVE="$(7)" EQ_CONS
 # SIMULATION
 # $(call bench,DESIGN_JSON,LOG_DIR): every run of the design's testbench
 bench = python3 tools/bench.py $(1) $(2)
+
+# SCAN SHIFT AND RESET SIMULATION
+# Four-state, with the flops of a netlist starting unknown. The scripts fill in the file list,
+# the testbench top and the seed.
+simulation_command = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top} --seed {seed}
+# $(call scan_shift,LEVEL,NETLIST,WORK_DIR,OPTIONS)
+scan_shift = SIMULATE="$(simulation_command)" python3 scripts/scan_shift.py $(1) $(2) $(3) $(4)
+# $(call reset_x,LEVEL,NETLIST,WORK_DIR,OPTIONS)
+reset_x = SIMULATE="$(simulation_command)" python3 scripts/reset_x.py $(1) $(2) $(3) $(4)
