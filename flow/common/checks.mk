@@ -1,0 +1,72 @@
+# SCAN SHIFT AND RESET SIMULATION
+# Both run on the final netlist of each level: the tile's routed one, and for the top the routed
+# one when it is newer than the placement, else one written from the placement. At the top the
+# tile instances run on the tile's routed netlist. Chain lengths come from the stitching logs.
+CHECK_TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+CHECK_TILE_STITCHING := $(TILE_LOGS)/3_1_place_gp_skip_io.log
+CHECK_TOP_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/3_1_place_gp_skip_io.log
+CHECK_SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+CHECK_TILE_RTL := $(TILE_SOURCES) tb/models/ICGx1_ASAP7_75t_L.v
+CHECK_TOP_RTL := $(TOP_SOURCES) $(filter-out rtl/mlsd_pkg.sv rtl/clock_gate.sv,$(TILE_SOURCES)) \
+  tb/models/ICGx1_ASAP7_75t_L.v $(CHECK_SRAM_MODELS)
+CHECK_SCRIPTS := scripts/scan_shift.py scripts/reset_x.py tb/scan_shift_tb.sv tb/reset_x_tb.sv
+SCAN_TILE_BUILD := $(BUILD)/scan_tile
+SCAN_TOP_BUILD := $(BUILD)/scan_top
+RESETX_TILE_BUILD := $(BUILD)/resetx_tile
+RESETX_TOP_BUILD := $(BUILD)/resetx_top
+
+# Shell lines that set $netlist to the top's latest netlist. The top's build folder is only read.
+# $(call top_netlist,WORK_DIR)
+top_netlist = mkdir -p $(1); \
+  if [ $(TOP_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then netlist=$(TOP_RESULTS)/6_final.v; \
+  else netlist=$(1)/pam4_mlsd_placed.v; \
+    LAYOUT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb NETLIST=$$netlist PHYSICAL_CELLS="TAPCELL*" \
+      $(LAYOUT_SHELL) flow/common/write_netlist.tcl > $$netlist.log 2>&1 || { tail -3 $$netlist.log; exit 1; }; fi; \
+  echo "top netlist: $$netlist"
+
+.PHONY: scan-tile scan-top resetx-tile resetx-top scan-bad-inputs resetx-bad-inputs
+scan-top resetx-top: THREADS := 4
+
+scan-tile: $(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHING) $(CHECK_SCRIPTS)
+	$(call scan_shift,tile,$(CHECK_TILE_NETLIST),$(SCAN_TILE_BUILD),--kit $(KIT_DIR) \
+	  --tile-report $(CHECK_TILE_STITCHING))
+
+scan-top: $(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHING) $(CHECK_TOP_STITCHING) $(CHECK_SCRIPTS)
+	$(call top_netlist,$(SCAN_TOP_BUILD)); \
+	  $(call scan_shift,top,$$netlist,$(SCAN_TOP_BUILD),--kit $(KIT_DIR) --tile-netlist $(CHECK_TILE_NETLIST) \
+	    --tile-report $(CHECK_TILE_STITCHING) --top-report $(CHECK_TOP_STITCHING) --models $(CHECK_SRAM_MODELS))
+
+resetx-tile: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
+	$(call reset_x,tile,$(CHECK_TILE_NETLIST),$(RESETX_TILE_BUILD),--kit $(KIT_DIR) --rtl $(CHECK_TILE_RTL))
+
+resetx-top: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
+	$(call top_netlist,$(RESETX_TOP_BUILD)); \
+	  $(call reset_x,top,$$netlist,$(RESETX_TOP_BUILD),--kit $(KIT_DIR) --tile-netlist $(CHECK_TILE_NETLIST) \
+	    --models $(CHECK_SRAM_MODELS) --rtl $(CHECK_TOP_RTL))
+
+# BAD INPUTS
+# Tile netlists with one scan input left open, with the scan inputs of two chains exchanged, and
+# with the reset of the det_valid flip-flop cut. Each check must fail on them.
+SCAN_BAD := $(BUILD)/scan_bad_inputs
+RESETX_BAD := $(BUILD)/resetx_bad_inputs
+
+define scan_bad_input
+	python3 scripts/scan_shift.py fault $(1) $(CHECK_TILE_NETLIST) $(SCAN_BAD)/mlsd_tile_$(1).v
+	! $(call scan_shift,tile,$(SCAN_BAD)/mlsd_tile_$(1).v,$(SCAN_BAD)/$(1),--kit $(KIT_DIR) \
+	  --tile-report $(CHECK_TILE_STITCHING)) > $(SCAN_BAD)/$(1).log
+	cat $(SCAN_BAD)/$(1).log
+	grep -Eq '^scan_shift: [0-9]+ passed, [1-9][0-9]* failed$$' $(SCAN_BAD)/$(1).log
+endef
+
+scan-bad-inputs: $(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHING) $(CHECK_SCRIPTS)
+	rm -rf $(SCAN_BAD)
+	$(call scan_bad_input,cut)
+	$(call scan_bad_input,swap)
+
+resetx-bad-inputs: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
+	rm -rf $(RESETX_BAD)
+	python3 scripts/reset_x.py fault $(CHECK_TILE_NETLIST) $(RESETX_BAD)/mlsd_tile_valid_reset.v
+	! $(call reset_x,tile,$(RESETX_BAD)/mlsd_tile_valid_reset.v,$(RESETX_BAD)/valid_reset,--kit $(KIT_DIR)) \
+	  > $(RESETX_BAD)/valid_reset.log
+	cat $(RESETX_BAD)/valid_reset.log
+	grep -Eq '^reset_x: [0-9]+ passed, [1-9][0-9]* failed$$' $(RESETX_BAD)/valid_reset.log
