@@ -115,4 +115,10 @@ show the fix; its state is given in "Status" below the table.
 Status
 ------
 
-(Filled in from the runs.)
+Every bench run named above passes bit-exactly against the reference
+model in the sign-off command's bench check (eleven runs, with the RTL
+as written). The model's self-test covers R6 and R10 as well. R2 is
+covered by the first tile synthesis (4,949 flops at OVERLAP 6, record
+``runs/tile_first_synthesis.rst``). The bench has not yet passed on the
+RTL as the mutant check reads it, so no row has been through the mutant
+check at the top level yet.

@@ -226,9 +226,15 @@ Reset of the AHB domain alone
   loaded.
 
 Transfers around resets
-  * While the AHB internal reset is active, ``ahb_hreadyout`` is low. An
-    address phase presented then is captured (these flops have no reset)
-    and served once the reset ends.
+  * While the AHB internal reset is active, ``ahb_hreadyout`` is low. This
+    departs on purpose from AHB-Lite, which has a slave drive it high in
+    reset: it holds off a transfer that the logic behind the port could not
+    yet serve. An address phase presented while ``ahb_hready`` is high is
+    captured all the same (the address flops have no reset) and served once
+    the reset ends.
+  * ``fec_valid``, ``fec_strobe``, ``ahb_hreadyout`` and ``ahb_hresp`` are
+    known (0 or 1) from the first clock edge of their domain in reset
+    onwards, even from an unknown power-up state.
   * A transfer, read or write, to a dsp-domain register, ``HIST0`` or the
     log while ``COMMIT.DSP_READY`` is 0 ends with ERROR. DSP_READY is 0
     during the dsp domain's reset and for 8 ``dsp_clk`` cycles after it, plus
