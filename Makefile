@@ -246,3 +246,6 @@ ci-layout:
 	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs
 	$(MAKE) route-tile views-tile
 	$(MAKE) place-top early-top
+
+include flow/common/signoff.mk
+include flow/common/checks.mk

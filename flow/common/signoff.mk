@@ -1,0 +1,162 @@
+# FLAT TIMING
+# The whole die in one session a mode and corner, with each tile's netlist and SPEF read under
+# its instance. The same script on the top alone, with the tile's Liberty view, gives the
+# comparison. With several corners in one session the fast corner takes slow delays, so each
+# session loads one.
+FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_VIEWS := flat liberty
+FLAT_SRAM_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+FLAT_LIBS_SS = $(KIT_SS_LIBS) $(FLAT_SRAM_LIBS)
+FLAT_LIBS_FF = $(KIT_FF_LIBS) $(FLAT_SRAM_LIBS)
+FLAT_TILE_LIB_SS = $(TILE_VIEWS)/mlsd_tile_slow.lib
+FLAT_TILE_LIB_FF = $(TILE_VIEWS)/mlsd_tile_fast.lib
+
+# Netlists and parasitics
+# By default those that the sign-off runs of both levels wrote, with the SPEF extracted for each
+# corner. FLAT_SOURCE=flow takes the layout flow's final netlist and SPEF instead.
+FLAT_SOURCE ?= signoff
+FLAT_RESULTS_mlsd_tile = $(TILE_RESULTS)
+FLAT_RESULTS_pam4_mlsd = $(TOP_RESULTS)
+flat_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
+flat_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+flat_netlist_flow = $(FLAT_RESULTS_$(1))/6_final.v
+flat_spef_flow = $(FLAT_RESULTS_$(1))/6_final.spef
+FLAT_TILE_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),mlsd_tile)
+FLAT_TOP_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),pam4_mlsd)
+FLAT_TILE_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,SS)
+FLAT_TILE_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,FF)
+FLAT_TOP_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),pam4_mlsd,SS)
+FLAT_TOP_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),pam4_mlsd,FF)
+
+# $(call flat_timing,VIEW,MODE,CORNER,SDC,REPORT[,OTHER_INPUTS])
+flat_timing = FLAT_VIEW=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) \
+  TIMING_LIBS="$(FLAT_LIBS_$(3)) $(if $(filter liberty,$(1)),$(FLAT_TILE_LIB_$(3)))" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF_$(3)) \
+  REPORT=$(5) FIGURES=$(5:.txt=.tsv) PIN_SLACKS=$(5:.txt=.pins.tsv) $(6) \
+  $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(5:.txt=.log) 2>&1
+
+# The list of inputs is written again only when it changes, so that a session runs again when
+# it would read other files, not only newer ones.
+FLAT_INPUTS := $(FLAT_BUILD)/inputs.txt
+FLAT_INPUT_NAMES = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT_TILE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner)) $(FLAT_LIBS_$(corner)) $(FLAT_TILE_LIB_$(corner)))
+
+.PHONY: flat-input-names
+flat-input-names:
+
+$(FLAT_INPUTS): flat-input-names
+	@mkdir -p $(FLAT_BUILD)
+	@printf '%s\n' $(FLAT_INPUT_NAMES) | cmp -s - $@ || printf '%s\n' $(FLAT_INPUT_NAMES) > $@
+
+# A session that finds a miss leaves its report, which the summary reads. One that ends without
+# a verdict is removed, so that it runs again.
+define flat_session
+$(FLAT_BUILD)/$(1)_$(2)_$(3).txt: scripts/flat_timing.tcl constraints/pam4_mlsd.$(2).sdc $(FLAT_INPUTS) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(3)) \
+    $(if $(filter flat,$(1)),$(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_$(3)),$(FLAT_TILE_LIB_$(3)))
+	mkdir -p $(FLAT_BUILD)
+	$$(call flat_timing,$(1),$(2),$(3),constraints/pam4_mlsd.$(2).sdc,$$@) \
+	  || grep -q '^flat_timing: FAIL' $$@ || (tail -5 $$(@:.txt=.log); rm -f $$@; false)
+	tail -1 $$@
+endef
+
+$(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_session,$(view),$(mode),$(corner))))))
+
+FLAT_SESSIONS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT_BUILD)/$(view)_$(mode)_$(corner).txt)))
+
+.PHONY: flat-timing flat-timing-bad-inputs
+flat-timing: $(FLAT_SESSIONS)
+	python3 scripts/flat_timing.py --summary $(FLAT_BUILD)/summary.txt $(FLAT_SESSIONS)
+
+# Bad inputs
+# A dsp_clk period 10% short, and a tile SPEF without 20 of its nets. Each must fail.
+FLAT_BAD := $(BUILD)/flat_bad_inputs
+
+flat-timing-bad-inputs: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_SS)
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)
+	sed -e 's/-name dsp_clk -period 1000 /-name dsp_clk -period 900 /' constraints/pam4_mlsd.func.sdc > $(FLAT_BAD)/short_period.sdc
+	grep -q -- '-name dsp_clk -period 900 ' $(FLAT_BAD)/short_period.sdc
+	! $(call flat_timing,flat,func,SS,$(FLAT_BAD)/short_period.sdc,$(FLAT_BAD)/short_period.txt)
+	grep -E '^flat_timing: FAIL: .*setup -' $(FLAT_BAD)/short_period.txt
+	awk '/^\*D_NET/ { dropped = (++count > 1000 && count <= 1020) } !dropped { print } /^\*END/ { dropped = 0 }' \
+	  $(FLAT_TILE_SPEF_SS) > $(FLAT_BAD)/tile_missing_nets.spef
+	! $(call flat_timing,flat,func,SS,constraints/pam4_mlsd.func.sdc,$(FLAT_BAD)/missing_nets.txt,\
+	  TILE_SPEF=$(FLAT_BAD)/tile_missing_nets.spef)
+	grep -E '^flat_timing: FAIL: .*unannotated' $(FLAT_BAD)/missing_nets.txt
+
+# TARGETS
+# Those of the specification that the sign-off command does not measure, from the final DEFs.
+TARGETS_BUILD := $(BUILD)/targets_check
+TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+TARGETS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+TARGETS_POWER ?= signoff/pam4_mlsd.toml
+TARGETS_PLAN ?= doc/plan.rst
+
+# $(call check_targets,POWER,REPORT)
+check_targets = python3 scripts/check_targets.py --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) \
+  --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) --power $(1) --plan $(TARGETS_PLAN) --report $(2)
+
+.PHONY: targets targets-bad-inputs
+targets:
+	mkdir -p $(TARGETS_BUILD)
+	$(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/targets.txt)
+
+# Bad input
+# One VDD feed point moved 2 um off its strap
+targets-bad-inputs:
+	mkdir -p $(TARGETS_BUILD)
+	sed -e 's/\["M9", 7.68, 22.5\]/["M9", 9.68, 22.5]/' $(TARGETS_POWER) > $(TARGETS_BUILD)/moved_point.toml
+	grep -q '"M9", 9.68, 22.5' $(TARGETS_BUILD)/moved_point.toml
+	! $(call check_targets,$(TARGETS_BUILD)/moved_point.toml,$(TARGETS_BUILD)/moved_point.txt) > $(TARGETS_BUILD)/moved_point.log
+	grep -E '^FAIL VDD feed points on the M9 straps of the routed top: .*first one off at \(9.680, 22.500\)' $(TARGETS_BUILD)/moved_point.txt
+	grep -E '^targets: [0-9]+ passed, [1-9][0-9]* failed$$' $(TARGETS_BUILD)/moved_point.txt
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the project's own
+# checks. A step that fails does not stop the rest. Each level is built by a make of its own,
+# because the top reads the tile's views only when they exist as the makefile is read.
+SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top reserved-tracks-tile reserved-tracks-top \
+  flat-timing targets scan-tile scan-top resetx-tile resetx-top
+SIGNOFF_LOGS := $(BUILD)/targets_signoff
+
+signoff_step_build-tile = $(MAKE) route-tile views-tile
+signoff_step_build-top = $(MAKE) route-top
+signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml
+signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml
+signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
+  REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
+signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
+  REPORT=$(SIGNOFF_LOGS)/reserved_tracks_top.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
+signoff_step_flat-timing = $(MAKE) flat-timing
+signoff_step_targets = $(MAKE) targets
+signoff_step_scan-tile = $(MAKE) scan-tile
+signoff_step_scan-top = $(MAKE) scan-top
+signoff_step_resetx-tile = $(MAKE) resetx-tile
+signoff_step_resetx-top = $(MAKE) resetx-top
+
+# The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
+signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
+signoff_verdict_signoff-top = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top.log
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) --no-print-directory signoff-step-$(step) \
+	  || echo '$(step) FAIL, the step could not run' >> $(SIGNOFF_LOGS)/steps.txt;)
+	@echo; echo 'make signoff:'; cat $(SIGNOFF_LOGS)/steps.txt
+	@passed=$$(grep -c ' PASS ' $(SIGNOFF_LOGS)/steps.txt); failed=$$(grep -c ' FAIL' $(SIGNOFF_LOGS)/steps.txt); \
+	  echo "signoff: $$passed passed, $$failed failed"; \
+	  test $$passed -eq $(words $(SIGNOFF_STEPS)) -a $$failed -eq 0
+
+signoff-step-%:
+	@start=$$(date +%s); status=0; \
+	  ( $(or $(signoff_step_$*),false) ) > $(SIGNOFF_LOGS)/$*.log 2>&1 || status=1; \
+	  $(if $(signoff_verdict_$*),$(signoff_verdict_$*) || status=1;) \
+	  verdict=PASS; test $$status -eq 0 || verdict=FAIL; \
+	  printf '%-22s %s %6d s  %s\n' $* $$verdict $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$*.log \
+	  | tee -a $(SIGNOFF_LOGS)/steps.txt
