@@ -37,10 +37,15 @@ module mlsd_cfg_regs #(
 
   assign staging_write = write & (write_address != COMMIT);
 
+  // Levels are written through constant selects, because Yosys turns a
+  // variable select on the left into a part-select with a negative base,
+  // which Verilator reads wrongly.
   always_comb begin
     staging_next = staging;
-    if (write_address[4] == 1'b0) begin
-      staging_next[7 * write_address[3:0] +: 7] = write_data[6:0];
+    for (int level = 0; level < 16; level++) begin
+      if (write_address == 5'(level)) begin
+        staging_next[7 * level +: 7] = write_data[6:0];
+      end
     end
     case (write_address)
       CTRL:    staging_next[113:112] = write_data[1:0];
