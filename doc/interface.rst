@@ -11,42 +11,42 @@ Top-level ports
 All ports but the AHB-Lite ones are on ``dsp_clk``. Bus bit 0 is the first
 in time wherever time order applies.
 
-===============  ===  =====  =========  ================================================================
-Port             Dir  Width  Clock      Meaning
-===============  ===  =====  =========  ================================================================
-``dsp_clk``      in   1                 detector clock, 1.0 GHz
-``dsp_rst_n``    in   1      async      dsp domain reset, active low, asserted asynchronously
-``ahb_clk``      in   1                 AHB-Lite clock, 400 MHz, asynchronous to ``dsp_clk``
-``ahb_rst_n``    in   1      async      AHB domain reset, active low, asserted asynchronously
-``eq_valid``     in   1      dsp_clk    beat valid
-``eq_sample``    in   192    dsp_clk    32 samples, 6-bit two's complement, symbol ``s`` in ``[6s+5:6s]``
-``eq_dfe``       in   64     dsp_clk    DFE decision of symbol ``s`` in ``[2s+1:2s]``, level index
-``cw_lock``      in   1      dsp_clk    FEC alignment lock
-``cw_beat``      in   7      dsp_clk    number modulo 85 of the beats that hold a codeword's first symbol
-``cw_offset``    in   5      dsp_clk    symbol index of that first symbol in its beat
-``fec_valid``    out  1      dsp_clk    output beat valid, never stalled
-``fec_strobe``   out  1      dsp_clk    aligned beat 0 of a codeword
-``fec_beat``     out  7      dsp_clk    number modulo 85 of the input beat that holds the output beat's first symbol
-``fec_data``     out  64     dsp_clk    Gray bits, bit ``2q`` left and ``2q+1`` right bit of symbol ``q``
-``fec_rel``      out  256    dsp_clk    reliability of bit ``k`` in ``[4k+3:4k]``
-``fec_erase``    out  64     dsp_clk    erasure flag of bit ``k``
-``ahb_hsel``     in   1      ahb_clk    AHB-Lite slave select
-``ahb_haddr``    in   12     ahb_clk    byte address
-``ahb_htrans``   in   2      ahb_clk    transfer type
-``ahb_hwrite``   in   1      ahb_clk    write
-``ahb_hsize``    in   3      ahb_clk    transfer size
-``ahb_hburst``   in   3      ahb_clk    burst type, not used
-``ahb_hprot``    in   4      ahb_clk    protection, not used
-``ahb_hwdata``   in   32     ahb_clk    write data
-``ahb_hready``   in   1      ahb_clk    previous transfer complete
-``ahb_hreadyout``out  1      ahb_clk    this slave's transfer complete
-``ahb_hrdata``   out  32     ahb_clk    read data
-``ahb_hresp``    out  1      ahb_clk    0 OKAY, 1 ERROR
-``scan_en``      in   1      shift      scan shift enable
-``scan_mode``    in   1      static     test mode, bypasses the reset synchronizers
-``scan_in``      in   37     shift      chain inputs: ``[31:0]`` tile chains (tile ``t`` chain ``c`` at ``4t+c``), ``[35:32]`` top dsp chains, ``[36]`` top AHB chain
-``scan_out``     out  37     shift      chain outputs, numbered as ``scan_in``
-===============  ===  =====  =========  ================================================================
+=================  ===  =====  =========  ================================================================
+Port               Dir  Width  Clock      Meaning
+=================  ===  =====  =========  ================================================================
+``dsp_clk``        in   1                 detector clock, 1.0 GHz
+``dsp_rst_n``      in   1      async      dsp domain reset, active low, asserted asynchronously
+``ahb_clk``        in   1                 AHB-Lite clock, 400 MHz, asynchronous to ``dsp_clk``
+``ahb_rst_n``      in   1      async      AHB domain reset, active low, asserted asynchronously
+``eq_valid``       in   1      dsp_clk    beat valid
+``eq_sample``      in   192    dsp_clk    32 samples, 6-bit two's complement, symbol ``s`` in ``[6s+5:6s]``
+``eq_dfe``         in   64     dsp_clk    DFE decision of symbol ``s`` in ``[2s+1:2s]``, level index
+``cw_lock``        in   1      dsp_clk    FEC alignment lock
+``cw_beat``        in   7      dsp_clk    number modulo 85 of the beats that hold a codeword's first symbol
+``cw_offset``      in   5      dsp_clk    symbol index of that first symbol in its beat
+``fec_valid``      out  1      dsp_clk    output beat valid, never stalled
+``fec_strobe``     out  1      dsp_clk    aligned beat 0 of a codeword
+``fec_beat``       out  7      dsp_clk    number modulo 85 of the input beat that holds the output beat's first symbol
+``fec_data``       out  64     dsp_clk    Gray bits, bit ``2q`` left and ``2q+1`` right bit of symbol ``q``
+``fec_rel``        out  256    dsp_clk    reliability of bit ``k`` in ``[4k+3:4k]``
+``fec_erase``      out  64     dsp_clk    erasure flag of bit ``k``
+``ahb_hsel``       in   1      ahb_clk    AHB-Lite slave select
+``ahb_haddr``      in   12     ahb_clk    byte address
+``ahb_htrans``     in   2      ahb_clk    transfer type
+``ahb_hwrite``     in   1      ahb_clk    write
+``ahb_hsize``      in   3      ahb_clk    transfer size
+``ahb_hburst``     in   3      ahb_clk    burst type, not used
+``ahb_hprot``      in   4      ahb_clk    protection, not used
+``ahb_hwdata``     in   32     ahb_clk    write data
+``ahb_hready``     in   1      ahb_clk    previous transfer complete
+``ahb_hreadyout``  out  1      ahb_clk    this slave's transfer complete
+``ahb_hrdata``     out  32     ahb_clk    read data
+``ahb_hresp``      out  1      ahb_clk    0 OKAY, 1 ERROR
+``scan_en``        in   1      shift      scan shift enable
+``scan_mode``      in   1      static     test mode, bypasses the reset synchronizers
+``scan_in``        in   37     shift      chain inputs: ``[31:0]`` tile chains (tile ``t`` chain ``c`` at ``4t+c``), ``[35:32]`` top dsp chains, ``[36]`` top AHB chain
+``scan_out``       out  37     shift      chain outputs, numbered as ``scan_in``
+=================  ===  =====  =========  ================================================================
 
 Samples, DFE decisions and ``cw_`` values are taken only in cycles with
 ``eq_valid`` high, and only while a beat can be accepted (see

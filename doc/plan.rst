@@ -278,9 +278,134 @@ use. The next codeword cannot complete before the previous one has left.
 Clocks and resets
 -----------------
 
-(To be completed.)
+``dsp_clk`` (1.0 GHz, timed at SS, 0.63 V, 100 C) clocks the tiles, the
+spine and the SRAMs. ``ahb_clk`` (400 MHz) clocks the AHB-Lite slave and
+its registers, and has no phase relation to ``dsp_clk``. In scan shift both
+clock ports carry the 100 MHz shift clock, and no chain mixes the domains.
 
-Floorplan, power and test
--------------------------
+Both resets assert asynchronously and release through a two-flop reset
+synchronizer in their own domain; ``scan_mode`` bypasses the synchronizers.
+Every other flop has a synchronous reset or none, because ASAP7's scan
+flops have no asynchronous reset. The address-phase flops of the AHB slave
+have no reset, so that a transfer presented during the internal reset is
+kept and served once it ends.
 
-(To be completed.)
+Signals cross between the domains only through these structures:
+
+=============================================  ====================================================
+Crossing                                       Structure
+=============================================  ====================================================
+configuration request, acknowledge             level handshake, each into a two-flop synchronizer
+read request, acknowledge                      level handshake, each into a two-flop synchronizer
+dsp ready level                                two-flop synchronizer
+commit copy (125 bits) to the dsp side         held while the request is high, taken once the
+                                               synchronized request is seen
+read address to the dsp side                   held with the request, taken as the configuration
+read word (182 bits) to the AHB side           held while the acknowledge is high, taken once the
+                                               synchronized acknowledge is seen
+=============================================  ====================================================
+
+The synchronizers have no reset, so each tracks its input while the other
+domain is in reset. Every crossing path is bounded to one ``dsp_clk``
+period with ``set_max_delay -ignore_clock_latency``, and its hold check is
+removed with ``set_false_path -hold``.
+
+Every pipeline stage's registers sit behind a clock gate (the kit's ICG
+cell in the ``clock_gate`` wrapper) enabled by the stage's valid OR its
+synchronous reset, so that the reset reaches every gated register. The
+gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Both levels are placed on floorplans derived from the data flow by the
+layout scripts; the figures below are what those scripts compute for the
+present netlists.
+
+Tile
+~~~~
+
+The tile's core is sized from its synthesized cell area with every flop
+at its scan twin's size, 4,174 um2, at 54% utilization, and is 2:1. The
+die is 128.576 x 64.288 um and the core 126.414 x 62.100 um, four rows
+(1.08 um) inside. Its height is an odd number of half M6 pitches, so the
+M6 tracks map onto themselves when the tile is mirrored. After the clock
+tree and hold repair the standard cells fill 58.5% of the core.
+
+All 276 signal pins are on M5 along the north edge, which faces the spine
+in the south row: the level inputs at both ends, then the window samples in
+symbol order, each core symbol's DFE decision and results beside its
+sample, and the clock, reset and ``scan_en`` between core symbols 1 and 2.
+The tile routes on M1 to M6. Every third M6 track (335 tracks at a 0.192 um
+pitch, the first 0.080 um from both edges) carries a routing blockage and
+is left to the top; the tile's M6 supply straps sit in pairs on the free
+tracks between them.
+
+Top
+~~~
+
+Two rows of four tiles flank the spine. Column ``c`` holds tile ``2c`` in
+the north row, mirrored (MX), and tile ``2c + 1`` in the south row, so
+symbol order runs west to east and every tile's pins face the spine.
+
+=====================================  =====================================
+Item                                   Size or place (um)
+=====================================  =====================================
+die                                    569.268 x 171.180
+core                                   1.08 inside the die
+tile rows (lower edges)                y = 1.152 (south), 105.792 (north)
+tile columns (west edges)              x = 18.144, 152.928, 287.712, 422.496
+channels between tiles                 6.208
+spine height                           40.352
+west and east strips (ports, logic)    17.06 wide
+buffer SRAMs, upright, pins west       x = 490.264 to 542.712, pitch 13.112
+log SRAM, R90                          (263.952, 73.44)
+=====================================  =====================================
+
+The spine's height is set by the five buffer SRAMs (33.6 um) and a 3.3 um
+strip above and below them for the 384 wires that cross the first SRAM
+column; the 545 wires across the spine's middle need only 11.5 um once the
+tiles' reserved M6 tracks are counted. The channels take the south edge's
+190 wires north on M3, M5 and M7. ``eq_*`` pins are on the west edge in
+symbol order, ``fec_*`` on the east edge bit by bit, and ``cw_*``, AHB,
+scan, clocks and resets on the south edge, the clocks at its middle. The
+top routes signals on M2 to M7; M8 and M9 carry power only. Over a tile,
+the top's M6 wires may use only the tracks that the tile left free.
+
+Power
+-----
+
+The tiles' grid ends in M6 straps. The top adds M1 and M2 rails and M5 and
+M6 straps in the spine and the strips, M7 straps (0.544 um wide, 10.8 um
+pitch) that join the tiles' M6 straps, and an M8 and M9 mesh (1.6 um wide,
+10.8 um pitch) over the whole die. The buffer SRAMs are joined by M5 straps
+and the log SRAM's vertical M4 pins by stacked vias to M6.
+
+Static IR drop is held to 3% of the supply per rail: 1.0% inside a tile and
+2.0% for the top, from the feed points on the M9 straps. The feed points
+stand for 16 um bumps in an array per rail; each bump feeds every M9 strap
+of its rail under it at three points along the strap:
+
+======  ===========  ===========  ===========  ===========  ========  ==================
+Rail    First x, um  First y, um  Pitch x, um  Pitch y, um  Bump, um  Points along y, um
+======  ===========  ===========  ===========  ===========  ========  ==================
+VDD     7.68         28.5         54.0         57.1         16        -6, 0, 6
+VSS     37.48        28.5         54.0         57.1         16        -6, 0, 6
+======  ===========  ===========  ===========  ===========  ========  ==================
+
+For IR drop each two-port SRAM is taken as 2.0 mW and the log SRAM as
+1.5 mW. The SRAMs have typical-only timing views, so every SRAM timing
+figure is an estimate.
+
+Threshold voltage and test
+--------------------------
+
+Logic is LVT, with SLVT only where timing needs it, at most 32% of the
+cells of each level.
+
+Full scan: each tile has four chains, passed straight to top ports, and the
+top adds four chains in the dsp domain and one in the AHB domain, 37 in all.
+Flops are swapped for scan flops after the floorplan and chains are
+stitched by location after a first global placement. The reset
+synchronizers stay out of the chains, and no chain ends on a synchronizer's
+first stage.
