@@ -1,0 +1,107 @@
+{
+  "top": "pam4_mlsd",
+  "files": [
+    "rtl/mlsd_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/mlsd_ahb_slave.sv",
+    "rtl/mlsd_burst.sv",
+    "rtl/mlsd_cfg_load.sv",
+    "rtl/mlsd_cfg_regs.sv",
+    "rtl/mlsd_control.sv",
+    "rtl/mlsd_cwbuf.sv",
+    "rtl/mlsd_feeder.sv",
+    "rtl/mlsd_feeder_delay.sv",
+    "rtl/mlsd_input.sv",
+    "rtl/mlsd_log.sv",
+    "rtl/mlsd_output.sv",
+    "rtl/mlsd_read_ahb.sv",
+    "rtl/mlsd_read_dsp.sv",
+    "rtl/mlsd_realign.sv",
+    "rtl/mlsd_realign_hist.sv",
+    "rtl/mlsd_threshold.sv",
+    "rtl/mlsd_tile.sv",
+    "rtl/mlsd_tile_acs.sv",
+    "rtl/mlsd_tile_branch.sv",
+    "rtl/mlsd_tile_levels.sv",
+    "rtl/mlsd_tile_soft.sv",
+    "rtl/mlsd_tile_trellis.sv",
+    "rtl/pam4_mlsd.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sync_2ff.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "dsp_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ahb_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pam4_mlsd_tb",
+    "files": [
+      "tb/pam4_mlsd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lock",
+      "+test=commit",
+      "+test=dsp_reset",
+      "+test=ahb_reset",
+      "+test=overflow",
+      "+test=gaps",
+      "+test=hist",
+      "+test=log",
+      "+test=params",
+      "+test=gray"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mlsd.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "mlsd_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/pam4_mlsd.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
