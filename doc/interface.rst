@@ -96,7 +96,7 @@ Registers
 
 Word accesses only; a narrower access is served as a word access. Writes to
 read-only or unmapped addresses are ignored, and unmapped addresses read 0,
-with an OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+with an OKAY response. Bits that no field names read 0. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
 Configuration registers are a staging copy on the AHB side. They take effect
 only through a commit.
@@ -162,7 +162,9 @@ while no handshake is open.
 
 The dsp domain loads a configuration whole, at the input stage. A load
 waits until the beat tagged by the previous load has reached the realigner,
-because the tiles keep only two level banks. The next accepted beat is the
+because the tiles keep only two level banks. A load that comes before any
+beat has been accepted under the previous one replaces it at once, and the
+same beat is then the first under the new configuration. The next accepted beat is the
 first beat under the new configuration, and ``CFG_BEAT`` gives its number.
 
 Burst log

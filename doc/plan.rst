@@ -241,7 +241,9 @@ Pipeline and latency
 --------------------
 
 Let ``a(n)`` be the cycle in which beat ``n`` is on the ``eq_`` ports with
-``eq_valid`` high. A beat is launched into the tiles once its successor has
+``eq_valid`` high, counted in rising edges of ``dsp_clk``; the stage table
+counts the cycles that the beat which completes a record spends in each
+stage. A beat is launched into the tiles once its successor has
 been accepted, and its record is written once the tiles' results for the
 beat after it have reached the realigner. Every record, pass-through or
 aligned, whose first symbol lies in beat ``n`` is written to the buffer in
@@ -258,7 +260,7 @@ trellis steps, three soft-output stages, output register   ``OVERLAP + 9`` = 15
 spine capture                                              1
 burst marking and Gray mapping                             1
 realigner: rotation, merge, record write                   3
-total from ``a(n+1)`` to the write, ``K_W``                23 (``OVERLAP + 17``)
+``K_W``, from ``a(n+2)`` to the write                      23 (``OVERLAP + 17``)
 =========================================================  ===========================
 
 The latency of beat ``n``, from the ports to the write of the last record
