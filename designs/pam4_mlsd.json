@@ -79,7 +79,8 @@
       "+test=hist",
       "+test=log",
       "+test=params",
-      "+test=gray"
+      "+test=gray",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

@@ -641,6 +641,75 @@ def case_params():
     return case
 
 
+def edge_erase_limit(bins, below):
+    """E on the edge of the threshold compare.
+
+    Takes the highest bin whose running count is at most 30 and returns that count, less
+    one if below is set, so that one RS symbol more or less at or under that bin moves T.
+    """
+    count = 0
+    limit = 0
+    for value in bins:
+        count += value
+        if count > 30:
+            break
+        limit = count
+    return max(0, limit - int(below))
+
+
+def case_stress():
+    case = Case(seed=22, sigma=1.4)
+    rng = random.Random(23)
+    acquire = (4, 13)
+    frame = acquire[0] + 85
+    noisy = 8
+    switches = []
+
+    # NOISY SECTION
+    # A load shortly before each codeword start gives every codeword its own B, S and E.
+    # The level sets alternate, so that every load writes levels other than the ones in use.
+    level_sets = (LEVELS, LEVELS_D)
+    case.add_config(config(LEVELS, burst=2, shift=1))
+    seg = case.segment(case.configs[0])
+    seg.acquire.append(acquire)
+    for n in range(1, noisy):
+        cfg = config(level_sets[n % 2], burst=n % 3 + 1, shift=(n + 1) % 3 + 1, log_arm=0)
+        case.add_config(cfg)
+        switches.append((frame + 85 * n - 6, cfg))
+    case.beats(seg, frame + 85 * noisy - 6)
+
+    # EXTREME SECTION
+    # Every level of a set sits in one 24-wide band at an end of the range and every sample
+    # at the other end, so that branch metrics of 56 to 95 carry the path metrics past the
+    # 9-bit wrap within a window.
+    start = len(seg.beats)
+    extreme = 6 + 85 + 2 + 3
+    for index in range(7):
+        high = index % 2 == 1
+        levels = [rng.randint(40, 63) if high else rng.randint(-64, -41) for _ in range(16)]
+        cfg = config(levels, erase=rng.randint(0, 30), log_arm=0)
+        case.add_config(cfg)
+        switches.append((start + 12 * index, cfg))
+    for k in range(extreme):
+        high = min(k // 12, 6) % 2 == 1
+        samples = [rng.randint(-32, -16) if high else rng.randint(16, 31) for _ in range(32)]
+        dfe = [rng.randrange(4) for _ in range(32)]
+        seg.beats.append([samples, dfe, case.rate.idle_before()])
+
+    for beat, cfg in switches:
+        case.mark(seg, beat, CTRL_HOLD)
+        seg.loads[beat] = cfg
+
+    # E from each noisy codeword's own histogram, alternately just under and on the edge
+    snapshots = run_segment(seg)["snapshots"]
+    assert len(snapshots) == noisy + 1
+    owners = [case.configs[0]] + [cfg for _, cfg in switches[:noisy - 1]]
+    for n, cfg in enumerate(owners):
+        cfg.erase_max = edge_erase_limit(snapshots[n][2], n % 2 == 0)
+    case.params = {0: len(switches)}
+    return case
+
+
 GRAY_SAMPLES = (-24, -8, 8, 24)
 GRAY_PATTERN = (1, 3, 3, 1, 3, 3, 3, 3, 1, 1, 1, 1, 3, 1, 1, 3,
                 1, 3, 1, 3, 3, 1, 3, 1, 1, 1, 3, 3, 3, 3, 1, 1)
@@ -670,6 +739,7 @@ CASES = {
     "log": case_log,
     "params": case_params,
     "gray": case_gray,
+    "stress": case_stress,
 }
 
 

@@ -18,7 +18,7 @@ module pam4_mlsd_tb;
   localparam int MAX_SNAPSHOTS = 64;
   localparam int MAX_STATUS = 64;
   localparam int MAX_HOLDS = 16;
-  localparam int MAX_CONFIGS = 8;
+  localparam int MAX_CONFIGS = 16;
   localparam int CONFIG_WORDS = 19;
   localparam real AHB_HALF = 1.25;
   localparam real WATCHDOG_NS = 20000.0;
@@ -1513,7 +1513,8 @@ module pam4_mlsd_tb;
       "dsp_reset": test_dsp_reset();
       "ahb_reset": test_ahb_reset();
       "log":       test_log();
-      "params":    test_params();
+      "params",
+      "stress":    test_params();
       "gaps":      test_gaps();
       "hist":      test_hist();
       "gray":      test_registers();
