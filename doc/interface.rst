@@ -164,7 +164,9 @@ The dsp domain loads a configuration whole, at the input stage. A load
 waits until the beat tagged by the previous load has reached the realigner,
 because the tiles keep only two level banks. A load that comes before any
 beat has been accepted under the previous one replaces it at once, and the
-same beat is then the first under the new configuration. The next accepted beat is the
+same beat is then the first under the new configuration. A load writes
+only the level bank that its tagged beat will use, and leaves the other
+bank intact for the beats still in flight. The next accepted beat is the
 first beat under the new configuration, and ``CFG_BEAT`` gives its number.
 
 Burst log
