@@ -17,7 +17,8 @@ export SCAN_EN_FREE = 1
 # estimate of its outline stands in, with no timing view
 export TILE_LEF ?= $(PROJECT_ROOT)/build/top/mlsd_tile_estimate.lef
 export TILE_SLOW_LIB ?=
-SRAM_VIEWS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export BUFFER_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_VIEWS = $(BUFFER_SRAM_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LEFS = $(SRAM_VIEWS) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_SLOW_LIB)

@@ -93,7 +93,30 @@ set logs [instances_of fakeram_256x64]
 if {[llength $logs] != 1} {
   error "macros: expected 1 instance of fakeram_256x64, found [llength $logs]"
 }
-place_macro -macro_name [lindex $logs 0] -location [list $log_x $log_y] -orientation R90 -exact
+place_macro -macro_name [lindex $logs 0] -location [list $log_x $log_y] -orientation MY -exact
+
+# SRAM PINS ON TRACKS
+# The router reaches an SRAM pin only along a track of the pin's layer
+foreach name [concat $buffers $logs] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set tracks [$grid getGridX]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[lsearch -integer -sorted $tracks $centre] < 0} {
+      error "macros: pin [[$iterm getMTerm] getName] of $name lies off the [$layer getName] tracks"
+    }
+  }
+}
+puts "macros: the signal pins of [llength [concat $buffers $logs]] SRAMs lie on their layers' tracks"
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

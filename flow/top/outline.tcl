@@ -20,9 +20,7 @@ proc pitch_of {layer_name} {
 # MACROS
 lassign [master_size mlsd_tile] tile_width tile_height
 lassign [master_size fakeregfile_128x64] buffer_width buffer_height
-lassign [master_size fakeram_256x64] log_upright_width log_upright_height
-set log_width $log_upright_height             ;# turned R90
-set log_height $log_upright_width
+lassign [master_size fakeram_256x64] log_width log_height
 
 # GRIDS
 set tech [[ord::get_db] getTech]
@@ -65,7 +63,12 @@ set spine_for_sram [expr {$buffer_height + 2 * $sram_strip}]
 set middle_wires 545
 set over_rows [expr {2 * floor($tile_height / $reserved_pitch) * $usable}]
 set spine_for_middle [expr {max(0.0, $middle_wires - $over_rows) / $horizontal_per_um}]
-set spine_height [expr {max($spine_for_sram, $spine_for_middle)}]
+
+# The log SRAM stands upright across the spine, with a row above and below
+# it. Its pins are on M4, which runs along x, so the router reaches them only
+# on an edge that runs along y.
+set spine_for_log [expr {$log_height + 2 * $row_height}]
+set spine_height [expr {max($spine_for_sram, $spine_for_middle, $spine_for_log)}]
 
 # CHANNELS
 # Channels between tiles hold no cells. The middle one carries the south
@@ -82,7 +85,6 @@ set row_halo_y $row_height
 # Buffer SRAM pins face west into a channel that takes the 144 write and
 # read wires of one column, and the hold buffers on its inputs
 set buffer_channel [snap_up [expr {144 / $vertical_per_um}] $tile_x_grid]
-set log_channel [snap_up [expr {137 / $vertical_per_um}] $row_height]
 
 # Input registers (west) and readout logic (east) sit in full-height strips.
 # Rows narrower than 14 um beside a macro get no tap cells, which sets their
@@ -126,19 +128,21 @@ set die_width [expr {$core_x1 + $core_x0}]
 set die_height [expr {$core_y1 + $core_y0}]
 
 # SRAM POSITIONS
+# Each SRAM's pins lie one track offset above multiples of the M4 pitch from
+# its origin, as the platform's M4 tracks do from the die's, so the origins
+# are put on multiples of the M4 pitch.
 # Five buffer columns at the east end of the spine, each behind its pin channel
 set buffer_pitch [expr {$buffer_channel + $buffer_width}]
 set buffer_x0 [expr {$rows_right - 5 * $buffer_pitch + $buffer_channel}]
-set buffer_y [expr {[snap_up [expr {($spine_y0 + $spine_y1 - $buffer_height) / 2 - $core_y0}] $row_height] + $core_y0}]
+set buffer_y [snap_up [expr {($spine_y0 + $spine_y1 - $buffer_height) / 2}] $m4_pitch]
 
-# Log SRAM turned R90 across the middle channel, its pins facing south over
-# the AHB logic; two thirds of the free spine height stay above it
-set middle_x [expr {([lindex $column_x 1] + $tile_width + [lindex $column_x 2]) / 2}]
-set log_x [snap_up [expr {$middle_x - $log_width / 2}] $tile_x_grid]
-set log_free [expr {$spine_height - $log_height}]
-set log_y [expr {[snap_up [expr {$spine_y0 + max($log_channel, $log_free / 3) - $core_y0}] $row_height] + $core_y0}]
+# Log SRAM upright at the east end of the west column, its pins facing east
+# (MY). Only M6 passes over it, and the spine carries least there: about 500
+# horizontal nets against over 1,000 at the middle in a first global route.
+set log_x [expr {floor(([lindex $column_x 0] + $tile_width - $log_width) / $tile_x_grid + 1e-6) * $tile_x_grid}]
+set log_y [snap_up [expr {($spine_y0 + $spine_y1 - $log_height) / 2}] $m4_pitch]
 
-foreach name {tile_width tile_height spine_height spine_for_sram spine_for_middle channel buffer_channel
-              log_channel strip_width die_width die_height} {
+foreach name {tile_width tile_height spine_height spine_for_sram spine_for_middle spine_for_log channel
+              buffer_channel strip_width die_width die_height} {
   puts [format "outline: %-18s %8.3f um" $name [set $name]]
 }

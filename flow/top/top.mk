@@ -18,12 +18,29 @@ TOP_SETTINGS := $(TOP_CONFIG) flow/top/top.mk flow/common/kit.mk $(TOP_BUILD)/ou
 # else an outline estimated from its synthesized netlist and no timing view
 TILE_VIEW_LEF ?= $(TILE_BUILD)/views/mlsd_tile.lef
 TILE_VIEW_SLOW_LIB ?= $(TILE_BUILD)/views/mlsd_tile_slow.lib
-TOP_TILE_LEF := $(if $(wildcard $(TILE_VIEW_LEF)),$(TILE_VIEW_LEF),$(TOP_BUILD)/mlsd_tile_estimate.lef)
+TOP_TILE_LEF := $(if $(wildcard $(TILE_VIEW_LEF)),$(TOP_BUILD)/mlsd_tile.lef,$(TOP_BUILD)/mlsd_tile_estimate.lef)
 TOP_TILE_LIB := $(wildcard $(TILE_VIEW_SLOW_LIB))
-TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+TOP_BUFFER_SRAM_LEF := $(TOP_BUILD)/fakeregfile_128x64.lef
+TOP_MACRO_LEFS := $(TOP_BUFFER_SRAM_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 TOP_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib $(TOP_TILE_LIB)
 TOP_LAYOUT_VARS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TOP_TILE_LIB)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
+  BUFFER_SRAM_LEF=$(abspath $(TOP_BUFFER_SRAM_LEF)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
+
+# The tile's abstract as the top reads it, with the cuts of its routed layout in its pins
+TILE_VIEW_DEF ?= $(TILE_RESULTS)/6_final.def
+$(TOP_BUILD)/mlsd_tile.lef: $(TILE_VIEW_LEF) $(TILE_VIEW_DEF) flow/top/tile_abstract.tcl
+	mkdir -p $(TOP_BUILD)
+	LEFS="$(KIT_LEFS)" TILE_DEF=$(TILE_VIEW_DEF) TILE_VIEW_LEF=$< TOP_TILE_LEF=$@ \
+	  $(LAYOUT_SHELL) flow/top/tile_abstract.tcl > $(@:.lef=.lef.log) 2>&1 || (tail -5 $(@:.lef=.lef.log); rm -f $@; false)
+	grep '^Tile abstract:' $(@:.lef=.lef.log)
+
+# The kit's buffer SRAM leaves M4 open for 0.1 um inside its pin edge, where its own M4 supply
+# pins begin. The router reached pins through that strip and shorted to them, so the top reads
+# the SRAM with M4 closed up to its edge, as the log SRAM's view has it.
+$(TOP_BUFFER_SRAM_LEF): $(KIT_DIR)/lef/fakeregfile_128x64.lef
+	mkdir -p $(TOP_BUILD)
+	sed -e '/^  OBS/,/^  END/ { /LAYER M4/,/RECT/ s/RECT 0\.1 0 /RECT 0 0 / }' $< > $@
+	awk '/^  OBS/,/^  END/' $@ | grep -A1 'LAYER M4' | grep -q 'RECT 0 0 ' || (rm -f $@; false)
 
 $(TOP_BUILD)/mlsd_tile_estimate.lef: $(TILE_NETLIST) flow/top/tile_estimate.tcl \
     $(addprefix flow/tile/,outline.tcl pins.tcl tracks.tcl) flow/common/scan.tcl
@@ -110,6 +127,94 @@ $(TOP_REPORTS)/placed_timing.txt: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/place
 	sed -n '1,/^crossing/p' $@
 
 $(TOP_BUILD)/pam4_mlsd.png: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" \
+	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/top/picture.tcl > $(@:.png=.png.log) 2>&1
+	test -s $@
+
+# STAGES AFTER PLACEMENT
+# These read route.mk, which adds the fast corner, the tree, the router and the tile's GDS.
+TOP_ROUTE_CONFIG := flow/top/route.mk
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_ROUTE_CONFIG)
+TILE_VIEW_FAST_LIB ?= $(TILE_BUILD)/views/mlsd_tile_fast.lib
+TILE_GDS := $(TILE_RESULTS)/6_final.gds
+SRAM_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+TOP_ROUTE_VARS := $(TOP_LAYOUT_VARS) TILE_FAST_LIB=$(abspath $(TILE_VIEW_FAST_LIB)) TILE_GDS=$(abspath $(TILE_GDS))
+
+define top_route_stage
+$(TOP_RESULTS)/$(1).odb: $(addprefix $(TOP_RESULTS)/,$(2)) $(3) $(TOP_ROUTE_SETTINGS)
+	$$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) $(4))
+	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
+endef
+
+$(eval $(call top_route_stage,4_1_cts,3_5_place_dp.odb,$(TOP_FUNC_SDC) $(TILE_VIEW_FAST_LIB) \
+  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
+$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl,do-5_1_grt))
+$(eval $(call top_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
+$(eval $(call top_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call top_route_stage,6_1_fill,5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc))
+$(eval $(call top_route_stage,6_final,6_1_fill.odb,flow/top/final_layers.tcl flow/common/final_spef.tcl,do-6_final.sdc do-6_report))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_GDS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) do-gds)
+
+# ECO
+# A scripted change of the routed database, which the flow's own final report and GDS finish
+# as the variant eco. Sign-off reads this variant.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/eco
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/global_route.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	LAYOUT_ODB=$< ECO_ODB=$@ ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/eco_drc.rpt \
+	  $(LAYOUT_SHELL) flow/top/eco.tcl > $(TOP_ECO_REPORTS)/eco.log 2>&1 || (tail -20 $(TOP_ECO_REPORTS)/eco.log; rm -f $@; false)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+	grep -h '^ECO:\|Number of violations' $(TOP_ECO_REPORTS)/eco.log | tail -3
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/top/final_layers.tcl flow/common/final_spef.tcl \
+    $(TOP_ROUTE_SETTINGS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TILE_GDS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=eco do-gds)
+
+.PHONY: route-top
+route-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_REPORTS)/reserved_tracks.txt $(TOP_BUILD)/pam4_mlsd_routed.png \
+  $(foreach stage,cts grt final eco,$(foreach corner,SS FF,$(TOP_REPORTS)/$(stage)_timing_$(corner).txt))
+
+# Stage timing
+# One corner a session, each with the tile's view of that corner.
+TOP_TIMING_LIBS_SS = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)
+TOP_TIMING_LIBS_FF = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)
+top_stage_timing = TIMING_LIBS="$(TOP_TIMING_LIBS_$(2))" LAYOUT_ODB=$(3) SDC=$(TOP_FUNC_SDC) SCAN_EN_FREE=1 \
+  RC=$(KIT_DIR)/setRC.tcl PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/top/stage_timing.tcl > $(1:.txt=.log) 2>&1 \
+  || (tail -5 $(1:.txt=.log); rm -f $(1); false)
+TOP_STAGE_TIMING_SCRIPTS := flow/top/stage_timing.tcl flow/tile/stage_timing.tcl $(TOP_FUNC_SDC)
+
+$(TOP_REPORTS)/cts_timing_%.txt: $(TOP_RESULTS)/4_1_cts.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,placement)
+	head -6 $@
+
+$(TOP_REPORTS)/grt_timing_%.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,$(TOP_RESULTS)/route.guide)
+	head -6 $@
+
+$(TOP_REPORTS)/final_timing_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,$(TOP_RESULTS)/6_final.spef)
+	head -6 $@
+
+$(TOP_REPORTS)/eco_timing_%.txt: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,$(TOP_ECO_RESULTS)/6_final.spef)
+	head -6 $@
+
+# Reserved tracks and picture, on the database that sign-off reads
+$(TOP_REPORTS)/reserved_tracks.txt: $(TOP_ECO_RESULTS)/6_final.odb scripts/check_reserved_tracks.tcl flow/tile/tracks.tcl $(TOP_TILE_LEF)
+	LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(<:.odb=.def) TILE_MASTER=mlsd_tile REPORT=$@ \
+	  $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); false)
+	tail -3 $@
+
+$(TOP_BUILD)/pam4_mlsd_routed.png: $(TOP_ECO_RESULTS)/6_final.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" \
 	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/top/picture.tcl > $(@:.png=.png.log) 2>&1
 	test -s $@

@@ -1,4 +1,4 @@
-# Made from the routed top's DEF: u_tile_1 as placed, the M6 wire of net scan_in[2] over it as routed, and a copy of that wire moved one M6 track north, off the tracks the tile leaves free.
+# Made from a routed top's DEF: u_tile_1 as placed, an M6 wire of net scan_in[2] over it as routed, and a copy of that wire moved one M6 track north, off the tracks the tile leaves free.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,31 @@
+# Read by the stages after placement, so that the fast corner and these settings leave the
+# placed stages as they are.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CORNERS
+# Each corner reads the tile's own view of that corner. The SRAMs have a typical view only.
+export TILE_FAST_LIB ?= $(PROJECT_ROOT)/build/tile/views/mlsd_tile_fast.lib
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_FAST_LIB)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 10                # ps
+export HOLD_SLACK_MARGIN = 10                 # ps
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# FINISH
+export TILE_GDS ?= $(PROJECT_ROOT)/build/tile/results/asap7/mlsd_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_spef.tcl
