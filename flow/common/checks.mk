@@ -15,10 +15,13 @@ SCAN_TOP_BUILD := $(BUILD)/scan_top
 RESETX_TILE_BUILD := $(BUILD)/resetx_tile
 RESETX_TOP_BUILD := $(BUILD)/resetx_top
 
-# Shell lines that set $netlist to the top's latest netlist. The top's build folder is only read.
+# Shell lines that set $netlist to the top's latest netlist: the signed-off one after the ECO,
+# else the routed one, else one written from the placement. The top's build folder is only read.
 # $(call top_netlist,WORK_DIR)
 top_netlist = mkdir -p $(1); \
-  if [ $(TOP_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then netlist=$(TOP_RESULTS)/6_final.v; \
+  if [ -f $(TOP_ECO_RESULTS)/6_final.v ] && [ $(TOP_ECO_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then \
+    netlist=$(TOP_ECO_RESULTS)/6_final.v; \
+  elif [ $(TOP_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then netlist=$(TOP_RESULTS)/6_final.v; \
   else netlist=$(1)/pam4_mlsd_placed.v; \
     LAYOUT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb NETLIST=$$netlist PHYSICAL_CELLS="TAPCELL*" \
       $(LAYOUT_SHELL) flow/common/write_netlist.tcl > $$netlist.log 2>&1 || { tail -3 $$netlist.log; exit 1; }; fi; \

@@ -18,7 +18,7 @@ FLAT_TILE_LIB_FF = $(TILE_VIEWS)/mlsd_tile_fast.lib
 # corner. FLAT_SOURCE=flow takes the layout flow's final netlist and SPEF instead.
 FLAT_SOURCE ?= signoff
 FLAT_RESULTS_mlsd_tile = $(TILE_RESULTS)
-FLAT_RESULTS_pam4_mlsd = $(TOP_RESULTS)
+FLAT_RESULTS_pam4_mlsd = $(TOP_ECO_RESULTS)
 flat_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
 flat_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 flat_netlist_flow = $(FLAT_RESULTS_$(1))/6_final.v
@@ -92,7 +92,7 @@ flat-timing-bad-inputs: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_S
 # Those of the specification that the sign-off command does not measure, from the final DEFs.
 TARGETS_BUILD := $(BUILD)/targets_check
 TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
-TARGETS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+TARGETS_TOP_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
 TARGETS_POWER ?= signoff/pam4_mlsd.toml
 TARGETS_PLAN ?= doc/plan.rst
 
@@ -129,7 +129,7 @@ signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml
 signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
-signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
+signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_top.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 signoff_step_flat-timing = $(MAKE) flat-timing
 signoff_step_targets = $(MAKE) targets
