@@ -353,21 +353,27 @@ symbol order runs west to east and every tile's pins face the spine.
 =====================================  =====================================
 Item                                   Size or place (um)
 =====================================  =====================================
-die                                    569.268 x 171.180
+die                                    569.268 x 173.610
 core                                   1.08 inside the die
-tile rows (lower edges)                y = 1.152 (south), 105.792 (north)
+tile rows (lower edges)                y = 1.152 (south), 108.096 (north)
 tile columns (west edges)              x = 18.144, 152.928, 287.712, 422.496
 channels between tiles                 6.208
-spine height                           40.352
-west and east strips (ports, logic)    17.06 wide
+spine height                           42.656
+west and east strips (ports, logic)    17.064 wide
 buffer SRAMs, upright, pins west       x = 490.264 to 542.712, pitch 13.112
-log SRAM, R90                          (263.952, 73.44)
+log SRAM, upright, mirrored (MY)       (129.600, 65.808), pins east
 =====================================  =====================================
 
-The spine's height is set by the five buffer SRAMs (33.6 um) and a 3.3 um
-strip above and below them for the 384 wires that cross the first SRAM
-column; the 545 wires across the spine's middle need only 11.5 um once the
-tiles' reserved M6 tracks are counted. The channels take the south edge's
+The spine's height is set by the log SRAM, which stands upright (42.0 um)
+at the east end of the west column, where the spine carries fewest
+horizontal wires (about 500, against over 1,000 at its middle in a first
+global route). The five buffer SRAMs need 40.3 um with a 3.3 um strip
+above and below them for the 384 wires that cross the first SRAM column,
+and the 545 wires across the spine's middle need only 11.6 um once the
+tiles' reserved M6 tracks are counted. The log SRAM is mirrored so that its
+pins face east, towards the control logic; turned R90, as first planned,
+its M4 pins would lie across the M4 tracks, where the router cannot reach
+them. The channels take the south edge's
 190 wires north on M3, M5 and M7. ``eq_*`` pins are on the west edge in
 symbol order, ``fec_*`` on the east edge bit by bit, and ``cw_*``, AHB,
 scan, clocks and resets on the south edge, the clocks at its middle. The
@@ -380,8 +386,8 @@ Power
 The tiles' grid ends in M6 straps. The top adds M1 and M2 rails and M5 and
 M6 straps in the spine and the strips, M7 straps (0.544 um wide, 10.8 um
 pitch) that join the tiles' M6 straps, and an M8 and M9 mesh (1.6 um wide,
-10.8 um pitch) over the whole die. The buffer SRAMs are joined by M5 straps
-and the log SRAM's vertical M4 pins by stacked vias to M6.
+10.8 um pitch) over the whole die. All six SRAMs stand upright, and their
+horizontal M4 supply pins are joined by vertical M5 straps.
 
 Static IR drop is held to 3% of the supply per rail: 1.0% inside a tile and
 2.0% for the top, from the feed points on the M9 straps. The feed points

@@ -326,9 +326,11 @@ if {$level eq "top"} {
       fail "[$inst getName] is [$inst getOrient], buffer SRAMs stand upright (R0) with their pins to the west"
     }
   }
+  # The log SRAM stands upright and mirrored, with its pins to the east: turned R90, its M4
+  # pins would lie across the M4 tracks, where the router cannot reach them.
   foreach inst $logs {
-    if {[$inst getOrient] ne "R90"} {
-      fail "[$inst getName] is [$inst getOrient], the log SRAM is turned R90"
+    if {[$inst getOrient] ne "MY"} {
+      fail "[$inst getName] is [$inst getOrient], the log SRAM stands mirrored (MY) with its pins to the east"
     }
   }
   if {[llength $buffers] == 5} {
