@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case,
 and the plan was changed before the RTL was written. A second reading of
-the plan added R9 and R10. The last column names the test or run that must
+the plan added R9 and R10, and the layout work added R11. The last column names the test or run that must
 show the fix; its state is given in "Status" below the table.
 
 .. list-table::
@@ -112,13 +112,25 @@ show the fix; its state is given in "Status" below the table.
      - bench ``gray`` (expected beat typed in from the table); model
        self-test
 
+   * - R11
+     - The log SRAM turned R90, as planned, put its M4 signal pins across
+       the M4 tracks, where the router cannot reach them (found while the
+       top was taken to routing).
+     - high
+     - The log SRAM stands upright and mirrored (MY) at the east end of
+       the west column, where the spine carries fewest horizontal wires,
+       with its pins facing east; the spine grows to 42.656 um for it. The
+       floorplan script fails if any SRAM pin lies off its layer's tracks.
+     - top routing and sign-off (``runs/top_signoff.rst``); floorplan check
+
 Status
 ------
 
 Every bench run named above passes bit-exactly against the reference
-model in the sign-off command's bench check (eleven runs, with the RTL
-as written). The model's self-test covers R6 and R10 as well. R2 is
-covered by the first tile synthesis (4,949 flops at OVERLAP 6, record
-``runs/tile_first_synthesis.rst``). The bench has not yet passed on the
-RTL as the mutant check reads it, so no row has been through the mutant
-check at the top level yet.
+model in the sign-off command's bench check (twelve runs with the
+``stress`` run), on the RTL and, in the gate-level check, on the
+synthesized and final netlists. The model's self-test covers R6 and R10 as
+well. R2 is covered by the first tile synthesis (4,949 flops at OVERLAP 6,
+record ``runs/tile_first_synthesis.rst``). The top's mutant check catches
+28 of 30 mutants over all modules and 15 of 20 in control logic with these
+runs.
