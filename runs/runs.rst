@@ -96,3 +96,56 @@ The pictures beside this file are drawn by ``flow/common/picture.tcl``
 ``place-tile``, ``route-tile`` and ``place-top`` targets leave them under
 ``build/``, and reduced to 64 colours with ImageMagick's ``convert``
 (``make pictures`` copies them here again).
+
+Routed top and own checks
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - top-route-1
+     - ``pam4_mlsd``
+     - GDS after the ECO stage; whole sign-off: 29 checks passed, record
+       had no figures yet
+     - +11.7 (flat, SS)
+     - 0
+     - +7.4 (flat, FF)
+     - 0
+     - 0 judged
+     - 48,977 top cells, 281,001 with the tiles
+     - 98,831 die
+     - ``top_signoff.rst``
+   * - checks-1
+     - both
+     - flat timing, targets, scan shift, reset, reserved tracks
+     - see record
+     - 0
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``
+   * - top-record-1
+     - ``pam4_mlsd``
+     - whole sign-off with ``--record`` on the layout of top-route-1
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_signoff.rst``; its IR step printed 1.03% on VDD and 1.38% on
+       VSS at 163 mW. Still running when this table was committed.
