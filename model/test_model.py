@@ -14,7 +14,7 @@ GRAY_LEVEL = {(0, 0): 0, (0, 1): 1, (1, 1): 2, (1, 0): 3}
 OVERFLOW_LEVELS = [-64 if p == 3 or c == 3 else 31 for p in range(4) for c in range(4)]
 
 
-# STIMULUS HELPERS
+# STIMULUS FUNCTIONS
 
 def clean_beats(symbols, levels=LEVELS):
     """Noise-free samples of a symbol stream, with the DFE right everywhere."""

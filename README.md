@@ -49,7 +49,9 @@ were built from that RTL.
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | CI |
 
 Die: tile 128.576 x 64.288 um, top 569.268 x 173.610 um; cores 1.08 um
-inside each. Run records are in [runs/](runs/runs.rst).
+inside each. The figures come from the RTL at `72ed292`, the tile's layout
+flow at `38be40b` and the top's at `ae49a98` (bench figures at `ae1895d`).
+Run records are in [runs/](runs/runs.rst).
 
 ## Open
 
