@@ -62,6 +62,15 @@ scripts) printed::
     SIGNOFF FAIL pam4_mlsd (not signed off): 29 passed; failed: record;
           not applicable: frozen, antenna, rebuilt, faults
 
+Its figures: setup +11.9 ps at SS, hold +14.7 ps at SS and +8.9 ps at
+FF in both modes, clock latency 380 ps with 33 ps of skew, static IR drop
+1.03% on VDD and 1.38% on VSS at 163.1 mW, 48,977 placed cells in
+6,586 um2 (77.1% of the core), and the bench goals at 32 symbols a cycle,
+26 cycles of latency and 7 exit cycles. The DRC deck ran on 206 of the
+die's 1,026 windows, as the command samples them, and found nothing beyond
+the rules that stock blocks also break. The run took 51 minutes, about 25
+of them in DRC.
+
 Every design check passed; ``record`` failed only because
 ``runs/signoff.csv`` had no figures for the top yet. A run with ``--record``
 was started on the same layout to write them; its outcome is given in
