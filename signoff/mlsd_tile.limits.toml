@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0                  # tile's share of 3% per rail; the top keeps 2.0%
+
+[[goal]]
+figure = "die_area_um2"                # 2:1 outline at 54% utilization: 128.6 x 64.3 um
+max = 8350

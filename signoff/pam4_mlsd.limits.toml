@@ -79,3 +79,7 @@ max = 34
 [[goal]]
 figure = "bench_exit_cycles"           # FIGURE exit_cycles: last buffer write to first output beat, worst codeword
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                # two rows of four tiles, channels, spine and edge columns: 569.3 x 173.6 um
+max = 100000
