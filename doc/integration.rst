@@ -3,40 +3,106 @@ PAM4 MLSD detector: integration notes
 
 The detector is one hard macro, ``pam4_mlsd``, for one receive lane. It
 contains eight copies of the hardened tile ``mlsd_tile`` and six SRAM
-macros. These notes list what the chip needs to place, clock, reset, test
-and program it. Ports and registers are specified in ``interface.rst``.
+macros on a die of 569.268 x 173.610 um. Ports and registers are specified
+in the interface specification, and the algorithm and physical plan in the
+design plan. Every measured figure below names the run that made it, as
+the run records name them. The top has not yet given SIGNOFF PASS (see "Open
+items").
 
 Clocks
 ------
 
-=============  ===========  ==========================================================
-Clock          Frequency    Notes
-=============  ===========  ==========================================================
-``dsp_clk``    1.0 GHz      detector, tiles, SRAMs; enters at the middle of the south edge
-``ahb_clk``    400 MHz      AHB-Lite slave; asynchronous to ``dsp_clk``
-shift clock    100 MHz      on both clock ports in scan shift
-=============  ===========  ==========================================================
+.. list-table::
+   :header-rows: 1
 
-The two functional clocks have no phase relation. Every path between them
-goes through a synchronizer or a bus held stable under a synchronized
-request or acknowledge, and is bounded to one ``dsp_clk`` period in the
-constraints.
+   * - Clock port
+     - Function
+     - Scan shift
+     - Mean arrival at registers, SS (min to max)
+     - Drives
+   * - ``dsp_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 373.6 ps (360.5 to 393.3)
+     - detector, tiles, SRAMs
+   * - ``ahb_clk``
+     - 400 MHz
+     - 100 MHz
+     - 190.4 ps (189.1 to 191.5)
+     - AHB-Lite slave and its registers
+
+The arrivals are those of top-route-1 after its ECO stage. Both clock ports
+are at the middle of the south edge. The two functional clocks have no
+phase relation. Every path between them goes through a synchronizer or a
+bus held stable under a synchronized request or acknowledge, and is bounded
+to one ``dsp_clk`` period in the constraints. In scan shift both ports must
+carry the same 100 MHz clock, in phase, as the shift constraints define
+them. Timing used 30 ps of setup and 8 ps of hold uncertainty on both
+clocks, with 5% derates (10% on the SRAMs).
 
 Resets
 ------
 
-``dsp_rst_n`` and ``ahb_rst_n`` are active low and may be asserted at any
-time, alone or together, without a clock running. Each is released inside
-through a two-flop synchronizer on its own clock, so the clock must run for
-at least three cycles after release before the domain is out of reset.
-``scan_mode`` bypasses both synchronizers.
+``dsp_rst_n`` and ``ahb_rst_n`` are active low. Each enters a two-flop
+reset synchronizer on its own clock, which clears at once, without a clock.
+Behind it every flop has a synchronous reset or none, so the domain is
+cleared only at its first clock edge in reset, and its clock must run
+while the reset is held.
 
-* After a reset of the dsp domain alone the detector reloads its last
-  committed configuration by itself. The FEC must drop ``cw_lock`` and
-  search for alignment again, because beat numbers restart at 0; the
-  detector ignores a lock that is held through the reset.
-* After a reset of the AHB domain alone the registers read their defaults
-  and the detector keeps running.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - ``dsp_rst_n`` alone
+     - ``ahb_rst_n`` alone
+   * - Release
+     - The domain leaves reset at the third ``dsp_clk`` edge after the
+       port rises, or the fourth if the release falls close to an edge.
+     - The domain leaves reset at the third ``ahb_clk`` edge after the
+       port rises, or the fourth. It starts no handshake for 4 more
+       ``ahb_clk`` cycles.
+   * - Cleared
+     - Pipeline, codeword buffer, realigner, histogram, counters, log
+       pointers, loaded configuration and lock arming. ``fec_valid``
+       falls. The log SRAM and the tiles' level banks keep their contents.
+     - Staging registers, histogram copy, open handshakes and commits not
+       yet sent. The commit copy is kept. ``ahb_hreadyout`` is low during
+       the reset, on purpose, and an address phase presented then is
+       served afterwards.
+   * - Seen by the other domain
+     - ``COMMIT.DSP_READY`` reads 0 during the reset and for at least 8
+       ``dsp_clk`` cycles after it, plus the synchronizer. Transfers to
+       dsp-domain registers, ``HIST0`` and the log end with ERROR. When
+       DSP_READY rises the AHB side sends its commit copy again, so the
+       detector reloads its last configuration by itself.
+     - The detector keeps running on the configuration it has loaded. A
+       commit whose request had not yet been taken is dropped.
+   * - Simulated
+     - Held about 33 ``dsp_clk`` cycles in traffic and at four points of
+       a log read (bench ``dsp_reset``, ``lock``, ``ahb_reset``).
+     - Held about 4 ``ahb_clk`` cycles in traffic, during a log read and
+       during a commit (bench ``ahb_reset``).
+
+The resets may be asserted and released in any order, alone or together.
+Order matters only to the commit copy, which is cleared when the AHB reset
+falls within the dsp domain's reset, that is while DSP_READY still reads 0
+on the AHB side. The detector then loads nothing until firmware commits
+again, as after power-up.
+
+At power-up both resets must be asserted together with both clocks
+running. The commit copy and its valid flag are cleared only while both
+domains are in reset, and otherwise stay unknown until the first commit,
+so that a later reset of the dsp domain alone could load an unknown
+configuration. The four-state reset simulation of checks-1 holds both
+for 20 ns (20 ``dsp_clk`` and 8 ``ahb_clk`` cycles) from an unknown
+state, and ``fec_valid``, ``fec_strobe``, ``ahb_hreadyout`` and
+``ahb_hresp`` are known from the first clock edge in reset. Shorter resets were not
+simulated, and an overlap of the two resets was simulated only at
+power-up.
+
+``scan_mode`` must be held at 0 in function. When it is 1 the reset ports
+drive each domain directly, past the synchronizers.
 
 Programming
 -----------
@@ -47,48 +113,283 @@ Programming
 #. ``STATUS.LOADED`` is then 1 and ``CFG_BEAT`` gives the first beat under
    the new configuration.
 
-The equalizer may send beats at any time; beats before the first load are
-not accepted.
+The equalizer may send beats at any time, and beats before the first load
+are not accepted. ``ERASE`` takes values up to 31, but above 30 a codeword
+can carry more erasures than RS(544,514) corrects. The bench ran it from 0
+to 30.
 
-FEC alignment
--------------
+FEC
+---
 
 The FEC finds codeword alignment on the pass-through output, in which every
-beat carries its ``fec_beat`` number. It then returns ``cw_beat`` (the
-number of the beats that hold a codeword's first symbol) and ``cw_offset``
-(that symbol's index) with ``cw_lock`` high, and keeps them constant while
-locked. Because a codeword is exactly 85 beats, the FEC's response time
-does not matter. Codeword output starts with ``fec_strobe`` on its first
-beat. A drop of ``cw_lock`` in mid-codeword discards that codeword.
+beat carries its ``fec_beat`` number. Its duties towards the detector are
+these.
 
-Pins
-----
+* It returns ``cw_beat`` (0 to 84, the number of the beats that hold a
+  codeword's first symbol) and ``cw_offset`` (that symbol's index) with
+  ``cw_lock`` high, and keeps both constant while ``cw_lock`` is high.
+* It drops ``cw_lock`` after every reset of the dsp domain, holds it low on
+  at least one accepted beat and searches again, because beat numbers
+  restart at 0 and the old phase frames 84 of 85 alignments wrongly
+  (design review R9). A lock held through the reset is ignored until it
+  has been low. The FEC cannot reliably see such a reset at the detector's
+  ports, so the chip must tell it, for example by clearing the FEC's
+  alignment with ``dsp_rst_n``.
+* It takes a beat in every cycle with ``fec_valid`` high. The output is
+  never stalled, and the 85 beats of a codeword come on consecutive
+  cycles.
+* It reads the left Gray bit of symbol ``q``, the first in time, from
+  ``fec_data[2q]`` and the right bit from ``fec_data[2q+1]``, with the
+  reliabilities and erasure flags in the same order (design review R10).
+* It ignores ``fec_beat``, ``fec_data`` and ``fec_rel`` while ``fec_valid``
+  is low. After a reset of the dsp domain they are undefined until the
+  first output beat.
 
-=====================================================  ===========
-Ports                                                  Edge
-=====================================================  ===========
-``eq_*``                                               west
-``fec_*``                                              east
-``cw_*``, ``ahb_*``, ``scan_*``, clocks and resets     south
-=====================================================  ===========
+Because a codeword is exactly 85 beats, the FEC's response time does not
+matter. Codeword output starts with ``fec_strobe`` on its first beat, and
+only framed codewords carry erasure flags. A drop of ``cw_lock`` in
+mid-codeword discards that codeword whole, and it is counted in
+``CW_DROPPED``.
 
-Port timing budgets, counted from the mean clock arrival at the block's
-registers: ``eq_*`` inputs 400 ps, ``cw_*`` inputs 450 ps, ``fec_*``
-outputs 450 ps into 20 fF, ``ahb_*`` 1.25 ns.
+Pins and port timing
+--------------------
+
+=====================================================  ===========  ===========
+Ports                                                  Edge         Layers
+=====================================================  ===========  ===========
+``eq_*``                                               west         M4, M6
+``fec_*``                                              east         M4, M6
+``cw_*``, ``ahb_*``, ``scan_*``, clocks and resets     south        M5, M7
+=====================================================  ===========  ===========
+
+The budgets below are those of the functional and shift constraints. They
+count from the mean clock arrival at the block's own registers. An input
+may arrive at the port up to its budget after that arrival and no earlier
+than the arrival itself. An output's budget is the time its receiver needs
+after the port, and its hold budget is 0. Inputs are taken as driven by a
+``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF, the ``fec_*`` outputs
+20 fF. The slacks are the worst port paths of top-route-1 after its ECO
+stage, setup at SS and hold at FF, in the functional mode.
+
+The last column is to be filled from the hand-off Liberty of run
+handoff-1, which was not available for this release of the notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 19 18 32
+
+   * - Ports
+     - Clock
+     - Budget, max / min (ps)
+     - Slack, setup / hold (ps)
+     - Hand-off Liberty, setup / hold or clock to output
+   * - ``eq_valid``, ``eq_sample``, ``eq_dfe`` in
+     - dsp_clk
+     - 400 / 0
+     - +118.1 / +21.7
+     - from the hand-off Liberty, run handoff-1
+   * - ``cw_lock``, ``cw_beat``, ``cw_offset`` in
+     - dsp_clk
+     - 450 / 0
+     - +157.9 / +29.5
+     - from the hand-off Liberty, run handoff-1
+   * - ``fec_*`` out
+     - dsp_clk
+     - 450 / 0
+     - +216.0 / +46.0
+     - from the hand-off Liberty, run handoff-1
+   * - ``ahb_*`` in
+     - ahb_clk
+     - 1,250 / 0
+     - +876.5 / +15.8
+     - from the hand-off Liberty, run handoff-1
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp`` out
+     - ahb_clk
+     - 1,250 / 0
+     - +559.8 / +80.7
+     - from the hand-off Liberty, run handoff-1
+   * - ``scan_in[35:0]`` in, ``scan_out[35:0]`` out
+     - dsp_clk
+     - 400 / 0, in shift 4,000 / 0
+     - all scan ports, in +170.0 / +26.6, out +153.1 / +28.2
+     - from the hand-off Liberty, run handoff-1
+   * - ``scan_in[36]`` in, ``scan_out[36]`` out
+     - ahb_clk
+     - 1,000 / 0, in shift 4,000 / 0
+     - see the row above
+     - from the hand-off Liberty, run handoff-1
+   * - ``scan_en`` in
+     - dsp_clk
+     - held at 0 in function, in shift 4,000 / 0
+     - not timed in function
+     - from the hand-off Liberty, run handoff-1
+   * - ``dsp_rst_n``, ``ahb_rst_n`` in
+     - none
+     - at most 1,000 to the synchronizer, no hold check
+     - +923.4 (SS)
+     - from the hand-off Liberty, run handoff-1
+   * - ``scan_mode`` in
+     - none
+     - static, 0 in function, 1 in test
+     - not timed
+     - from the hand-off Liberty, run handoff-1
+
+Supplies
+--------
+
+The macro has one supply pair, VDD and VSS, in one voltage domain. Its
+supply pins are the M9 straps. The top's grid is built by the layout's
+power grid script, and top-route-1 has these straps:
+
+=========  ===========  =====================  ===========================================
+Layer      Width (um)   Pitch per rail (um)    Where
+=========  ===========  =====================  ===========================================
+M1, M2     0.018        0.54                   rails on the cell rows of the spine and strips
+M5         0.12         5.4                    spine and strips
+M5         0.12         2.16                   over the six SRAMs, joining their M4 pins
+M6         0.288        5.4                    spine and strips
+M7         0.544        2.7                    whole die, down to the tiles' M6 straps
+M8         1.6          5.4                    whole die, horizontal
+M9         1.6          5.4                    whole die, vertical, supply pins
+=========  ===========  =====================  ===========================================
+
+VDD and VSS straps alternate, 2.6 to 2.8 um apart centre to centre on M8
+and M9.
+
+The top's IR drop was computed with ideal supplies at 288 VDD and 270 VSS
+points on the M9 straps. The points stand for a bump array, and the chip
+must feed each rail at least this densely, onto these M9 straps, for the
+result to hold:
+
+======  =====================================  ====================  ============  ======  =====  ==============================
+Rail    Bump centres, x (um)                   Bump centres, y (um)  Pitch (um)    Bump    Bumps  Points per bump
+======  =====================================  ====================  ============  ======  =====  ==============================
+VDD     7.68 + 54.0 i, i = 0 to 10             28.5, 85.6, 142.7     54.0 x 57.1   16 um   33     3 on each of its 2 or 3 straps
+VSS     37.48 + 54.0 i, i = 0 to 9             28.5, 85.6, 142.7     54.0 x 57.1   16 um   30     3 on each of its 3 straps
+======  =====================================  ====================  ============  ======  =====  ==============================
+
+The VSS bumps sit 29.8 um east of the VDD ones. Each bump lands on every
+M9 strap of its rail beneath it, at the bump's centre line and 6 um above
+and below it. Before these feed points were set, a partial sign-off run
+on the way to top-route-1 gave 2.51% on VDD and 2.57% on VSS. The drop
+between the chip's supply and these points (bumps, package, any grid
+above M9) is not in the figures.
+
+==============================================  =========  =========  =====  ================
+Static IR drop                                  VDD        VSS        Limit  Run
+==============================================  =========  =========  =====  ================
+Top, from the M9 feed points, at 163.1 mW       1.03%      1.38%      2.0%   top-route-1
+Tile, from its own M6 pins, at 13.43 mW         0.253%     0.243%     1.0%   tile-route-1
+==============================================  =========  =========  =====  ================
+
+The IR step of top-record-1 printed the same top figures. Added to the
+top's, the tile's drop gives 1.28% on VDD and 1.62% on VSS, within the 3%
+per rail.
+
+Power
+-----
+
+=====================================  ==========  ================================================  ============
+Item                                   Power       Basis                                             Run
+=====================================  ==========  ================================================  ============
+Whole macro, sustained workload        163.1 mW    bench ``workload`` activity, 32 symbols a cycle   top-route-1
+Eight tiles, within the above          107.4 mW    8 x 13.43 mW, each from the tile's own run        tile-route-1
+Six SRAMs, within the above            assumed     2.0 mW per buffer SRAM, 1.5 mW for the log SRAM   top-route-1
+=====================================  ==========  ================================================  ============
+
+Both runs are at the typical corner. The top's run takes its activity from
+a simulation without cell delays, so glitch power is left out, and counts
+each tile with the tile's own figure, made on the tile bench's windows
+rather than the top's workload.
 
 Test
 ----
 
-Full scan with 37 chains, all in ``scan_in[36:0]`` and ``scan_out[36:0]``:
-four per tile (``[31:0]``, tile ``t`` chain ``c`` at ``4t+c``), four in the
-top's dsp domain (``[35:32]``) and one in its AHB domain (``[36]``). No chain
-mixes clock domains. Hold ``scan_mode`` high for the whole test and use
-``scan_en`` to shift. The SRAMs are not in the chains.
+Full scan with 37 chains, all on ``scan_in[36:0]`` and ``scan_out[36:0]``.
+Hold ``scan_mode`` high for the whole test, hold both resets released while
+shifting, and use ``scan_en`` to shift. No chain mixes clock domains.
+
+=============================  ===============================  =========  ======  ==================
+Chains                         Port bits                        Clock      Chains  Flops per chain
+=============================  ===============================  =========  ======  ==================
+tile ``t``, chain ``c``        ``[4t+c]``, ``[31:0]`` in all    dsp_clk    32      1,246 to 1,247
+top, dsp domain                ``[35:32]``                      dsp_clk    4       1,967
+top, AHB domain                ``[36]``                         ahb_clk    1       502
+=============================  ===============================  =========  ======  ==================
+
+The counts are those of the final netlists in checks-1, where all 48,250
+scan flops are on a chain and a walking one and a pseudo-random pattern
+pass through every chain. A chain can invert its data, so each chain's
+parity must be taken from the netlist, as the scan simulation does. The
+longest chain, 1,967 flops, sets 1,967 shift cycles per load. The SRAMs
+are not in the chains and have no built-in test, so a pattern must treat
+their read data as unknown. Capture is timed only at the 100 MHz shift
+clock. No test patterns were generated and no fault coverage was
+measured.
 
 Views
 -----
 
 The hand-off holds, for ``pam4_mlsd`` and for ``mlsd_tile``: GDS, LEF,
 Liberty at SS and FF, the netlist, SPEF and the constraints of both modes.
-The SRAM views are the kit's, whose timing is typical only; every SRAM
-timing figure is an estimate.
+The SRAM views are the kit's.
+
+SRAM estimates
+--------------
+
+The SRAMs are the kit's ``fakeregfile_128x64`` (five, the codeword buffer)
+and ``fakeram_256x64`` (one, the burst log). They have typical-only timing
+views and no layout, so these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 26
+
+   * - Figure
+     - Value
+     - Run
+     - Why an estimate
+   * - Setup and hold slack of paths through the SRAMs
+     - no worse than the macro's worst, +11.9 ps setup at SS and +8.9 ps
+       hold at FF
+     - top-route-1
+     - typical view used at every corner, with a 10% derate on the SRAM
+       cells
+   * - SRAM power
+     - 2.0 mW per buffer SRAM, 1.5 mW for the log SRAM
+     - top-route-1
+     - assumed values, not from the views
+   * - Macro power and IR drop
+     - 163.1 mW, 1.03% on VDD and 1.38% on VSS
+     - top-route-1
+     - include the SRAM power above
+   * - DRC and LVS at the SRAMs
+     - taken as black boxes at their LEF pins
+     - top-route-1
+     - no layout inside the SRAM outlines
+
+Open items
+----------
+
+The open items are those that ``signoff/pending`` lists at the release. At
+this writing it holds one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - State
+   * - ``pam4_mlsd:record``
+     - The top's figures are not yet recorded. The first whole sign-off run
+       of the top (top-route-1) passed 29 checks and failed ``record``
+       alone, and the run with ``--record`` (top-record-1) had not
+       finished when the list was written.
+
+Not covered by these notes, and not yet run:
+
+* the Liberty figures of the port timing table (run handoff-1)
+* test pattern generation and fault coverage
+* resets shorter than those simulated, and overlapping resets after
+  power-up
+* capture at the functional clock rate

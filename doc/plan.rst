@@ -317,6 +317,104 @@ cell in the ``clock_gate`` wrapper) enabled by the stage's valid OR its
 synchronous reset, so that the reset reaches every gated register. The
 gate's test enable is ``scan_en``.
 
+Top logic size
+--------------
+
+The top's own logic, the tiles and SRAMs aside, was first planned at about
+16,000 cells. The synthesis that the routed top of run top-route-1 was
+built from gave 23,671 cells, 48% more (top-place-2 had given 23,665). Of
+these, 14 are the macros, and the sign-off run counts the other 23,657. We
+now plan the top at about 24,000 cells. Placement and repair add buffers,
+to 48,977 cells in the routed top.
+
+The table splits the synthesized netlist by unit. Flip-flops and clock
+gates count with the unit their instance names give, and every other cell
+with the unit whose flip-flops it feeds, or the one it feeds most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 64
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Why it has this size
+   * - ``u_realign``
+     - 8,323
+     - 2,253
+     - The 320-bit record (64 bits and 256 reliability bits) is registered
+       four times, at input, coarse rotation, held beat and record, which
+       is 1,280 flip-flops. Each record bit is selected from eight places
+       and then from four by the codeword offset. The histogram
+       (``u_hist``, 2,914 cells and 585 flip-flops) takes the minimum of
+       every RS symbol's ten reliabilities and keeps 16 ten-bit bins. The
+       codeword count and the snapshot for the registers add 214
+       flip-flops.
+   * - ``u_feeder``
+     - 5,103
+     - 2,362
+     - The beat is held and launched with its neighbours' edge samples
+       (754 flip-flops) and split into four column registers (552). Its
+       65-bit sideband (beat number, ``cw_*`` values and configuration)
+       runs beside the tiles through 16 stages, 1,056 flip-flops and
+       2,142 cells on its own.
+   * - ``u_control``
+     - 2,700
+     - 926
+     - Three 125-bit copies of the configuration (staging, commit copy and
+       loaded word), the 182-bit read word and its copy on the AHB side,
+       and the log pointers and counters.
+   * - ``u_burst``
+     - 2,086
+     - 846
+     - The eight tiles' 352 result bits and the sideband are captured, and
+       the marked beat (320 bits) and its log entry (64 bits) registered.
+       Each of the 32 symbols combines up to 15 earlier flags and shifts
+       its reliabilities by 0 to 3 bits.
+   * - ``u_cwbuf``
+     - 1,745
+     - 896
+     - The record being sent and the one after it are held (640
+       flip-flops), and every bit is flagged whose RS symbol minimum lies
+       below the threshold. The records themselves are in the five SRAMs.
+   * - ``u_output``
+     - 1,501
+     - 393
+     - The ``fec_*`` port registers, each with an inverter to its port,
+       and the last stage of the erasure compares that they register.
+   * - ``u_threshold``
+     - 1,115
+     - 108
+     - Four levels of 16 saturating six-bit additions and 16 compares with
+       the erasure limit.
+   * - ``u_input``
+     - 1,071
+     - 586
+     - The input registers (270 flip-flops), the beat counters and
+       ``CFG_BEAT``, and two copies of the 112 level bits, the second
+       placed along the spine for the eight tiles.
+   * - reset synchronizers, ties
+     - 13
+     - 4
+     - Two reset synchronizers, two tie cells and the buffers of
+       ``scan_out[36:32]``, which the RTL ties low.
+   * - macros
+     - 14
+     - 0
+     - Eight tiles and six SRAMs.
+   * - total
+     - 23,671
+     - 8,374
+     -
+
+Flip-flops and the inverters on their outputs make up 14,294 of the cells
+(60%), and 5,920 of the 6,565 inverters sit directly on a flip-flop
+output. The flip-flops that synthesis may use, those with a scan twin in
+the kit, have an inverted output only, and every RTL register keeps a
+flip-flop of its own that stores the same value, as the sign-off
+comparison with the RTL needs. The register count therefore decides most
+of the size.
+
 Floorplan
 ---------
 
