@@ -95,8 +95,9 @@ $(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_ROUTE_S
 	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
 endef
 
-$(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
-$(eval $(call tile_route_stage,5_1_grt,4_1_cts.odb,flow/tile/global_route.tcl,do-5_1_grt))
+$(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) constraints/mlsd_tile.shift.sdc \
+  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl),do-4_1_cts do-4_cts))
+$(eval $(call tile_route_stage,5_1_grt,4_1_cts.odb,flow/tile/global_route.tcl flow/common/global_route.tcl flow/common/modes.tcl,do-5_1_grt))
 $(eval $(call tile_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
 $(eval $(call tile_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call tile_route_stage,6_1_fill,5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc))
@@ -111,9 +112,10 @@ route-tile: $(TILE_RESULTS)/6_final.gds $(TILE_REPORTS)/reserved_tracks.txt $(TI
   $(foreach stage,cts grt final,$(foreach corner,SS FF,$(TILE_REPORTS)/$(stage)_timing_$(corner).txt))
 
 # Stage timing
-# One corner a session, on the committed constraints and the stage's parasitics. Scan enable
-# stays free, as in the flow, so that shift paths are timed too.
-tile_stage_timing = TIMING_LIBS="$(KIT_$(2)_LIBS)" LAYOUT_ODB=$(3) SDC=$(TILE_FUNC_SDC) SCAN_EN_FREE=1 RC=$(KIT_DIR)/setRC.tcl \
+# One corner a session, on the committed functional constraints and the stage's parasitics.
+# The scan flip-flops' SI checks carry no condition on SE in the kit's Liberty, so the shift
+# paths are timed for hold with scan_en held low too.
+tile_stage_timing = TIMING_LIBS="$(KIT_$(2)_LIBS)" LAYOUT_ODB=$(3) SDC=$(TILE_FUNC_SDC) RC=$(KIT_DIR)/setRC.tcl \
   PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/tile/stage_timing.tcl > $(1:.txt=.log) 2>&1
 
 $(TILE_REPORTS)/cts_timing_%.txt: $(TILE_RESULTS)/4_1_cts.odb flow/tile/stage_timing.tcl $(TILE_FUNC_SDC)
@@ -184,11 +186,12 @@ $(TILE_VIEWS)/mlsd_tile.lef: $(TILE_VIEW_ODB) flow/tile/views_lef.tcl flow/tile/
 	  || (tail -20 $(@:.lef=.lef.log); rm -f $@; false)
 	grep '^Views:' $(@:.lef=.lef.log)
 
-# The top derates the tile's arcs and drives its pins itself. A driving cell here would
-# count a port buffer into every arc, and a derate here would count twice.
+# The top drives the tile's pins itself, and a driving cell here would count a port buffer into
+# every arc. The derates stay: the top derates the view's delay arcs but not its setup and hold
+# checks, which were 12 to 15 ps optimistic at the tile's inputs without them.
 $(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
 	mkdir -p $(TILE_VIEWS)
-	grep -v -E '^\s*(set_driving_cell|set_timing_derate)\s' $< > $@
+	grep -v -E '^\s*set_driving_cell\s' $< > $@
 
 $(TILE_VIEWS)/mlsd_tile_%.lib: $(TILE_VIEW_ODB) $(TILE_VIEW_SDC) flow/tile/views_timing.tcl
 	TIMING_LIBS="$(TILE_VIEW_LIBS_$*)" LAYOUT_ODB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_CLOCK_TREE=$(TILE_VIEW_TREE) \

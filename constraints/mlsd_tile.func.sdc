@@ -24,7 +24,7 @@ set_max_fanout 32 [current_design]
 
 # TEST MODE
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  # The layout flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold repair.
+  # Timing views time scan_en as data, so that they carry its arcs for the top's shift mode.
   set_input_delay {*}[at_mean_arrival dsp_clk] -max 400 [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival dsp_clk] -min 0 [get_ports scan_en]
 } else {
@@ -33,20 +33,24 @@ if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
 }
 
 # PORT BUDGETS
-# Counted from the mean clock arrival at the registers once the tree is built.
+# Counted from the mean clock arrival at the registers once the tree is built. The earliest
+# inputs count on the top's spine registers: in the top's flat timing at FF (run top-route-1 with
+# the tile of tile-route-1) they arrive at least 20.9 ps (win_*), 50.1 ps (cfg_*) and 110 ps
+# (dsp_rst_n) after that mean, so the tile takes 15 and 40 ps, and the top's sign-off holds
+# these pins through the tile's view.
 set outside [at_mean_arrival dsp_clk]
 
 # WINDOW INPUTS
 set_input_delay {*}$outside -max 400 [get_ports win_*]
-set_input_delay {*}$outside -min 0 [get_ports win_*]
+set_input_delay {*}$outside -min 15 [get_ports win_*]
 
 # LEVEL INPUTS
 set_input_delay {*}$outside -max 400 [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -min 40 [get_ports cfg_*]
 
 # RESET
 set_input_delay {*}$outside -max 400 [get_ports dsp_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports dsp_rst_n]
+set_input_delay {*}$outside -min 40 [get_ports dsp_rst_n]
 
 # RESULT OUTPUTS
 set_output_delay {*}$outside -max 500 [get_ports det_*]

@@ -24,31 +24,34 @@ set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 
 # TEST MODE
-# Shift holds scan_en high, so every flop loads its chain neighbour and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as data at the shift clock, like the chains.
 
 # PORT BUDGETS
-# Counted from the mean clock arrival at the registers once the tree is built.
+# Counted from the mean clock arrival at the registers once the tree is built. The earliest
+# inputs count on the top's spine registers: in the top's flat timing at FF (run top-route-1 with
+# the tile of tile-route-1) they arrive at least 20.9 ps (win_*), 50.1 ps (cfg_*) and 110 ps
+# (dsp_rst_n) after that mean, so the tile takes 15 and 40 ps, and the top's sign-off holds
+# these pins through the tile's view.
 set outside [at_mean_arrival dsp_clk]
 
 # WINDOW INPUTS
 set_input_delay {*}$outside -max 400 [get_ports win_*]
-set_input_delay {*}$outside -min 0 [get_ports win_*]
+set_input_delay {*}$outside -min 15 [get_ports win_*]
 
 # LEVEL INPUTS
 set_input_delay {*}$outside -max 400 [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -min 40 [get_ports cfg_*]
 
 # RESET
 set_input_delay {*}$outside -max 400 [get_ports dsp_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports dsp_rst_n]
+set_input_delay {*}$outside -min 40 [get_ports dsp_rst_n]
 
 # RESULT OUTPUTS
 set_output_delay {*}$outside -max 500 [get_ports det_*]
 set_output_delay {*}$outside -min 0 [get_ports det_*]
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

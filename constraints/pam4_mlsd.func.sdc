@@ -59,7 +59,7 @@ set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
 set_output_delay {*}$dsp_outside -max 400 $dsp_scan_out
 set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  # The layout flow times scan_en as data, so that it gets a buffer tree and the shift paths hold repair
+  # Timing views time scan_en as data, so that they carry its arcs for the shift mode
   set_input_delay {*}$dsp_outside -max 400 [get_ports scan_en]
   set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
 }

@@ -23,9 +23,14 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["win_*", "cfg_*", "dsp_rst_n"]
+name = ["win_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.40]             # spine feeder registers beside the tile
+input_ns = [0.015, 0.40]           # spine feeder registers beside the tile, 20.9 ps or more at FF
+
+[[timing.port]]
+name = ["cfg_*", "dsp_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.040, 0.40]           # level and reset registers of the spine, 50 ps or more at FF
 
 [[timing.port]]
 name = ["det_*"]
@@ -33,7 +38,7 @@ modes = ["func", "shift"]
 output_ns = [0.0, 0.50]            # spine capture registers beside the tile
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]

@@ -83,6 +83,9 @@ proc remove_unloaded {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} return
   }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} return
+  }
   set inputs {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -199,4 +202,103 @@ proc trace_scan_chain {in_port out_port chain} {
     incr length
     set net [[$next findITerm QN] getNet]
   }
+}
+
+proc scan_chain_members {in_port out_port chain} {
+  set block [ord::get_db_block]
+  set out "$out_port\[$chain\]"
+  set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+  set members {}
+  while 1 {
+    set next [scan_successors $net $out]
+    if {[llength $next] != 1} {
+      error "Scan: chain $chain breaks after [llength $members] flip-flops, [llength $next] successors"
+    }
+    if {$next eq "port"} {
+      return $members
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# The load on a chain's last QN net that leads to the output port: the port itself, or a
+# buffer that repair put in front of it.
+proc scan_tail_load {net out_port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $out_port} { return $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![one_input_cell [$inst getMaster]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+          "port" in [scan_successors [$output getNet] $out_port]} {
+        return $iterm
+      }
+    }
+  }
+  error "Scan: no path from [$net getName] to $out_port"
+}
+
+# RESTITCH BY CLOCK NET
+# Once the tree stands, each chain keeps its flip-flops but visits them one clock net at a
+# time. A hop between two flip-flops on one leaf net sees no skew and no derated clock path,
+# so only the hops between leaf nets need hold cells. The leaf nets follow each other in the
+# order in which the placed chain first reached them, and a chain never ends on a
+# synchronizer's first stage.
+proc restitch_by_clock_net {in_port out_port chains} {
+  set block [ord::get_db_block]
+  set hops_before 0
+  set hops_after 0
+  foreach chain $chains {
+    set members [scan_chain_members $in_port $out_port $chain]
+    set out "$out_port\[$chain\]"
+
+    set groups [dict create]
+    set index 0
+    foreach inst $members {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      if {$index > 0 && $clock ne $previous_clock} { incr hops_before }
+      set previous_clock $clock
+      dict lappend groups $clock $inst
+      incr index
+    }
+    set order [concat {*}[dict values $groups]]
+    incr hops_after [expr {[dict size $groups] - 1}]
+    if {[string match *.meta* [[lindex $order end] getName]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    set head [[[lindex $members 0] findITerm SI] getNet]
+    set tail_load [scan_tail_load [[[lindex $members end] findITerm QN] getNet] $out]
+    set old_nets {}
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      lappend old_nets [[$si getNet] getName]
+      $si disconnect
+    }
+    $tail_load disconnect
+
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst]
+    }
+    $tail_load connect $previous
+
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_unloaded $net
+      }
+    }
+    set length [llength [scan_chain_members $in_port $out_port $chain]]
+    if {$length != [llength $members]} {
+      error "Scan: chain $chain has $length flip-flops after restitching, [llength $members] before"
+    }
+    puts "Scan: chain $chain restitched over [dict size $groups] clock nets"
+  }
+  puts "Scan: hops between clock nets, $hops_before before and $hops_after after restitching"
 }

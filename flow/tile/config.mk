@@ -7,8 +7,6 @@ export DESIGN_NAME = mlsd_tile
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/mlsd_tile.v
 export SDC_FILE = $(PROJECT)/constraints/mlsd_tile.func.sdc
-# scan_en is timed as data here, so that it gets a buffer tree
-export SCAN_EN_FREE = 1
 
 # LIBRARIES
 export ASAP7_USE_VT = $(KIT_VTS)
@@ -30,5 +28,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed.tcl
+# Chains visited one clock net at a time once the tree stands
+export RESTITCH_CHAINS = 0 1 2 3
 # A little above the core's use, which repair raises to about 56%
 export PLACE_DENSITY = 0.62

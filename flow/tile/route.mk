@@ -17,13 +17,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/clock_tree.tcl
 export CLOCKED_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT)/constraints/mlsd_tile.shift.sdc
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 10                # ps
 export HOLD_SLACK_MARGIN = 10                 # ps, some of which the top's flat timing takes
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/common/global_route.tcl
+export GLOBAL_ROUTE_SETTINGS_TCL = $(TILE_FLOW)/global_route.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/common/final_spef.tcl

@@ -4,7 +4,8 @@ foreach lib $::env(TIMING_LIBS) {
 read_db $::env(LAYOUT_ODB)
 
 # CONSTRAINTS
-# The view carries scan_en arcs for the top's shift mode, so scan_en is timed as data here.
+# The view carries scan_en arcs for the top's shift mode, so scan_en is timed as data here. The
+# derates stay, because the setup and hold checks of the view take them only from here.
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_sdc $::env(VIEW_SDC)

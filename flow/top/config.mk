@@ -10,7 +10,6 @@ export CORNER = WC
 export ASAP7_USE_VT = $(KIT_VTS)
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/top/synth/pam4_mlsd.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pam4_mlsd.func.sdc
-export SCAN_EN_FREE = 1
 
 # MACROS
 # The tile's views come from its own flow; until its abstract exists, an
@@ -26,17 +25,20 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # DIE_AREA, CORE_AREA and the row halos are derived from the macro outlines by outline.tcl
--include $(PROJECT_ROOT)/build/top/outline.mk
+-include $(WORK_HOME)/outline.mk
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_vias.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 # Scan flip-flops are swapped in after synthesis and may be sized like any other cell
 override export DONT_USE_CELLS = $(filter-out SDF*,$(KIT_DONT_USE))
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+# The top's own chains, visited one clock net at a time once the tree stands
+export RESTITCH_CHAINS = 32 33 34 35 36
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

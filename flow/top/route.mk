@@ -16,13 +16,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCKED_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/pam4_mlsd.shift.sdc
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 10                # ps
 export HOLD_SLACK_MARGIN = 10                 # ps
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route.tcl
+export GLOBAL_ROUTE_SETTINGS_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # FINISH
 export TILE_GDS ?= $(PROJECT_ROOT)/build/tile/results/asap7/mlsd_tile/base/6_final.gds

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] .. tile stage_timing.tcl]
 
-# SETUP APART FROM THE SCAN ENABLE
-# The flow times scan_en as data at the functional period, into the tiles and the ahb_clk
-# registers too. Neither mode has such a path: functional mode holds scan_en low, and shift
-# mode times it at 10 ns. The failing endpoints are summed again with those apart.
+# SETUP BY START POINT
+# Functional mode holds scan_en low, so no failing path may start there. The failing endpoints
+# are summed with those from scan_en apart, which shows it.
 set scan_enable {count 0 worst 0.0 tns 0.0}
 set other {count 0 worst 0.0 tns 0.0}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {

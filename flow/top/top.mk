@@ -96,7 +96,7 @@ $(eval $(call top_stage,1_synth,1_2_yosys.v 1_2_yosys.sdc,$(TOP_MACRO_LEFS),do-1
 $(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(addprefix flow/top/,outline.tcl pins.tcl scan_swap.tcl) flow/common/scan.tcl,do-2_1_floorplan))
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan.odb,flow/top/macros.tcl,do-2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
-$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/top/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/top/pdn.tcl flow/top/pdn_vias.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,flow/top/scan_chains.tcl flow/common/scan.tcl,do-3_1_place_gp_skip_io))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,do-3_2_place_iop))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,do-3_3_place_gp))
@@ -146,9 +146,9 @@ $(TOP_RESULTS)/$(1).odb: $(addprefix $(TOP_RESULTS)/,$(2)) $(3) $(TOP_ROUTE_SETT
 	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
 endef
 
-$(eval $(call top_route_stage,4_1_cts,3_5_place_dp.odb,$(TOP_FUNC_SDC) $(TILE_VIEW_FAST_LIB) \
-  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
-$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl,do-5_1_grt))
+$(eval $(call top_route_stage,4_1_cts,3_5_place_dp.odb,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TILE_VIEW_FAST_LIB) \
+  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
+$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl flow/common/global_route.tcl flow/common/modes.tcl,do-5_1_grt))
 $(eval $(call top_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
 $(eval $(call top_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_route_stage,6_1_fill,5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc))
@@ -187,7 +187,7 @@ route-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_REPORTS)/reserved_tracks.txt $(T
 # One corner a session, each with the tile's view of that corner.
 TOP_TIMING_LIBS_SS = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)
 TOP_TIMING_LIBS_FF = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)
-top_stage_timing = TIMING_LIBS="$(TOP_TIMING_LIBS_$(2))" LAYOUT_ODB=$(3) SDC=$(TOP_FUNC_SDC) SCAN_EN_FREE=1 \
+top_stage_timing = TIMING_LIBS="$(TOP_TIMING_LIBS_$(2))" LAYOUT_ODB=$(3) SDC=$(TOP_FUNC_SDC) \
   RC=$(KIT_DIR)/setRC.tcl PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/top/stage_timing.tcl > $(1:.txt=.log) 2>&1 \
   || (tail -5 $(1:.txt=.log); rm -f $(1); false)
 TOP_STAGE_TIMING_SCRIPTS := flow/top/stage_timing.tcl flow/tile/stage_timing.tcl $(TOP_FUNC_SDC)
