@@ -7,8 +7,6 @@ import tomllib
 
 # TARGETS
 TILE_UTILIZATION = 0.54
-UTILIZATION_BELOW = 0.03        # as the floorplan check allows
-UTILIZATION_ABOVE = 0.10        # the tree, repair and hold buffers, as the placed check allows
 MAX_CHANNEL_UM = 10.0
 MAX_SLVT_SHARE = 0.32
 TILE_MASTER = "mlsd_tile"
@@ -46,6 +44,22 @@ def read_lefs(paths):
                 elif entry and words[0] == "END" and len(words) > 1 and words[1] == entry["name"]:
                     entry = None
     return masters, sites
+
+
+def layer_pitch(paths, name):
+    """The routing pitch of one layer, from the technology LEF among the paths."""
+    for path in paths:
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "LAYER":
+                    layer = words[1]
+                elif layer == name and words and words[0] == "PITCH":
+                    return float(words[1])
+                elif words[:2] == ["END", layer]:
+                    layer = None
+    raise SystemExit(f"check_targets: no LEF gives the pitch of {name}")
 
 
 # DEF
@@ -154,6 +168,23 @@ def standard_cells(design, masters, path):
     return cells
 
 
+def core_box(design, sites):
+    """The box that the rows span, in um."""
+    dbu = design["dbu"]
+    boxes = []
+    for site_name, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        site = sites.get(site_name)
+        if site is None:
+            raise SystemExit(f"check_targets: no LEF gives the site {site_name}")
+        width = count_x * step_x / dbu if count_x > 1 else site["width"]
+        height = count_y * step_y / dbu if count_y > 1 else site["height"]
+        boxes.append((x / dbu, y / dbu, x / dbu + width, y / dbu + height))
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
 def slvt_share(cells):
     slvt = sum(1 for component, _ in cells if component["master"].endswith("_SL"))
     return slvt, len(cells)
@@ -178,13 +209,14 @@ def plan_bump_arrays(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-floorplan-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lefs", required=True, nargs="+")
     parser.add_argument("--power", required=True, help="the top's sign-off configuration with [power] sources")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
-    for path in [options.tile_def, options.top_def, options.power, options.plan] + options.lefs:
+    for path in [options.tile_def, options.tile_floorplan_def, options.top_def, options.power, options.plan] + options.lefs:
         if not os.path.isfile(path):
             raise SystemExit(f"check_targets: {path} does not exist")
 
@@ -195,29 +227,38 @@ def main():
     top_dbu = top["dbu"]
 
     # TILE UTILIZATION
-    # Over the core, which the rows span
+    # The floorplan's cells, every flip-flop already a scan flip-flop and no tap, tree or repair
+    # cell yet, over the core that the rows span. The outline is the smallest on the M6 track grid
+    # that holds them at the target, so one track less must exceed it.
+    floorplan = read_def(options.tile_floorplan_def)
+    floorplan_dbu = floorplan["dbu"]
+    floorplan_cells = standard_cells(floorplan, masters, options.tile_floorplan_def)
+    floorplan_area = sum(master["width"] * master["height"] for _, master in floorplan_cells)
+    core = core_box(floorplan, sites)
+    routed_core = core_box(tile, sites)
     tile_cells = standard_cells(tile, masters, options.tile_def)
-    cell_area = sum(master["width"] * master["height"] for _, master in tile_cells)
-    row_boxes = []
-    for site_name, x, y, count_x, count_y, step_x, step_y in tile["rows"]:
-        site = sites.get(site_name)
-        if site is None:
-            raise SystemExit(f"check_targets: no LEF gives the site {site_name}")
-        width = count_x * step_x / tile_dbu if count_x > 1 else site["width"]
-        height = count_y * step_y / tile_dbu if count_y > 1 else site["height"]
-        row_boxes.append((x / tile_dbu, y / tile_dbu, x / tile_dbu + width, y / tile_dbu + height))
-    if not row_boxes:
-        judge(False, f"tile utilization: {options.tile_def} has no rows")
+    routed_area = sum(master["width"] * master["height"] for _, master in tile_cells)
+    if core is None or routed_core is None:
+        judge(False, "tile utilization: a tile DEF has no rows")
     else:
-        core_width = max(box[2] for box in row_boxes) - min(box[0] for box in row_boxes)
-        core_height = max(box[3] for box in row_boxes) - min(box[1] for box in row_boxes)
-        utilization = cell_area / (core_width * core_height)
-        low = TILE_UTILIZATION - UTILIZATION_BELOW
-        high = TILE_UTILIZATION + UTILIZATION_ABOVE
-        judge(low <= utilization <= high,
-              f"tile utilization {100 * utilization:.1f}% ({len(tile_cells)} cells without taps and fill, {cell_area:.1f} um2 over a core of "
-              f"{core_width:.3f} x {core_height:.3f} um), target {100 * TILE_UTILIZATION:.0f}%, "
-              f"{100 * low:.0f}% to {100 * high:.0f}% allowed")
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        utilization = floorplan_area / (core_width * core_height)
+        die = [value / floorplan_dbu for value in floorplan["die"]]
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        margin = core[1] - die[1]
+        row_height = min(sites[name]["height"] for name, *_ in floorplan["rows"])
+        site_width = min(sites[name]["width"] for name, *_ in floorplan["rows"])
+        pitch = layer_pitch(options.lefs, "M6")
+        smaller_height = die_height - pitch
+        smaller_rows = math.floor((smaller_height - 2 * margin) / row_height + 1e-9)
+        smaller_sites = math.floor((smaller_height * die_width / die_height - 2 * margin) / site_width + 1e-9)
+        smaller = floorplan_area / (smaller_rows * row_height * smaller_sites * site_width)
+        routed = routed_area / ((routed_core[2] - routed_core[0]) * (routed_core[3] - routed_core[1]))
+        judge(utilization <= TILE_UTILIZATION < smaller,
+              f"tile utilization {100 * utilization:.2f}% at the floorplan ({len(floorplan_cells)} cells, {floorplan_area:.1f} um2 "
+              f"over a core of {core_width:.3f} x {core_height:.3f} um), target {100 * TILE_UTILIZATION:.0f}%, and "
+              f"{100 * smaller:.2f}% on the outline one M6 track lower; routed {100 * routed:.1f}% "
+              f"({len(tile_cells)} cells with the tree, repair and hold cells, no taps or fill)")
 
     # CHANNELS BETWEEN TILES
     tile_width = (tile["die"][2] - tile["die"][0]) / tile_dbu

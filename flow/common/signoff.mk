@@ -92,12 +92,14 @@ flat-timing-bad-inputs: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_S
 # Those of the specification that the sign-off command does not measure, from the final DEFs.
 TARGETS_BUILD := $(BUILD)/targets_check
 TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+TARGETS_TILE_FLOORPLAN_DEF ?= $(TILE_RESULTS)/2_1_floorplan.def
 TARGETS_TOP_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
 TARGETS_POWER ?= signoff/pam4_mlsd.toml
 TARGETS_PLAN ?= doc/plan.rst
 
-# $(call check_targets,POWER,REPORT)
+# $(call check_targets,POWER,REPORT[,TILE_FLOORPLAN_DEF])
 check_targets = python3 scripts/check_targets.py --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) \
+  --tile-floorplan-def $(or $(3),$(TARGETS_TILE_FLOORPLAN_DEF)) \
   --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) --power $(1) --plan $(TARGETS_PLAN) --report $(2)
 
 .PHONY: targets targets-bad-inputs
@@ -105,10 +107,15 @@ targets:
 	mkdir -p $(TARGETS_BUILD)
 	$(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/targets.txt)
 
-# Bad input
-# One VDD feed point moved 2 um off its strap
+# Bad inputs
+# One VDD feed point moved 2 um off its strap, and a tile floorplan with its top row taken out
 targets-bad-inputs:
 	mkdir -p $(TARGETS_BUILD)
+	awk '/^ROW / { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
+	  $(TARGETS_TILE_FLOORPLAN_DEF) > $(TARGETS_BUILD)/row_short.def
+	test $$(grep -c '^ROW ' $(TARGETS_BUILD)/row_short.def) -eq $$(( $$(grep -c '^ROW ' $(TARGETS_TILE_FLOORPLAN_DEF)) - 1 ))
+	! $(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/row_short.txt,$(TARGETS_BUILD)/row_short.def) > $(TARGETS_BUILD)/row_short.log
+	grep -E '^FAIL tile utilization ' $(TARGETS_BUILD)/row_short.txt
 	sed -e 's/\["M9", 7.68, 22.5\]/["M9", 9.68, 22.5]/' $(TARGETS_POWER) > $(TARGETS_BUILD)/moved_point.toml
 	grep -q '"M9", 9.68, 22.5' $(TARGETS_BUILD)/moved_point.toml
 	! $(call check_targets,$(TARGETS_BUILD)/moved_point.toml,$(TARGETS_BUILD)/moved_point.txt) > $(TARGETS_BUILD)/moved_point.log
@@ -116,17 +123,20 @@ targets-bad-inputs:
 	grep -E '^targets: [0-9]+ passed, [1-9][0-9]* failed$$' $(TARGETS_BUILD)/moved_point.txt
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, then the project's own
-# checks. A step that fails does not stop the rest. Each level is built by a make of its own,
-# because the top reads the tile's views only when they exist as the makefile is read.
+# Every level from its sources to GDS, the sign-off command on each with its figures recorded,
+# then the project's own checks and the hand-off views. A step that fails does not stop the
+# rest. Each level is built by a make of its own, because the top reads the tile's views only
+# when they exist as the makefile is read. The layout runs on a fixed thread count, so that
+# the run repeats.
 SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top reserved-tracks-tile reserved-tracks-top \
-  flat-timing targets scan-tile scan-top resetx-tile resetx-top
+  flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
+SIGNOFF_THREADS := 8
 
-signoff_step_build-tile = $(MAKE) route-tile views-tile
-signoff_step_build-top = $(MAKE) route-top
-signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml
-signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml
+signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
+signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
+signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml --record
+signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml --record
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
@@ -137,6 +147,7 @@ signoff_step_scan-tile = $(MAKE) scan-tile
 signoff_step_scan-top = $(MAKE) scan-top
 signoff_step_resetx-tile = $(MAKE) resetx-tile
 signoff_step_resetx-top = $(MAKE) resetx-top
+signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
 
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log

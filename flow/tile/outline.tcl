@@ -29,12 +29,13 @@ set m6_origin [expr {$m6_pitch / 4}]
 
 # OUTLINE
 # The die is TILE_ASPECT times as wide as high. The core lies four rows inside it, on whole
-# rows and sites, and holds the cell area at TILE_UTILIZATION. The smallest such die is taken.
+# rows and sites, and holds the cell area at TILE_UTILIZATION. The smallest such die is taken:
+# the search starts from a die whose whole area would just hold the core.
 set utilization $::env(TILE_UTILIZATION)
 set aspect $::env(TILE_ASPECT)
 set margin [expr {4 * $row}]
 set core_needed [expr {$cell_area / $utilization}]
-set start [expr {sqrt($core_needed / $aspect) + 2 * $margin}]
+set start [expr {sqrt($core_needed / $aspect)}]
 set tracks [expr {int(floor(($start - 2 * $m6_origin) / $m6_pitch))}]
 while 1 {
   set die_height [expr {2 * $m6_origin + $tracks * $m6_pitch}]
