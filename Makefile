@@ -252,3 +252,4 @@ ci-layout:
 
 include flow/common/signoff.mk
 include flow/common/checks.mk
+include flow/common/handoff.mk

@@ -1,0 +1,260 @@
+# HAND-OFF
+# The files that an integrator takes of both levels, written from their final layouts. No layout
+# stage runs from here: the final files are held as they are, and the tile's views are brought up
+# to date first with its final database held.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_LIBERTY_SS := slow
+HANDOFF_LIBERTY_FF := fast
+HANDOFF_SRAM_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+HANDOFF_KIT_LIBS_SS = $(KIT_SS_LIBS)
+HANDOFF_KIT_LIBS_FF = $(KIT_FF_LIBS)
+, := ,
+
+# Extraction
+# The kit's rules hold a single process model, number 0, which the flow's own SPEF was also
+# extracted with. Each corner is extracted in a session of its own, so that a kit with more
+# models needs only these two lines changed.
+HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_RC_MODEL_SS := 0
+HANDOFF_RC_MODEL_FF := 0
+
+# Allowed optimism of the top's Liberty against flat timing at any port, in ps. Interpolation in
+# the model's tables left up to 1.4 ps, where a check without its derate was 6 ps off or more.
+HANDOFF_TOLERANCE := 2
+
+# Final files
+HANDOFF_FINAL_mlsd_tile := $(abspath $(TILE_RESULTS))/6_final
+HANDOFF_FINAL_pam4_mlsd := $(abspath $(TOP_ECO_RESULTS))/6_final
+HANDOFF_FINALS := $(foreach level,mlsd_tile pam4_mlsd,$(addprefix $(HANDOFF_FINAL_$(level)).,odb def gds v spef))
+HANDOFF_TILE_VIEW_NAMES := mlsd_tile.lef $(foreach corner,slow typ fast,mlsd_tile_$(corner).lib)
+HANDOFF_TILE_VIEWS := $(addprefix $(abspath $(TILE_VIEWS))/,$(HANDOFF_TILE_VIEW_NAMES))
+
+# Files of the hand-off
+handoff_level = $(HANDOFF)/$(1)/$(1)
+handoff_spef = $(call handoff_level,$(1))_$(2).spef
+handoff_sdc = $(call handoff_level,$(1)).$(2).$(3).sdc
+HANDOFF_TOP_LIBERTY = $(call handoff_level,pam4_mlsd)_$(HANDOFF_LIBERTY_$(1)).lib
+HANDOFF_TILE_LIBERTY = $(call handoff_level,mlsd_tile)_$(HANDOFF_LIBERTY_$(1)).lib
+
+.PHONY: handoff handoff-files handoff-bad-inputs
+
+# The tile's final database is held old for views-tile, so a view older than the database is
+# removed first and written again.
+handoff:
+	@missing=0; for file in $(HANDOFF_FINALS); do \
+	  test -s $$file || { echo "handoff: $$file is missing, make route-tile or route-top writes it"; missing=1; }; \
+	done; test $$missing -eq 0
+	for view in $(addprefix $(TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_NAMES)); do \
+	  if [ -f $$view ] && [ $$view -ot $(TILE_VIEW_ODB) ]; then rm -v $$view; fi; \
+	done
+	$(MAKE) --no-print-directory -o $(TILE_VIEW_ODB) views-tile
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FINALS)) handoff-files
+	@echo; cat $(HANDOFF)/MANIFEST.tsv
+	@echo; sed -n '/^corner/,/^$$/p' $(HANDOFF)/liberty_vs_flat.txt
+	@tail -1 $(HANDOFF)/liberty_vs_flat.txt
+	@grep -q -E '^handoff_compare: [0-9]+ passed, 0 failed$$' $(HANDOFF)/liberty_vs_flat.txt
+
+handoff-files: $(HANDOFF)/MANIFEST.tsv
+
+# LAYOUT, NETLISTS AND THE TILE'S VIEWS
+# The top's GDS already holds the tile's layout, which the flow merged into it.
+define handoff_level_rules
+$(call handoff_level,$(1)).gds: $(HANDOFF_FINAL_$(1)).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call handoff_level,$(1)).v $(call handoff_level,$(1)).pg.v &: $(HANDOFF_FINAL_$(1)).odb flow/handoff/netlists.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	LAYOUT_ODB=$$< NETLIST=$(call handoff_level,$(1)).v SUPPLY_NETLIST=$(call handoff_level,$(1)).pg.v \
+	  $(LAYOUT_SHELL) flow/handoff/netlists.tcl > $(HANDOFF_WORK)/$(1)_netlists.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1)_netlists.log; rm -f $(call handoff_level,$(1)).v $(call handoff_level,$(1)).pg.v; false)
+	grep '^Netlists:' $(HANDOFF_WORK)/$(1)_netlists.log
+endef
+
+$(foreach level,mlsd_tile pam4_mlsd,$(eval $(call handoff_level_rules,$(level))))
+
+$(addprefix $(HANDOFF)/mlsd_tile/,$(HANDOFF_TILE_VIEW_NAMES)): $(HANDOFF)/mlsd_tile/%: $(abspath $(TILE_VIEWS))/%
+	mkdir -p $(@D)
+	cp -p $< $@
+
+# PARASITICS
+# Each level reads the libraries of the corner: the kit's, and at the top the SRAMs' and the
+# tile's view too.
+HANDOFF_LIBS_mlsd_tile = $(HANDOFF_KIT_LIBS_$(1))
+HANDOFF_LIBS_pam4_mlsd = $(HANDOFF_KIT_LIBS_$(1)) $(HANDOFF_SRAM_LIBS) $(call HANDOFF_TILE_LIBERTY,$(1))
+HANDOFF_VIEWS_mlsd_tile =
+HANDOFF_VIEWS_pam4_mlsd = $(call HANDOFF_TILE_LIBERTY,$(1))
+
+define handoff_spef_rule
+$(call handoff_spef,$(1),$(2)): $(HANDOFF_FINAL_$(1)).odb $(call HANDOFF_VIEWS_$(1),$(2)) flow/handoff/parasitics.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	TIMING_LIBS="$(call HANDOFF_LIBS_$(1),$(2))" LAYOUT_ODB=$$< RC_RULES=$(HANDOFF_RC_RULES) RC_MODEL=$(HANDOFF_RC_MODEL_$(2)) \
+	  SPEF=$$@ $(LAYOUT_SHELL) flow/handoff/parasitics.tcl > $(HANDOFF_WORK)/$(1)_$(2)_spef.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1)_$(2)_spef.log; rm -f $$@; false)
+endef
+
+$(foreach level,mlsd_tile pam4_mlsd,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(corner)))))
+
+# CONSTRAINTS
+# Each mode as the final layout resolves it at each corner. The port delays count from the mean
+# clock arrival, which the written file gives as the clock pin of a register near that mean.
+define handoff_sdc_rule
+$(call handoff_sdc,$(1),$(2),$(3)): constraints/$(1).$(2).sdc $(HANDOFF_FINAL_$(1)).odb $(call handoff_spef,$(1),$(3)) \
+    $(call HANDOFF_VIEWS_$(1),$(3)) flow/handoff/constraints.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	TIMING_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" LAYOUT_ODB=$(HANDOFF_FINAL_$(1)).odb \
+	  SPEF=$(call handoff_spef,$(1),$(3)) SDC=$$< RESOLVED_SDC=$$@ \
+	  $(LAYOUT_SHELL) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log; rm -f $$@; false)
+	grep '^Constraints:' $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log
+endef
+
+$(foreach level,mlsd_tile pam4_mlsd,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# TOP ABSTRACT
+$(call handoff_level,pam4_mlsd).lef: $(HANDOFF_FINAL_pam4_mlsd).odb flow/handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/pam4_mlsd_lef.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/pam4_mlsd_lef.log; rm -f $@; false)
+	rm -f $(@:.lef=.written.lef)
+	grep '^Abstract:' $(HANDOFF_WORK)/pam4_mlsd_lef.log
+
+# TOP LIBERTY
+# One corner a session, from the functional constraints without their port drivers, which would
+# count a buffer into every arc. The derates stay, so that the checks carry them.
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/pam4_mlsd.views.sdc
+
+$(HANDOFF_VIEW_SDC): $(TOP_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell\s' $< > $@
+	grep -q -E '^\s*set_timing_derate\s' $@
+
+define handoff_liberty_rule
+$(call HANDOFF_TOP_LIBERTY,$(1)): $(HANDOFF_FINAL_pam4_mlsd).odb $(call handoff_spef,pam4_mlsd,$(1)) $(HANDOFF_VIEW_SDC) \
+    $(call HANDOFF_TILE_LIBERTY,$(1)) flow/handoff/liberty.tcl
+	TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb \
+	  SPEF=$(call handoff_spef,pam4_mlsd,$(1)) VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIBRARY=pam4_mlsd_$(HANDOFF_LIBERTY_$(1)) VIEW_LIB=$$@ \
+	  $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/pam4_mlsd_$(1)_lib.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/pam4_mlsd_$(1)_lib.log; rm -f $$@; false)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
+
+# LIBERTY AGAINST FLAT TIMING
+# At each port and corner, the top as one Liberty cell against the flat netlists with every
+# tile's SPEF under its instance, both on the hand-off's own files. The flat session resolves
+# the port delays, and the Liberty session takes them as numbers.
+HANDOFF_COMPARE := $(HANDOFF_WORK)/compare
+HANDOFF_REPORT := $(HANDOFF)/liberty_vs_flat.txt
+
+define handoff_compare_rules
+$(HANDOFF_COMPARE)/flat_$(1).tsv: $(call handoff_level,pam4_mlsd).v $(call handoff_level,mlsd_tile).v \
+    $(call handoff_spef,pam4_mlsd,$(1)) $(call handoff_spef,mlsd_tile,$(1)) $(TOP_FUNC_SDC) flow/handoff/port_timing.tcl
+	mkdir -p $$(@D)
+	PORT_VIEW=flat DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $(HANDOFF_SRAM_LIBS)" \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(call handoff_level,mlsd_tile).v \
+	  TOP_SPEF=$(call handoff_spef,pam4_mlsd,$(1)) TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1)) SDC=$(TOP_FUNC_SDC) \
+	  PORT_SDC=$$(@:.tsv=.sdc) TABLE=$$@ $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
+	  || (tail -20 $$(@:.tsv=.log); rm -f $$@; false)
+	grep '^Port timing:' $$(@:.tsv=.log)
+
+$(HANDOFF_COMPARE)/liberty_$(1).tsv: $(call HANDOFF_TOP_LIBERTY,$(1)) $(HANDOFF_COMPARE)/flat_$(1).tsv flow/handoff/port_timing.tcl
+	PORT_VIEW=liberty DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $$<" \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(HANDOFF_COMPARE)/flat_$(1).sdc \
+	  FLAT_TABLE=$(HANDOFF_COMPARE)/flat_$(1).tsv TABLE=$$@ $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
+	  || (tail -20 $$(@:.tsv=.log); rm -f $$@; false)
+	grep '^Port timing:' $$(@:.tsv=.log)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rules,$(corner))))
+
+HANDOFF_COMPARE_ARGUMENTS = $(foreach corner,$(HANDOFF_CORNERS),\
+  --corner $(corner) $(HANDOFF_COMPARE)/flat_$(corner).tsv $(HANDOFF_COMPARE)/liberty_$(corner).tsv)
+
+# A comparison that finds the Liberty optimistic leaves its report, and the target fails on it.
+# One that ends without a verdict is removed, so that it runs again.
+$(HANDOFF_REPORT): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(corner).tsv $(HANDOFF_COMPARE)/liberty_$(corner).tsv) \
+    scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $@ $(HANDOFF_COMPARE_ARGUMENTS) > /dev/null \
+	  || grep -q -E '^handoff_compare: [0-9]+ passed, [1-9][0-9]* failed$$' $@ || (rm -f $@; false)
+
+# MANIFEST
+# One line a file: its place under the hand-off, level, kind, corner, mode and source.
+HANDOFF_TILE_SOURCE := $(TILE_RESULTS)/6_final
+HANDOFF_TOP_SOURCE := $(TOP_ECO_RESULTS)/6_final
+HANDOFF_RC_NOTE := the extraction rules of the kit hold one process model$(,) so the corners differ only in rounding
+
+handoff_entry = '$(patsubst $(HANDOFF)/%,%,$(strip $(1)))\t$(strip $(2))\t$(strip $(3))\t$(strip $(4))\t$(strip $(5))\t$(strip $(6))\n'
+handoff_level_entries = \
+  $(call handoff_entry,$(call handoff_level,$(1)).gds,$(1),gds,-,-,copy of $(2).gds) \
+  $(call handoff_entry,$(call handoff_level,$(1)).v,$(1),netlist,-,-,written from $(2).odb without taps and fill) \
+  $(call handoff_entry,$(call handoff_level,$(1)).pg.v,$(1),netlist with supplies,-,-,written from $(2).odb without taps and fill) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call handoff_spef,$(1),$(corner)),$(1),spef,$(corner),-,\
+    extracted from $(2).odb with $(notdir $(HANDOFF_RC_RULES)) model $(HANDOFF_RC_MODEL_$(corner)): $(HANDOFF_RC_NOTE))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call handoff_sdc,$(1),$(mode),$(corner)),\
+    $(1),sdc,$(corner),$(mode),constraints/$(1).$(mode).sdc resolved on $(2).odb with $(notdir $(call handoff_spef,$(1),$(corner))))))
+
+HANDOFF_ENTRIES = \
+  $(call handoff_level_entries,mlsd_tile,$(HANDOFF_TILE_SOURCE)) \
+  $(call handoff_entry,$(HANDOFF)/mlsd_tile/mlsd_tile.lef,mlsd_tile,lef,-,-,copy of $(TILE_VIEWS)/mlsd_tile.lef from views-tile$(,) reserved M6 tracks free) \
+  $(foreach corner,slow typ fast,$(call handoff_entry,$(HANDOFF)/mlsd_tile/mlsd_tile_$(corner).lib,mlsd_tile,liberty,\
+    $(patsubst slow,SS,$(patsubst typ,TT,$(patsubst fast,FF,$(corner)))),func,\
+    copy of $(TILE_VIEWS)/mlsd_tile_$(corner).lib from views-tile: $(TILE_VIEW_STAGE).odb with $(TILE_VIEW_STAGE).spef)) \
+  $(call handoff_level_entries,pam4_mlsd,$(HANDOFF_TOP_SOURCE)) \
+  $(call handoff_entry,$(call handoff_level,pam4_mlsd).lef,pam4_mlsd,lef,-,-,abstract of $(HANDOFF_TOP_SOURCE).odb$(,) each pin opened in the obstruction of its layer) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner)),pam4_mlsd,liberty,$(corner),func,\
+    timing model of $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(corner))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(corner)))$(,) \
+    $(TOP_FUNC_SDC) without port drivers$(,) scan_en timed as data)) \
+  $(call handoff_entry,$(HANDOFF_REPORT),pam4_mlsd,check,SS FF,func,the Liberty against flat timing at every port)
+
+HANDOFF_FILES = $(foreach level,mlsd_tile pam4_mlsd,$(call handoff_level,$(level)).gds $(call handoff_level,$(level)).v \
+  $(call handoff_level,$(level)).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode),$(corner))))) \
+  $(addprefix $(HANDOFF)/mlsd_tile/,$(HANDOFF_TILE_VIEW_NAMES)) $(call handoff_level,pam4_mlsd).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TOP_LIBERTY,$(corner))) $(HANDOFF_REPORT)
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/common/handoff.mk
+	printf 'file\tlevel\tkind\tcorner\tmode\tsource\n' > $@
+	printf '%b' $(HANDOFF_ENTRIES) >> $@
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is empty"; rm -f $@; exit 1; }; done
+	test $$(($$(wc -l < $@) - 1)) -eq $(words $(HANDOFF_FILES)) || { echo "handoff: the manifest misses files"; rm -f $@; exit 1; }
+
+clean::
+	rm -rf $(HANDOFF)
+
+# BAD INPUTS
+# The comparison on a slow Liberty whose cw_lock setup arc is 30 ps short, the abstract's check
+# on a LEF without the cw_lock pin, and the flat session on a tile SPEF without 20 of its nets.
+# Each must fail.
+HANDOFF_BAD := $(BUILD)/handoff_bad_inputs
+
+handoff-bad-inputs: handoff
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^\*D_NET/ { dropped = (++count > 1000 && count <= 1020) } !dropped { print } /^\*END/ { dropped = 0 }' \
+	  $(call handoff_spef,mlsd_tile,SS) > $(HANDOFF_BAD)/mlsd_tile_SS.spef
+	! PORT_VIEW=flat DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_SRAM_LIBS)" \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(call handoff_level,mlsd_tile).v \
+	  TOP_SPEF=$(call handoff_spef,pam4_mlsd,SS) TILE_SPEF=$(HANDOFF_BAD)/mlsd_tile_SS.spef SDC=$(TOP_FUNC_SDC) \
+	  PORT_SDC=$(HANDOFF_BAD)/flat_SS.sdc TABLE=$(HANDOFF_BAD)/flat_SS.tsv \
+	  $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $(HANDOFF_BAD)/flat_SS.log 2>&1
+	grep -E 'Port timing: [1-9][0-9]* loaded drivers unannotated' $(HANDOFF_BAD)/flat_SS.log
+	python3 scripts/handoff_shift_arc.py $(call HANDOFF_TOP_LIBERTY,SS) $(HANDOFF_BAD)/pam4_mlsd_slow.lib cw_lock setup_rising -30
+	PORT_VIEW=liberty DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_BAD)/pam4_mlsd_slow.lib" \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(HANDOFF_COMPARE)/flat_SS.sdc \
+	  FLAT_TABLE=$(HANDOFF_COMPARE)/flat_SS.tsv TABLE=$(HANDOFF_BAD)/liberty_SS.tsv \
+	  $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $(HANDOFF_BAD)/liberty_SS.log 2>&1
+	! python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_BAD)/shifted_arc.txt \
+	  --corner SS $(HANDOFF_COMPARE)/flat_SS.tsv $(HANDOFF_BAD)/liberty_SS.tsv > $(HANDOFF_BAD)/shifted_arc.log
+	grep -E '^FAIL SS cw_lock setup: the Liberty is (29|30)\.[0-9]+ ps optimistic' $(HANDOFF_BAD)/shifted_arc.txt
+	grep -E '^handoff_compare: [0-9]+ passed, 1 failed$$' $(HANDOFF_BAD)/shifted_arc.txt
+	awk '/^  PIN cw_lock$$/ { skip = 1 } !skip { print } /^  END cw_lock$$/ { skip = 0 }' \
+	  $(call handoff_level,pam4_mlsd).lef > $(HANDOFF_BAD)/pam4_mlsd.lef
+	test $$(grep -c '^  PIN ' $(HANDOFF_BAD)/pam4_mlsd.lef) -eq $$(($$(grep -c '^  PIN ' $(call handoff_level,pam4_mlsd).lef) - 1))
+	! LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb ABSTRACT_LEF=$(HANDOFF_BAD)/pam4_mlsd.lef CHECK_ONLY=1 \
+	  $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(HANDOFF_BAD)/abstract.log 2>&1
+	grep -E '^Abstract: port cw_lock has no pin' $(HANDOFF_BAD)/abstract.log
