@@ -222,24 +222,27 @@ proc scan_chain_members {in_port out_port chain} {
   }
 }
 
-# The load on a chain's last QN net that leads to the output port: the port itself, or a
-# buffer that repair put in front of it.
-proc scan_tail_load {net out_port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $out_port} { return $bterm }
-  }
+# The pin through which a chain reaches its output port: the input of the port's own buffer,
+# whose output drives the port alone, or else the port itself. A buffer that repair put on the
+# last QN net may serve functional loads as well, so the chain never leaves through it.
+proc scan_tail_load {out_port} {
+  set bterm [[ord::get_db_block] findBTerm $out_port]
+  set net [$bterm getNet]
+  set driver ""
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![one_input_cell [$inst getMaster]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
-          "port" in [scan_successors [$output getNet] $out_port]} {
-        return $iterm
-      }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
   }
-  error "Scan: no path from [$net getName] to $out_port"
+  if {$driver ne "" && $loads == 0 && [one_input_cell [$driver getMaster]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { return $iterm }
+    }
+  }
+  return $bterm
 }
 
 # RESTITCH BY CLOCK NET
@@ -272,8 +275,8 @@ proc restitch_by_clock_net {in_port out_port chains} {
     }
 
     set head [[[lindex $members 0] findITerm SI] getNet]
-    set tail_load [scan_tail_load [[[lindex $members end] findITerm QN] getNet] $out]
-    set old_nets {}
+    set tail_load [scan_tail_load $out]
+    set old_nets [list [[$tail_load getNet] getName]]
     foreach inst $members {
       set si [$inst findITerm SI]
       lappend old_nets [[$si getNet] getName]
