@@ -40,6 +40,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 # The top's own chains, visited one clock net at a time once the tree stands
 export RESTITCH_CHAINS = 32 33 34 35 36
 export PLACE_DENSITY = 0.55
+# Timing-driven placement weights nets by slack but keeps none of its trial repairs. Kept, they
+# put 548 BUFx12f on scan_en alone, which the functional mode holds low; the repairs after
+# placement buffer by the electrical limits and by the slack of both modes.
+export GPL_KEEP_OVERFLOW = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
