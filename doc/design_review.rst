@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a failing case,
-and the plan was changed before the RTL was written. A second reading of
-the plan added R9 and R10, and the layout work added R11. The last column names the test or run that must
-show the fix; its state is given in "Status" below the table.
+R1 to R8 are faults found in the plan before design work, each with a
+failing case; the plan was changed before the RTL was written. A second
+reading of the plan added R9 and R10, and the layout work added R11. A
+reading of the landed runs and scripts added R12 to R19, which concern the
+layout flow, the constraints, the views and the checks rather than the
+plan. The last column names the test or run that must show the fix; its
+state is given in "Status" below the tables.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +124,97 @@ show the fix; its state is given in "Status" below the table.
        with its pins facing east; the spine grows to 42.656 um for it. The
        floorplan script fails if any SRAM pin lies off its layer's tracks.
      - top routing and sign-off (``runs/top_signoff.rst``); floorplan check
+
+Flow and checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12
+     - The target script passed the tile at 58.5% utilization against a
+       band of 51% to 64% that the specification does not give, and the
+       outline search took a die one M6 track larger than the smallest
+       that holds the cells at 54% (53.2% used).
+     - medium
+     - The plan defines tile utilization (the floorplan's cells, every
+       flip-flop at scan size, over the core) and the script holds it to
+       at most 54% with the outline one track lower above 54%; the routed
+       figure is reported beside it. The outline search starts below the
+       smallest die. The script fails on a floorplan with its top row
+       taken out.
+     - ``make targets``, ``make targets-bad-inputs``
+   * - R13
+     - Hold repair added 2,571 cells to each tile: 1,428 on scan hops,
+       537 behind input ports with a minimum delay of 0, 606 on
+       register-to-register paths.
+     - medium
+     - Chains are restitched by clock net once the tree stands (hops
+       between clock nets 2,522 to 311), the tile's input minimum delays
+       come from the top's flat timing (15 ps on ``win_*``, 40 ps on
+       ``cfg_*`` and the reset), and hold repair may use the kit's hold
+       buffers. The register-to-register group remains (see
+       ``runs/closure.rst``).
+     - tile-route-2: 1,314 hold cells (166 on hops, 209 at inputs,
+       939 between registers)
+   * - R14
+     - The layout flow timed ``scan_en`` as data at the 1 ns functional
+       period, so every stage report at the top carried 514 failing
+       endpoints (WNS -492.5 ps) that neither mode has, and repair spent
+       cells on them.
+     - medium
+     - The flow holds ``scan_en`` low in the functional mode and times it
+       in the shift mode only, repairing both modes together from the
+       clock tree on. Its tree comes from the electrical limits, and an
+       input left unbuffered by case analysis gets a port buffer.
+     - top-route-2 stage reports: no failing endpoint from ``scan_en``
+   * - R15
+     - The plan gave the top's own logic as about 16,000 cells; synthesis
+       gave 23,665 and layout took it to 48,977, with no account of the
+       added cells.
+     - low
+     - The plan gives the top at about 24,000 cells from the per-unit
+       counts. ``scripts/added_cells.tcl`` counts added cells by purpose
+       and by the bus at the root of their chain; the groups caused by
+       flow settings were reduced.
+     - ``runs/closure.rst`` (top-route-1 against top-route-2)
+   * - R16
+     - Mutants survived the benches: tile 3 of 30 and 4 of 20 in control,
+       top 2 of 30 and 5 of 20.
+     - medium
+     - Directed cases and checks were added to the benches, and each
+       mutant that no input sequence can show at a port or register is
+       listed in the test plan with its argument.
+     - sign-off ``mutants`` of both levels; ``tests/README.rst``
+   * - R17
+     - The tile's Liberty views were 12 to 15 ps optimistic at its inputs
+       against flat timing, because they were written without the
+       derates and the top derates only their delay arcs, not their setup
+       and hold checks.
+     - high
+     - The views keep the derates of the constraints. The top's hand-off
+       Liberty is compared with flat timing at every port and fails above
+       2 ps of optimism.
+     - ``make flat-timing``; ``make handoff`` (handoff-1)
+   * - R18
+     - The top's IR result rests on feed points that stand for a bump
+       array, which integration was not told to provide.
+     - medium
+     - The integration notes state the supply connections per rail (pitch,
+       size and the M9 straps they land on) as a requirement.
+     - ``doc/integration.rst``, section on supplies
+   * - R19
+     - The tools notes quoted a log line with an absolute path of a build
+       machine.
+     - low
+     - The line is quoted relative to the checkout.
+     - ``tools/README.rst``
 
 Status
 ------

@@ -3,7 +3,7 @@ PAM4 MLSD detector: integration notes
 
 The detector is one hard macro, ``pam4_mlsd``, for one receive lane. It
 contains eight copies of the hardened tile ``mlsd_tile`` and six SRAM
-macros on a die of 569.268 x 173.610 um. Ports and registers are specified
+macros on a die of 565.866 x 172.800 um. Ports and registers are specified
 in the interface specification, and the algorithm and physical plan in the
 design plan. Every measured figure below names the run that made it, as
 the run records name them. The top has not yet given SIGNOFF PASS (see "Open

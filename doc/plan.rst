@@ -425,18 +425,23 @@ present netlists.
 Tile
 ~~~~
 
-The tile's core is sized from its synthesized cell area with every flop
-at its scan twin's size, 4,174 um2, at 54% utilization, and is 2:1. The
-die is 128.576 x 64.288 um and the core 126.414 x 62.100 um, four rows
-(1.08 um) inside. Its height is an odd number of half M6 pitches, so the
-M6 tracks map onto themselves when the tile is mirrored. After the clock
-tree and hold repair the standard cells fill 58.5% of the core.
+Tile utilization is the area of the floorplan's standard cells, every
+flip-flop already swapped for its scan twin and no tap, clock tree or
+repair cell yet, over the core that the rows span. The target is 54%:
+the tile's die is the smallest 2:1 outline on the M6 track grid whose core
+holds that area at no more than 54%, so one M6 track less would take it
+above. With 4,174 um2 of cells the die is 127.808 x 63.904 um and the
+core 125.604 x 61.560 um (228 rows of 2,326 sites), four rows (1.08 um)
+inside the die, which gives 53.99%, and 54.04% on the outline one track
+lower. Its height is an odd number of half M6 pitches, so the M6 tracks
+map onto themselves when the tile is mirrored. The clock tree, repair and
+hold cells take the routed tile to 57.9% (run tile-route-2).
 
 All 276 signal pins are on M5 along the north edge, which faces the spine
 in the south row: the level inputs at both ends, then the window samples in
 symbol order, each core symbol's DFE decision and results beside its
 sample, and the clock, reset and ``scan_en`` between core symbols 1 and 2.
-The tile routes on M1 to M6. Every third M6 track (335 tracks at a 0.192 um
+The tile routes on M1 to M6. Every third M6 track (333 tracks at a 0.192 um
 pitch, the first 0.080 um from both edges) carries a routing blockage and
 is left to the top; the tile's M6 supply straps sit in pairs on the free
 tracks between them.
@@ -451,15 +456,15 @@ symbol order runs west to east and every tile's pins face the spine.
 =====================================  =====================================
 Item                                   Size or place (um)
 =====================================  =====================================
-die                                    569.268 x 173.610
+die                                    565.866 x 172.800
 core                                   1.08 inside the die
-tile rows (lower edges)                y = 1.152 (south), 108.096 (north)
-tile columns (west edges)              x = 18.144, 152.928, 287.712, 422.496
-channels between tiles                 6.208
+tile rows (lower edges)                y = 1.152 (south), 107.712 (north)
+tile columns (west edges)              x = 18.144, 152.064, 285.984, 419.904
+channels between tiles                 6.112
 spine height                           42.656
-west and east strips (ports, logic)    17.064 wide
-buffer SRAMs, upright, pins west       x = 490.264 to 542.712, pitch 13.112
-log SRAM, upright, mirrored (MY)       (129.600, 65.808), pins east
+west and east strips (ports, logic)    17.064 and 17.074 wide
+buffer SRAMs, upright, pins west       x = 486.904 to 539.352, pitch 13.112
+log SRAM, upright, mirrored (MY)       (129.168, 65.424), pins east
 =====================================  =====================================
 
 The spine's height is set by the log SRAM, which stands upright (42.0 um)
@@ -482,9 +487,9 @@ Power
 -----
 
 The tiles' grid ends in M6 straps. The top adds M1 and M2 rails and M5 and
-M6 straps in the spine and the strips, M7 straps (0.544 um wide, 10.8 um
+M6 straps in the spine and the strips, M7 straps (0.544 um wide, 2.7 um
 pitch) that join the tiles' M6 straps, and an M8 and M9 mesh (1.6 um wide,
-10.8 um pitch) over the whole die. All six SRAMs stand upright, and their
+5.4 um pitch) over the whole die. All six SRAMs stand upright, and their
 horizontal M4 supply pins are joined by vertical M5 straps.
 
 Static IR drop is held to 3% of the supply per rail: 1.0% inside a tile and
