@@ -560,6 +560,22 @@ def case_hist():
     acquire = (3, 26)
     case.beats(seg, acquire[0] + 85 * 5 + 2 + 2)
     seg.acquire.append(acquire)
+
+    # The driver holds before the beats that complete codewords 2 and 3, which are written
+    # once the beat after a codeword's last one is accepted.
+    first = acquire[0] + 85
+    holds = {number: first + 85 * (number - 1) + 86 for number in (2, 3)}
+    for beat in holds.values():
+        case.mark(seg, beat, CTRL_HOLD)
+    case.params = {0: 2, 1: 3}
+
+    def completed_by_holds(s, result):
+        for number, beat in holds.items():
+            before = ModelRun(seg).advance(seg.loads, beat).detector.snapshots
+            after = ModelRun(seg).advance(seg.loads, beat + 1).detector.snapshots
+            assert len(before) == number - 1 and [n for n, _, _ in after][-1] == number
+
+    case.check = completed_by_holds
     return case
 
 
@@ -609,6 +625,16 @@ def case_log():
     pause = 300
     case.beats(seg, pause + 40, dfe_error=force)
     case.mark(seg, pause, CTRL_HOLD)
+
+    # holds in the re-armed log, before beats whose predecessors have entries
+    for beat in (pause + 15, pause + 25):
+        case.mark(seg, beat, CTRL_HOLD)
+
+    def entries_before_holds(s, result):
+        beats = [beat for beat, _ in result["epochs"][-1]]
+        assert pause + 14 in beats and pause + 24 in beats
+
+    case.check = entries_before_holds
 
     # framing with cw_offset 0, lost on a codeword's first beat, which drops nothing
     acquire = (5, 0)

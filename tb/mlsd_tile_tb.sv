@@ -16,6 +16,7 @@ module mlsd_tile_tb;
     logic                   write_bank;
     logic [111:0]           level;
     logic [43:0]            expected;
+    logic                   after_reset;        // expected is det_result after this reset edge
   } cycle_t;
 
   typedef struct {
@@ -42,8 +43,11 @@ module mlsd_tile_tb;
   int          checked = 0;
   int          offered = 0;
   int          dropped = 0;
+  int          flushed = 0;
   logic        holding = 1'b0;
   logic        reset_sampled = 1'b0;
+  logic        reset_checked = 1'b0;
+  logic [43:0] reset_expected;
   logic [43:0] held_result;
 
   initial begin
@@ -104,10 +108,10 @@ module mlsd_tile_tb;
         fields = $sscanf(line, "overlap %d", overlap);
         continue;
       end
-      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h", entry.rst_n, entry.valid, entry.bank,
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h", entry.rst_n, entry.valid, entry.bank,
                        entry.sample, entry.dfe, entry.write, entry.write_bank, entry.level,
-                       entry.expected);
-      if (fields != 9) begin
+                       entry.expected, entry.after_reset);
+      if (fields != 10) begin
         fail($sformatf("unreadable line: %s", line));
         continue;
       end
@@ -123,7 +127,9 @@ module mlsd_tile_tb;
   // OUTPUT CHECK
   // Called mid-cycle, when the outputs of cycle n are stable. det_result must also hold
   // its value between results, which keeps the wires to the spine quiet. It may take any
-  // value while a reset is sampled, and holds it from the cycle after.
+  // value while a reset is sampled, and holds it from the cycle after. Where the vectors
+  // give that value, it is checked too: the reset opens every stage's clock gate, so each
+  // reset edge moves the whole pipeline by one stage.
   task automatic check_outputs(input int n);
     pending_t head;
 
@@ -131,6 +137,14 @@ module mlsd_tile_tb;
       reset_sampled = 1'b0;
       holding       = 1'b1;
       held_result   = det_result;
+      if (reset_checked) begin
+        reset_checked = 1'b0;
+        flushed++;
+        if (det_result !== reset_expected) begin
+          fail($sformatf("cycle %0d: det_result %011h after a reset edge, expected %011h",
+                         n, det_result, reset_expected));
+        end
+      end
     end
     if (!det_valid && holding && det_result !== held_result) begin
       fail($sformatf("cycle %0d: det_result changed without det_valid", n));
@@ -171,8 +185,10 @@ module mlsd_tile_tb;
     if (!entry.rst_n) begin
       dropped += pending.size();
       pending.delete();
-      holding       = 1'b0;
-      reset_sampled = 1'b1;
+      holding        = 1'b0;
+      reset_sampled  = 1'b1;
+      reset_checked  = entry.after_reset;
+      reset_expected = entry.expected;
     end else if (entry.valid) begin
       pending.push_back('{result: entry.expected, cycle: n});
       offered++;
@@ -190,9 +206,9 @@ module mlsd_tile_tb;
     $display("%s: %0d cycles", path, cycles.size());
 
     idle = '{rst_n: 1'b1, valid: 1'b0, bank: 1'b0, sample: '0, dfe: '0, write: 1'b0,
-             write_bank: 1'b0, level: '0, expected: '0};
+             write_bank: 1'b0, level: '0, expected: '0, after_reset: 1'b0};
     apply('{rst_n: 1'b0, valid: 1'b0, bank: 1'b0, sample: '0, dfe: '0, write: 1'b0,
-            write_bank: 1'b0, level: '0, expected: '0}, -1);
+            write_bank: 1'b0, level: '0, expected: '0, after_reset: 1'b0}, -1);
     for (int n = 0; n < cycles.size() + DRAIN; n++) begin
       @(negedge dsp_clk);
       check_outputs(n);
@@ -202,8 +218,8 @@ module mlsd_tile_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d windows without a result", pending.size()));
     end
-    $display("windows offered %0d, checked %0d, dropped by reset %0d, errors %0d",
-             offered, checked, dropped, errors);
+    $display("windows offered %0d, checked %0d, dropped by reset %0d, results after a reset edge %0d, errors %0d",
+             offered, checked, dropped, flushed, errors);
     if (errors == 0 && checked > 0 && checked == offered - dropped) begin
       $display("BENCH PASS");
     end else begin

@@ -9,6 +9,20 @@ module pam4_mlsd_tb;
   localparam int K_R = 7;                  // pass-through write to the fec_ ports
   localparam int X_EXIT = 7;               // codeword's last write to its first output beat
 
+  // LATENCY BOUNDS
+  // The requirements' bounds. +latency_limit and +exit_limit lower them, only to see the
+  // check fail.
+  localparam int LATENCY_LIMIT = 34;       // eq_ ports of beat n to the write of its last record
+  localparam int EXIT_LIMIT = 8;           // codeword's last write to its first output beat
+
+  // AIMED READS
+  // On this bench's clock phases a dsp-side read takes its word at the dsp edge READ_FETCH
+  // cycles after its AHB address phase is sampled. The other two count from the cycle in
+  // which a beat is on the eq_ ports to the edge of the event it causes.
+  localparam int READ_FETCH = 8;
+  localparam int SNAPSHOT_DELAY = K_W + 6; // beat m + 86 to the snapshot of codeword m
+  localparam int ENTRY_DELAY = 20;         // beat n + 1 to the log entry of beat n
+
   // BENCH LIMITS
   localparam int MAX_BEATS = 2048;
   localparam int MAX_EXPECT = 8192;
@@ -578,6 +592,8 @@ module pam4_mlsd_tb;
   bit            driver_done;
   bit            driver_held;
   bit            driver_release;
+  longint        release_at;          // a released driver waits for this dsp cycle
+  int            held_index;          // beat the driver holds before
   int            holds_reached;
   bit            junk_valid;
   bit            fec_locked;
@@ -613,12 +629,14 @@ module pam4_mlsd_tb;
       // hold point
       if (ctrl[CTRL_HOLD]) begin
         driver_held = 1'b1;
+        held_index = i;
         holds_reached++;
-        while (!driver_release) begin
+        while (!driver_release || dsp_cycle < release_at) begin
           @(negedge dsp_clk);
           drive_junk(junk_valid);
         end
         driver_release = 1'b0;
+        release_at = 0;
         driver_held = 1'b0;
       end
       if (ctrl[CTRL_SEGMENT]) begin
@@ -677,6 +695,37 @@ module pam4_mlsd_tb;
     wait (!driver_held);
   endtask
 
+  function automatic longint cycle_at(input realtime t);
+    return longint'($floor(t / dsp_period + 0.5));
+  endfunction
+
+  // Runs the queued sequence and releases the held beat, so that an event 'delay' cycles after
+  // the beat falls 'offset' cycles before the dsp edge at which the first read takes its word.
+  task automatic aimed_sequence(input int count, input int delay, input int offset);
+    realtime take;
+    longint  fetch;
+    longint  beat_cycle;
+    int      held;
+
+    if (!driver_held) fail("aimed read with no beat held");
+    held = beats_sent;
+    @(negedge ahb_clk);
+    take = $realtime + (AHB_HALF - 0.1) + 24 * AHB_HALF;
+    fetch = cycle_at(take) + READ_FETCH;
+    beat_cycle = fetch - delay - offset;
+    release_at = beat_cycle - 1 - longint'(beat_mem[held_index][256 +: 12]);
+    driver_release = 1'b1;
+    #(take - (AHB_HALF - 0.1) - $realtime);
+    ahb_sequence(count, 1'b1);
+    if (seq_aborted) fail("aimed read cut by an AHB reset");
+    if (cycle_at(seq_start[0]) + READ_FETCH != fetch)
+      fail($sformatf("aimed read of 0x%03h: address phase in cycle %0d, not %0d", seq_addr[0],
+                     cycle_at(seq_start[0]), fetch - READ_FETCH));
+    if (beats_sent <= held || accept_cycle[held] != beat_cycle)
+      fail($sformatf("aimed read of 0x%03h: beat %0d on the ports in cycle %0d, not %0d", seq_addr[0],
+                     held, accept_cycle[held], beat_cycle));
+  endtask
+
   // OUTPUT MONITOR
   bit            monitor_on;
   int            segment_out;
@@ -690,6 +739,8 @@ module pam4_mlsd_tb;
   longint        last_out_cycle;
   int            worst_latency;
   int            worst_exit;
+  int            latency_limit;
+  int            exit_limit;
   int            codewords_seen;
   int            steady_first;       // first beat of the second codeword
   int            steady_last;        // first beat of the last codeword
@@ -782,6 +833,9 @@ module pam4_mlsd_tb;
       if (n + 2 >= beats_sent) fail($sformatf("record of beat %0d left before beat %0d was sent", n, n + 2));
       if (accept_cycle[n + 2] + K_W - accept_cycle[n] > worst_latency)
         worst_latency = int'(accept_cycle[n + 2] + K_W - accept_cycle[n]);
+      if (worst_latency > latency_limit)
+        fail($sformatf("beat %0d: %0d cycles from the eq_ ports to its buffer write, more than %0d",
+                       n, worst_latency, latency_limit));
       if (!info[INFO_CW]) begin
         expected_cycle = accept_cycle[n + 2] + K_W + K_R;
         if (dsp_cycle != expected_cycle)
@@ -792,6 +846,9 @@ module pam4_mlsd_tb;
         expected_cycle = accept_cycle[n + 86] + K_W + X_EXIT;
         if (dsp_cycle - (accept_cycle[n + 86] + K_W) > worst_exit)
           worst_exit = int'(dsp_cycle - (accept_cycle[n + 86] + K_W));
+        if (worst_exit > exit_limit)
+          fail($sformatf("codeword from beat %0d left %0d cycles after its last write, more than %0d",
+                         n, worst_exit, exit_limit));
         if (dsp_cycle != expected_cycle)
           fail($sformatf("codeword from beat %0d started at cycle %0d, expected %0d (last write %0d + X)",
                          n, dsp_cycle, expected_cycle, accept_cycle[n + 86] + K_W));
@@ -920,7 +977,8 @@ module pam4_mlsd_tb;
   int hist_numbers;                    // distinct codewords seen, counted on change
   logic [15:0] last_hist_number;
 
-  task automatic check_hist();
+  // With 'delay' set, the HIST0 read is aimed as aimed_sequence describes.
+  task automatic check_hist(input int delay = -1, input int offset = 0);
     logic [31:0]  words [9];
     logic [9:0]   counts [16];
     int           sum;
@@ -930,7 +988,8 @@ module pam4_mlsd_tb;
 
     n = 0;
     for (int w = 0; w < 9; w++) queue_read(n, HIST0 + 12'(4 * w));
-    ahb_sequence(n);
+    if (delay < 0) ahb_sequence(n);
+    else aimed_sequence(n, delay, offset);
     for (int w = 0; w < 9; w++) begin
       if (seq_error[w]) fail($sformatf("ERROR response to a read of 0x%03h", seq_addr[w]));
       words[w] = seq_rdata[w];
@@ -1022,8 +1081,10 @@ module pam4_mlsd_tb;
   endtask
 
   // Holds the dsp domain in reset with junk beats, checks the AHB side meanwhile, releases it
-  // and waits for the reload. The caller has asserted the reset.
-  task automatic dsp_reset_body();
+  // and waits for the reload. The caller has asserted the reset. With commit_open the reset
+  // has cut a commit's handshake. With commit_now a COMMIT is written during the reset, and a
+  // staging write behind it must not reach the configuration that is loaded after it.
+  task automatic dsp_reset_body(input bit commit_open = 1'b0, input bit commit_now = 1'b0);
     logic [31:0] data;
     bit          error;
     int          n;
@@ -1040,8 +1101,13 @@ module pam4_mlsd_tb;
     ahb_sequence(n);
     if (!seq_error[0]) fail("dsp register write during dsp reset answered OKAY");
     expect_read(LEVEL0, staged_level0, "staging register during dsp reset");
+    if (commit_now) begin
+      ahb_write(COMMIT, 32'h1);
+      ahb_write(LEVEL0, config_word(0, 0) ^ 32'h40);
+    end
     ahb_read(COMMIT, data);
     if (data[1]) fail("COMMIT.DSP_READY high during dsp reset");
+    if ((commit_open || commit_now) && !data[0]) fail("COMMIT.BUSY clear during a dsp reset with a commit to send");
     repeat (10) @(negedge dsp_clk);
     junk_valid = 1'b0;
     @(negedge dsp_clk);
@@ -1053,6 +1119,10 @@ module pam4_mlsd_tb;
     wait_loaded();
     expect_read(CFG_BEAT, 32'h0, "reload after dsp reset");
     expect_read(BEAT_COUNT, 32'h0, "after dsp reset");
+    if (commit_open || commit_now) begin
+      wait_commit_done();
+      ahb_write(LEVEL0, config_word(0, 0));
+    end
   endtask
 
   // DSP_READY stays low for at least 8 dsp cycles after the release, so a dsp register read
@@ -1106,6 +1176,17 @@ module pam4_mlsd_tb;
   endtask
 
   // TESTS
+  // BEAT_COUNT read while beats are accepted: the count of one cycle between the address phase
+  // and the end of the read
+  task automatic check_beat_count();
+    int          low;
+    logic [31:0] data;
+    low = beats_sent - 2;
+    ahb_read(BEAT_COUNT, data);
+    if (int'(data) < low || int'(data) > beats_sent)
+      fail($sformatf("BEAT_COUNT read %0d while %0d to %0d beats were sent", data, low + 2, beats_sent));
+  endtask
+
   task automatic test_workload();
     check_hist();
     if (hist_valid_reads != 0) fail("histogram VALID before any codeword");
@@ -1113,6 +1194,7 @@ module pam4_mlsd_tb;
       repeat (20) @(posedge dsp_clk);
       check_hist();
       check_some_log(1);
+      check_beat_count();
     end
   endtask
 
@@ -1122,12 +1204,13 @@ module pam4_mlsd_tb;
     check_hold(0);
     release_driver();
 
-    // dsp reset in mid-traffic, the FEC holding its lock through it
+    // dsp reset in mid-traffic, the FEC holding its lock through it, and a commit written
+    // during the reset
     wait_hold(1);
     @(negedge dsp_clk);
     #(0.13);
     dsp_reset_assert();
-    dsp_reset_body();
+    dsp_reset_body(1'b0, 1'b1);
     release_driver();
   endtask
 
@@ -1182,12 +1265,15 @@ module pam4_mlsd_tb;
     select_candidate(switch_group(1), int'(data));
   endtask
 
+  // The dsp reset comes just after the commit's request has risen, before the dsp side can
+  // take it, so the commit copy is sent again after the reset.
   task automatic test_dsp_reset();
     wait_hold(0);
-    @(negedge dsp_clk);
-    #(0.13);
+    ahb_write(COMMIT, 32'h1);
+    @(posedge ahb_clk);
+    #(0.3);
     dsp_reset_assert();
-    dsp_reset_body();
+    dsp_reset_body(1'b1);
     release_driver();
     wait (driver_done);
     check_some_log(4);
@@ -1358,8 +1444,44 @@ module pam4_mlsd_tb;
     repeat (40) @(posedge dsp_clk);
     log_count(count, lost);
     if (count >= 256 || lost != 0) fail("log count not restarted by the re-arming load");
+
+    // reads aimed at the write of the entry they read, in its cycle and one cycle later
+    for (int h = 1; h <= 2; h++) begin
+      while (!(holds_reached > h && driver_held)) check_some_log(2);
+      log_read_at_entry(h - 1);
+    end
     while (!driver_done) check_some_log(2);
     check_some_log(6);
+  endtask
+
+  // The held beat's predecessor has an entry at index i of the new log, and the old log's
+  // entry i still stands in the SRAM. A read that meets the entry's write returns the old
+  // word; one a cycle later returns the new one.
+  task automatic log_read_at_entry(input int offset);
+    int          entry;
+    int          old;
+    int          index;
+    int          n;
+    logic [31:0] expected;
+
+    entry = -1;
+    for (int i = 0; i < n_log; i++)
+      if (int'(log_mem[i][95:88]) == segment_out && int'(log_mem[i][87:80]) == log_epoch &&
+          int'(log_mem[i][63:32]) == beats_sent - 1)
+        entry = i;
+    if (entry < 0) fail($sformatf("beat %0d before the hold has no log entry", beats_sent - 1));
+    index = int'(log_mem[entry][79:64]);
+    old = log_find(segment_out, log_epoch - 1, index);
+    if (old < 0) fail($sformatf("old log has no entry %0d", index));
+    n = 0;
+    queue_read(n, LOG + 12'(8 * index));
+    aimed_sequence(n, ENTRY_DELAY, offset);
+    if (seq_error[0]) fail($sformatf("ERROR response to a read of log entry %0d", index));
+    expected = (offset == 0) ? log_mem[old][63:32] : log_mem[entry][63:32];
+    if (seq_rdata[0] !== expected)
+      fail($sformatf("log entry %0d read %0d cycles after its write: beat 0x%08h, expected 0x%08h (%s log)",
+                     index, offset, seq_rdata[0], expected, (offset == 0) ? "old" : "new"));
+    log_reads++;
   endtask
 
   task automatic test_params();
@@ -1407,9 +1529,21 @@ module pam4_mlsd_tb;
       fail("narrow access not served as a word");
   endtask
 
-  // back-to-back copies, so that some meet a codeword's end
+  // Back-to-back copies, so that some meet a codeword's end. At two holds the beat that
+  // completes a codeword is released so that the HIST0 read takes its word at the edge of
+  // the codeword's snapshot, and then one cycle after it. The first must still give the
+  // codeword before.
   task automatic test_hist();
+    int expected;
     check_hist();
+    for (int h = 0; h < 2; h++) begin
+      while (!(holds_reached > h && driver_held)) check_hist();
+      check_hist(SNAPSHOT_DELAY, h);
+      expected = params[16 + h] - 1 + h;
+      if (last_hist_number != 16'(expected))
+        fail($sformatf("HIST0 read %0d cycles after the snapshot of codeword %0d named codeword %0d",
+                       h, params[16 + h], last_hist_number));
+    end
     while (!driver_done) check_hist();
     if (hist_valid_reads < 5 || hist_numbers < 3)
       fail($sformatf("%0d histogram reads over %0d codewords, too few", hist_valid_reads, hist_numbers));
@@ -1435,6 +1569,8 @@ module pam4_mlsd_tb;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     case_dir = {case_dir, "/", test_name};
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = LATENCY_LIMIT;
+    if (!$value$plusargs("exit_limit=%d", exit_limit)) exit_limit = EXIT_LIMIT;
 
     // idle ports
     dsp_rst_n = 1'b0;
@@ -1476,6 +1612,8 @@ module pam4_mlsd_tb;
     driver_done = 1'b0;
     driver_held = 1'b0;
     driver_release = 1'b0;
+    release_at = 0;
+    held_index = 0;
     holds_reached = 0;
     junk_valid = 1'b0;
     fec_locked = 1'b0;
