@@ -190,16 +190,39 @@ read as whatever the SRAM holds.
 Requests that meet
 ------------------
 
-===================================================  =================================================================
-Case                                                 Outcome
-===================================================  =================================================================
-Log read and log write in the same cycle             The read is served; the write waits one cycle in the holding register.
-Log read of the entry being written                  The read returns the old content; the entry count has not yet counted it.
-``HIST0`` read and a codeword's end in one cycle     The copy holds the previous codeword; HIST_INFO tells which.
-Commit during traffic                                The configuration switches at one beat boundary, given by ``CFG_BEAT``.
-Staging writes during an open commit                 Only the staging copy changes; the open commit is not affected.
-``COMMIT`` write during an open commit               Held, then started once the handshake closes.
-===================================================  =================================================================
+The table gives the outcome wherever two requests can meet on one address or resource,
+and the bench run that shows it, as "Test vectors" names the runs.
+
+==============================================  ==============================================================================  ======================================
+Case                                            Outcome                                                                         Run
+==============================================  ==============================================================================  ======================================
+Log read and a log entry in the same cycle      The read is served. The entry waits in the holding register and is written      ``log``
+                                                in a later cycle without a read.
+Log read of the entry written in that cycle     The read returns the SRAM's old content, and the entry count does not yet       ``log``
+                                                include the entry. A read one cycle later returns the entry.
+``HIST0`` read in the cycle of a snapshot       The copy holds the previous codeword, and ``HIST_INFO`` tells which. A read     ``hist``
+                                                one cycle later copies the new one.
+Status read while a counter moves               Order free. The word is the counter's value in one ``dsp_clk`` cycle between    ``workload``
+                                                the address phase and the response.
+Commit during traffic                           The configuration switches at one beat boundary, given by ``CFG_BEAT``.         ``commit``
+Load while beats of the last one are in flight  Accepted beats keep the levels, ``B`` and ``S`` of their configuration, and      ``stress``, ``params``
+                                                a codeword takes the ``E`` of its first beat.
+Second load before a beat used the first        It replaces the first, and the same beat is the first under it.                 ``commit``
+Staging writes during an open commit            Only the staging copy changes. The open commit is not affected.                 ``commit``
+``COMMIT`` write during an open commit          Held, then started once the handshake closes, with the staging registers as     ``commit``
+                                                they are then.
+``COMMIT`` write during a dsp reset             The staging registers are copied at once, and the copy is sent once             ``lock``
+                                                ``DSP_READY`` rises. ``BUSY`` stays set until it is loaded.
+dsp reset during an open commit                 The handshake ends, ``BUSY`` stays set, and the commit copy is sent again       ``dsp_reset``
+                                                once ``DSP_READY`` rises.
+dsp reset during a dsp-domain read              Order free. The read ends with ERROR, or with OKAY and its word if the word     ``ahb_reset``
+                                                arrived first.
+AHB reset during a transfer                     The transfer is abandoned, and a read's open handshake with it.                 ``ahb_reset``
+AHB reset during a commit                       Order free. A commit not yet taken by the dsp side is abandoned, and            ``ahb_reset``
+                                                ``CFG_BEAT`` tells whether it was loaded. ``BUSY`` is clear after the reset.
+Access in the first cycle after the AHB reset   Served normally. Its address phase is taken during the internal reset.          ``ahb_reset``
+Access in the first cycle after a dsp reset     Served normally. A dsp-domain register answers ERROR while ``DSP_READY`` is 0.  ``lock``, ``dsp_reset``, ``ahb_reset``
+==============================================  ==============================================================================  ======================================
 
 Resets
 ------
