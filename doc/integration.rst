@@ -2,12 +2,13 @@ PAM4 MLSD detector: integration notes
 =====================================
 
 The detector is one hard macro, ``pam4_mlsd``, for one receive lane. It
-contains eight copies of the hardened tile ``mlsd_tile`` and six SRAM
-macros on a die of 565.866 x 172.800 um. Ports and registers are specified
-in the interface specification, and the algorithm and physical plan in the
-design plan. Every measured figure below names the run that made it, as
-the run records name them. The top has not yet given SIGNOFF PASS (see "Open
-items").
+contains eight copies of the hardened tile ``mlsd_tile`` (127.808 x
+63.904 um) and six SRAM macros on a die of 565.866 x 172.800 um. Ports and
+registers are specified in the interface specification, and the algorithm
+and physical plan in the design plan. Every measured figure below names the
+run that made it, as the run records name them. The release run,
+release-1, signed off both levels on the layouts of tile-route-2 and
+top-route-2.
 
 Clocks
 ------
@@ -19,21 +20,28 @@ Clocks
      - Function
      - Scan shift
      - Mean arrival at registers, SS (min to max)
+     - Mean arrival at registers, FF (min to max)
      - Drives
    * - ``dsp_clk``
      - 1.0 GHz
      - 100 MHz
-     - 373.6 ps (360.5 to 393.3)
+     - 448.8 ps (429.8 to 465.8)
+     - 264.6 ps (245.6 to 279.0)
      - detector, tiles, SRAMs
    * - ``ahb_clk``
      - 400 MHz
      - 100 MHz
-     - 190.4 ps (189.1 to 191.5)
+     - 227.7 ps (224.9 to 229.0)
+     - 127.5 ps (121.3 to 130.1)
      - AHB-Lite slave and its registers
 
-The arrivals are those of top-route-1 after its ECO stage. Both clock ports
-are at the middle of the south edge. The two functional clocks have no
-phase relation. Every path between them goes through a synchronizer or a
+The arrivals are those of release-1 after its ECO stage. The tiles' clock
+pins see ``dsp_clk`` at 243.8 ps (238.0 to 248.7) at SS and 143.1 ps
+(140.7 to 145.8) at FF, and the tile's own tree adds a mean of 197.2 ps at
+SS and 115.0 ps at FF (tile sign-off of release-1), so that the tiles'
+registers see about the latency of the top's. Both clock ports are at the
+middle of the south edge. The two functional clocks have no phase
+relation. Every path between them goes through a synchronizer or a
 bus held stable under a synchronized request or acknowledge, and is bounded
 to one ``dsp_clk`` period in the constraints. In scan shift both ports must
 carry the same 100 MHz clock, in phase, as the shift constraints define
@@ -168,78 +176,111 @@ may arrive at the port up to its budget after that arrival and no earlier
 than the arrival itself. An output's budget is the time its receiver needs
 after the port, and its hold budget is 0. Inputs are taken as driven by a
 ``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF, the ``fec_*`` outputs
-20 fF. The slacks are the worst port paths of top-route-1 after its ECO
+20 fF. The slacks are the worst port paths of release-1 after its ECO
 stage, setup at SS and hold at FF, in the functional mode.
 
-The last column is to be filled from the hand-off Liberty of run
-handoff-1, which was not available for this release of the notes.
+The last two columns give the port timing as the top's Liberty in the
+hand-off of release-1 gives it, at SS / FF. For an input they are the setup
+requirement (the period less the latest arrival that meets setup) and the
+hold requirement (the earliest change that meets hold). For an output they
+are the latest and earliest clock to output. Unlike the budgets they count
+from the clock edge at the clock port, with a ``BUFx2_ASAP7_75t_L`` driving
+every input and clock port, the loads above on the outputs and the
+uncertainties included. Each is the largest of its group, except the
+earliest output, which is the smallest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 9 19 18 32
+   :widths: 20 9 16 17 19 19
 
    * - Ports
      - Clock
      - Budget, max / min (ps)
      - Slack, setup / hold (ps)
-     - Hand-off Liberty, setup / hold or clock to output
+     - Liberty, setup requirement or latest output, SS / FF (ps)
+     - Liberty, hold requirement or earliest output, SS / FF (ps)
    * - ``eq_valid``, ``eq_sample``, ``eq_dfe`` in
      - dsp_clk
      - 400 / 0
-     - +118.1 / +21.7
-     - from the hand-off Liberty, run handoff-1
+     - +80.8 / +34.3
+     - 29.8 / 38.6
+     - 371.8 / 220.3
    * - ``cw_lock``, ``cw_beat``, ``cw_offset`` in
      - dsp_clk
      - 450 / 0
-     - +157.9 / +29.5
-     - from the hand-off Liberty, run handoff-1
+     - +157.0 / +43.2
+     - -96.0 / -58.7
+     - 355.3 / 211.1
    * - ``fec_*`` out
      - dsp_clk
      - 450 / 0
-     - +216.0 / +46.0
-     - from the hand-off Liberty, run handoff-1
+     - +165.6 / +21.2
+     - 819.3 / 456.9
+     - 533.6 / 312.8
    * - ``ahb_*`` in
      - ahb_clk
      - 1,250 / 0
-     - +876.5 / +15.8
-     - from the hand-off Liberty, run handoff-1
+     - +814.8 / +33.0
+     - 190.6 / 116.5
+     - 147.5 / 86.6
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp`` out
      - ahb_clk
      - 1,250 / 0
-     - +559.8 / +80.7
-     - from the hand-off Liberty, run handoff-1
+     - +418.9 / +99.7
+     - 1,026.5 / 560.3
+     - 402.9 / 231.7
    * - ``scan_in[35:0]`` in, ``scan_out[35:0]`` out
      - dsp_clk
      - 400 / 0, in shift 4,000 / 0
-     - all scan ports, in +170.0 / +26.6, out +153.1 / +28.2
-     - from the hand-off Liberty, run handoff-1
+     - all scan ports, in +101.7 / +52.0, out +172.3 / +24.3
+     - in 10.2 / -1.6, out 854.7 / 487.1
+     - in 326.3 / 201.9, out 537.5 / 316.0
    * - ``scan_in[36]`` in, ``scan_out[36]`` out
      - ahb_clk
      - 1,000 / 0, in shift 4,000 / 0
      - see the row above
-     - from the hand-off Liberty, run handoff-1
+     - in 20.3 / 18.7, out 420.5 / 235.3
+     - in 101.1 / 62.4, out 357.1 / 204.0
    * - ``scan_en`` in
      - dsp_clk
      - held at 0 in function, in shift 4,000 / 0
      - not timed in function
-     - from the hand-off Liberty, run handoff-1
+     - 682.3 / 391.6, to ahb_clk
+     - 288.4 / 183.6
    * - ``dsp_rst_n``, ``ahb_rst_n`` in
      - none
      - at most 1,000 to the synchronizer, no hold check
-     - +923.4 (SS)
-     - from the hand-off Liberty, run handoff-1
+     - +913.3 (SS)
+     - no figure
+     - no figure
    * - ``scan_mode`` in
      - none
      - static, 0 in function, 1 in test
      - not timed
-     - from the hand-off Liberty, run handoff-1
+     - no arc
+     - no arc
+
+The Liberty times ``scan_en`` as data at the functional periods, so that it
+has arcs for the shift mode. It gives both resets setup and hold arcs to
+their clocks, where the constraints bound them by 1 ns and check no hold,
+and these arcs were not measured, because the comparison sets no input
+delay on them.
+
+The delay arcs of the top's Liberty carry no derate. Its setup and hold
+checks carry the derates of the constraints (5% late and early on cells and
+nets), which the session that wrote the model applied. The integrator
+applies its own derates to the delay arcs and not again to the checks, as
+``set_timing_derate`` does unless ``-cell_check`` is given. Timed that way,
+the Liberty of release-1 was at most 1.11 ps optimistic at SS and 1.35 ps
+at FF against flat timing of both netlists, at every compared port (see
+"Hand-off views of both levels", section "Release run (release-1)").
 
 Supplies
 --------
 
 The macro has one supply pair, VDD and VSS, in one voltage domain. Its
 supply pins are the M9 straps. The top's grid is built by the layout's
-power grid script, and top-route-1 has these straps:
+power grid script, and release-1 has these straps:
 
 =========  ===========  =====================  ===========================================
 Layer      Width (um)   Pitch per rail (um)    Where
@@ -271,20 +312,20 @@ VSS     37.48 + 54.0 i, i = 0 to 9             28.5, 85.6, 142.7     54.0 x 57.1
 The VSS bumps sit 29.8 um east of the VDD ones. Each bump lands on every
 M9 strap of its rail beneath it, at the bump's centre line and 6 um above
 and below it. Before these feed points were set, a partial sign-off run
-on the way to top-route-1 gave 2.51% on VDD and 2.57% on VSS. The drop
-between the chip's supply and these points (bumps, package, any grid
-above M9) is not in the figures.
+on the way to top-route-1 gave 2.51% on VDD and 2.57% on VSS. The release
+run has no figure without them. The drop between the chip's supply and
+these points (bumps, package, any grid above M9) is not in the figures.
 
 ==============================================  =========  =========  =====  ================
 Static IR drop                                  VDD        VSS        Limit  Run
 ==============================================  =========  =========  =====  ================
-Top, from the M9 feed points, at 163.1 mW       1.03%      1.38%      2.0%   top-route-1
-Tile, from its own M6 pins, at 13.43 mW         0.253%     0.243%     1.0%   tile-route-1
+Top, from the M9 feed points, at 158.2 mW       1.24%      1.34%      2.0%   release-1
+Tile, from its own M6 pins, at 12.83 mW         0.269%     0.284%     1.0%   release-1
 ==============================================  =========  =========  =====  ================
 
-The IR step of top-record-1 printed the same top figures. Added to the
-top's, the tile's drop gives 1.28% on VDD and 1.62% on VSS, within the 3%
-per rail.
+The top's worst points lie in tiles (``u_tile_2`` on VDD, ``u_tile_5`` on
+VSS). Added to the top's, the tile's drop gives 1.51% on VDD and 1.63% on
+VSS, within the 3% per rail.
 
 Power
 -----
@@ -292,15 +333,20 @@ Power
 =====================================  ==========  ================================================  ============
 Item                                   Power       Basis                                             Run
 =====================================  ==========  ================================================  ============
-Whole macro, sustained workload        163.1 mW    bench ``workload`` activity, 32 symbols a cycle   top-route-1
-Eight tiles, within the above          107.4 mW    8 x 13.43 mW, each from the tile's own run        tile-route-1
-Six SRAMs, within the above            assumed     2.0 mW per buffer SRAM, 1.5 mW for the log SRAM   top-route-1
+Whole macro, sustained workload        158.2 mW    bench ``workload`` activity, 32 symbols a cycle   release-1
+Eight tiles, within the above          102.7 mW    8 x 12.83 mW, each from the tile's own run        release-1
+Six SRAMs, within the above            41.9 mW     30.4 mW from their Liberty, 11.5 mW assumed       release-1
+Other cells of the top                 13.6 mW     the rest of the macro's figure                    release-1
 =====================================  ==========  ================================================  ============
 
-Both runs are at the typical corner. The top's run takes its activity from
-a simulation without cell delays, so glitch power is left out, and counts
-each tile with the tile's own figure, made on the tile bench's windows
-rather than the top's workload.
+The SRAMs' typical Liberty views give 5.52 mW for each buffer SRAM and
+2.82 mW for the log SRAM at the workload's activity. The sign-off limits
+add to these an assumed 2.0 mW for each buffer SRAM and 1.5 mW for the log
+SRAM, and the top's figure counts both. Both figures are at the typical
+corner. The top's run takes its activity from a simulation without cell
+delays, so glitch power is left out, and counts each tile with the tile's
+own figure, made on the tile bench's windows rather than the top's
+workload.
 
 Test
 ----
@@ -317,15 +363,15 @@ top, dsp domain                ``[35:32]``                      dsp_clk    4    
 top, AHB domain                ``[36]``                         ahb_clk    1       502
 =============================  ===============================  =========  ======  ==================
 
-The counts are those of the final netlists in checks-1, where all 48,250
-scan flops are on a chain and a walking one and a pseudo-random pattern
-pass through every chain. A chain can invert its data, so each chain's
-parity must be taken from the netlist, as the scan simulation does. The
-longest chain, 1,967 flops, sets 1,967 shift cycles per load. The SRAMs
-are not in the chains and have no built-in test, so a pattern must treat
-their read data as unknown. Capture is timed only at the 100 MHz shift
-clock. No test patterns were generated and no fault coverage was
-measured.
+The counts are those of the final netlists of release-1, whose scan
+simulations found all 48,250 scan flops on a complete chain and passed a
+flush pattern and a random load through every chain. A chain can invert
+its data, so each chain's parity must be taken from the netlist, as the
+scan simulation does. The longest chain, 1,967 flops, sets 1,967 shift
+cycles per load. The SRAMs are not in the chains and have no built-in
+test, so a pattern must treat their read data as unknown. Capture is timed
+only at the 100 MHz shift clock. No test patterns were generated and no
+fault coverage was measured.
 
 Views
 -----
@@ -350,45 +396,53 @@ views and no layout, so these figures are estimates:
      - Run
      - Why an estimate
    * - Setup and hold slack of paths through the SRAMs
-     - no worse than the macro's worst, +11.9 ps setup at SS and +8.9 ps
+     - no worse than the macro's worst, +75.7 ps setup at SS and +8.8 ps
        hold at FF
-     - top-route-1
+     - release-1
      - typical view used at every corner, with a 10% derate on the SRAM
        cells
    * - SRAM power
-     - 2.0 mW per buffer SRAM, 1.5 mW for the log SRAM
-     - top-route-1
-     - assumed values, not from the views
+     - 5.52 mW per buffer SRAM and 2.82 mW for the log SRAM from the
+       views, plus an assumed 2.0 mW and 1.5 mW
+     - release-1
+     - typical views of the kit's placeholder SRAMs, and assumed values
    * - Macro power and IR drop
-     - 163.1 mW, 1.03% on VDD and 1.38% on VSS
-     - top-route-1
+     - 158.2 mW, 1.24% on VDD and 1.34% on VSS
+     - release-1
      - include the SRAM power above
    * - DRC and LVS at the SRAMs
      - taken as black boxes at their LEF pins
-     - top-route-1
+     - release-1
      - no layout inside the SRAM outlines
 
 Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
-this writing it holds one:
+the release it is empty. Release-1 signed off both levels (``mlsd_tile``
+with 26 checks passed, ``pam4_mlsd`` with 28, the rest not applicable), and
+every other step of the run passed: flat timing, the reserved tracks, the
+targets, the scan and four-state reset simulations of both levels and the
+hand-off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+These weaknesses remain, as the sign-off notes and these notes give them:
 
-   * - Item
-     - State
-   * - ``pam4_mlsd:record``
-     - The top's figures are not yet recorded. The first whole sign-off run
-       of the top (top-route-1) passed 29 checks and failed ``record``
-       alone, and the run with ``--record`` (top-record-1) had not
-       finished when the list was written.
+* The SRAMs are estimates (see "SRAM estimates").
+* The kit has no LVS deck and no antenna rules. LVS traced the metal to
+  the cells' pins and extracted no device, and the top took the tiles as
+  their pins.
+* DRC ran on a sample of windows, 206 of 1,026 at the top and 36 of 91 at
+  the tile, and did not judge the markers of rules that stock blocks also
+  break.
+* IR drop is static, from ideal supplies at the feed points, and power
+  leaves out glitches.
+* Seven mutants of the top survived its benches (28 of 30 caught and 15 of
+  20 on control logic, within the sign-off limits).
+* The Liberty of the top is written and compared in the functional mode
+  only.
 
 Not covered by these notes, and not yet run:
 
-* the Liberty figures of the port timing table (run handoff-1)
 * test pattern generation and fault coverage
 * resets shorter than those simulated, and overlapping resets after
   power-up

@@ -1,5 +1,5 @@
-Hand-off views of both levels (handoff-1)
-=========================================
+Hand-off views of both levels (handoff-1, release-1)
+====================================================
 
 ``make handoff THREADS=4`` writes ``build/handoff/`` from the final
 databases of both levels: the tile's ``6_final`` of tile-route-1 and the
@@ -11,6 +11,10 @@ final database held as it is, and are copied. Every other file is
 written in a session of its own on the final database. The files of the
 run match commit ``b11d54e``, whose tile view rule keeps the derates (see
 below).
+
+Every section up to "Not checked" records handoff-1 on the layouts of
+tile-route-1 and top-route-1, and its figures are that run's. The hand-off
+of the release run is recorded in "Release run (release-1)" at the end.
 
 Contents
 --------
@@ -253,7 +257,7 @@ Bad inputs
 ----------
 
 ``make handoff-bad-inputs`` runs each check on a fault and requires it to
-fail:
+fail. On the files of handoff-1 it printed:
 
 * the slow Liberty with the ``cw_lock`` setup arc 30 ps short::
 
@@ -268,9 +272,9 @@ fail:
 Run times
 ---------
 
-On 4 threads. The whole target took 75.6 s when it rewrote the tile's
-views and 55.9 s from an empty ``build/handoff`` with the views current,
-in at most 1.4 GB.
+Of handoff-1, on 4 threads. The whole target took 75.6 s when it rewrote
+the tile's views and 55.9 s from an empty ``build/handoff`` with the views
+current, in at most 1.4 GB.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +330,140 @@ Not checked
 * ``views-tile`` rewrote ``build/tile/views``, which the top's layout
   stages read from the clock tree on, so make now takes the top's routed
   stages for out of date.
+
+Release run (release-1)
+-----------------------
+
+``make signoff`` of the release checkout (commit ``cc1669b``) runs ``make
+handoff`` on 8 threads as its last step, on the final databases of
+release-1. Their layouts are byte for byte those of tile-route-2 and
+top-route-2. The tile's views were current, so ``views-tile`` had nothing
+to do and the top's routed stages stayed current. The step passed in 49 s.
+Its log gives session times for the port timing alone: 8 s and 9 s for the
+flat sessions at SS and FF, and at most 1 s for each Liberty session.
+
+Manifest. ``build/handoff/MANIFEST.tsv`` lists the same 26 files as in
+handoff-1, with the same sources, line for line. The tile's files come from
+``build/tile/results/asap7/mlsd_tile/base/6_final`` and the tile's views,
+the top's from ``build/top/results/asap7/pam4_mlsd/eco/6_final``:
+
+=================================  =========  =====================  ======  =====
+File, under ``build/handoff/``     Level      Kind                   Corner  Mode
+=================================  =========  =====================  ======  =====
+mlsd_tile/mlsd_tile.gds            mlsd_tile  gds                    \-      \-
+mlsd_tile/mlsd_tile.v              mlsd_tile  netlist                \-      \-
+mlsd_tile/mlsd_tile.pg.v           mlsd_tile  netlist with supplies  \-      \-
+mlsd_tile/mlsd_tile_SS.spef        mlsd_tile  spef                   SS      \-
+mlsd_tile/mlsd_tile_FF.spef        mlsd_tile  spef                   FF      \-
+mlsd_tile/mlsd_tile.func.SS.sdc    mlsd_tile  sdc                    SS      func
+mlsd_tile/mlsd_tile.func.FF.sdc    mlsd_tile  sdc                    FF      func
+mlsd_tile/mlsd_tile.shift.SS.sdc   mlsd_tile  sdc                    SS      shift
+mlsd_tile/mlsd_tile.shift.FF.sdc   mlsd_tile  sdc                    FF      shift
+mlsd_tile/mlsd_tile.lef            mlsd_tile  lef                    \-      \-
+mlsd_tile/mlsd_tile_slow.lib       mlsd_tile  liberty                SS      func
+mlsd_tile/mlsd_tile_typ.lib        mlsd_tile  liberty                TT      func
+mlsd_tile/mlsd_tile_fast.lib       mlsd_tile  liberty                FF      func
+pam4_mlsd/pam4_mlsd.gds            pam4_mlsd  gds                    \-      \-
+pam4_mlsd/pam4_mlsd.v              pam4_mlsd  netlist                \-      \-
+pam4_mlsd/pam4_mlsd.pg.v           pam4_mlsd  netlist with supplies  \-      \-
+pam4_mlsd/pam4_mlsd_SS.spef        pam4_mlsd  spef                   SS      \-
+pam4_mlsd/pam4_mlsd_FF.spef        pam4_mlsd  spef                   FF      \-
+pam4_mlsd/pam4_mlsd.func.SS.sdc    pam4_mlsd  sdc                    SS      func
+pam4_mlsd/pam4_mlsd.func.FF.sdc    pam4_mlsd  sdc                    FF      func
+pam4_mlsd/pam4_mlsd.shift.SS.sdc   pam4_mlsd  sdc                    SS      shift
+pam4_mlsd/pam4_mlsd.shift.FF.sdc   pam4_mlsd  sdc                    FF      shift
+pam4_mlsd/pam4_mlsd.lef            pam4_mlsd  lef                    \-      \-
+pam4_mlsd/pam4_mlsd_slow.lib       pam4_mlsd  liberty                SS      func
+pam4_mlsd/pam4_mlsd_fast.lib       pam4_mlsd  liberty                FF      func
+liberty_vs_flat.txt                pam4_mlsd  check                  SS FF   func
+=================================  =========  =====================  ======  =====
+
+The files. The netlists hold 27,678 tile and 46,312 top instances, with 20
+physical masters left out. The resolved constraints have 450 input and 98
+output delays at the tile (452 in shift), and 732 input and 928 output
+delays at the top (734 in shift). The top's abstract opened 1,586 pin
+shapes on 6 layers and reads back as::
+
+    Abstract: 836 signal and 2 supply ports, each with a pin; 1373 obstructions on 13 layers, none within spacing of a pin
+
+Each Liberty view of the top has 836 signal and 2 supply pins, 332 setup
+and 332 hold arcs and 928 clock-to-output arcs, as in handoff-1. We
+compared the files with the flow's final files after the run. The GDS of
+the top and the FF SPEF of both levels are byte for byte the flow's, and
+both netlists without supplies equal the flow's ``6_final.v`` apart from
+its first comment line. The SS and FF SPEF files are not byte for byte the
+same (495 lines differ in the tile's, 61 in the top's), and we did not
+compare them net by net for this run.
+
+Result of release-1 (``build/handoff/liberty_vs_flat.txt``)::
+
+    corner  check                        ports     mean    least    worst  at port
+    ------------------------------------------------------------------------------
+    SS      input setup requirement        329     0.43    -0.87     0.93  eq_dfe[55]
+    SS      input hold requirement         329    -0.55    -1.09     0.61  eq_sample[191]
+    SS      clock to output, latest        464    -1.58    -2.72    -1.22  scan_out[33]
+    SS      clock to output, earliest      464     0.82     0.44     1.11  scan_out[7]
+    FF      input setup requirement        329     0.51    -1.19     1.11  eq_dfe[55]
+    FF      input hold requirement         329    -0.65    -1.26     0.66  scan_in[5]
+    FF      clock to output, latest        464    -1.68    -2.18    -1.30  scan_out[32]
+    FF      clock to output, earliest      464     0.96     0.73     1.35  scan_out[22]
+
+    handoff_compare: 3172 passed, 0 failed
+
+The worst ports are again the earliest clock-to-output of the scan outputs
+that leave the tiles: at FF ``scan_out[22]`` (+1.35 ps), ``scan_out[21]``
+(+1.34) and ``scan_out[20]`` (+1.33), at SS ``scan_out[7]`` (+1.11),
+``scan_out[6]`` (+1.07) and ``scan_out[26]`` (+1.06). The worst ``fec_*``
+output is ``fec_data[13]`` at SS (+1.00). As in handoff-1 the setup checks
+of both resets are not compared, and the same 80 port checks are untimed in
+both views. The harness derated the model's delay arcs by the
+constraints' 5% and left its checks as written. That this agrees within
+1.35 ps shows that the model's checks carry the derates and its delay arcs
+do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Worst optimism (ps)
+     - handoff-1, SS
+     - release-1, SS
+     - handoff-1, FF
+     - release-1, FF
+   * - input setup requirement
+     - 0.71
+     - 0.93
+     - 1.07
+     - 1.11
+   * - input hold requirement
+     - 0.76
+     - 0.61
+     - 0.67
+     - 0.66
+   * - clock to output, latest
+     - -0.91
+     - -1.22
+     - -1.11
+     - -1.30
+   * - clock to output, earliest
+     - 0.86
+     - 1.11
+     - 1.36
+     - 1.35
+   * - port checks over 2 ps
+     - 0
+     - 0
+     - 0
+     - 0
+
+The figures of release-1's Liberty by port group are given once, in the
+integration notes ("Pins and port timing").
+
+Not run or not checked for release-1:
+
+* ``make handoff-bad-inputs``, which is not a step of ``make signoff``. Its
+  faults failed as required on the files of handoff-1 only.
+* Per-session times other than the port timing, and the memory used.
+* The items of "Not checked" above, except the last two: release-1's
+  final databases were built from the constraints that its SDC files were
+  resolved from, and its views were not rewritten.

@@ -148,4 +148,40 @@ Routed top and own checks
      - n/a
      - n/a
      - ``top_signoff.rst``; its IR step printed 1.03% on VDD and 1.38% on
-       VSS at 163 mW. Still running when this table was committed.
+       VSS at 163 mW. Stopped with the session after its mutants step, with
+       no verdict.
+   * - tile-route-2
+     - ``mlsd_tile``
+     - GDS on the closure flow: scan_en in the shift mode only, chains by
+       clock net, smallest outline
+     - 0 (worst +30.0 flow, +37.1 sign-off)
+     - 0
+     - +5.9 FF flow, +5.0 sign-off
+     - 0
+     - 0
+     - 27,678 and taps, filler
+     - 4,475 cells, 8,167 die
+     - ``closure.rst``
+   * - top-route-2
+     - ``pam4_mlsd``
+     - GDS after the ECO stage on the closure flow
+     - 0 (worst +67.8 flow, +75.7 sign-off)
+     - 0
+     - +8.9 FF flow, +8.8 sign-off
+     - 0
+     - 0
+     - 46,298 top cells, 267,722 with the tiles
+     - 97,782 die
+     - ``closure.rst``
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for both
+       levels, 13 of 13 steps passed
+     - +32.6 (flat, SS)
+     - 0
+     - +5.0 (flat, FF)
+     - 0
+     - 0 judged
+     - as tile-route-2 and top-route-2
+     - as above
+     - ``release.rst``
