@@ -227,3 +227,15 @@ well. R2 is covered by the first tile synthesis (4,949 flops at OVERLAP 6,
 record ``runs/tile_first_synthesis.rst``). The top's mutant check catches
 28 of 30 mutants over all modules and 15 of 20 in control logic with these
 runs.
+
+The release run (release-1, ``runs/release.rst``) shows R12 to R18: the
+target script passes the tile at 53.99% at the floorplan and failed on the
+floorplan with a row taken out; the tile has 1,314 hold cells; no stage
+report carries a path from ``scan_en``; the top's added cells are counted
+by purpose in ``runs/closure.rst``; the tile's mutants are all caught (30
+of 30 and 20 of 20) and the top's seven survivors are argued in
+``tests/README.rst``; and the tile's views agree with flat timing on
+average within 1.6 ps at its inputs. Two parts stay open: the tile's 939
+register-to-register hold cells, which come from the data flow, and up to
+17.7 ps of optimism in the tile's views at a few scan ports, whose cause
+was not found.

@@ -8,7 +8,7 @@ the bits to RS(544,514) codewords, and sends each codeword to the FEC with
 a 4-bit reliability and an erasure flag per bit. An AHB-Lite slave holds
 the configuration, the status counters, a histogram and the burst log.
 
-![Placed top level: eight tiles around the spine, buffer SRAMs at the east end](runs/pam4_mlsd_small.png)
+![Routed top level: eight tiles around the spine, buffer SRAMs at the east end](runs/pam4_mlsd_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst). Integration notes are in
@@ -16,51 +16,66 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Status
+## Release 1.0
 
-**Not signed off.** The tile `mlsd_tile` gives SIGNOFF PASS on its own
-(run tile-route-1). The top `pam4_mlsd` is routed to GDS, and in its whole
-sign-off run every design check passed (29 checks, DRC and LVS among them)
-but `record`, because its figures had not yet been written to
-`runs/signoff.csv` (run top-route-1); no run of the top has yet given
-SIGNOFF PASS. Open items stand in [signoff/pending](signoff/pending).
+Release 1.0 is tagged `v1.0`. Its design, constraints and flow are those
+of commit `cc1669b`, from which the release run was made; the commits
+after it add the run's records and figures only.
 
-**RTL freeze** at commit `72ed292`. From then on an RTL change needs a
-reason from a report, a review or a failing test. Both levels' layouts
-were built from that RTL.
+**Signed off.** In one `make signoff` from a clean checkout (run
+release-1), both levels gave SIGNOFF PASS: the tile `mlsd_tile` (26 checks
+passed) and the top `pam4_mlsd` (28 checks passed, the tile judged by its
+own run), and every own check passed: flat timing in both modes at SS and
+FF, the reserved-track check on the final top, scan shift through every
+chain, the four-state reset simulation, the target script and the
+hand-off views. [signoff/pending](signoff/pending) is empty.
+
+**RTL freeze** at commit `72ed292`; the RTL has not changed since. From
+then on an RTL change needs a reason from a report, a review or a failing
+test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 32 symbols a cycle | 32.00 | bench `workload` |
-| Latency, port to buffer write | at most 34 cycles | 26 | bench `workload` |
-| Exit, last write to first output | at most 8 cycles | 7 | bench `workload` |
-| Setup and hold, tile alone, SS and FF | met with 30 and 8 ps uncertainty | +33.5 ps setup, +7.4 ps hold | tile-route-1 |
-| Setup and hold, flat across both levels | met | +11.7 ps setup (SS), +7.4 ps hold (FF) | checks-1 |
-| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | worst port slack +118 ps (eq setup), +34 ps (AHB hold) | top-route-1 |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.25%; top 1.03% VDD, 1.38% VSS (163 mW) | tile-route-1, top-record-1 (its IR step) |
-| Tile utilization | 54% | 54% at the floorplan, 58.5% routed | tile-place-1, checks-1 |
-| Channels between tiles | at most 10 um | 6.208 um | checks-1 |
-| SLVT share | at most 32% of cells | tile 1.5%, top 9.6%, whole 2.9% | checks-1 |
-| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 21,052 shapes off a free track | checks-1 |
-| Tile cells | about 24,000 | 24,453 at synthesis (OVERLAP 6) | tile-synth-1 |
-| Top cells, tiles aside | about 16,000 | 23,665 at synthesis (48% over), 48,977 routed | top-place-2, top-route-1 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | tile-route-1 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | top-route-1 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | CI |
+| Latency, port to buffer write | at most 34 cycles | 26, asserted in the run | bench `workload`, gate level too |
+| Exit, last write to first output | at most 8 beats | 7, asserted in the run | bench `workload`, gate level too |
+| Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.1 ps setup, +5.0 ps hold | release-1 |
+| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +75.7 ps setup, +8.8 ps hold | release-1 |
+| Setup and hold, flat across both levels | met | +32.6 ps setup (SS), +5.0 ps hold (FF) | release-1 |
+| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | worst output setup +188 ps, output hold +58 ps | release-1 |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.27% and 0.28%; top 1.24% and 1.34% (VDD, VSS) | release-1 |
+| Tile utilization | 54% | 53.99% at the floorplan, 57.9% routed | release-1 |
+| Die area | tile at most 8,350 um2, top at most 100,000 um2 | 8,167 and 97,782 um2 | release-1 |
+| Channels between tiles | at most 10 um | 6.112 um | release-1 |
+| SLVT share | at most 32% of cells | tile 4.5%, top 5.0%, whole 4.6% | release-1 |
+| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 21,705 shapes off a free track | release-1 |
+| Tile cells | about 24,000 | 24,453 at synthesis, 27,678 routed | release-1 |
+| Top cells, tiles aside | about 24,000 (first planned at 16,000) | 23,668 at synthesis, 46,298 routed | release-1, top-route-2 |
+| Mutants caught, tile | 85% of all, 70% of control | 30 of 30, 20 of 20 | release-1 |
+| Mutants caught, top | 85% of all, 70% of control | 28 of 30, 15 of 20 | release-1 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | release-1 |
+| Top Liberty against flat timing | no optimism over 2 ps | at most +1.35 ps | release-1 hand-off |
 
-Die: tile 128.576 x 64.288 um, top 569.268 x 173.610 um; cores 1.08 um
-inside each. The figures come from the RTL at `72ed292`, the tile's layout
-flow at `38be40b` and the top's at `ae49a98` (bench figures at `ae1895d`).
-Run records are in [runs/](runs/runs.rst).
+Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
+inside each. Every figure in the table comes from the release run
+(`make signoff` from a clean checkout of commit `cc1669b`, record
+[runs/release.rst](runs/release.rst)) unless the run column names another.
 
 ## Open
 
-- The top's whole sign-off has not yet given SIGNOFF PASS in one run: the
-  last full run failed only `record`, for want of recorded figures.
-- The SRAMs have typical-only timing views, so every SRAM timing figure is
-  an estimate.
-- The top's own logic is 48% above the planned 16,000 cells: the
-  realigner, buffer readout and output registers alone are about 12,200.
+- The SRAMs have typical-only timing views, so every SRAM timing and
+  power figure is an estimate.
+- The top's own logic is about 24,000 cells at synthesis, 48% above the
+  first plan of 16,000, and placement and repair double it (46,298 cells),
+  mostly repeaters on the spine's buses and hold cells; the groups are
+  counted in [runs/closure.rst](runs/closure.rst).
+- About 940 of the tile's 1,314 hold cells sit between registers under
+  separate clock gates; this group comes from the data flow and was left.
+- The tile's Liberty views agree with flat timing on average, but are up
+  to 17.7 ps optimistic at a few scan ports; the cause was not found.
+- Seven of the top's mutants cannot be shown at any port; the argument for
+  each is in [tests/README.rst](tests/README.rst).
+- No scan test patterns or fault coverage were made.
 
 ## Tools
 
@@ -89,8 +104,10 @@ Other targets:
     make model                  # reference model self-test
     python3 model/gen_cases.py  # regenerate the bench vectors
     make route-tile views-tile  # tile to GDS and its views for the top
-    make route-top              # top to GDS
-    make signoff                # every level from a clean checkout, sign-off and own checks
+    make route-top              # top to GDS, with its ECO stage
+    make handoff                # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+    make signoff                # both levels from their sources, sign-off, own checks, hand-off
 
-Everything is built under `build/`, which may be a link to a folder
-outside the checkout; nothing under it is committed.
+`make signoff` takes about an hour on 15 cores. Everything is built under
+`build/`, which may be a link to a folder outside the checkout; nothing
+under it is committed.
