@@ -235,7 +235,8 @@ report carries a path from ``scan_en``; the top's added cells are counted
 by purpose in ``runs/closure.rst``; the tile's mutants are all caught (30
 of 30 and 20 of 20) and the top's seven survivors are argued in
 ``tests/README.rst``; and the tile's views agree with flat timing on
-average within 1.6 ps at its inputs. Two parts stay open: the tile's 939
-register-to-register hold cells, which come from the data flow, and up to
-17.7 ps of optimism in the tile's views at a few scan ports, whose cause
-was not found.
+average within 1.6 ps at its inputs; the largest differences left, up
+to 17.7 ps at scan pins reached from top ports, come from the register
+that stands for the mean clock arrival in each session, not from the
+views. The tile's 939 register-to-register hold cells, which come from the
+data flow, stay.

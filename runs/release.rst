@@ -93,9 +93,14 @@ The tile's Liberty views against flat timing at the tile pins now agree
 on average within 1.6 ps at inputs and 4.5 ps at outputs (14.8 and 12.2 ps
 optimistic at the inputs before, checks-1). The largest optimism left is
 17.7 ps for hold at ``u_tile_3/scan_in[3]`` and 14.8 ps for setup at
-``u_tile_4/scan_out[0]`` (SS), at scan ports whose first or last cell inside
-the tile is a small hold buffer; these pins keep over 90 ps of hold slack
-and over 5 ns of shift setup slack. The cause was not found.
+``u_tile_4/scan_out[0]`` (SS). These are not errors of the view. Such a
+tile pin is reached from a top port (``scan_in[15]`` here), whose delay the
+constraints count from the mean clock arrival at the registers, and the
+register that stands for that mean differs between the two sessions: a
+flip-flop inside ``u_tile_1`` at 401.2 ps in the flat session, which sees
+the tiles' registers, and one of the top's at 418.9 ps in the top's own
+session. The 17.7 ps are that difference; the tile's hold requirement
+itself agreed (path reports of both sessions at that pin).
 
 Targets (``targets_check/targets.txt``)::
 

@@ -71,8 +71,6 @@ inside each. Every figure in the table comes from the release run
   counted in [runs/closure.rst](runs/closure.rst).
 - About 940 of the tile's 1,314 hold cells sit between registers under
   separate clock gates; this group comes from the data flow and was left.
-- The tile's Liberty views agree with flat timing on average, but are up
-  to 17.7 ps optimistic at a few scan ports; the cause was not found.
 - Seven of the top's mutants cannot be shown at any port; the argument for
   each is in [tests/README.rst](tests/README.rst).
 - No scan test patterns or fault coverage were made.
