@@ -138,9 +138,13 @@ Counted by ``scripts/added_cells.tcl`` on the final databases:
   flow: the largest chains sit on the tiles' ``det_result`` outputs (932
   repeaters, 657 hold cells), the realigner's input (668), the
   equalizer's samples to four tiles (644) and the burst capture (553).
-  The level bits go from one register a bit to all eight tiles; a
-  register per column would shorten them, which is an RTL change and was
-  not made.
+- The level bits go from one register a bit (``u_input.spine_level``) to
+  all eight tiles. They take 6 repeaters and 4 hold cells here, against 5
+  repeaters, 2 setup buffers and 55 hold cells (57 more behind
+  ``u_input.level_value``) in top-route-1. An earlier estimate of about
+  1,475 buffers on the level bits is not borne out by this count, so no
+  per-column register was added.
+- Sizing changes cells in place and adds none, so it has no row.
 
 Results
 -------
