@@ -95,7 +95,9 @@ levels with coverage and mutants (`signoff run --only
 lock,design,bench,coverage,mutants`); the tile through global placement
 with its floorplan and scan check, equivalence and early sign-off; the
 floorplan check on a faulty floorplan, where it must fail; the routed
-tile's views; and the top placed on them with its early sign-off.
+tile's views; and the top placed on them with its early sign-off. On a
+clean clone with an empty `HOME` it passed in 1,061 s (`.ci/run`, commit
+`b4b3b86`).
 
 Other targets:
 
