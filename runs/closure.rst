@@ -39,6 +39,25 @@ sign-off run on this flow failed ``electrical`` on the unbuffered
 ``scan_en`` port and ``slack`` on shift-mode hold into two SE pins (-39 ps
 at SS), which the port buffer and the shift-mode repair mended.
 
+Scan restitch fault
+-------------------
+
+The first version of the restitch left each chain through the first
+buffer on its last QN net that led to the output port. At the top such a
+buffer also served functional loads, which then moved to the new chain
+tail. The top's first sign-off run on this flow (checks without DRC and
+mutants) failed ``equiv``::
+
+    FAIL  equiv        3 of 6 items passed
+          fail outputs: 2 of 427 outputs differ from the synthesised netlist: ahb_hrdata[31], fec_erase[0]
+          fail registers: 3 of 8374 registers' next states differ: u_burst.mk_rel[112], ...[113], ...[114]
+          fail macros: 5 of 2621 macro inputs differ: u_cwbuf.u_sram_0.u_macro/raddr_in[5], ...
+
+``fec_erase[0]`` was driven from ``u_output.fec_rel[11]``. The chain now
+leaves through the port's own buffer, whose output drives the port alone,
+or through the port itself (commit ``4aa5a50``), and the next run passed
+``equiv`` (6 of 6) with the other 24 checks run.
+
 Tile hold cells
 ---------------
 

@@ -173,6 +173,19 @@ Routed top and own checks
      - 46,298 top cells, 267,722 with the tiles
      - 97,782 die
      - ``closure.rst``
+   * - handoff-1
+     - both
+     - hand-off views on the layouts of tile-route-1 and top-route-1; found
+       the tile views without derates 12 to 16 ps optimistic at the tile's
+       scan inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff.rst``
    * - release-1
      - both
      - ``make signoff`` from a clean checkout: SIGNOFF PASS for both
