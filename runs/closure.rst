@@ -55,8 +55,8 @@ mutants) failed ``equiv``::
 
 ``fec_erase[0]`` was driven from ``u_output.fec_rel[11]``. The chain now
 leaves through the port's own buffer, whose output drives the port alone,
-or through the port itself (commit ``4aa5a50``), and the next run passed
-``equiv`` (6 of 6) with the other 24 checks run.
+or through the port itself (commit ``4aa5a50``); the next run and the release run passed
+``equiv`` (6 of 6).
 
 Tile hold cells
 ---------------
