@@ -122,6 +122,32 @@ targets-bad-inputs:
 	grep -E '^FAIL VDD feed points on the M9 straps of the routed top: .*first one off at \(9.680, 22.500\)' $(TARGETS_BUILD)/moved_point.txt
 	grep -E '^targets: [0-9]+ passed, [1-9][0-9]* failed$$' $(TARGETS_BUILD)/moved_point.txt
 
+# POWER GROUPS
+# The top's sign-off power split into the tiles (their own run), the SRAMs by their Liberty, the
+# SRAMs as planned, which the sign-off command adds on top of that, and the top's own cells.
+POWER_BUILD := $(BUILD)/power_groups
+POWER_INSTANCES ?= $(BUILD)/signoff/pam4_mlsd/power/instances.tsv
+
+# $(call power_groups,INSTANCES,REPORT)
+power_groups = python3 scripts/power_groups.py --top-report $(BUILD)/signoff/pam4_mlsd/report.json \
+  --tile-report $(BUILD)/signoff/mlsd_tile/report.json --instances $(1) \
+  --limits signoff/pam4_mlsd.limits.toml --report $(2)
+
+.PHONY: power-groups power-groups-bad-inputs
+power-groups:
+	mkdir -p $(POWER_BUILD)
+	$(call power_groups,$(POWER_INSTANCES),$(POWER_BUILD)/power_groups.txt)
+
+# Bad input
+# One clock buffer given a hundred times its power, about 0.5 mW more than the total
+power-groups-bad-inputs:
+	mkdir -p $(POWER_BUILD)
+	awk -F '\t' 'BEGIN { OFS = FS } !done && $$1 ~ /^clkbuf/ { $$6 = 100 * $$6; done = 1 } { print }' \
+	  $(POWER_INSTANCES) > $(POWER_BUILD)/inflated.tsv
+	! cmp -s $(POWER_INSTANCES) $(POWER_BUILD)/inflated.tsv
+	! $(call power_groups,$(POWER_BUILD)/inflated.tsv,$(POWER_BUILD)/inflated.txt) > $(POWER_BUILD)/inflated.log
+	grep -E '^power_groups: FAIL: total ' $(POWER_BUILD)/inflated.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each with its figures recorded,
 # then the project's own checks and the hand-off views. A step that fails does not stop the
@@ -129,7 +155,7 @@ targets-bad-inputs:
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
 SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top reserved-tracks-tile reserved-tracks-top \
-  flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
+  power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
 
@@ -141,6 +167,7 @@ signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_fin
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_top.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
+signoff_step_power-groups = $(MAKE) power-groups
 signoff_step_flat-timing = $(MAKE) flat-timing
 signoff_step_targets = $(MAKE) targets
 signoff_step_scan-tile = $(MAKE) scan-tile
