@@ -18,9 +18,10 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design, constraints and flow are those
-of commit `cc1669b`, from which the release run was made; the commits
-after it add the run's records and figures only.
+Release 1.0 is commit `cc1669b`: its design, constraints and flow are
+those of that commit, from which the release run was made, and the
+commits after it up to `5e4cc10` add the run's records and figures only.
+Releases are listed by commit in [runs/releases.rst](runs/releases.rst).
 
 **Signed off.** In one `make signoff` from a clean checkout (run
 release-1), both levels gave SIGNOFF PASS: the tile `mlsd_tile` (26 checks
