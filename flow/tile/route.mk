@@ -8,10 +8,15 @@ export SLOW_LIB_FILES = $(KIT_SS_LIBS)
 export FAST_LIB_FILES = $(KIT_FF_LIBS)
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT)/flow/common/clock_wires.tcl
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
+# Each gate copy drives at most the SDC's fanout limit of registers, and the strongest
+# single-height gate keeps that cluster within the slew aim.
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_LOADS = 32
 # The skew bound keeps the port registers within 30 ps of the mean arrival, as sign-off asks,
-# and the slew aim in ps is sign-off's limit at the typical corner.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+# and the slew aim in ps is sign-off's limit at the typical corner. The tree is built on the
+# port's net alone, so that no buffer level is added below the gate copies.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 -clk_nets dsp_clk
 # Port delays count from the tree's mean arrival, so the constraints are read again once the
 # tree stands, and timing is repaired in the hook that does it.
 export SKIP_CTS_REPAIR_TIMING = 1
