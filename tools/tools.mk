@@ -11,6 +11,8 @@ synthesize = SYNTH_LIBS="$(KIT_SS_LIBS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(shell command -v laypnr) YOSYS_EXE=$(shell command -v yosys) \
   NUM_CORES=$(THREADS) $(3)
+# Settings of the router's own for the top, sourced by its first repair after placement.
+TOP_ROUTER_SETTINGS := tools/top_router.tcl
 # Own scripts on a saved stage, with the same tool.
 LAYOUT_SHELL = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # An SDC line that matches nothing is only a warning as the router reads the constraints.
