@@ -36,7 +36,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 override export DONT_USE_CELLS = $(filter-out SDF*,$(KIT_DONT_USE))
 
 # PLACEMENT
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+# The router's own settings, kept in the database from the first repair on
+export PRE_RESIZE_TCL = $(ROUTER_SETTINGS_TCL)
 # The top's own chains, visited one clock net at a time once the tree stands
 export RESTITCH_CHAINS = 32 33 34 35 36
 export PLACE_DENSITY = 0.55

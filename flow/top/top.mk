@@ -24,7 +24,8 @@ TOP_BUFFER_SRAM_LEF := $(TOP_BUILD)/fakeregfile_128x64.lef
 TOP_MACRO_LEFS := $(TOP_BUFFER_SRAM_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 TOP_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib $(TOP_TILE_LIB)
 TOP_LAYOUT_VARS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TOP_TILE_LIB)) \
-  BUFFER_SRAM_LEF=$(abspath $(TOP_BUFFER_SRAM_LEF)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
+  BUFFER_SRAM_LEF=$(abspath $(TOP_BUFFER_SRAM_LEF)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+  ROUTER_SETTINGS_TCL=$(abspath $(TOP_ROUTER_SETTINGS))
 
 # The tile's abstract as the top reads it, with the cuts of its routed layout in its pins
 TILE_VIEW_DEF ?= $(TILE_RESULTS)/6_final.def
@@ -97,10 +98,10 @@ $(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(addprefix flow/top/,outline.
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan.odb,flow/top/macros.tcl,do-2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
 $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/top/pdn.tcl flow/top/pdn_vias.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,flow/top/scan_chains.tcl flow/common/scan.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,flow/top/scan_chains.tcl flow/common/scan.tcl flow/top/wire_rc.tcl,do-3_1_place_gp_skip_io))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,do-3_2_place_iop))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,do-3_3_place_gp))
-$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,,do-3_4_place_resized))
+$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,$(TOP_ROUTER_SETTINGS),do-3_4_place_resized))
 $(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # CHECKS AND REPORTS
@@ -120,9 +121,12 @@ $(TOP_REPORTS)/placed_check.txt: $(TOP_RESULTS)/3_5_place_dp.odb scripts/check_f
 	$(call TOP_CHECK_ENV,$(<:.odb=.def),$@) CHECK_PLACED=1 $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(@:.txt=.log) 2>&1 \
 	  || (tail -20 $(@:.txt=.log); false)
 
+# Wires are estimated as the layout flow estimates them
+TOP_RC := RC=flow/top/wire_rc.tcl PLATFORM_DIR=$(KIT_DIR)
+
 # Without the tile's timing view its ports stay untimed, which fails here
-$(TOP_REPORTS)/placed_timing.txt: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/placed_timing.tcl $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS)
-	TIMING_LIBS="$(KIT_SS_LIBS) $(TOP_MACRO_LIBS)" LAYOUT_ODB=$< SDC=$(TOP_FUNC_SDC) RC=$(KIT_DIR)/setRC.tcl REPORT=$@ \
+$(TOP_REPORTS)/placed_timing.txt: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/placed_timing.tcl flow/top/wire_rc.tcl $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS)
+	TIMING_LIBS="$(KIT_SS_LIBS) $(TOP_MACRO_LIBS)" LAYOUT_ODB=$< SDC=$(TOP_FUNC_SDC) $(TOP_RC) REPORT=$@ \
 	  $(LAYOUT_SHELL) flow/top/placed_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@; false)
 	sed -n '1,/^crossing/p' $@
 
@@ -188,9 +192,9 @@ route-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_REPORTS)/reserved_tracks.txt $(T
 TOP_TIMING_LIBS_SS = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)
 TOP_TIMING_LIBS_FF = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)
 top_stage_timing = TIMING_LIBS="$(TOP_TIMING_LIBS_$(2))" LAYOUT_ODB=$(3) SDC=$(TOP_FUNC_SDC) \
-  RC=$(KIT_DIR)/setRC.tcl PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/top/stage_timing.tcl > $(1:.txt=.log) 2>&1 \
+  $(TOP_RC) PARASITICS=$(4) REPORT=$(1) $(LAYOUT_SHELL) flow/top/stage_timing.tcl > $(1:.txt=.log) 2>&1 \
   || (tail -5 $(1:.txt=.log); rm -f $(1); false)
-TOP_STAGE_TIMING_SCRIPTS := flow/top/stage_timing.tcl flow/tile/stage_timing.tcl $(TOP_FUNC_SDC)
+TOP_STAGE_TIMING_SCRIPTS := flow/top/stage_timing.tcl flow/tile/stage_timing.tcl flow/top/wire_rc.tcl $(TOP_FUNC_SDC)
 
 $(TOP_REPORTS)/cts_timing_%.txt: $(TOP_RESULTS)/4_1_cts.odb $(TOP_STAGE_TIMING_SCRIPTS)
 	$(call top_stage_timing,$@,$*,$<,placement)
