@@ -24,7 +24,7 @@ export HOLD_SLACK_MARGIN = 10                 # ps
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route.tcl
-export GLOBAL_ROUTE_SETTINGS_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_SETTINGS_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 
 # FINISH
 export TILE_GDS ?= $(PROJECT_ROOT)/build/tile/results/asap7/mlsd_tile/base/6_final.gds
