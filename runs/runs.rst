@@ -198,3 +198,48 @@ Routed top and own checks
      - as tile-route-2 and top-route-2
      - as above
      - ``release.rst``
+   * - top-area-0
+     - ``pam4_mlsd``
+     - release 1.0 rebuilt, GDS after the ECO stage
+     - 0 (worst +67.8 flow)
+     - 0
+     - +8.9 FF flow
+     - 0
+     - 0
+     - 46,298 top cells, 22,371 added
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-1
+     - ``pam4_mlsd``
+     - GDS after the ECO stage: wires estimated on M4 and M5, noise cures
+       off, hold buffers at global route
+     - 0 (worst +82.8 flow)
+     - 0
+     - -5.1 FF flow, at the equalizer inputs
+     - 0
+     - 0
+     - 32,854 top cells, 8,927 added
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-2
+     - ``pam4_mlsd``
+     - as top-area-1, inputs timed 15 ps early for hold at global route
+     - 0 (worst +86.0 flow, +106.7 sign-off)
+     - 0
+     - +6.6 FF flow, +7.9 sign-off, +5.9 flat
+     - 0
+     - 0
+     - 32,951 top cells, 9,024 added
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-3
+     - ``pam4_mlsd``
+     - global route with power recovery; no cell resized, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - ``top_area.rst``
