@@ -126,11 +126,13 @@ targets-bad-inputs:
 # The top's sign-off power split into the tiles (their own run), the SRAMs by their Liberty, the
 # SRAMs as planned, which the sign-off command adds on top of that, and the top's own cells.
 POWER_BUILD := $(BUILD)/power_groups
-POWER_INSTANCES ?= $(BUILD)/signoff/pam4_mlsd/power/instances.tsv
+POWER_TOP_RUN ?= $(BUILD)/signoff/pam4_mlsd
+POWER_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
+POWER_INSTANCES ?= $(POWER_TOP_RUN)/power/instances.tsv
 
 # $(call power_groups,INSTANCES,REPORT)
-power_groups = python3 scripts/power_groups.py --top-report $(BUILD)/signoff/pam4_mlsd/report.json \
-  --tile-report $(BUILD)/signoff/mlsd_tile/report.json --instances $(1) \
+power_groups = python3 scripts/power_groups.py --top-report $(POWER_TOP_RUN)/report.json \
+  --tile-report $(POWER_TILE_RUN)/report.json --instances $(1) \
   --limits signoff/pam4_mlsd.limits.toml --report $(2)
 
 .PHONY: power-groups power-groups-bad-inputs
