@@ -96,7 +96,7 @@ $(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_ROUTE_S
 endef
 
 $(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) constraints/mlsd_tile.shift.sdc \
-  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) flow/tile/clock_prepare.tcl,do-4_1_cts do-4_cts))
+  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) flow/tile/clock_prepare.tcl flow/tile/clock_tree.tcl,do-4_1_cts do-4_cts))
 $(eval $(call tile_route_stage,5_1_grt,4_1_cts.odb,flow/tile/global_route.tcl flow/common/global_route.tcl flow/common/modes.tcl,do-5_1_grt))
 $(eval $(call tile_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
 $(eval $(call tile_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))

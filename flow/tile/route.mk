@@ -9,18 +9,24 @@ export FAST_LIB_FILES = $(KIT_FF_LIBS)
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
-# Each gate copy drives at most the SDC's fanout limit of registers, and the strongest
-# single-height gate keeps that cluster within the slew aim.
+# Each gate copy drives at most the SDC's fanout limit of registers. The copies are placed as
+# the strongest single-height gate, and once the tree stands each takes the smallest size that
+# keeps its registers within the slew aim.
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_LOADS = 32
-# The skew bound keeps the port registers within 30 ps of the mean arrival, as sign-off asks,
-# and the slew aim in ps is sign-off's limit at the typical corner. The tree is built on the
-# port's net alone, so that no buffer level is added below the gate copies.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 -clk_nets dsp_clk
+export CLOCK_GATE_SIZES = ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+# Slew aim at the registers in ps, at the slow corner, where edges are about half as slow again
+# as at the typical corner of sign-off's limit of 60 ps
+export CLOCK_SLEW = 60
+# The skew bound keeps the port registers within 30 ps of the mean arrival, as sign-off asks.
+# A bound of 20 ps left the tree builder less than the reserve it keeps for legalizing and
+# routing, and it then padded the tree with delay buffers and x16 to x24 leaves. The tree is
+# built on the port's net alone, so that no buffer level is added below the gate copies.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew $(CLOCK_SLEW) -clk_nets dsp_clk
 # Port delays count from the tree's mean arrival, so the constraints are read again once the
 # tree stands, and timing is repaired in the hook that does it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/common/clock_tree.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export CLOCKED_SDC_FILE = $(SDC_FILE)
 export SHIFT_SDC_FILE = $(PROJECT)/constraints/mlsd_tile.shift.sdc
 
