@@ -15,6 +15,10 @@ export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_LOADS = 32
 export CLOCK_GATE_SIZES = ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+# Buffers of the tree's leaves, weakest first
+export CLOCK_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Slew aim at the registers in ps, at the slow corner, where edges are about half as slow again
 # as at the typical corner of sign-off's limit of 60 ps
 export CLOCK_SLEW = 60
