@@ -13,6 +13,9 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(a
   NUM_CORES=$(THREADS) $(3)
 # Settings of the router's own for the top, sourced by its first repair after placement.
 TOP_ROUTER_SETTINGS := tools/top_router.tcl
+# The router's estimates of the top from the tree stage on, sourced by the tree and
+# global-route hooks.
+TOP_ROUTER_ESTIMATES := tools/top_estimates.tcl
 # Own scripts on a saved stage, with the same tool.
 LAYOUT_SHELL = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # An SDC line that matches nothing is only a warning as the router reads the constraints.
