@@ -1,3 +1,8 @@
+# ESTIMATES
+# From here on the router's estimates follow the extraction rules, with the tree built on the
+# platform's layer values.
+source $::env(ROUTER_ESTIMATES_TCL)
+
 # TREE NETS
 # Nets reached from the clock's source net through buffers and inverters alone, with the
 # source's polarity, each with the count of register clock pins on it. Nets behind clock gates

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] global_route.tcl]
+source $::env(ROUTER_ESTIMATES_TCL)
 
 # HOLD BUFFERS
 # The platform's list of cells kept out bars every cell under one drive strength, the kit's
@@ -16,10 +17,10 @@ foreach pattern $::env(DONT_USE_CELLS) {
 set ::env(DONT_USE_CELLS) $kept_out
 
 # INPUT PORT HOLD
-# The constraints count port delays from the register nearest the mean clock arrival. Between
-# global route and the routed top the top's registers came 8 ps nearer to the input registers
-# (top-area-1), so input ports that met hold here by the margin missed by 5 ps in the routed
-# top. Hold repair here takes the dsp_clk inputs 15 ps earlier than the constraints do.
+# The global routes overestimate the long nets from the input buffers to the input registers,
+# extraction rules or not. In top-area-6, run without this setting, these paths were 5 to 13 ps
+# shorter in the routed top than here, and eq_sample[0] met hold by 5.3 ps after 15.2 ps here.
+# Hold repair here takes the dsp_clk inputs 15 ps earlier than the constraints do.
 set early_inputs [get_ports {eq_* cw_*}]
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend early_inputs {*}[get_ports "scan_in\[$chain\]"]

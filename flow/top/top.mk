@@ -25,7 +25,7 @@ TOP_MACRO_LEFS := $(TOP_BUFFER_SRAM_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP
 TOP_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib $(TOP_TILE_LIB)
 TOP_LAYOUT_VARS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TOP_TILE_LIB)) \
   BUFFER_SRAM_LEF=$(abspath $(TOP_BUFFER_SRAM_LEF)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  ROUTER_SETTINGS_TCL=$(abspath $(TOP_ROUTER_SETTINGS))
+  ROUTER_SETTINGS_TCL=$(abspath $(TOP_ROUTER_SETTINGS)) ROUTER_ESTIMATES_TCL=$(abspath $(TOP_ROUTER_ESTIMATES))
 
 # The tile's abstract as the top reads it, with the cuts of its routed layout in its pins
 TILE_VIEW_DEF ?= $(TILE_RESULTS)/6_final.def
@@ -151,8 +151,10 @@ $(TOP_RESULTS)/$(1).odb: $(addprefix $(TOP_RESULTS)/,$(2)) $(3) $(TOP_ROUTE_SETT
 endef
 
 $(eval $(call top_route_stage,4_1_cts,3_5_place_dp.odb,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TILE_VIEW_FAST_LIB) \
-  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl),do-4_1_cts do-4_cts))
-$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl flow/top/global_route_repair.tcl flow/common/global_route.tcl flow/common/modes.tcl,do-5_1_grt))
+  $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl) \
+  $(TOP_ROUTER_ESTIMATES),do-4_1_cts do-4_cts))
+$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl flow/top/global_route_repair.tcl flow/common/global_route.tcl flow/common/modes.tcl \
+  $(TOP_ROUTER_ESTIMATES),do-5_1_grt))
 $(eval $(call top_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
 $(eval $(call top_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_route_stage,6_1_fill,5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc))
