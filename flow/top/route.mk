@@ -12,7 +12,10 @@ export FAST_LIB_FILES = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_FAST_LIB)
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+# The tree is built of LVT buffers. At TT an SLVT buffer draws 15 to 35% more internal energy
+# a transition than its LVT twin, and the tree has to reach the tiles' insertion delay anyway.
+CLOCK_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCKED_SDC_FILE = $(SDC_FILE)
