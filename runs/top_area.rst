@@ -1,4 +1,4 @@
-Top area and power (top-area-0 to top-area-3)
+Top area and power (top-area-0 to top-area-8)
 =============================================
 
 We counted the top's added cells stage by stage and took out each group
@@ -227,3 +227,205 @@ Not run
   the sign-off runs.
 - The hand-off views of the top were not written again.
 - The top was not rebuilt on the tile with fewer hold cells.
+
+Merged tile with gate copies (top-area-4 to top-area-8)
+-------------------------------------------------------
+
+From top-area-4 on, the top is built on the merged tile, whose clock gates are copied at the
+leaves. Every run is ``make route-top THREADS=8`` after ``make route-tile views-tile
+THREADS=8``, with the tile's ``6_final.def`` the same in all of them. Hold cells were
+counted by ``scripts/hold_cells.tcl`` at FF in the functional mode, on the global-route
+database with its guides, and split into the cells of the tree stage and those added at
+global route. Power comes from the sign-off ``power`` check, split by instance name and cell
+from its ``power/instances.tsv``.
+
+=============  ================================================================
+Run            What changed
+=============  ================================================================
+top-area-4     merged main rebuilt as it is
+top-area-5     estimates after the tree follow the extraction rules
+top-area-6     as top-area-5, with setup repair on failing paths alone, no hold
+               slack kept in hand, and the inputs at their constrained timing;
+               setup failed, dropped
+top-area-7     as top-area-5, with no hold slack kept in hand and setup slack
+               given to power; sign-off hold +2.1 ps, dropped
+top-area-8     as top-area-5, with the clock tree of LVT buffers (committed)
+=============  ================================================================
+
+Hold cells at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In top-area-4 the hold repair at global route met the margin at its worst end after 1,100
+cells and went on to 3,048::
+
+    [INFO RSZ-0046] Found 221 endpoints with hold violations.
+            8 |       6 |    1100 |  ...  |  10.599 |   0.000 | u_control.u_cfg_regs.commit_copy\[105\]$_DFF_P_/SI
+        final |      21 |    3048 |  ...  |  10.599 |   0.000 | u_control.u_cfg_regs.commit_copy\[105\]$_DFF_P_/SI
+
+We timed the tree stage's database of top-area-4 at FF on the placement estimate and on a
+global route of its own, and took the 189 ends that fall under the margin on the routes.
+Their data paths hardly moved. The clock at the capturing register moved against the
+launching one:
+
+==========================================  =========  =============  =========
+Capture less launch clock (ps)              tree est.  global routes  extracted
+==========================================  =========  =============  =========
+between registers (116 ends)                3.5        8.7            2.8
+scan hops (16 ends)                         0.8        5.3            1.3
+from a tile (33 ends)                       117.4      124.9          117.3
+==========================================  =========  =============  =========
+
+So the global routes' estimate of the clock tree adds skew that neither the tree stage nor
+the extracted top has. With the platform's layer values it put the registers' clock arrivals
+24.0 ps after the extracted ones at FF, with a spread of 7.4 ps between registers. With the
+platform's extraction rules the same routes came within 1.4 ps, with a spread of 0.8 ps, and
+the placement estimate of the tree stage within 0.9 ps (1.3 ps). The estimates after the tree
+now follow the rules (a hook under ``tools/``, sourced by ``flow/top/clock_tree.tcl`` and
+``flow/top/global_route_repair.tcl``). In top-area-5 the repair at global route found 164 ends
+under the margin instead of 221, and met the margin at its worst end after 843 cells.
+
+The rest of the cells at global route go to ends that already meet the margin, which the
+router keeps slack in hand for. In top-area-5 that was 1,962 of 2,805. With the router told to
+keep none (top-area-7), global route added 210 cells, but sign-off hold at FF fell to
++2.1 ps at ``u_feeder.g_column[2].column_sample[38]/D``. That end had 13.6 ps on the
+global routes and 5.0 ps in the flow's extraction. Its launching register hangs on a leaf of
+41 registers behind ``u_feeder.u_launch_gate``, whose clock the global routes put 5.3 ps late,
+rules or not. So the padding covers what the global routes still miss on some leaf nets, and
+it stays. We did not find a cheaper cover for it.
+
+The input ports keep their hold repair 15 ps early at global route. In top-area-6, without it,
+the long nets from the input buffers to the input registers came out 5 to 13 ps shorter in the
+routed top than on the global routes, and ``eq_sample[0]`` met hold by 5.3 ps after 15.2 ps.
+
+Hold cells by the worst path through each, tree stage and global route:
+
+=====================================  ==========  ==========  ==========  ==========
+Group                                  4, tree     4, routes   8, tree     8, routes
+=====================================  ==========  ==========  ==========  ==========
+register to register, other gate       1,265       2,013       1,188       2,126
+register to register, same gate        0           11          0           0
+from a tile                            101         467         0           63
+into an SRAM                           351         18          489         67
+scan hops                              145         187         164         165
+input ports                            153         352         188         224
+free tree                              1           0           1           1
+total                                  2,016       3,048       2,030       2,646
+=====================================  ==========  ==========  ==========  ==========
+
+The scan hops at the top are the 456 hops between clock nets that the restitch leaves (3,637
+before it). Each of them crosses from one leaf net to another, mostly behind two gates, and
+misses like the register pairs of the first row. We did not copy the top's clock gates at the
+leaves, as the tile does. The tile's power rose 0.11 mW with 244 copies, and the top, with 63
+gates over 8,370 registers, would take some 300. The power target below is missed already.
+
+Power
+~~~~~
+
+Power of the top's own cells at TT on the workload, tiles and SRAMs aside, from
+``power/instances.tsv`` of each sign-off run (mW):
+
+=====================  ==========  ==========  ==========
+Group                  top-area-4  top-area-7  top-area-8
+=====================  ==========  ==========  ==========
+flip-flops             5.51        5.51        5.50
+clock tree             2.89        2.88        2.75
+other logic            1.13        1.13        1.13
+repeaters              1.08        0.95        0.94
+port buffers           0.66        0.64        0.63
+setup buffers          0.21        0.27        0.28
+hold cells             0.29        0.17        0.26
+clock gates            0.06        0.06        0.06
+total                  11.82       11.60       11.53
+=====================  ==========  ==========  ==========
+
+We tried three changes against the target of 10.9 mW.
+
+- Setup repair on failing paths alone (top-area-6, an option of the router). The tree
+  stage's repair resizes some 7,000 cells for 17 to 21 failing ends. With the option it took
+  back its steps and left the long path into ``u_threshold.thr_t[1]`` at -283.9 ps, and the
+  routed top missed setup (-180.6 ps at SS). Power was not run.
+- Setup slack given to power (top-area-7, a setting of the router). Other logic stayed at
+  1.13 mW. The fall to 11.60 mW came from the hold cells and from the repeaters
+  (1,595 against 1,679), since the repair on the global routes took 10 buffers instead of
+  153 once the estimates followed the rules.
+- A clock tree of LVT buffers (top-area-8). The tree had 439 SLVT buffers of 632, and at TT
+  an SLVT buffer draws 15 to 35% more internal energy a transition than its LVT twin. The
+  tree's internal power fell from 1.01 to 0.91 mW, and the register clock slew at TT from
+  45.0 to 38.9 ps.
+
+The best figure is 11.53 mW (top-area-8), 0.63 mW over the target. Flip-flops and clock tree
+take 8.24 mW of it. The flip-flops draw 4.73 mW of internal power, nearly all at their clock
+pins, which the RTL's gates and the workload set. An SDFHx1 of the kit's LVT draws about the
+same energy a clock edge at any slew under 40 ps, so a faster tree does not help. The RVT
+flip-flop draws 7% less, but the kit's threshold voltages are LVT and SLVT. In the clock tree
+the switched capacitance is 4.1 pF of register clock pins against 2.3 pF of leaf wire and
+1.8 pF of trunks (top-area-4, extracted), and leaf wire comes to about 1.5 um a register.
+The setup repair after the tree, which resizes some 7,000 cells, changes little of the power
+(top-area-7).
+
+Added cells
+~~~~~~~~~~~
+
+==============================  ==========  ==========
+Purpose                         top-area-4  top-area-8
+==============================  ==========  ==========
+synthesized                     24,209      24,254
+port buffers                    795         795
+scan enable tree                214         243
+clock tree                      632         650
+repeaters, slew, load, length   1,679       1,588
+repeaters for setup             662         856
+hold cells                      5,064       4,676
+added                           9,046       8,808
+==============================  ==========  ==========
+
+The synthesized count of top-area-8 holds 45 cells of cones that repair rebuilt.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+Stage reports (ps). They still time with the platform's layer values, so the tree and
+global-route figures of top-area-5 on are not those that the repairs saw.
+
+=====================  ==========  ==========  ==========  ==========  ==========
+Stage                  top-area-4  top-area-5  top-area-6  top-area-7  top-area-8
+=====================  ==========  ==========  ==========  ==========  ==========
+final, setup SS        +74.4       +33.0       -180.6      +35.8       +70.8
+final, hold FF         +11.2       +9.9        +5.3        +5.0        +10.0
+=====================  ==========  ==========  ==========  ==========  ==========
+
+Sign-off (``signoff run ... --only slack,electrical,clocks,power,ir``), all five checks
+passed in each run:
+
+============================  ===============  ===============  ===============
+Figure                        top-area-4       top-area-7       top-area-8
+============================  ===============  ===============  ===============
+setup, SS                     +82.8 ps         +45.4 ps         +84.6 ps
+hold, FF, both modes          +10.1 ps         +2.1 ps          +9.1 ps
+clock slew at TT              45.0 ps          42.7 ps          38.9 ps
+static IR drop, VDD and VSS   0.99% and 0.94%  0.99%            0.99% and 0.94%
+own cells                     11.82 mW         11.60 mW         11.53 mW
+============================  ===============  ===============  ===============
+
+On top-area-8 the global route ended with one gcell edge over its derated capacity and free
+tracks left, the detailed router and the ECO with 0 violations, and the reserved M6 tracks
+clean (0 of 20,259 shapes over the tiles off a free track). ``make scan-top`` passed
+(``scan_shift: 38 passed, 0 failed``), with 456 hops between clock nets after the restitch.
+``make targets`` passed 9 of 9 (SLVT share of the top 3.0%, 999 of 33,062 cells). Flat timing
+on the flow's netlists and SPEF (``make flat-timing FLAT_SOURCE=flow``) passed in both modes:
+setup +26.3 ps at SS and hold +8.5 ps at FF.
+
+``make power-groups`` fails on these runs: the sign-off's macro power holds the SRAMs alone
+(41.96 mW, SRAMs by Liberty and as planned), so it is not the tiles' power from their own run
+plus the SRAMs. The table above reads ``power/instances.tsv`` directly.
+
+Not run
+~~~~~~~
+
+- Sign-off of top-area-5 and top-area-6, and power of top-area-6.
+- The committed flow after a comment in ``flow/top/global_route_repair.tcl`` changed; the
+  layout of top-area-8 came from the same commands.
+- The full sign-off, flat timing on the sign-off runs' netlists and SPEF, the reset
+  simulation, and the hand-off views of the top.
+- Gate copies at the top's leaves, a slower clock tree within the 60 ps limit, and larger
+  sink clusters.
