@@ -250,6 +250,10 @@ top-area-6     as top-area-5, with setup repair on failing paths alone, no hold
 top-area-7     as top-area-5, with no hold slack kept in hand and setup slack
                given to power; sign-off hold +2.1 ps, dropped
 top-area-8     as top-area-5, with the clock tree of LVT buffers (committed)
+top-area-9     as top-area-8, with the top's clock gates copied at the leaves
+               as in the tile, up to 32 registers a copy; clock slew too high
+top-area-10    as top-area-9, with each copy's registers at most 30 um across
+               (width and height added); power too high, dropped
 =============  ================================================================
 
 Hold cells at global route
@@ -312,11 +316,50 @@ free tree                              1           0           1           1
 total                                  2,016       3,048       2,030       2,646
 =====================================  ==========  ==========  ==========  ==========
 
+Two groups moved with the clock arrivals at the macros (final layouts, FF, mean):
+
+=====================  ==========  ==========  ==========
+Clock arrival (ps)     top-area-4  top-area-5  top-area-8
+=====================  ==========  ==========  ==========
+dsp_clk registers      245.6       244.0       241.1
+tile clock pins        130.4       128.9       142.6
+SRAM clock pins        243.9       261.0       252.3
+=====================  ==========  ==========  ==========
+
+With the LVT tree the tiles are clocked 12 ps later against the top's registers, and the
+cells on paths from the tiles fell from 568 to 63. The SRAMs came 11 to 17 ps after the
+registers once the SRAM buffers were chosen on the estimates by rules, and the cells into the
+SRAMs rose from 369 to 556. We did not trace why the choice moved.
+
 The scan hops at the top are the 456 hops between clock nets that the restitch leaves (3,637
 before it). Each of them crosses from one leaf net to another, mostly behind two gates, and
-misses like the register pairs of the first row. We did not copy the top's clock gates at the
-leaves, as the tile does. The tile's power rose 0.11 mW with 244 copies, and the top, with 63
-gates over 8,370 registers, would take some 300. The power target below is missed already.
+misses like the register pairs of the first row.
+
+Gate copies at the leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first row has the tile's cause, so we copied the top's 63 clock gates at the leaves as
+the tile does (top-area-9 and top-area-10, a script of the top's own, not committed). The
+registers of one gate lie up to 250 um apart along the spine, and clusters of 32 by count
+alone (323 copies) gave 184.8 ps of clock slew at a register at SS. With each cluster at most
+30 um across, 609 copies met the slew aim (65.5 ps at SS, by the tree builder):
+
+=====================================  ==========  ===========
+Figure                                 top-area-8  top-area-10
+=====================================  ==========  ===========
+hold cells, tree stage                 2,030       1,176
+hold cells, global route               2,646       1,198
+register to register, other gate       3,314       901
+clock gates and copies                 63          672
+clock buffers                          650         298
+repeaters for setup                    856         1,106
+own cells, clock tree and gates        2.81 mW     4.31 mW
+own cells, total                       11.53 mW    13.00 mW
+=====================================  ==========  ===========
+
+The copies halve the hold cells but cost 1.47 mW, since each copy's latch and clock pin
+switch every cycle where the tree below a gate switched only while it was enabled. We dropped
+them.
 
 Power
 ~~~~~
@@ -407,7 +450,9 @@ static IR drop, VDD and VSS   0.99% and 0.94%  0.99%            0.99% and 0.94%
 own cells                     11.82 mW         11.60 mW         11.53 mW
 ============================  ===============  ===============  ===============
 
-On top-area-8 the global route ended with one gcell edge over its derated capacity and free
+The committed flow, run again after a comment changed, gave the tree-stage database of
+top-area-8 byte for byte and the same cell counts and final slacks. On top-area-8 the global
+route ended with one gcell edge over its derated capacity and free
 tracks left, the detailed router and the ECO with 0 violations, and the reserved M6 tracks
 clean (0 of 20,259 shapes over the tiles off a free track). ``make scan-top`` passed
 (``scan_shift: 38 passed, 0 failed``), with 456 hops between clock nets after the restitch.
@@ -423,9 +468,7 @@ Not run
 ~~~~~~~
 
 - Sign-off of top-area-5 and top-area-6, and power of top-area-6.
-- The committed flow after a comment in ``flow/top/global_route_repair.tcl`` changed; the
-  layout of top-area-8 came from the same commands.
 - The full sign-off, flat timing on the sign-off runs' netlists and SPEF, the reset
   simulation, and the hand-off views of the top.
-- Gate copies at the top's leaves, a slower clock tree within the 60 ps limit, and larger
-  sink clusters.
+- A slower clock tree within the 60 ps limit, and larger sink clusters.
+- Sign-off of top-area-10 beyond slack, electrical and power.
