@@ -355,7 +355,10 @@ clock buffers                          650         298
 repeaters for setup                    856         1,106
 own cells, clock tree and gates        2.81 mW     4.31 mW
 own cells, total                       11.53 mW    13.00 mW
+sign-off setup SS, hold FF             +84.6, +9.1 +71.5, +9.4
 =====================================  ==========  ===========
+
+All five sign-off checks passed on top-area-10 too (clock slew at TT 41.6 ps).
 
 The copies halve the hold cells but cost 1.47 mW, since each copy's latch and clock pin
 switch every cycle where the tree below a gate switched only while it was enabled. We dropped
@@ -471,4 +474,3 @@ Not run
 - The full sign-off, flat timing on the sign-off runs' netlists and SPEF, the reset
   simulation, and the hand-off views of the top.
 - A slower clock tree within the 60 ps limit, and larger sink clusters.
-- Sign-off of top-area-10 beyond slack, electrical and power.
