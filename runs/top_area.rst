@@ -355,7 +355,8 @@ clock buffers                          650         298
 repeaters for setup                    856         1,106
 own cells, clock tree and gates        2.81 mW     4.31 mW
 own cells, total                       11.53 mW    13.00 mW
-sign-off setup SS, hold FF             +84.6, +9.1 +71.5, +9.4
+sign-off setup, SS                     +84.6 ps    +71.5 ps
+sign-off hold, FF                      +9.1 ps     +9.4 ps
 =====================================  ==========  ===========
 
 All five sign-off checks passed on top-area-10 too (clock slew at TT 41.6 ps).
