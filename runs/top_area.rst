@@ -149,16 +149,16 @@ Timing and checks
 
 Stage slacks from the stage reports (one corner a session, ps):
 
-=====================  ==========  ==========  ==========
-Stage                  top-area-0  top-area-1  top-area-2
-=====================  ==========  ==========  ==========
-tree, setup SS         +11.3       +18.4       +18.4
-tree, hold FF          +10.0       +10.0       +10.0
-global route, setup SS +49.5       +80.2       +80.2
-global route, hold FF  +5.0        +4.0        +11.8
-final, setup SS        +67.8       +82.8       +86.0
-final, hold FF         +8.9        -5.1        +6.6
-=====================  ==========  ==========  ==========
+========================  ==========  ==========  ==========
+Stage                     top-area-0  top-area-1  top-area-2
+========================  ==========  ==========  ==========
+tree, setup SS            +11.3       +18.4       +18.4
+tree, hold FF             +10.0       +10.0       +10.0
+global route, setup SS    +49.5       +80.2       +80.2
+global route, hold FF     +5.0        +4.0        +11.8
+final, setup SS           +67.8       +82.8       +86.0
+final, hold FF            +8.9        -5.1        +6.6
+========================  ==========  ==========  ==========
 
 Global route of top-area-2 ended with one gcell edge over its derated
 capacity and free tracks left (three in top-area-0), the detailed router
