@@ -228,8 +228,8 @@ Not run
 - The hand-off views of the top were not written again.
 - The top was not rebuilt on the tile with fewer hold cells.
 
-Merged tile with gate copies (top-area-4 to top-area-8)
--------------------------------------------------------
+Merged tile with gate copies (top-area-4 to top-area-10)
+--------------------------------------------------------
 
 From top-area-4 on, the top is built on the merged tile, whose clock gates are copied at the
 leaves. Every run is ``make route-top THREADS=8`` after ``make route-tile views-tile
@@ -326,13 +326,13 @@ tile clock pins        130.4       128.9       142.6
 SRAM clock pins        243.9       261.0       252.3
 =====================  ==========  ==========  ==========
 
-With the LVT tree the tiles are clocked 12 ps later against the top's registers, and the
-cells on paths from the tiles fell from 568 to 63. The SRAMs came 11 to 17 ps after the
+With the LVT tree the tiles' clock pins come 12 ps later and the top's registers 4 ps
+earlier, and the cells on paths from the tiles fell from 568 to 63. The SRAMs came 11 to 17 ps after the
 registers once the SRAM buffers were chosen on the estimates by rules, and the cells into the
 SRAMs rose from 369 to 556. We did not trace why the choice moved.
 
-The scan hops at the top are the 456 hops between clock nets that the restitch leaves (3,637
-before it). Each of them crosses from one leaf net to another, mostly behind two gates, and
+The scan hops at the top are the hops between clock nets that the restitch leaves (456 of
+3,637 in top-area-4, 472 of 3,704 in top-area-8). Each of them crosses from one leaf net to another, mostly behind two gates, and
 misses like the register pairs of the first row.
 
 Gate copies at the leaves
@@ -456,10 +456,10 @@ own cells                     11.82 mW         11.60 mW         11.53 mW
 
 The committed flow, run again after a comment changed, gave the tree-stage database of
 top-area-8 byte for byte and the same cell counts and final slacks. On top-area-8 the global
-route ended with one gcell edge over its derated capacity and free
-tracks left, the detailed router and the ECO with 0 violations, and the reserved M6 tracks
-clean (0 of 20,259 shapes over the tiles off a free track). ``make scan-top`` passed
-(``scan_shift: 38 passed, 0 failed``), with 456 hops between clock nets after the restitch.
+route ended with one gcell edge over its derated capacity and free tracks left, the detailed
+router and the ECO with 0 violations, and the reserved M6 tracks clean (0 of 20,259 shapes
+over the tiles off a free track). ``make scan-top`` passed
+(``scan_shift: 38 passed, 0 failed``), with 472 hops between clock nets after the restitch.
 ``make targets`` passed 9 of 9 (SLVT share of the top 3.0%, 999 of 33,062 cells). Flat timing
 on the flow's netlists and SPEF (``make flat-timing FLAT_SOURCE=flow``) passed in both modes:
 setup +26.3 ps at SS and hold +8.5 ps at FF.
