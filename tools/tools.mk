@@ -8,9 +8,11 @@ synthesize = SYNTH_LIBS="$(KIT_SS_LIBS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_
 # LAYOUT
 # The flow's stages run in the place-and-route tool, from the netlist of synthesis.
 # $(call layout,CONFIG,WORK_HOME,TARGETS)
+# The tree builder's bounds on skew and slew are options of the router's own. Each level's
+# settings give their values as CLOCK_SKEW and CLOCK_SLEW, which the flow's make reads late.
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(shell command -v laypnr) YOSYS_EXE=$(shell command -v yosys) \
-  NUM_CORES=$(THREADS) $(3)
+  NUM_CORES=$(THREADS) CLOCK_TREE_BOUNDS='-max_skew $$(CLOCK_SKEW) -max_slew $$(CLOCK_SLEW)' $(3)
 # Settings of the router's own for the top, sourced by its first repair after placement.
 TOP_ROUTER_SETTINGS := tools/top_router.tcl
 # The router's estimates of the top from the tree stage on, sourced by the tree and
