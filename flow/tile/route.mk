@@ -26,7 +26,8 @@ export CLOCK_SLEW = 60
 # A bound of 20 ps left the tree builder less than the reserve it keeps for legalizing and
 # routing, and it then padded the tree with delay buffers and x16 to x24 leaves. The tree is
 # built on the port's net alone, so that no buffer level is added below the gate copies.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew $(CLOCK_SLEW) -clk_nets dsp_clk
+CLOCK_SKEW = 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_BOUNDS) -clk_nets dsp_clk
 # Port delays count from the tree's mean arrival, so the constraints are read again once the
 # tree stands, and timing is repaired in the hook that does it.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -15,7 +15,10 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
 # The tree is built of LVT buffers. At TT an SLVT buffer draws 15 to 35% more internal energy
 # a transition than its LVT twin, and the tree has to reach the tiles' insertion delay anyway.
 CLOCK_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 -buf_list {$(CLOCK_BUFFERS)}
+# Skew bound and slew aim at the registers, in ps
+CLOCK_SKEW = 20
+CLOCK_SLEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_BOUNDS) -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCKED_SDC_FILE = $(SDC_FILE)
