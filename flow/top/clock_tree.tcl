@@ -3,6 +3,41 @@
 # platform's layer values.
 source $::env(ROUTER_ESTIMATES_TCL)
 
+# PORT BUFFERS AT THEIR PINS
+# Placement draws a port's buffer toward the registers on its other side, up to 40 um from the
+# pin. The wire from the pin to the buffer then lies inside the top's Liberty model, which times
+# it poorly: its hold requirement at the equalizer inputs was up to 10.4 ps optimistic against
+# flat timing. The buffer or repeater on each port's net is moved to the core's edge beside the
+# pin and kept there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  set direction [$bterm getIoType]
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  if {[llength $cells] != 1} continue
+  set buffer [lindex $cells 0]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y - $height / 2, [$core yMax] - $height))}]
+  $buffer setLocation $x $y
+  lappend port_buffers $buffer
+}
+detailed_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
+puts "Port buffers: [llength $port_buffers] moved to their pins"
+
 # TREE NETS
 # Nets reached from the clock's source net through buffers and inverters alone, with the
 # source's polarity, each with the count of register clock pins on it. Nets behind clock gates
