@@ -1,29 +1,29 @@
 name,figure,value
-mlsd_tile,cell_area_um2,4475.17
+mlsd_tile,cell_area_um2,4463.9
 mlsd_tile,core_area_um2,7732.18
 mlsd_tile,die_area_um2,8167.44
 mlsd_tile,excepted_endpoints,0
 mlsd_tile,exceptions,1
-mlsd_tile,hold_slack_ns,0.005027
+mlsd_tile,hold_slack_ns,0.008721
 mlsd_tile,period_ns,1
-mlsd_tile,power_mw,12.8323
-mlsd_tile,setup_slack_ns,0.037059
+mlsd_tile,power_mw,12.7695
+mlsd_tile,setup_slack_ns,0.037786
 mlsd_tile,synth_cells,24453
-mlsd_tile,timed_endpoints,25061
-mlsd_tile,wire_length_um,165193
+mlsd_tile,timed_endpoints,25739
+mlsd_tile,wire_length_um,164245
 pam4_mlsd,bench_exit_cycles,7
 pam4_mlsd,bench_latency_cycles,26
 pam4_mlsd,bench_symbols_per_cycle,32
-pam4_mlsd,cell_area_um2,6404.66
+pam4_mlsd,cell_area_um2,5021.09
 pam4_mlsd,core_area_um2,96190.8
 pam4_mlsd,die_area_um2,97781.6
 pam4_mlsd,excepted_endpoints,1424
 pam4_mlsd,exceptions,22
-pam4_mlsd,hold_slack_ns,0.008838
+pam4_mlsd,hold_slack_ns,0.010551
 pam4_mlsd,max_delays_ns,1
 pam4_mlsd,period_ns,1
-pam4_mlsd,power_mw,158.182
-pam4_mlsd,setup_slack_ns,0.075658
-pam4_mlsd,synth_cells,23668
+pam4_mlsd,power_mw,155.792
+pam4_mlsd,setup_slack_ns,0.071442
+pam4_mlsd,synth_cells,23686
 pam4_mlsd,timed_endpoints,47507
-pam4_mlsd,wire_length_um,535779
+pam4_mlsd,wire_length_um,520828
