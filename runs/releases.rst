@@ -20,3 +20,10 @@ rebuilds its results with ``make signoff`` from a clean checkout.
        so ``lock`` was not compared
      - ``5e4cc10``
      - SIGNOFF PASS at both levels, 13 of 13 steps
+   * - 1.1
+     - ``2000693``
+     - release-3 (``release_1_1.rst``), with the locked files beside the
+       checkout; release-2 at ``0d482c1`` had failed its hand-off step
+     - the commit that adds this row
+     - SIGNOFF PASS at both levels with ``lock`` compared, 14 of 14 steps;
+       the top's own-cell power goal open in ``signoff/pending``

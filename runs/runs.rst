@@ -243,3 +243,94 @@ Routed top and own checks
      - n/a
      - n/a
      - ``top_area.rst``
+   * - tile-hold-6
+     - ``mlsd_tile``
+     - GDS, clock gates copied at the leaves (32 registers a copy)
+     - 0 (worst +33.4 sign-off)
+     - 0
+     - +8.2 FF sign-off
+     - 0
+     - 0
+     - 610 hold cells; 12.942 mW, over 12.83
+     - 8,167 die
+     - ``tile_hold.rst``
+   * - tile-hold-10
+     - ``mlsd_tile``
+     - GDS, as tile-hold-6 with a 30 ps skew bound, copies and leaf
+       buffers sized
+     - 0 (worst +37.8 sign-off)
+     - 0
+     - +8.7 FF sign-off
+     - 0
+     - 0
+     - 631 hold cells; 12.770 mW
+     - 8,167 die
+     - ``tile_hold.rst``
+   * - top-area-4
+     - ``pam4_mlsd``
+     - GDS on the tile of tile-hold-6
+     - 0 (worst +82.8 sign-off)
+     - 0
+     - +10.1 FF sign-off
+     - 0
+     - 0
+     - 9,046 added, 5,064 of them hold cells; own cells 11.82 mW
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-7
+     - ``pam4_mlsd``
+     - GDS, hold repair without slack in hand; dropped
+     - 0 (worst +45.4 sign-off)
+     - 0
+     - +2.1 FF sign-off
+     - 0
+     - 0
+     - own cells 11.60 mW
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-8
+     - ``pam4_mlsd``
+     - GDS, estimates by extraction rules after the tree, LVT clock tree
+     - 0 (worst +84.6 sign-off)
+     - 0
+     - +9.1 FF sign-off
+     - 0
+     - 0
+     - 8,808 added, 4,676 of them hold cells; own cells 11.53 mW
+     - 97,782 die
+     - ``top_area.rst``
+   * - top-area-10
+     - ``pam4_mlsd``
+     - GDS, clock gates copied at the leaves as in the tile; dropped
+     - 0 (worst +71.5 sign-off)
+     - 0
+     - +9.4 FF sign-off
+     - 0
+     - 0
+     - 2,374 hold cells; own cells 13.00 mW
+     - 97,782 die
+     - ``top_area.rst``
+   * - release-2
+     - both
+     - ``make signoff`` from a clean checkout of ``0d482c1``: SIGNOFF PASS
+       for both levels, hand-off failed (Liberty 10.37 ps optimistic)
+     - +79.2 (top, SS)
+     - 0
+     - +9.8 (top, FF)
+     - 0
+     - 0 judged
+     - 31,201 top cells
+     - 97,782 die
+     - ``release_1_1.rst``
+   * - release-3
+     - both
+     - ``make signoff`` from a clean checkout of ``2000693`` with the
+       locked files: SIGNOFF PASS for both levels, 14 of 14 steps passed
+     - +35.8 (flat, SS)
+     - 0
+     - +8.7 (flat, FF)
+     - 0
+     - 0 judged
+     - tile 26,994, top 31,269, whole 247,221
+     - 8,167 and 97,782 die
+     - ``release_1_1.rst``
