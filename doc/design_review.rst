@@ -6,8 +6,10 @@ failing case; the plan was changed before the RTL was written. A second
 reading of the plan added R9 and R10, and the layout work added R11. A
 reading of the landed runs and scripts added R12 to R19, which concern the
 layout flow, the constraints, the views and the checks rather than the
-plan. The last column names the test or run that must show the fix; its
-state is given in "Status" below the tables.
+plan. A reading of release 1.0 for area and power added R20 to R25, and
+the first release run of 1.1 added R26. The last column names the test
+or run that must show the fix; its state is given in "Status" below the
+tables.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +218,96 @@ Flow and checks
      - The line is quoted relative to the checkout.
      - ``tools/README.rst``
 
+Area, power and release
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R20
+     - Layout added 14,559 repeaters to the top for slew, load and length,
+       and its buffers drew 7.0 of the top's own 13.6 mW. Repair at global
+       route put 10,068 buffers into 8,751 nets against crosstalk on nets
+       into or over the tiles, which no limit asks for. Repair after
+       placement put 5,376 into 1,776 nets, pricing every wire at the
+       32.3 ohm/um of M2 and M3 while the spine's long nets route on M4 to
+       M7 (17.7 ohm/um on average over 50 um).
+     - medium
+     - The router's noise cures are off at the top (a setting under
+       ``tools/``), and the asynchronous reset nets are routed at double
+       spacing instead. Signal wires are estimated with the values of M4
+       and M5 at placement, and with the platform's extraction rules from
+       the tree on.
+     - ``runs/top_area.rst``; release-3 (``scripts/added_cells.tcl``)
+   * - R21
+     - The top's global-route stage added about 3,000 hold cells, about
+       five for each end under the margin. It barred the kit's hold
+       buffers again and took plain buffers, and its estimate of the tree
+       from layer values put the registers' clock 24 ps late with 7.4 ps
+       of spread, so hold repair paid for skew that the routed top does
+       not have.
+     - medium
+     - Hold buffers are allowed at global route, and the estimates after
+       the tree follow the extraction rules (arrivals within 1.4 ps of
+       extraction). The repair's padding of ends that meet the margin
+       stays, since without it sign-off hold fell to +2.1 ps.
+     - ``runs/top_area.rst`` (top-area-4 to top-area-8); release-3
+   * - R22
+     - The tile kept 939 hold cells between registers under separate
+       clock gates, which the closure record left to the data flow. The
+       18 gates sat two buffers below the root, so neighbouring registers
+       under two gates shared only 25 to 50 ps of a 120 ps tree at FF, and
+       the 5% derates on the rest took the hold margin (768 ends under it
+       as built, 20 without derates).
+     - medium
+     - Each gate is copied for every cluster of at most 32 of its
+       registers and placed at the cluster's centre, the tree is built
+       on the clock port's net alone, and copies and leaf buffers are
+       sized to the slew aim. The skew bound is 30 ps, so that the tree
+       builder does not pad the tree.
+     - ``runs/tile_hold.rst``; release-3
+   * - R23
+     - The top's power was given as one figure, in which the SRAMs count
+       twice (their Liberty power and the assumed power of the limits),
+       so a recovery on the logic could not be measured.
+     - low
+     - ``scripts/power_groups.py`` splits the sign-off power into the
+       tiles, the SRAMs by Liberty, the SRAMs as planned and the top's own
+       cells by purpose, fails where the groups do not add up, and runs in
+       ``make signoff``.
+     - ``make power-groups``, ``make power-groups-bad-inputs``; release-3
+   * - R24
+     - The README named release 1.0 by a tag, which a fresh clone does
+       not carry.
+     - low
+     - Each release is named by its commit in the README and in
+       ``runs/releases.rst``.
+     - ``runs/releases.rst``
+   * - R25
+     - The release-1 run had no locked files beside its checkout, so the
+       sign-off command compared none (``lock`` N/A).
+     - medium
+     - The release run of 1.1 is made in a clean checkout with the locked
+       files beside it.
+     - release-3 (``runs/release_1_1.rst``)
+   * - R26
+     - Placement drew the buffer on each port's net up to 40 um from its
+       pin once the noise cures no longer pulled it back. The wire from
+       pin to buffer then lay inside the top's Liberty model, whose hold
+       requirement at the equalizer inputs came out up to 10.4 ps
+       optimistic against flat timing (163 port checks over 2 ps in the
+       hand-off of release-2).
+     - high
+     - Before the clock tree, the buffer or repeater on each port's net
+       is moved to the core's edge beside its pin and kept there.
+     - ``make handoff``; release-3
+
 Status
 ------
 
@@ -238,5 +330,16 @@ of 30 and 20 of 20) and the top's seven survivors are argued in
 average within 1.6 ps at its inputs; the largest differences left, up
 to 17.7 ps at scan pins reached from top ports, come from the register
 that stands for the mean clock arrival in each session, not from the
-views. The tile's 939 register-to-register hold cells, which come from the
-data flow, stay.
+views. R13 left the tile's 939 register-to-register hold cells to the
+data flow; R22 found their cause in the clock tree.
+
+The release run of 1.1 (release-3, ``runs/release_1_1.rst``) shows R20 to
+R26. The top adds 7,306 cells to its 23,963 synthesized ones (22,371 in
+release-1), of them 1,831 repeaters for slew, load and length and 3,748
+hold cells, 2,196 of those at global route (3,002 in release-1). The tile
+has 627 hold cells (1,314) at 12.77 mW (12.83). ``make power-groups``
+gives the top's own cells 11.67 mW against 13.58 mW, beside the tiles and
+both SRAM figures, and fails on a bad input. The run was made with the
+locked files beside the checkout and ``lock`` passed at both levels, and
+the top's Liberty agrees with flat timing within 1.96 ps at every port.
+The top's own-cell power misses the goal of 10.9 mW, which stays open.

@@ -315,7 +315,11 @@ removed with ``set_false_path -hold``.
 Every pipeline stage's registers sit behind a clock gate (the kit's ICG
 cell in the ``clock_gate`` wrapper) enabled by the stage's valid OR its
 synchronous reset, so that the reset reaches every gated register. The
-gate's test enable is ``scan_en``.
+gate's test enable is ``scan_en``. In the tile, the layout copies each
+gate once for every cluster of at most 32 of its registers and places the
+copy at the cluster's centre, so that registers under neighbouring gates
+share their clock path down to the last levels of the tree and the
+derates on the rest leave their hold margin (design review, R22).
 
 Top logic size
 --------------
@@ -325,7 +329,8 @@ The top's own logic, the tiles and SRAMs aside, was first planned at about
 built from gave 23,671 cells, 48% more (top-place-2 had given 23,665). Of
 these, 14 are the macros, and the sign-off run counts the other 23,657. We
 now plan the top at about 24,000 cells. Placement and repair add buffers,
-to 48,977 cells in the routed top.
+to 48,977 cells in the routed top of top-route-1 and 31,269 in release 1.1
+(run release-3).
 
 The table splits the synthesized netlist by unit. Flip-flops and clock
 gates count with the unit their instance names give, and every other cell
@@ -435,7 +440,7 @@ core 125.604 x 61.560 um (228 rows of 2,326 sites), four rows (1.08 um)
 inside the die, which gives 53.99%, and 54.04% on the outline one track
 lower. Its height is an odd number of half M6 pitches, so the M6 tracks
 map onto themselves when the tile is mirrored. The clock tree, repair and
-hold cells take the routed tile to 57.9% (run tile-route-2).
+hold cells take the routed tile to 57.7% (run release-3).
 
 All 276 signal pins are on M5 along the north edge, which faces the spine
 in the south row: the level inputs at both ends, then the window samples in
