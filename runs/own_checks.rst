@@ -58,3 +58,17 @@ Reserved tracks (``check_reserved_tracks.tcl``): the routed tile has 0 of
 10,765 M6 shapes on a reserved track; on the routed top, 21,052 M6 shapes
 lie over the eight tiles and 0 are off a free track. Each mode was seen to
 fail on a DEF with one wire moved.
+
+Power groups (``make power-groups``, from release 1.1 on): the top's
+sign-off power split into the tiles (each at the figure of the tile's own
+run), the SRAMs by their Liberty, the SRAMs as planned and the top's own
+cells by purpose. The script fails where a file or figure is missing, a
+line cannot be read, a tile carries power in the top's own analysis, or
+the groups do not add up to the sign-off's macro and total power within
+0.01 mW. ``make power-groups-bad-inputs`` gives one clock buffer a hundred
+times its power, and was seen to fail on the figures of release-1::
+
+    power_groups: FAIL: total 158.182 mW is not macros 144.599 + own cells 14.097 mW
+
+The checks above ran again in the release runs; ``release.rst`` and
+``release_1_1.rst`` give their results.
