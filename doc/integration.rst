@@ -6,9 +6,20 @@ contains eight copies of the hardened tile ``mlsd_tile`` (127.808 x
 63.904 um) and six SRAM macros on a die of 565.866 x 172.800 um. Ports and
 registers are specified in the interface specification, and the algorithm
 and physical plan in the design plan. Every measured figure below names the
-run that made it, as the run records name them. The release run,
-release-1, signed off both levels on the layouts of tile-route-2 and
-top-route-2.
+run that made it, as the run records name them. These notes describe
+release 1.1. Its release run, release-3, built both levels from a clean
+checkout of commit ``2000693`` and signed them off. Release 1.0 was signed
+off by release-1, whose figures are given here only where we compare them.
+
+Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
+changes the layouts. The tile's clock gates are copied at the leaves, one
+copy for each cluster of at most 32 registers and sized to its load, so the
+tile's clock latency changed. The top has far fewer repeaters, because the
+router's noise cures are off, the reset nets are routed at double spacing,
+and wires are estimated on M4 and M5 and by the extraction rules after the
+clock tree. The top's clock tree is built of LVT cells, and the buffer on
+each port's net sits beside its pin. The power is now split into groups by
+``scripts/power_groups.py`` (``make power-groups``).
 
 Clocks
 ------
@@ -25,25 +36,27 @@ Clocks
    * - ``dsp_clk``
      - 1.0 GHz
      - 100 MHz
-     - 448.8 ps (429.8 to 465.8)
-     - 264.6 ps (245.6 to 279.0)
+     - 356.2 ps (341.5 to 375.3)
+     - 211.8 ps (199.6 to 231.8)
      - detector, tiles, SRAMs
    * - ``ahb_clk``
      - 400 MHz
      - 100 MHz
-     - 227.7 ps (224.9 to 229.0)
-     - 127.5 ps (121.3 to 130.1)
+     - 243.1 ps (241.0 to 244.7)
+     - 137.3 ps (132.8 to 140.0)
      - AHB-Lite slave and its registers
 
-The arrivals are those of release-1 after its ECO stage. The tiles' clock
-pins see ``dsp_clk`` at 243.8 ps (238.0 to 248.7) at SS and 143.1 ps
-(140.7 to 145.8) at FF, and the tile's own tree adds a mean of 197.2 ps at
-SS and 115.0 ps at FF (tile sign-off of release-1), so that the tiles'
-registers see about the latency of the top's. Both clock ports are at the
-middle of the south edge. The two functional clocks have no phase
-relation. Every path between them goes through a synchronizer or a
-bus held stable under a synchronized request or acknowledge, and is bounded
-to one ``dsp_clk`` period in the constraints. In scan shift both ports must
+The arrivals are those of release-3 after its ECO stage. The tiles' clock
+pins see ``dsp_clk`` at 189.8 ps (187.7 to 191.7) at SS and 113.8 ps
+(111.3 to 115.7) at FF, and the tile's own tree adds a mean of 161.4 ps at
+SS and 94.2 ps at FF (tile sign-off of release-3), so that the tiles'
+registers see about the latency of the top's. With the gate copies at the
+leaves the tile's tree is shorter than in release-1, whose tile sign-off
+gave 197.2 ps at SS. Both clock ports are at the middle of the south edge.
+The two functional clocks have no phase relation. Every path between them
+goes through a synchronizer or a bus held stable under a synchronized
+request or acknowledge, and is bounded to one ``dsp_clk`` period in the
+constraints. In scan shift both ports must
 carry the same 100 MHz clock, in phase, as the shift constraints define
 them. Timing used 30 ps of setup and 8 ps of hold uncertainty on both
 clocks, with 5% derates (10% on the SRAMs).
@@ -176,11 +189,11 @@ may arrive at the port up to its budget after that arrival and no earlier
 than the arrival itself. An output's budget is the time its receiver needs
 after the port, and its hold budget is 0. Inputs are taken as driven by a
 ``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF, the ``fec_*`` outputs
-20 fF. The slacks are the worst port paths of release-1 after its ECO
+20 fF. The slacks are the worst port paths of release-3 after its ECO
 stage, setup at SS and hold at FF, in the functional mode.
 
 The last two columns give the port timing as the top's Liberty in the
-hand-off of release-1 gives it, at SS / FF. For an input they are the setup
+hand-off of release-3 gives it, at SS / FF. For an input they are the setup
 requirement (the period less the latest arrival that meets setup) and the
 hold requirement (the earliest change that meets hold). For an output they
 are the latest and earliest clock to output. Unlike the budgets they count
@@ -202,55 +215,55 @@ earliest output, which is the smallest.
    * - ``eq_valid``, ``eq_sample``, ``eq_dfe`` in
      - dsp_clk
      - 400 / 0
-     - +80.8 / +34.3
-     - 29.8 / 38.6
-     - 371.8 / 220.3
+     - +173.4 / +25.5
+     - 45.2 / 24.9
+     - 284.8 / 168.9
    * - ``cw_lock``, ``cw_beat``, ``cw_offset`` in
      - dsp_clk
      - 450 / 0
-     - +157.0 / +43.2
-     - -96.0 / -58.7
-     - 355.3 / 211.1
+     - +241.3 / +27.9
+     - -71.9 / -36.8
+     - 292.2 / 166.3
    * - ``fec_*`` out
      - dsp_clk
      - 450 / 0
-     - +165.6 / +21.2
-     - 819.3 / 456.9
-     - 533.6 / 312.8
+     - +208.0 / +42.8
+     - 653.4 / 365.7
+     - 446.1 / 263.7
    * - ``ahb_*`` in
      - ahb_clk
      - 1,250 / 0
-     - +814.8 / +33.0
-     - 190.6 / 116.5
-     - 147.5 / 86.6
+     - +865.8 / +15.8
+     - 123.0 / 80.5
+     - 194.6 / 111.7
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp`` out
      - ahb_clk
      - 1,250 / 0
-     - +418.9 / +99.7
-     - 1,026.5 / 560.3
-     - 402.9 / 231.7
+     - +503.3 / +91.8
+     - 957.8 / 523.8
+     - 412.2 / 233.2
    * - ``scan_in[35:0]`` in, ``scan_out[35:0]`` out
      - dsp_clk
      - 400 / 0, in shift 4,000 / 0
-     - all scan ports, in +101.7 / +52.0, out +172.3 / +24.3
-     - in 10.2 / -1.6, out 854.7 / 487.1
-     - in 326.3 / 201.9, out 537.5 / 316.0
+     - all scan ports, in +216.1 / +16.6, out +243.8 / +42.6
+     - in 4.0 / 4.8, out 667.5 / 395.8
+     - in 261.8 / 160.4, out 454.7 / 263.6
    * - ``scan_in[36]`` in, ``scan_out[36]`` out
      - ahb_clk
      - 1,000 / 0, in shift 4,000 / 0
      - see the row above
-     - in 20.3 / 18.7, out 420.5 / 235.3
-     - in 101.1 / 62.4, out 357.1 / 204.0
+     - in -72.9 / -30.1, out 420.2 / 233.0
+     - in 190.3 / 110.9, out 365.4 / 204.3
    * - ``scan_en`` in
      - dsp_clk
      - held at 0 in function, in shift 4,000 / 0
      - not timed in function
-     - 682.3 / 391.6, to ahb_clk
-     - 288.4 / 183.6
+     - 347.3 / 237.9, to ahb_clk
+     - 251.9 / 160.1
    * - ``dsp_rst_n``, ``ahb_rst_n`` in
      - none
      - at most 1,000 to the synchronizer, no hold check
-     - +913.3 (SS)
+     - +963.2 (SS)
      - no figure
      - no figure
    * - ``scan_mode`` in
@@ -271,16 +284,16 @@ checks carry the derates of the constraints (5% late and early on cells and
 nets), which the session that wrote the model applied. The integrator
 applies its own derates to the delay arcs and not again to the checks, as
 ``set_timing_derate`` does unless ``-cell_check`` is given. Timed that way,
-the Liberty of release-1 was at most 1.11 ps optimistic at SS and 1.35 ps
+the Liberty of release-3 was at most 1.96 ps optimistic at SS and 1.65 ps
 at FF against flat timing of both netlists, at every compared port (see
-"Hand-off views of both levels", section "Release run (release-1)").
+"Hand-off views of both levels", section "Release run (release-3)").
 
 Supplies
 --------
 
 The macro has one supply pair, VDD and VSS, in one voltage domain. Its
 supply pins are the M9 straps. The top's grid is built by the layout's
-power grid script, and release-1 has these straps:
+power grid script, and release-3 has these straps, the same as release-1's:
 
 =========  ===========  =====================  ===========================================
 Layer      Width (um)   Pitch per rail (um)    Where
@@ -311,42 +324,57 @@ VSS     37.48 + 54.0 i, i = 0 to 9             28.5, 85.6, 142.7     54.0 x 57.1
 
 The VSS bumps sit 29.8 um east of the VDD ones. Each bump lands on every
 M9 strap of its rail beneath it, at the bump's centre line and 6 um above
-and below it. Before these feed points were set, a partial sign-off run
-on the way to top-route-1 gave 2.51% on VDD and 2.57% on VSS. The release
-run has no figure without them. The drop between the chip's supply and
-these points (bumps, package, any grid above M9) is not in the figures.
+and below it. The targets check of release-3 found all 288 VDD and 270 VSS
+points on the M9 straps where this plan puts them. Before these feed points
+were set, a partial sign-off run on the way to top-route-1 gave 2.51% on
+VDD and 2.57% on VSS. The release runs have no figure without them. The
+drop between the chip's supply and these points (bumps, package, any grid
+above M9) is not in the figures.
 
 ==============================================  =========  =========  =====  ================
 Static IR drop                                  VDD        VSS        Limit  Run
 ==============================================  =========  =========  =====  ================
-Top, from the M9 feed points, at 158.2 mW       1.24%      1.34%      2.0%   release-1
-Tile, from its own M6 pins, at 12.83 mW         0.269%     0.284%     1.0%   release-1
+Top, from the M9 feed points, at 155.8 mW       1.23%      1.34%      2.0%   release-3
+Tile, from its own M6 pins, at 12.77 mW         0.254%     0.286%     1.0%   release-3
 ==============================================  =========  =========  =====  ================
 
 The top's worst points lie in tiles (``u_tile_2`` on VDD, ``u_tile_5`` on
-VSS). Added to the top's, the tile's drop gives 1.51% on VDD and 1.63% on
-VSS, within the 3% per rail.
+VSS) in release-3. Added to the top's, the tile's drop gives 1.48% on VDD
+and 1.62% on VSS, within the 3% per rail.
 
 Power
 -----
 
-=====================================  ==========  ================================================  ============
-Item                                   Power       Basis                                             Run
-=====================================  ==========  ================================================  ============
-Whole macro, sustained workload        158.2 mW    bench ``workload`` activity, 32 symbols a cycle   release-1
-Eight tiles, within the above          102.7 mW    8 x 12.83 mW, each from the tile's own run        release-1
-Six SRAMs, within the above            41.9 mW     30.4 mW from their Liberty, 11.5 mW assumed       release-1
-Other cells of the top                 13.6 mW     the rest of the macro's figure                    release-1
-=====================================  ==========  ================================================  ============
+The sign-off power of the macro is split into groups by ``make
+power-groups``. All figures are at the typical corner with the activity of
+the bench ``workload`` (32 symbols a cycle), in mW:
 
-The SRAMs' typical Liberty views give 5.52 mW for each buffer SRAM and
-2.82 mW for the log SRAM at the workload's activity. The sign-off limits
-add to these an assumed 2.0 mW for each buffer SRAM and 1.5 mW for the log
-SRAM, and the top's figure counts both. Both figures are at the typical
-corner. The top's run takes its activity from a simulation without cell
-delays, so glitch power is left out, and counts each tile with the tile's
-own figure, made on the tile bench's windows rather than the top's
-workload.
+=====================================  ==========  ==========  ==============================================
+Group                                  release-1   release-3   Basis
+=====================================  ==========  ==========  ==============================================
+Eight tiles                            102.66      102.16      8 x the tile's own figure, 12.83 and 12.77 mW
+Six SRAMs by their Liberty             30.44       30.47       their typical views at the workload's activity
+Six SRAMs as planned, added on top     11.50       11.50       2.0 mW a buffer SRAM and 1.5 mW the log SRAM
+The top's own cells                    13.58       11.67       every other cell of the top
+Whole macro                            158.18      155.79      the sign-off total, the sum of the above
+=====================================  ==========  ==========  ==============================================
+
+The SRAMs are counted twice in the whole. They are counted once by their
+typical Liberty views, which give 5.52 to 5.56 mW for each buffer SRAM and
+2.82 mW for the log SRAM in release-3, and once more by the assumed 2.0 mW
+for each buffer SRAM and 1.5 mW for the log SRAM, which the sign-off limits
+add on top. Without the planned figures the macro draws 144.29 mW in
+release-3 and 146.68 mW in release-1.
+
+The top's own cells draw 1.91 mW less than in release-1, 14% lower. In
+release-3 they split into 6.76 mW of logic, 2.69 mW of clock tree,
+1.21 mW of repeaters, 0.77 mW of port buffers and 0.24 mW of hold cells.
+The goal of release 1.1, at most 10.9 mW (20% below 13.6 mW), was not met
+(see "Open items").
+
+The top's run takes its activity from a simulation without cell delays, so
+glitch power is left out, and counts each tile with the tile's own figure,
+made on the tile bench's windows rather than the top's workload.
 
 Test
 ----
@@ -363,7 +391,7 @@ top, dsp domain                ``[35:32]``                      dsp_clk    4    
 top, AHB domain                ``[36]``                         ahb_clk    1       502
 =============================  ===============================  =========  ======  ==================
 
-The counts are those of the final netlists of release-1, whose scan
+The counts are those of the final netlists of release-3, whose scan
 simulations found all 48,250 scan flops on a complete chain and passed a
 flush pattern and a random load through every chain. A chain can invert
 its data, so each chain's parity must be taken from the netlist, as the
@@ -396,34 +424,38 @@ views and no layout, so these figures are estimates:
      - Run
      - Why an estimate
    * - Setup and hold slack of paths through the SRAMs
-     - no worse than the macro's worst, +75.7 ps setup at SS and +8.8 ps
+     - no worse than the macro's worst, +71.4 ps setup at SS and +10.6 ps
        hold at FF
-     - release-1
+     - release-3
      - typical view used at every corner, with a 10% derate on the SRAM
        cells
    * - SRAM power
-     - 5.52 mW per buffer SRAM and 2.82 mW for the log SRAM from the
-       views, plus an assumed 2.0 mW and 1.5 mW
-     - release-1
+     - 5.52 to 5.56 mW per buffer SRAM and 2.82 mW for the log SRAM from
+       the views, plus an assumed 2.0 mW and 1.5 mW
+     - release-3
      - typical views of the kit's placeholder SRAMs, and assumed values
    * - Macro power and IR drop
-     - 158.2 mW, 1.24% on VDD and 1.34% on VSS
-     - release-1
+     - 155.8 mW, 1.23% on VDD and 1.34% on VSS
+     - release-3
      - include the SRAM power above
    * - DRC and LVS at the SRAMs
      - taken as black boxes at their LEF pins
-     - release-1
+     - release-3
      - no layout inside the SRAM outlines
 
 Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
-the release it is empty. Release-1 signed off both levels (``mlsd_tile``
-with 26 checks passed, ``pam4_mlsd`` with 28, the rest not applicable), and
-every other step of the run passed: flat timing, the reserved tracks, the
-targets, the scan and four-state reset simulations of both levels and the
-hand-off.
+release 1.1 it lists one. The top's own cells draw 11.67 mW at the typical
+corner on the workload in release-3, against the 1.1 goal of at most
+10.9 mW, 20% below release 1.0's 13.6 mW.
+
+Release-3 signed off both levels with the locked files compared
+(``mlsd_tile`` with 27 checks passed, ``pam4_mlsd`` with 29, the rest not
+applicable), and every other step of the run passed: flat timing, the
+reserved tracks, the power groups, the targets, the scan and four-state
+reset simulations of both levels and the hand-off.
 
 These weaknesses remain, as the sign-off notes and these notes give them:
 
@@ -431,13 +463,13 @@ These weaknesses remain, as the sign-off notes and these notes give them:
 * The kit has no LVS deck and no antenna rules. LVS traced the metal to
   the cells' pins and extracted no device, and the top took the tiles as
   their pins.
-* DRC ran on a sample of windows, 206 of 1,026 at the top and 36 of 91 at
-  the tile, and did not judge the markers of rules that stock blocks also
-  break.
+* DRC ran on a sample of windows in release-3, 206 of 1,026 at the top and
+  36 of 91 at the tile, and did not judge the markers of rules that stock
+  blocks also break.
 * IR drop is static, from ideal supplies at the feed points, and power
   leaves out glitches.
-* Seven mutants of the top survived its benches (28 of 30 caught and 15 of
-  20 on control logic, within the sign-off limits).
+* Seven mutants of the top survived its benches in release-3 (28 of 30
+  caught and 15 of 20 on control logic, within the sign-off limits).
 * The Liberty of the top is written and compared in the functional mode
   only.
 

@@ -1,5 +1,5 @@
-Hand-off views of both levels (handoff-1, release-1)
-====================================================
+Hand-off views of both levels (handoff-1, release-1, release-3)
+===============================================================
 
 ``make handoff THREADS=4`` writes ``build/handoff/`` from the final
 databases of both levels: the tile's ``6_final`` of tile-route-1 and the
@@ -13,8 +13,9 @@ run match commit ``b11d54e``, whose tile view rule keeps the derates (see
 below).
 
 Every section up to "Not checked" records handoff-1 on the layouts of
-tile-route-1 and top-route-1, and its figures are that run's. The hand-off
-of the release run is recorded in "Release run (release-1)" at the end.
+tile-route-1 and top-route-1, and its figures are that run's. The hand-offs
+of the release runs are recorded in "Release run (release-1)" and "Release
+run (release-3)" at the end.
 
 Contents
 --------
@@ -456,8 +457,9 @@ do not.
      - 0
      - 0
 
-The figures of release-1's Liberty by port group are given once, in the
-integration notes ("Pins and port timing").
+The figures of release-1's Liberty by port group were given in the
+integration notes of release 1.0 ("Pins and port timing"), which now give
+those of release-3.
 
 Not run or not checked for release-1:
 
@@ -465,5 +467,136 @@ Not run or not checked for release-1:
   faults failed as required on the files of handoff-1 only.
 * Per-session times other than the port timing, and the memory used.
 * The items of "Not checked" above, except the last two: release-1's
+  final databases were built from the constraints that its SDC files were
+  resolved from, and its views were not rewritten.
+
+Release run (release-3)
+-----------------------
+
+``make signoff`` of the release checkout of 1.1 (commit ``2000693``, with
+the locked files beside it) runs ``make handoff`` on 8 threads as its last
+step, on the final databases of release-3. The tile's views were current,
+so ``views-tile`` had nothing to do and the views were not rewritten. The
+step passed in 30 s. Its log gives session times for the port timing
+alone: 6 s for each flat session at SS and FF, and at most 1 s for each
+Liberty session.
+
+Manifest. ``build/handoff/MANIFEST.tsv`` lists the same 26 files as in
+release-1, with the same sources, line for line (see the table in "Release
+run (release-1)"). The tile's files come from
+``build/tile/results/asap7/mlsd_tile/base/6_final`` and the tile's views,
+the top's from ``build/top/results/asap7/pam4_mlsd/eco/6_final``.
+
+The files. The netlists hold 26,994 tile and 31,283 top instances, with 20
+physical masters left out. The top has 15,029 instances fewer than in
+release-1, mostly repeaters. The resolved constraints have 450 input and
+98 output delays at the tile (452 in shift), and 732 input and 928 output
+delays at the top (734 in shift), as in release-1. The top's abstract
+opened 1,586 pin shapes on 6 layers and reads back as::
+
+    Abstract: 836 signal and 2 supply ports, each with a pin; 1373 obstructions on 13 layers, none within spacing of a pin
+
+Each Liberty view of the top has 836 signal and 2 supply pins, 332 setup
+and 332 hold arcs and 928 clock-to-output arcs, as in release-1. We
+compared the files with the flow's final files after the run. The GDS of
+both levels and the FF SPEF of both levels are byte for byte the flow's,
+and both netlists without supplies equal the flow's ``6_final.v`` apart
+from its first comment line. The SS and FF SPEF files are not byte for
+byte the same (153 lines differ in the tile's, 509 in the top's), and we
+did not compare them net by net for this run.
+
+Result of release-3 (``build/handoff/liberty_vs_flat.txt``)::
+
+    corner  check                        ports     mean    least    worst  at port
+    ------------------------------------------------------------------------------
+    SS      input setup requirement        329     0.59    -1.42     0.81  eq_dfe[34]
+    SS      input hold requirement         329    -0.73    -0.97     0.92  scan_in[5]
+    SS      clock to output, latest        464    -1.67    -3.60    -1.26  fec_erase[59]
+    SS      clock to output, earliest      464     0.61     0.40     1.96  scan_out[18]
+    FF      input setup requirement        329     0.63    -1.61     0.94  eq_sample[124]
+    FF      input hold requirement         329    -0.83    -1.11     1.10  scan_in[5]
+    FF      clock to output, latest        464    -1.37    -2.58    -1.17  fec_rel[249]
+    FF      clock to output, earliest      464     0.71    -6.07     1.65  scan_out[22]
+
+    handoff_compare: 3172 passed, 0 failed
+
+The worst ports are again the earliest clock-to-output of the scan outputs
+that leave the tiles: at SS ``scan_out[18]`` (+1.96 ps), ``scan_out[4]``
+(+1.95) and ``scan_out[27]`` (+1.81), at FF ``scan_out[22]`` (+1.65),
+``scan_out[30]`` (+1.65) and ``scan_out[18]`` (+1.64). The worst ``fec_*``
+output is ``fec_rel[229]`` at SS (+0.84). At the equalizer inputs the
+Liberty is now pessimistic for hold at every port, by at least 0.93 ps at
+SS and 1.08 ps at FF. As in release-1 the setup checks of both resets are
+not compared, and the same 80 port checks are untimed in both views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Worst optimism (ps)
+     - release-1, SS
+     - release-2, SS
+     - release-3, SS
+     - release-1, FF
+     - release-2, FF
+     - release-3, FF
+   * - input setup requirement
+     - 0.93
+     - 0.74
+     - 0.81
+     - 1.11
+     - 0.93
+     - 0.94
+   * - input hold requirement
+     - 0.61
+     - 10.37
+     - 0.92
+     - 0.66
+     - 9.33
+     - 1.10
+   * - clock to output, latest
+     - -1.22
+     - -0.86
+     - -1.26
+     - -1.30
+     - -1.11
+     - -1.17
+   * - clock to output, earliest
+     - 1.11
+     - 2.21
+     - 1.96
+     - 1.35
+     - 1.59
+     - 1.65
+   * - port checks over 2 ps
+     - 0
+     - 83
+     - 0
+     - 0
+     - 82
+     - 0
+
+Release-2, the first release run of 1.1 (commit ``0d482c1``), failed only
+its hand-off step, with ``handoff_compare: 3007 passed, 165 failed``. Of
+the failed checks 163 were input hold requirements, 147 of them at the
+equalizer inputs, where the Liberty was up to 10.37 ps optimistic at SS
+and 9.33 ps at FF (``eq_sample[14]``). The other two were the earliest
+clock-to-output of ``scan_out[8]`` (+2.21 ps) and ``scan_out[19]``
+(+2.08 ps) at SS. Placement had drawn the buffer on each port's net up to
+40 um from its pin. That wire lay inside the top's Liberty model, which
+gave the path to the register more delay for hold than flat timing did.
+Commit ``2000693`` moves each port's buffer beside its pin before the
+clock tree and keeps it there, and release-3 then passed the comparison.
+The release record of 1.1 ("Release runs of 1.1") gives the run in full.
+
+The figures of release-3's Liberty by port group are given once, in the
+integration notes ("Pins and port timing").
+
+Not run or not checked for release-3:
+
+* ``make handoff-bad-inputs``, which is not a step of ``make signoff``. Its
+  faults failed as required on the files of handoff-1 only.
+* Per-session times other than the port timing, and the memory used.
+* The items of "Not checked" above, except the last two: release-3's
   final databases were built from the constraints that its SDC files were
   resolved from, and its views were not rewritten.
