@@ -301,8 +301,8 @@ Area, power and release
        pin once the noise cures no longer pulled it back. The wire from
        pin to buffer then lay inside the top's Liberty model, whose hold
        requirement at the equalizer inputs came out up to 10.4 ps
-       optimistic against flat timing (163 port checks over 2 ps in the
-       hand-off of release-2).
+       optimistic against flat timing (165 port checks over 2 ps in the
+       hand-off of release-2, 163 of them input hold).
      - high
      - Before the clock tree, the buffer or repeater on each port's net
        is moved to the core's edge beside its pin and kept there.

@@ -145,7 +145,8 @@ Power by group
 --------------
 
 From ``make power-groups`` (``build/power_groups/power_groups.txt``), mW at
-TT on the workload:
+TT on the workload. The release-1 column is the same script run on
+release-1's sign-off outputs.
 
 =================================  ==========  ==========
 Group                              release-1   release-3
