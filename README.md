@@ -121,8 +121,8 @@ lock,design,bench,coverage,mutants`); the tile through global placement
 with its floorplan and scan check, equivalence and early sign-off; the
 floorplan check on a faulty floorplan, where it must fail; the routed
 tile's views; and the top placed on them with its early sign-off. On a
-clean clone with an empty `HOME` it passed in 1,061 s (`.ci/run`, commit
-`b4b3b86`).
+clean clone with an empty `HOME` it passed in 900 s (`.ci/run`, commit
+`e29e1f3`).
 
 Other targets:
 
@@ -133,6 +133,7 @@ Other targets:
     make handoff                # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
     make signoff                # both levels from their sources, sign-off, own checks, hand-off
 
-`make signoff` takes about an hour on 15 cores. Everything is built under
+`make signoff` takes about half an hour on 15 cores (28.6 minutes in
+release-3). Everything is built under
 `build/`, which may be a link to a folder outside the checkout; nothing
 under it is committed.
