@@ -77,10 +77,14 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps of optimism allowed")
     parser.add_argument("--report", required=True)
     parser.add_argument("--worst", type=int, default=10, help="ports listed per corner")
+    parser.add_argument("--mode", help="the constraints' mode, named in the title unless functional")
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "LIBERTY"))
     options = parser.parse_args()
 
-    lines = ["The top's Liberty against flat timing at its ports (ps)", "",
+    title = "The top's Liberty against flat timing at its ports (ps)"
+    if options.mode:
+        title = f"The top's Liberty of the {options.mode} mode against flat timing at its ports (ps)"
+    lines = [title, "",
              "Difference: positive where the Liberty is optimistic", ""]
     header = f"{'corner':<7} {'check':<27} {'ports':>6} {'mean':>8} {'least':>8} {'worst':>8}  at port"
     lines += [header, "-" * len(header)]
