@@ -36,7 +36,9 @@ HANDOFF_TILE_VIEWS := $(addprefix $(abspath $(TILE_VIEWS))/,$(HANDOFF_TILE_VIEW_
 handoff_level = $(HANDOFF)/$(1)/$(1)
 handoff_spef = $(call handoff_level,$(1))_$(2).spef
 handoff_sdc = $(call handoff_level,$(1)).$(2).$(3).sdc
-HANDOFF_TOP_LIBERTY = $(call handoff_level,pam4_mlsd)_$(HANDOFF_LIBERTY_$(1)).lib
+# The functional files keep their names, and those of another mode carry it (pam4_mlsd_shift_slow.lib).
+handoff_mode_tag = $(if $(filter-out func,$(1)),_$(1))
+HANDOFF_TOP_LIBERTY = $(call handoff_level,pam4_mlsd)$(call handoff_mode_tag,$(2))_$(HANDOFF_LIBERTY_$(1)).lib
 HANDOFF_TILE_LIBERTY = $(call handoff_level,mlsd_tile)_$(HANDOFF_LIBERTY_$(1)).lib
 
 .PHONY: handoff handoff-files handoff-bad-inputs
@@ -53,9 +55,12 @@ handoff:
 	$(MAKE) --no-print-directory -o $(TILE_VIEW_ODB) views-tile
 	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FINALS)) handoff-files
 	@echo; cat $(HANDOFF)/MANIFEST.tsv
-	@echo; sed -n '/^corner/,/^$$/p' $(HANDOFF)/liberty_vs_flat.txt
-	@tail -1 $(HANDOFF)/liberty_vs_flat.txt
-	@grep -q -E '^handoff_compare: [0-9]+ passed, 0 failed$$' $(HANDOFF)/liberty_vs_flat.txt
+	@for report in $(HANDOFF_REPORTS); do \
+	  echo; echo $$report; sed -n '/^corner/,/^$$/p' $$report; tail -1 $$report; \
+	done
+	@failed=0; for report in $(HANDOFF_REPORTS); do \
+	  grep -q -E '^handoff_compare: [0-9]+ passed, 0 failed$$' $$report || { echo "handoff: $$report has failures"; failed=1; }; \
+	done; test $$failed -eq 0
 
 handoff-files: $(HANDOFF)/MANIFEST.tsv
 
@@ -124,63 +129,78 @@ $(call handoff_level,pam4_mlsd).lef: $(HANDOFF_FINAL_pam4_mlsd).odb flow/handoff
 	grep '^Abstract:' $(HANDOFF_WORK)/pam4_mlsd_lef.log
 
 # TOP LIBERTY
-# One corner a session, from the functional constraints without their port drivers, which would
-# count a buffer into every arc. The derates stay, so that the checks carry them.
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/pam4_mlsd.views.sdc
+# One corner and mode a session, from the mode's constraints without their port drivers, which
+# would count a buffer into every arc. The derates stay, so that the checks carry them.
+# The shift model reads the tile's functional view as well. The tile's scan ports reach the top's
+# through one port buffer each, and a tile view written from its shift constraints had the same
+# arcs at every pin, with only its minimum period 0.001 ps apart.
+handoff_top_sdc = constraints/pam4_mlsd.$(1).sdc
+handoff_view_sdc = $(HANDOFF_WORK)/pam4_mlsd$(call handoff_mode_tag,$(1)).views.sdc
 
-$(HANDOFF_VIEW_SDC): $(TOP_FUNC_SDC)
-	mkdir -p $(@D)
-	grep -v -E '^\s*set_driving_cell\s' $< > $@
-	grep -q -E '^\s*set_timing_derate\s' $@
-
-define handoff_liberty_rule
-$(call HANDOFF_TOP_LIBERTY,$(1)): $(HANDOFF_FINAL_pam4_mlsd).odb $(call handoff_spef,pam4_mlsd,$(1)) $(HANDOFF_VIEW_SDC) \
-    $(call HANDOFF_TILE_LIBERTY,$(1)) flow/handoff/liberty.tcl
-	TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb \
-	  SPEF=$(call handoff_spef,pam4_mlsd,$(1)) VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIBRARY=pam4_mlsd_$(HANDOFF_LIBERTY_$(1)) VIEW_LIB=$$@ \
-	  $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/pam4_mlsd_$(1)_lib.log 2>&1 \
-	  || (tail -20 $(HANDOFF_WORK)/pam4_mlsd_$(1)_lib.log; rm -f $$@; false)
+define handoff_view_sdc_rule
+$(call handoff_view_sdc,$(1)): $(call handoff_top_sdc,$(1))
+	mkdir -p $$(@D)
+	grep -v -E '^\s*set_driving_cell\s' $$< > $$@
+	grep -q -E '^\s*set_timing_derate\s' $$@
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_sdc_rule,$(mode))))
+
+define handoff_liberty_rule
+$(call HANDOFF_TOP_LIBERTY,$(1),$(2)): $(HANDOFF_FINAL_pam4_mlsd).odb $(call handoff_spef,pam4_mlsd,$(1)) $(call handoff_view_sdc,$(2)) \
+    $(call HANDOFF_TILE_LIBERTY,$(1)) flow/handoff/liberty.tcl
+	TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb \
+	  SPEF=$(call handoff_spef,pam4_mlsd,$(1)) VIEW_SDC=$(call handoff_view_sdc,$(2)) \
+	  VIEW_LIBRARY=pam4_mlsd$(call handoff_mode_tag,$(2))_$(HANDOFF_LIBERTY_$(1)) VIEW_LIB=$$@ \
+	  $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/pam4_mlsd$(call handoff_mode_tag,$(2))_$(1)_lib.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/pam4_mlsd$(call handoff_mode_tag,$(2))_$(1)_lib.log; rm -f $$@; false)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner),$(mode)))))
 
 # LIBERTY AGAINST FLAT TIMING
-# At each port and corner, the top as one Liberty cell against the flat netlists with every
+# At each port, corner and mode, the top as one Liberty cell against the flat netlists with every
 # tile's SPEF under its instance, both on the hand-off's own files. The flat session resolves
 # the port delays, and the Liberty session takes them as numbers.
 HANDOFF_COMPARE := $(HANDOFF_WORK)/compare
-HANDOFF_REPORT := $(HANDOFF)/liberty_vs_flat.txt
+handoff_table = $(HANDOFF_COMPARE)/$(1)$(call handoff_mode_tag,$(3))_$(2)
+handoff_report = $(HANDOFF)/liberty_vs_flat$(call handoff_mode_tag,$(1)).txt
+HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(call handoff_report,$(mode)))
 
 define handoff_compare_rules
-$(HANDOFF_COMPARE)/flat_$(1).tsv: $(call handoff_level,pam4_mlsd).v $(call handoff_level,mlsd_tile).v \
-    $(call handoff_spef,pam4_mlsd,$(1)) $(call handoff_spef,mlsd_tile,$(1)) $(TOP_FUNC_SDC) flow/handoff/port_timing.tcl
+$(call handoff_table,flat,$(1),$(2)).tsv: $(call handoff_level,pam4_mlsd).v $(call handoff_level,mlsd_tile).v \
+    $(call handoff_spef,pam4_mlsd,$(1)) $(call handoff_spef,mlsd_tile,$(1)) $(call handoff_top_sdc,$(2)) flow/handoff/port_timing.tcl
 	mkdir -p $$(@D)
 	PORT_VIEW=flat DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $(HANDOFF_SRAM_LIBS)" \
 	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(call handoff_level,mlsd_tile).v \
-	  TOP_SPEF=$(call handoff_spef,pam4_mlsd,$(1)) TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1)) SDC=$(TOP_FUNC_SDC) \
+	  TOP_SPEF=$(call handoff_spef,pam4_mlsd,$(1)) TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1)) SDC=$(call handoff_top_sdc,$(2)) \
 	  PORT_SDC=$$(@:.tsv=.sdc) TABLE=$$@ $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
 	  || (tail -20 $$(@:.tsv=.log); rm -f $$@; false)
 	grep '^Port timing:' $$(@:.tsv=.log)
 
-$(HANDOFF_COMPARE)/liberty_$(1).tsv: $(call HANDOFF_TOP_LIBERTY,$(1)) $(HANDOFF_COMPARE)/flat_$(1).tsv flow/handoff/port_timing.tcl
+$(call handoff_table,liberty,$(1),$(2)).tsv: $(call HANDOFF_TOP_LIBERTY,$(1),$(2)) $(call handoff_table,flat,$(1),$(2)).tsv flow/handoff/port_timing.tcl
 	PORT_VIEW=liberty DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $$<" \
-	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(HANDOFF_COMPARE)/flat_$(1).sdc \
-	  FLAT_TABLE=$(HANDOFF_COMPARE)/flat_$(1).tsv TABLE=$$@ $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(call handoff_table,flat,$(1),$(2)).sdc \
+	  FLAT_TABLE=$(call handoff_table,flat,$(1),$(2)).tsv TABLE=$$@ $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $$(@:.tsv=.log) 2>&1 \
 	  || (tail -20 $$(@:.tsv=.log); rm -f $$@; false)
 	grep '^Port timing:' $$(@:.tsv=.log)
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rules,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rules,$(corner),$(mode)))))
 
-HANDOFF_COMPARE_ARGUMENTS = $(foreach corner,$(HANDOFF_CORNERS),\
-  --corner $(corner) $(HANDOFF_COMPARE)/flat_$(corner).tsv $(HANDOFF_COMPARE)/liberty_$(corner).tsv)
+handoff_tables = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_table,flat,$(corner),$(1)).tsv $(call handoff_table,liberty,$(corner),$(1)).tsv)
+handoff_compare_arguments = $(if $(filter-out func,$(1)),--mode $(1)) $(foreach corner,$(HANDOFF_CORNERS),\
+  --corner $(corner) $(call handoff_table,flat,$(corner),$(1)).tsv $(call handoff_table,liberty,$(corner),$(1)).tsv)
 
 # A comparison that finds the Liberty optimistic leaves its report, and the target fails on it.
 # One that ends without a verdict is removed, so that it runs again.
-$(HANDOFF_REPORT): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(corner).tsv $(HANDOFF_COMPARE)/liberty_$(corner).tsv) \
-    scripts/handoff_compare.py
-	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $@ $(HANDOFF_COMPARE_ARGUMENTS) > /dev/null \
-	  || grep -q -E '^handoff_compare: [0-9]+ passed, [1-9][0-9]* failed$$' $@ || (rm -f $@; false)
+define handoff_report_rule
+$(call handoff_report,$(1)): $(call handoff_tables,$(1)) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $$@ $(call handoff_compare_arguments,$(1)) > /dev/null \
+	  || grep -q -E '^handoff_compare: [0-9]+ passed, [1-9][0-9]* failed$$$$' $$@ || (rm -f $$@; false)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_report_rule,$(mode))))
 
 # MANIFEST
 # One line a file: its place under the hand-off, level, kind, corner, mode and source.
@@ -206,16 +226,21 @@ HANDOFF_ENTRIES = \
     copy of $(TILE_VIEWS)/mlsd_tile_$(corner).lib from views-tile: $(TILE_VIEW_STAGE).odb with $(TILE_VIEW_STAGE).spef)) \
   $(call handoff_level_entries,pam4_mlsd,$(HANDOFF_TOP_SOURCE)) \
   $(call handoff_entry,$(call handoff_level,pam4_mlsd).lef,pam4_mlsd,lef,-,-,abstract of $(HANDOFF_TOP_SOURCE).odb$(,) each pin opened in the obstruction of its layer) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner)),pam4_mlsd,liberty,$(corner),func,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner),func),pam4_mlsd,liberty,$(corner),func,\
     timing model of $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(corner))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(corner)))$(,) \
     $(TOP_FUNC_SDC) without port drivers$(,) scan_en timed as data)) \
-  $(call handoff_entry,$(HANDOFF_REPORT),pam4_mlsd,check,SS FF,func,the Liberty against flat timing at every port)
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner),shift),pam4_mlsd,liberty,$(corner),shift,\
+    timing model of $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(corner))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(corner)))$(,) \
+    $(TOP_SHIFT_SDC) without port drivers)) \
+  $(call handoff_entry,$(call handoff_report,func),pam4_mlsd,check,SS FF,func,the Liberty against flat timing at every port) \
+  $(call handoff_entry,$(call handoff_report,shift),pam4_mlsd,check,SS FF,shift,the shift Liberty against flat timing in the shift mode at every port)
 
 HANDOFF_FILES = $(foreach level,mlsd_tile pam4_mlsd,$(call handoff_level,$(level)).gds $(call handoff_level,$(level)).v \
   $(call handoff_level,$(level)).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner)) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode),$(corner))))) \
   $(addprefix $(HANDOFF)/mlsd_tile/,$(HANDOFF_TILE_VIEW_NAMES)) $(call handoff_level,pam4_mlsd).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TOP_LIBERTY,$(corner))) $(HANDOFF_REPORT)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TOP_LIBERTY,$(corner),$(mode)))) \
+  $(HANDOFF_REPORTS)
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/common/handoff.mk
 	printf 'file\tlevel\tkind\tcorner\tmode\tsource\n' > $@
@@ -243,7 +268,7 @@ handoff-bad-inputs: handoff
 	  PORT_SDC=$(HANDOFF_BAD)/flat_SS.sdc TABLE=$(HANDOFF_BAD)/flat_SS.tsv \
 	  $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $(HANDOFF_BAD)/flat_SS.log 2>&1
 	grep -E 'Port timing: [1-9][0-9]* loaded drivers unannotated' $(HANDOFF_BAD)/flat_SS.log
-	python3 scripts/handoff_shift_arc.py $(call HANDOFF_TOP_LIBERTY,SS) $(HANDOFF_BAD)/pam4_mlsd_slow.lib cw_lock setup_rising -30
+	python3 scripts/handoff_shift_arc.py $(call HANDOFF_TOP_LIBERTY,SS,func) $(HANDOFF_BAD)/pam4_mlsd_slow.lib cw_lock setup_rising -30
 	PORT_VIEW=liberty DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_BAD)/pam4_mlsd_slow.lib" \
 	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(HANDOFF_COMPARE)/flat_SS.sdc \
 	  FLAT_TABLE=$(HANDOFF_COMPARE)/flat_SS.tsv TABLE=$(HANDOFF_BAD)/liberty_SS.tsv \
