@@ -252,9 +252,10 @@ clean::
 	rm -rf $(HANDOFF)
 
 # BAD INPUTS
-# The comparison on a slow Liberty whose cw_lock setup arc is 30 ps short, the abstract's check
-# on a LEF without the cw_lock pin, and the flat session on a tile SPEF without 20 of its nets.
-# Each must fail.
+# The comparison on a slow Liberty whose cw_lock setup arc is 30 ps short, and on a slow shift
+# Liberty whose scan_in[5] setup arc is 30 ps short, the abstract's check on a LEF without the
+# cw_lock pin, and the flat session on a tile SPEF without 20 of its nets. Each must fail.
+# The scan_in[5] arc was up to 2 ps off before it was moved, so it fails at 28 to 32 ps.
 HANDOFF_BAD := $(BUILD)/handoff_bad_inputs
 
 handoff-bad-inputs: handoff
@@ -277,6 +278,15 @@ handoff-bad-inputs: handoff
 	  --corner SS $(HANDOFF_COMPARE)/flat_SS.tsv $(HANDOFF_BAD)/liberty_SS.tsv > $(HANDOFF_BAD)/shifted_arc.log
 	grep -E '^FAIL SS cw_lock setup: the Liberty is (29|30)\.[0-9]+ ps optimistic' $(HANDOFF_BAD)/shifted_arc.txt
 	grep -E '^handoff_compare: [0-9]+ passed, 1 failed$$' $(HANDOFF_BAD)/shifted_arc.txt
+	python3 scripts/handoff_shift_arc.py $(call HANDOFF_TOP_LIBERTY,SS,shift) $(HANDOFF_BAD)/pam4_mlsd_shift_slow.lib 'scan_in[5]' setup_rising -30
+	PORT_VIEW=liberty DESIGN=pam4_mlsd TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_BAD)/pam4_mlsd_shift_slow.lib" \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v PORT_SDC=$(call handoff_table,flat,SS,shift).sdc \
+	  FLAT_TABLE=$(call handoff_table,flat,SS,shift).tsv TABLE=$(HANDOFF_BAD)/liberty_shift_SS.tsv \
+	  $(LAYOUT_SHELL) flow/handoff/port_timing.tcl > $(HANDOFF_BAD)/liberty_shift_SS.log 2>&1
+	! python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_BAD)/shifted_scan_arc.txt --mode shift \
+	  --corner SS $(call handoff_table,flat,SS,shift).tsv $(HANDOFF_BAD)/liberty_shift_SS.tsv > $(HANDOFF_BAD)/shifted_scan_arc.log
+	grep -E '^FAIL SS scan_in\[5\] setup: the Liberty is (2[89]|3[0-2])\.[0-9]+ ps optimistic' $(HANDOFF_BAD)/shifted_scan_arc.txt
+	grep -E '^handoff_compare: [0-9]+ passed, 1 failed$$' $(HANDOFF_BAD)/shifted_scan_arc.txt
 	awk '/^  PIN cw_lock$$/ { skip = 1 } !skip { print } /^  END cw_lock$$/ { skip = 0 }' \
 	  $(call handoff_level,pam4_mlsd).lef > $(HANDOFF_BAD)/pam4_mlsd.lef
 	test $$(grep -c '^  PIN ' $(HANDOFF_BAD)/pam4_mlsd.lef) -eq $$(($$(grep -c '^  PIN ' $(call handoff_level,pam4_mlsd).lef) - 1))
