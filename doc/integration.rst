@@ -408,6 +408,25 @@ The hand-off holds, for ``pam4_mlsd`` and for ``mlsd_tile``: GDS, LEF,
 Liberty at SS and FF, the netlist, SPEF and the constraints of both modes.
 The SRAM views are the kit's.
 
+The top's Liberty is also handed off in the shift mode at SS and FF
+(``pam4_mlsd_shift_slow.lib`` and ``pam4_mlsd_shift_fast.lib``), for timing
+scan shift at 100 MHz. It is written as the functional one is, from the
+shift constraints without their port drivers and with their derates. The
+resets have no arcs in it, because the shift mode holds them released. The
+tile enters it as its functional view, since a tile view written from the
+tile's shift constraints had the same setup, hold and delay arcs. In run
+handoff-shift the shift Liberty was compared against flat timing of both
+netlists in the shift mode, with each tile's SPEF read under its instance,
+within the same 2 ps as the functional one. All 3,172 port checks passed,
+and the worst were these:
+
+======  ================  =========================  ==========  =============  ==============
+Corner  Port              Check                      Flat (ps)   Liberty (ps)   Optimism (ps)
+======  ================  =========================  ==========  =============  ==============
+SS      ``scan_out[18]``  clock to output, earliest  510.98      512.94         1.96
+FF      ``scan_out[22]``  clock to output, earliest  287.95      289.60         1.65
+======  ================  =========================  ==========  =============  ==============
+
 SRAM estimates
 --------------
 
@@ -470,8 +489,9 @@ These weaknesses remain, as the sign-off notes and these notes give them:
   leaves out glitches.
 * Seven mutants of the top survived its benches in release-3 (28 of 30
   caught and 15 of 20 on control logic, within the sign-off limits).
-* The Liberty of the top is written and compared in the functional mode
-  only.
+* The Liberty of the top in release-3 is written and compared in the
+  functional mode only. The shift mode's came later, from run handoff-shift
+  (see "Views").
 
 Not covered by these notes, and not yet run:
 
