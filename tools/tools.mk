@@ -41,3 +41,7 @@ simulation_command = poppy sim -nospecify --threads 2 --build-threads 2 -f {file
 scan_shift = SIMULATE="$(simulation_command)" python3 scripts/scan_shift.py $(1) $(2) $(3) $(4)
 # $(call reset_x,LEVEL,NETLIST,WORK_DIR,OPTIONS)
 reset_x = SIMULATE="$(simulation_command)" python3 scripts/reset_x.py $(1) $(2) $(3) $(4)
+
+# ECO CHANGED POINTS
+# $(call eco_points,WORK,OLD_NETLIST,NEW_NETLIST,LIBS)
+eco_points = THREADS=$(THREADS) tools/eco_points.sh $(1) $(2) $(3) $(4)

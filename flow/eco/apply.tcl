@@ -1,0 +1,424 @@
+read_db $::env(LAYOUT_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $::env(ECO_PATCH)
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+source [file join [file dirname [info script]] .. top global_route.tcl]
+
+proc eco_error {message} {
+  error "ECO: $message"
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { eco_error "no instance $name in the database" }
+  return $inst
+}
+
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  eco_error "net [$net getName] has no driver"
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { eco_error "[$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "eco_net_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The net that logic reads for an input port: the output of its port buffer where it has one
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { eco_error "no port $name" }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+      return [[output_iterm $buffer] getNet]
+    }
+  }
+  return $net
+}
+
+# TOUCHED NETS
+# A net that loses a pin loses its wires, and the router routes it again. A net that only gains
+# pins, such as a clock leaf or an old gate's output tapped by new logic, keeps its wires, and
+# the router adds the branches to the new pins.
+set touched [dict create]
+set grown [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "" && $net ne "NULL"} { dict set touched [$net getName] 1 }
+}
+
+proc connect {iterm net} {
+  global grown
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set grown [$net getName] 1
+}
+
+set tie_count 0
+proc resolve {reference} {
+  global tie_count
+  set block [ord::get_db_block]
+  switch -- [lindex $reference 0] {
+    net {
+      set net [$block findNet [lindex $reference 1]]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block [lindex $reference 1]] }
+      return $net
+    }
+    port { return [port_net [lindex $reference 1]] }
+    pin - new_register { return [pin_net [find_inst [lindex $reference 1]] [lindex $reference 2]] }
+    const {
+      set master [expr {[lindex $reference 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_tie_[incr tie_count]"]
+      set net [odb::dbNet_create $block "eco_tie_net_$tie_count"]
+      [output_iterm $tie] connect $net
+      return $net
+    }
+  }
+  eco_error "reference not understood: $reference"
+}
+
+# FILL
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Old cells are held where they are; only the ECO's own cells are placed.
+set held [dict create]
+foreach inst [$block getInsts] {
+  dict set held [$inst getName] [$inst getPlacementStatus]
+}
+
+# NEW CELLS
+foreach cell $eco_cells {
+  lassign $cell name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { eco_error "no master $master_name" }
+  odb::dbInst_create $block $master $name
+}
+
+# NEW REGISTERS
+# Each becomes the scan twin of the flip-flop that synthesis chose, with its scan enable and
+# scan input connected when the chains are spliced.
+source [file join [file dirname [info script]] .. common scan.tcl]
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master_name clock_gate
+  set twin [scan_twin $master_name]
+  if {$twin eq ""} { eco_error "$master_name has no scan twin" }
+  if {[$block findInst $name] ne "NULL"} { eco_error "register $name is already in the database" }
+  odb::dbInst_create $block [$db findMaster $twin] $name
+  lappend new_registers [list $name $clock_gate]
+}
+
+foreach cell $eco_cells {
+  lassign $cell name master_name connections
+  set inst [$block findInst $name]
+  foreach connection $connections {
+    connect [$inst findITerm [lindex $connection 0]] [resolve [lrange $connection 1 end]]
+  }
+}
+
+# ENDPOINTS
+# A register takes its new next state at D. An output port takes its new value at the input of
+# the buffer beside its pin.
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name
+  set net [resolve [lrange $endpoint 2 end]]
+  if {$kind eq "register"} {
+    connect [[find_inst $name] findITerm D] $net
+  } else {
+    set bterm [$block findBTerm $name]
+    set driver [output_iterm_of_net [$bterm getNet]]
+    set buffer [$driver getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      eco_error "output $name is driven by [$buffer getName], not a port buffer"
+    }
+    connect [$buffer findITerm A] $net
+  }
+}
+
+# SWEEP
+# Gates whose outputs no longer reach anything are taken out, until none is left. Registers,
+# macros and the ECO's own cells are never swept.
+set removed {}
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match eco_* [$inst getName]]} continue
+    if {![regexp {_ASAP7_75t_[A-Z]+$} [$master getName]]} continue
+    set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    if {$outputs eq ""} continue
+    set used 0
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] > 0} { set used 1 }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { set used 1 }
+      }
+    }
+    if {!$used} { lappend dead $inst }
+  }
+  if {$dead eq ""} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        touch $net
+      }
+    }
+  }
+}
+puts "ECO: [llength $removed] gates swept"
+
+# FIRST PLACES
+# Each new cell starts at the mean of the pins it connects to, new cells' places included,
+# taken again until they settle.
+set new_cells [lmap cell $eco_cells { find_inst [lindex $cell 0] }]
+foreach register $new_registers { lappend new_cells [find_inst [lindex $register 0]] }
+set tie_cells [lmap inst [$block getInsts] { if {[string match eco_tie_* [$inst getName]]} { set inst } else continue }]
+set new_cells [concat $new_cells $tie_cells]
+set places [dict create]
+proc pin_place {iterm places} {
+  set inst [$iterm getInst]
+  if {[dict exists $places [$inst getName]]} { return [dict get $places [$inst getName]] }
+  if {[string match eco_* [$inst getName]] || [dict exists $::held_names [$inst getName]] == 0} { return "" }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set held_names $held
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set place [pin_place $other $places]
+        if {$place ne ""} { lappend xs [lindex $place 0]; lappend ys [lindex $place 1] }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {$xs ne ""} {
+      dict set places [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $places [$inst getName]]} { eco_error "[$inst getName] connects to nothing placed" }
+  $inst setLocation {*}[dict get $places [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCKS
+# A new register hangs on the leaf net of the register nearest to it under the same clock gate.
+proc clock_leaf_registers {gate_name} {
+  set gate [find_inst $gate_name]
+  set registers {}
+  set nets [list [[output_iterm $gate] getNet]]
+  while {$nets ne ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "CLK" && ![string match eco_* [$inst getName]]} {
+        lappend registers $inst
+      } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance 0
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $other
+      set distance $d
+    }
+  }
+  return $best
+}
+
+set new_names [lmap register $new_registers { lindex $register 0 }]
+foreach register $new_registers {
+  lassign $register name gate_name
+  set inst [find_inst $name]
+  set siblings [clock_leaf_registers $gate_name]
+  if {$siblings eq ""} { eco_error "no register of the database hangs on $gate_name" }
+  set sibling [nearest $inst $siblings]
+  connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
+  connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
+  puts "ECO: $name clocked beside [$sibling getName]"
+}
+
+# SCAN CHAINS
+# The top's dsp chains run from scan_in[32] to scan_in[35]. A chain passes from a flip-flop's QN
+# to the next SI, through hold buffers on some links. Each new register is spliced in after the
+# nearest flip-flop of the chain that has the fewest new ones so far, so that the chains stay
+# within one flip-flop of each other.
+proc chain_link {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $master] && $pin eq "SI"} { return [list $iterm $inst] }
+    if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+      set next [chain_link [[output_iterm $inst] getNet]]
+      if {$next ne ""} { return [list $iterm [lindex $next 1]] }
+    }
+  }
+  return ""
+}
+
+proc chain_flops {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set flops {}
+  while 1 {
+    set link [chain_link $net]
+    if {$link eq ""} break
+    set flop [lindex $link 1]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+
+set chains [dict create]
+foreach chain {32 33 34 35} {
+  set flops [chain_flops "scan_in\[$chain\]"]
+  dict set chains $chain [lrange $flops 0 end-1]
+  dict set chain_length $chain [llength $flops]
+  dict set added $chain 0
+}
+puts "ECO: dsp chains before [dict values $chain_length]"
+
+foreach name $new_names {
+  set inst [find_inst $name]
+  set fewest [tcl::mathfunc::min {*}[dict values $added]]
+  set best ""
+  foreach chain [dict keys $chains] {
+    if {[dict get $added $chain] > $fewest} continue
+    set candidate [nearest $inst [dict get $chains $chain]]
+    lassign [$inst getLocation] x y
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $chain $candidate $distance] }
+  }
+  lassign $best chain previous
+  set net [[$previous findITerm QN] getNet]
+  lassign [chain_link $net] successor
+  connect [$inst findITerm SI] $net
+  connect $successor [[$inst findITerm QN] getNet]
+  dict incr added $chain
+  puts "ECO: $name spliced into chain $chain after [$previous getName]"
+}
+foreach chain [dict keys $chains] {
+  set length [llength [chain_flops "scan_in\[$chain\]"]]
+  if {$length != [dict get $chain_length $chain] + [dict get $added $chain]} {
+    eco_error "chain $chain has $length flip-flops after the splice"
+  }
+  dict set chain_length $chain $length
+}
+puts "ECO: dsp chains after [dict values $chain_length]"
+
+# PLACEMENT
+# Old cells are locked while the new ones are legalized, so that none of them moves.
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus [dict get $held [$inst getName]]
+  }
+}
+check_placement -verbose
+
+# ROUTING
+set rerouted 0
+dict for {name flag} [dict merge $grown $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  incr rerouted
+  if {[dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+filler_placement [dict keys $fill_masters]
+check_placement -verbose
+global_connect
+
+# FIGURES
+set added_cells [llength $new_cells]
+set report [open $::env(ECO_REPORT) w]
+puts $report "cells_added $added_cells"
+puts $report "cells_removed [llength $removed]"
+puts $report "nets_rerouted $rerouted"
+puts $report "chains [dict values $chain_length]"
+foreach entry $removed { puts $report "removed [join $entry { }]" }
+close $report
+puts "ECO: $added_cells cells added, [llength $removed] removed, $rerouted nets rerouted"
+write_db $::env(ECO_ODB)
