@@ -1,3 +1,8 @@
+# TIMING VIEWS
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+
 read_db $::env(LAYOUT_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -297,6 +302,8 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# Each new register hangs on the leaf net of the register nearest to it under the same clock
+# gate, so that the new loads are spread over the gate's leaves.
 set new_names [lmap register $new_registers { lindex $register 0 }]
 foreach register $new_registers {
   lassign $register name gate_name
@@ -306,7 +313,6 @@ foreach register $new_registers {
   set sibling [nearest $inst $siblings]
   connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
   connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
-  puts "ECO: $name clocked beside [$sibling getName]"
 }
 
 # SCAN CHAINS
@@ -351,25 +357,66 @@ foreach chain {32 33 34 35} {
 }
 puts "ECO: dsp chains before [dict values $chain_length]"
 
-foreach name $new_names {
-  set inst [find_inst $name]
-  set fewest [tcl::mathfunc::min {*}[dict values $added]]
-  set best ""
-  foreach chain [dict keys $chains] {
-    if {[dict get $added $chain] > $fewest} continue
-    set candidate [nearest $inst [dict get $chains $chain]]
-    lassign [$inst getLocation] x y
-    lassign [$candidate getLocation] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $chain $candidate $distance] }
+# The new registers are cut, in the order of their names, into one run for each chain, four
+# runs within one flip-flop of each other in length. Inside a run they follow one another, on
+# clock leaves of their own gates, so only the two ends of a run meet another clock leaf.
+proc bit_order {a b} {
+  regexp {^(.*?)\[?(\d*)\]?\$} $a -> a_stem a_bit
+  regexp {^(.*?)\[?(\d*)\]?\$} $b -> b_stem b_bit
+  if {$a_stem ne $b_stem} { return [string compare $a_stem $b_stem] }
+  return [expr {$a_bit - $b_bit}]
+}
+set ordered [lsort -command bit_order $new_names]
+set chain_names [lsort -integer [dict keys $chains]]
+set runs {}
+set first 0
+for {set index 0} {$index < [llength $chain_names]} {incr index} {
+  set size [expr {([llength $ordered] + [llength $chain_names] - 1 - $index) / [llength $chain_names]}]
+  lappend runs [lrange $ordered $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+
+proc run_distance {run chain_flops} {
+  set head [find_inst [lindex $run 0]]
+  set previous [nearest $head $chain_flops]
+  lassign [$head getLocation] x y
+  lassign [$previous getLocation] px py
+  return [list [expr {abs($px - $x) + abs($py - $y)}] $previous]
+}
+
+# Each run goes to the chain that puts the four run heads nearest, in sum, to the flip-flops
+# that they follow.
+proc permutations {items} {
+  if {[llength $items] <= 1} { return [list $items] }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
   }
-  lassign $best chain previous
-  set net [[$previous findITerm QN] getNet]
-  lassign [chain_link $net] successor
-  connect [$inst findITerm SI] $net
-  connect $successor [[$inst findITerm QN] getNet]
-  dict incr added $chain
-  puts "ECO: $name spliced into chain $chain after [$previous getName]"
+  return $result
+}
+set best ""
+foreach order [permutations $chain_names] {
+  set total 0
+  foreach run $runs chain $order {
+    incr total [lindex [run_distance $run [dict get $chains $chain]] 0]
+  }
+  if {$best eq "" || $total < [lindex $best 1]} { set best [list $order $total] }
+}
+
+foreach run $runs chain [lindex $best 0] {
+  set previous [lindex [run_distance $run [dict get $chains $chain]] 1]
+  foreach name $run {
+    set inst [find_inst $name]
+    set net [[$previous findITerm QN] getNet]
+    lassign [chain_link $net] successor
+    connect [$inst findITerm SI] $net
+    connect $successor [[$inst findITerm QN] getNet]
+    dict incr added $chain
+    puts "ECO: $name spliced into chain $chain after [$previous getName]"
+    set previous $inst
+  }
 }
 foreach chain [dict keys $chains] {
   set length [llength [chain_flops "scan_in\[$chain\]"]]
@@ -403,6 +450,90 @@ dict for {name flag} [dict merge $grown $touched] {
   incr rerouted
   if {[dict exists $touched $name] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# TIMING REPAIR
+# On the global routes, with the same corners, constraints, margins and cells as the flow's own
+# repairs. Old cells are kept as they are, so the repair sizes only the new cells and buffers
+# nets. Every cell that it adds takes the prefix eco_ afterwards.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -signal -layers {M4 M5}
+source $::env(ROUTER_ESTIMATES_TCL)
+set_dont_use $::env(ECO_DONT_USE)
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouchable $inst
+  }
+}
+
+# The repair is held to the endpoints that the ECO reaches: those after a new cell, or after an
+# old driver whose net gained or lost pins. The other paths were signed off on extracted wires,
+# and on global-route estimates the repair took 432 hold buffers for tile-to-spine paths that
+# sign-off had passed. These exceptions stay in this session.
+proc sta_pin {inst pin} {
+  return [get_pins -quiet "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"]
+}
+set from_pins {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend from_pins {*}[sta_pin $inst [[$iterm getMTerm] getName]] }
+  }
+}
+dict for {name flag} [dict merge $grown $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend from_pins {*}[sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] }
+  }
+}
+set reached [get_fanout -from $from_pins -endpoints_only -flat]
+set reached_names [dict create]
+foreach pin $reached { dict set reached_names [get_full_name $pin] 1 }
+set unreached {}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  if {![dict exists $reached_names [get_full_name $pin]]} { lappend unreached $pin }
+}
+puts "ECO: [dict size $reached_names] endpoints reached, [llength $unreached] held out of the repair"
+set_false_path -setup -hold -to $unreached
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+puts "ECO: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+report_checks -path_delay min -group_path_count 20 -slack_max $::env(HOLD_SLACK_MARGIN) -format end -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "ECO: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set repair_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $held $name] || [string match eco_* $name] || $name in $new_names} continue
+  $inst rename "eco_repair_[incr repair_count]"
+  lappend new_cells $inst
+}
+puts "ECO: $repair_count cells added by the repair"
+foreach inst $untouchable { $inst setDoNotTouch 0 }
+
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus [dict get $held [$inst getName]]
   }
 }
 global_route -end_incremental
