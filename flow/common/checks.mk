@@ -73,3 +73,38 @@ resetx-bad-inputs: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
 	  > $(RESETX_BAD)/valid_reset.log
 	cat $(RESETX_BAD)/valid_reset.log
 	grep -Eq '^reset_x: [0-9]+ passed, [1-9][0-9]* failed$$' $(RESETX_BAD)/valid_reset.log
+
+# PARALLEL RUNS
+# Signal wires of different nets side by side at minimum spacing on the top's upper layers, where
+# the router's noise cures no longer break them up. An analysis with no limit, on any routed DEF.
+PARALLEL_BUILD := $(BUILD)/parallel_runs
+PARALLEL_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+PARALLEL_MACRO_LEFS ?= $(TOP_MACRO_LEFS)
+PARALLEL_LAYERS ?= M6 M7
+PARALLEL_MIN_UM ?= 20
+
+# $(call parallel_runs,DEF,REPORT)
+parallel_runs = python3 scripts/parallel_runs.py --def $(1) --lefs $(KIT_LEFS) $(PARALLEL_MACRO_LEFS) \
+  --layers $(PARALLEL_LAYERS) --min-length $(PARALLEL_MIN_UM) --report $(2)
+
+.PHONY: parallel-runs parallel-runs-bad-inputs
+parallel-runs:
+	mkdir -p $(PARALLEL_BUILD)
+	rm -f $(PARALLEL_BUILD)/parallel_runs.txt
+	$(call parallel_runs,$(PARALLEL_DEF),$(PARALLEL_BUILD)/parallel_runs.txt)
+	sed -n '/^Pairs by parallel length/,/^$$/p' $(PARALLEL_BUILD)/parallel_runs.txt
+
+# Bad inputs
+# A DEF that is not there, and the DEF with every wire of the layers moved to M5. Each must fail.
+empty :=
+PARALLEL_LAYER_PATTERN = $(subst $(empty) $(empty),|,$(strip $(PARALLEL_LAYERS)))
+
+parallel-runs-bad-inputs:
+	mkdir -p $(PARALLEL_BUILD)
+	! $(call parallel_runs,$(PARALLEL_BUILD)/missing.def,$(PARALLEL_BUILD)/missing.txt) > $(PARALLEL_BUILD)/missing.log
+	grep -E '^parallel_runs: FAIL: cannot read ' $(PARALLEL_BUILD)/missing.log
+	sed -E 's/^( +(\+ ROUTED|NEW)) ($(PARALLEL_LAYER_PATTERN)) /\1 M5 /' $(PARALLEL_DEF) > $(PARALLEL_BUILD)/moved.def
+	! cmp -s $(PARALLEL_DEF) $(PARALLEL_BUILD)/moved.def
+	! $(call parallel_runs,$(PARALLEL_BUILD)/moved.def,$(PARALLEL_BUILD)/moved.txt) > $(PARALLEL_BUILD)/moved.log
+	grep -E '^parallel_runs: FAIL: .* holds no signal wire on ' $(PARALLEL_BUILD)/moved.log
+	rm -f $(PARALLEL_BUILD)/moved.def
