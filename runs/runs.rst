@@ -334,3 +334,16 @@ Routed top and own checks
      - tile 26,994, top 31,269, whole 247,221
      - 8,167 and 97,782 die
      - ``release_1_1.rst``
+   * - crosstalk-1.1
+     - ``pam4_mlsd``
+     - analysis of the routed tops of 1.1 and 1.0: nets side by side at
+       minimum spacing on M6 and M7, and the buses that lost the router's
+       noise cures, without a noise or crosstalk-delay analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 712 pairs of 20 um or more, 22.6 mm side by side (1.0: 50 pairs)
+     - 97,782 die
+     - ``crosstalk.rst``
