@@ -472,6 +472,16 @@ These weaknesses remain, as the sign-off notes and these notes give them:
   caught and 15 of 20 on control logic, within the sign-off limits).
 * The Liberty of the top is written and compared in the functional mode
   only.
+* Crosstalk was not analysed at either level, and the sign-off has no
+  noise or crosstalk-delay check. From release 1.1 the router no longer
+  buffers the top's nets against noise. In release 1.0 that took 10,067
+  buffers at global route, on the buses to and from the tiles and the
+  SRAMs, on the ``fec_*`` outputs and inside the top. Only the reset nets
+  are routed at double spacing instead. In the routed top of release 1.1,
+  712 pairs of nets run side by side at minimum spacing on M6 and M7 for
+  20 um or more, 22.6 mm in all and up to 84 um a pair, against 50 pairs
+  in release 1.0. Over the tiles, 9.0 mm of the top's M6 wires run beside
+  the tiles' own M6 tracks (run crosstalk-1.1).
 
 Not covered by these notes, and not yet run:
 
@@ -479,3 +489,4 @@ Not covered by these notes, and not yet run:
 * resets shorter than those simulated, and overlapping resets after
   power-up
 * capture at the functional clock rate
+* noise and crosstalk-delay analysis of either level
