@@ -153,8 +153,14 @@ class Simulation:
         self.values = {}
 
     def leaf(self, key):
+        # A third of the patterns uniform, a third with bits mostly 0 and a third mostly 1, so
+        # that small and large values, and the saturation of counts, are reached.
         if key not in self.leaves:
-            self.leaves[key] = random.getrandbits(self.mask.bit_length())
+            third = self.mask.bit_length() // 3
+            uniform = random.getrandbits(third)
+            low = random.getrandbits(third) & random.getrandbits(third) & random.getrandbits(third)
+            high = random.getrandbits(third) | random.getrandbits(third) | random.getrandbits(third)
+            self.leaves[key] = uniform | (low << third) | (high << (2 * third))
         return self.leaves[key]
 
     def of(self, net):
@@ -201,7 +207,7 @@ def main():
     parser.add_argument("--points", required=True, help="equivalence report of the old netlist against the new one")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--patterns", type=int, default=3 * 8192)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -227,17 +233,6 @@ def main():
     new_values = Simulation(instances, driver, inputs, directions, functions, leaf_values, args.patterns)
     old_values = Simulation(old_instances, old_driver, old_inputs, directions, functions, leaf_values, args.patterns)
     rare = max(16, args.patterns // 256)
-    old_nets = {}
-    for net in sorted(old_driver):
-        cell, pin = old_driver[net]
-        master = old_instances[cell][0]
-        if SEQUENTIAL.match(master) or not KIT_CELL.search(master) or master.startswith("TIE"):
-            continue
-        if cell in database and family(database[cell][0]) == family(master):
-            value = old_values.of(net)
-            if rare <= bin(value).count("1") <= args.patterns - rare:
-                old_nets.setdefault(value, (cell, pin))
-
     def old_match(net):
         return old_nets.get(new_values.of(net))
 
@@ -327,6 +322,40 @@ def main():
             cone(port, cells, leaves, reuse=False)
             if any(leaf[0] == "pin" and leaf[1] in new_registers for leaf in leaves):
                 endpoints.add(("port", port))
+
+    # Only old gates that still serve unchanged points are reused. A gate that served only the
+    # changed points computed their old function, which can differ from the new one on so few
+    # patterns that the values do not tell them apart.
+    changed_registers = {name for kind, name in endpoints if kind == "register"}
+    changed_ports = {name for kind, name in endpoints if kind == "port"}
+    live = set()
+    stack = [net for net in outputs if net not in changed_ports and net in old_driver]
+    for cell, (master, pins) in old_instances.items():
+        if SEQUENTIAL.match(master) or not KIT_CELL.search(master):
+            if cell in changed_registers:
+                continue
+            stack += [net for pin, net in pins.items() if directions[master].get(pin) == "INPUT"]
+    while stack:
+        net = stack.pop()
+        if net not in old_driver:
+            continue
+        cell = old_driver[net][0]
+        master, pins = old_instances[cell]
+        if cell in live or SEQUENTIAL.match(master) or not KIT_CELL.search(master):
+            continue
+        live.add(cell)
+        stack += [n for p, n in pins.items() if directions[master][p] == "INPUT"]
+
+    old_nets = {}
+    for net in sorted(old_driver):
+        cell, pin = old_driver[net]
+        master = old_instances[cell][0]
+        if cell not in live or master.startswith("TIE"):
+            continue
+        if cell in database and family(database[cell][0]) == family(master):
+            value = old_values.of(net)
+            if rare <= bin(value).count("1") <= args.patterns - rare:
+                old_nets.setdefault(value, (cell, pin))
 
     copied, leaves = set(), set()
     reused = set()

@@ -4,10 +4,10 @@
 # tile instances run on the tile's routed netlist. Chain lengths come from the stitching logs.
 CHECK_TILE_NETLIST := $(TILE_RESULTS)/6_final.v
 CHECK_TILE_STITCHING := $(TILE_LOGS)/3_1_place_gp_skip_io.log
-CHECK_TOP_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/3_1_place_gp_skip_io.log
+CHECK_TOP_STITCHING := $(TOP_FINAL_STITCHING)
 CHECK_SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 CHECK_TILE_RTL := $(TILE_SOURCES) tb/models/ICGx1_ASAP7_75t_L.v
-CHECK_TOP_RTL := $(TOP_SOURCES) $(filter-out rtl/mlsd_pkg.sv rtl/clock_gate.sv,$(TILE_SOURCES)) \
+CHECK_TOP_RTL := $(TOP_FINAL_RTL) $(filter-out rtl/mlsd_pkg.sv rtl/clock_gate.sv,$(TILE_SOURCES)) \
   tb/models/ICGx1_ASAP7_75t_L.v $(CHECK_SRAM_MODELS)
 CHECK_SCRIPTS := scripts/scan_shift.py scripts/reset_x.py tb/scan_shift_tb.sv tb/reset_x_tb.sv
 SCAN_TILE_BUILD := $(BUILD)/scan_tile
@@ -19,8 +19,8 @@ RESETX_TOP_BUILD := $(BUILD)/resetx_top
 # else the routed one, else one written from the placement. The top's build folder is only read.
 # $(call top_netlist,WORK_DIR)
 top_netlist = mkdir -p $(1); \
-  if [ -f $(TOP_ECO_RESULTS)/6_final.v ] && [ $(TOP_ECO_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then \
-    netlist=$(TOP_ECO_RESULTS)/6_final.v; \
+  if [ -f $(TOP_FINAL_RESULTS)/6_final.v ] && [ $(TOP_FINAL_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then \
+    netlist=$(TOP_FINAL_RESULTS)/6_final.v; \
   elif [ $(TOP_RESULTS)/6_final.v -nt $(TOP_RESULTS)/3_5_place_dp.odb ]; then netlist=$(TOP_RESULTS)/6_final.v; \
   else netlist=$(1)/pam4_mlsd_placed.v; \
     LAYOUT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb NETLIST=$$netlist PHYSICAL_CELLS="TAPCELL*" \
@@ -78,7 +78,7 @@ resetx-bad-inputs: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
 # Signal wires of different nets side by side at minimum spacing on the top's upper layers, where
 # the router's noise cures no longer break them up. An analysis with no limit, on any routed DEF.
 PARALLEL_BUILD := $(BUILD)/parallel_runs
-PARALLEL_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+PARALLEL_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 PARALLEL_MACRO_LEFS ?= $(TOP_MACRO_LEFS)
 PARALLEL_LAYERS ?= M6 M7
 PARALLEL_MIN_UM ?= 20

@@ -27,7 +27,7 @@ HANDOFF_TOLERANCE := 2
 
 # Final files
 HANDOFF_FINAL_mlsd_tile := $(abspath $(TILE_RESULTS))/6_final
-HANDOFF_FINAL_pam4_mlsd := $(abspath $(TOP_ECO_RESULTS))/6_final
+HANDOFF_FINAL_pam4_mlsd := $(abspath $(TOP_FINAL_RESULTS))/6_final
 HANDOFF_FINALS := $(foreach level,mlsd_tile pam4_mlsd,$(addprefix $(HANDOFF_FINAL_$(level)).,odb def gds v spef))
 HANDOFF_TILE_VIEW_NAMES := mlsd_tile.lef $(foreach corner,slow typ fast,mlsd_tile_$(corner).lib)
 HANDOFF_TILE_VIEWS := $(addprefix $(abspath $(TILE_VIEWS))/,$(HANDOFF_TILE_VIEW_NAMES))
@@ -205,7 +205,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_report_rule,$(mode))))
 # MANIFEST
 # One line a file: its place under the hand-off, level, kind, corner, mode and source.
 HANDOFF_TILE_SOURCE := $(TILE_RESULTS)/6_final
-HANDOFF_TOP_SOURCE := $(TOP_ECO_RESULTS)/6_final
+HANDOFF_TOP_SOURCE := $(TOP_FINAL_RESULTS)/6_final
 HANDOFF_RC_NOTE := the extraction rules of the kit hold one process model$(,) so the corners differ only in rounding
 
 handoff_entry = '$(patsubst $(HANDOFF)/%,%,$(strip $(1)))\t$(strip $(2))\t$(strip $(3))\t$(strip $(4))\t$(strip $(5))\t$(strip $(6))\n'

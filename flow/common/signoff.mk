@@ -18,17 +18,17 @@ FLAT_TILE_LIB_FF = $(TILE_VIEWS)/mlsd_tile_fast.lib
 # corner. FLAT_SOURCE=flow takes the layout flow's final netlist and SPEF instead.
 FLAT_SOURCE ?= signoff
 FLAT_RESULTS_mlsd_tile = $(TILE_RESULTS)
-FLAT_RESULTS_pam4_mlsd = $(TOP_ECO_RESULTS)
+FLAT_RESULTS_$(TOP_FINAL_LEVEL) = $(TOP_FINAL_RESULTS)
 flat_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
 flat_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 flat_netlist_flow = $(FLAT_RESULTS_$(1))/6_final.v
 flat_spef_flow = $(FLAT_RESULTS_$(1))/6_final.spef
 FLAT_TILE_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),mlsd_tile)
-FLAT_TOP_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),pam4_mlsd)
+FLAT_TOP_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL))
 FLAT_TILE_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,SS)
 FLAT_TILE_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,FF)
-FLAT_TOP_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),pam4_mlsd,SS)
-FLAT_TOP_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),pam4_mlsd,FF)
+FLAT_TOP_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL),SS)
+FLAT_TOP_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL),FF)
 
 # $(call flat_timing,VIEW,MODE,CORNER,SDC,REPORT[,OTHER_INPUTS])
 flat_timing = FLAT_VIEW=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) \
@@ -93,8 +93,8 @@ flat-timing-bad-inputs: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_S
 TARGETS_BUILD := $(BUILD)/targets_check
 TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TARGETS_TILE_FLOORPLAN_DEF ?= $(TILE_RESULTS)/2_1_floorplan.def
-TARGETS_TOP_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
-TARGETS_POWER ?= signoff/pam4_mlsd.toml
+TARGETS_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
+TARGETS_POWER ?= $(TOP_FINAL_CONFIG)
 TARGETS_PLAN ?= doc/plan.rst
 
 # $(call check_targets,POWER,REPORT[,TILE_FLOORPLAN_DEF])
@@ -126,7 +126,7 @@ targets-bad-inputs:
 # The top's sign-off power split into the tiles (their own run), the SRAMs by their Liberty, the
 # SRAMs as planned, which the sign-off command adds on top of that, and the top's own cells.
 POWER_BUILD := $(BUILD)/power_groups
-POWER_TOP_RUN ?= $(BUILD)/signoff/pam4_mlsd
+POWER_TOP_RUN ?= $(BUILD)/signoff/$(TOP_FINAL_LEVEL)
 POWER_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
 POWER_INSTANCES ?= $(POWER_TOP_RUN)/power/instances.tsv
 
@@ -156,18 +156,22 @@ power-groups-bad-inputs:
 # rest. Each level is built by a make of its own, because the top reads the tile's views only
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
-SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top reserved-tracks-tile reserved-tracks-top \
-  power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
+SIGNOFF_STEPS := build-tile build-top build-eco signoff-tile signoff-top signoff-eco eco-equivalence eco-frozen \
+  reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
 
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
+signoff_step_build-eco = $(MAKE) eco-layout THREADS=$(SIGNOFF_THREADS)
 signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml --record
 signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml --record
+signoff_step_signoff-eco = signoff run $(TOP_FINAL_CONFIG) --record
+signoff_step_eco-equivalence = $(MAKE) eco-equivalence THREADS=$(SIGNOFF_THREADS)
+signoff_step_eco-frozen = $(MAKE) eco-frozen
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
-signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_ECO_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
+signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_FINAL_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_top.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 signoff_step_power-groups = $(MAKE) power-groups
 signoff_step_flat-timing = $(MAKE) flat-timing
@@ -181,6 +185,7 @@ signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
 signoff_verdict_signoff-top = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top.log
+signoff_verdict_signoff-eco = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-eco.log
 
 .PHONY: signoff
 signoff:

@@ -302,17 +302,33 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# Each new register hangs on the leaf net of the register nearest to it under the same clock
-# gate, so that the new loads are spread over the gate's leaves.
+# The new registers of one clock gate share one leaf net, that of the gate's register nearest
+# to their centre, so that the short paths among them, the counter's own and the chain's, see no
+# skew between leaves.
 set new_names [lmap register $new_registers { lindex $register 0 }]
+set by_gate [dict create]
 foreach register $new_registers {
   lassign $register name gate_name
-  set inst [find_inst $name]
+  dict lappend by_gate $gate_name [find_inst $name]
+}
+dict for {gate_name insts} $by_gate {
   set siblings [clock_leaf_registers $gate_name]
   if {$siblings eq ""} { eco_error "no register of the database hangs on $gate_name" }
-  set sibling [nearest $inst $siblings]
-  connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
-  connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set sibling ""
+  foreach other $siblings {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$sibling eq "" || $distance < $best} { set sibling $other; set best $distance }
+  }
+  foreach inst $insts {
+    connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
+    connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
+  }
+  puts "ECO: [llength $insts] registers of $gate_name clocked beside [$sibling getName]"
 }
 
 # SCAN CHAINS
@@ -410,8 +426,18 @@ foreach run $runs chain [lindex $best 0] {
   foreach name $run {
     set inst [find_inst $name]
     set net [[$previous findITerm QN] getNet]
-    lassign [chain_link $net] successor
+    lassign [chain_link $net] successor next_flop
     connect [$inst findITerm SI] $net
+    # A buffer on the link that also feeds logic stays where it is, and the next flip-flop's SI
+    # moves instead.
+    set successor_inst [$successor getInst]
+    if {$successor_inst ne $next_flop} {
+      set output_net [[output_iterm $successor_inst] getNet]
+      set loads [lmap iterm [$output_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] != 1 || [llength [$output_net getBTerms]] > 0} {
+        set successor [$next_flop findITerm SI]
+      }
+    }
     connect $successor [[$inst findITerm QN] getNet]
     dict incr added $chain
     puts "ECO: $name spliced into chain $chain after [$previous getName]"
@@ -426,6 +452,12 @@ foreach chain [dict keys $chains] {
   dict set chain_length $chain $length
 }
 puts "ECO: dsp chains after [dict values $chain_length]"
+
+# The chains as the stitching reports them, for the scan shift check
+foreach chain {32 33 34 35 36} {
+  set clock [expr {$chain < 36 ? "dsp_clk" : "ahb_clk"}]
+  puts "Scan: chain $chain ($clock) has [llength [chain_flops "scan_in\[$chain\]"]] flip-flops"
+}
 
 # PLACEMENT
 # Old cells are locked while the new ones are legalized, so that none of them moves.
@@ -473,7 +505,8 @@ foreach inst [$block getInsts] {
 }
 
 # The repair is held to the endpoints that the ECO reaches: those after a new cell, or after an
-# old driver whose net gained or lost pins. The other paths were signed off on extracted wires,
+# old driver whose net gained or lost pins, and those of registers on a clock leaf that gained
+# registers. The other paths were signed off on extracted wires,
 # and on global-route estimates the repair took 432 hold buffers for tile-to-spine paths that
 # sign-off had passed. These exceptions stay in this session.
 proc sta_pin {inst pin} {
@@ -492,7 +525,20 @@ dict for {name flag} [dict merge $grown $touched] {
     if {[$iterm isOutputSignal]} { lappend from_pins {*}[sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] }
   }
 }
-set reached [get_fanout -from $from_pins -endpoints_only -flat]
+# A clock leaf that gained registers moves the clock of the old registers on it too, so their
+# outputs start paths of the ECO and their inputs end them.
+set leaf_inputs {}
+dict for {name flag} $grown {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![is_scan_flop [[$inst getMaster] getName]]} continue
+    lappend from_pins {*}[sta_pin $inst QN]
+    foreach pin {D SI} { lappend leaf_inputs {*}[sta_pin $inst $pin] }
+  }
+}
+set reached [concat [get_fanout -from $from_pins -endpoints_only -flat] $leaf_inputs]
 set reached_names [dict create]
 foreach pin $reached { dict set reached_names [get_full_name $pin] 1 }
 set unreached {}
@@ -508,9 +554,11 @@ puts "ECO: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# No cell moves, since old cells stay where they are and the clock tree is frozen. Ends that
+# already meet the hold margin get no padding.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
 report_checks -path_delay min -group_path_count 20 -slack_max $::env(HOLD_SLACK_MARGIN) -format end -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 puts "ECO: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -62,9 +62,9 @@ $(ECO_POINTS): $(ECO_NETLIST) $(TOP_NETLIST) tools/eco_points.sh
 ECO_CONES := $(ECO_BUILD)/cones/patch.tcl
 ECO_OLD_DATABASE := $(TOP_ECO_RESULTS)/6_final
 
-$(ECO_CONES): $(ECO_POINTS) $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_OLD_DATABASE).v scripts/eco_cones.py
+$(ECO_CONES): $(ECO_POINTS) $(ECO_NETLIST) $(ECO_OLD_DATABASE).v scripts/eco_cones.py
 	mkdir -p $(@D)
-	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(TOP_NETLIST) --database $(ECO_OLD_DATABASE).v \
+	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(ECO_OLD_DATABASE).v --database $(ECO_OLD_DATABASE).v \
 	  --points $(ECO_POINTS) --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef \
 	  --libs $(filter %.lib.gz,$(KIT_SS_LIBS)) --tcl $@ --report $(@D)/cones.txt
 
@@ -79,7 +79,7 @@ ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco_count
 ECO_DONT_USE := $(filter-out SDF* *xp*_ASAP7*,$(KIT_DONT_USE)) $(foreach first,A HA I M N O X,$(first)*xp*_ASAP7*)
 ECO_REPAIR_VARS = ECO_SLOW_LIBS="$(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)" \
   ECO_FAST_LIBS="$(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)" ECO_SDC=$(TOP_FUNC_SDC) ECO_DONT_USE="$(ECO_DONT_USE)" \
-  PLATFORM_DIR=$(KIT_DIR) ROUTER_ESTIMATES_TCL=$(TOP_ROUTER_ESTIMATES) SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=0
+  PLATFORM_DIR=$(KIT_DIR) ROUTER_ESTIMATES_TCL=$(TOP_ROUTER_ESTIMATES) SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_OLD_DATABASE).odb $(ECO_CONES) flow/eco/apply.tcl flow/top/global_route.tcl flow/common/scan.tcl \
     $(TOP_FUNC_SDC) $(TOP_ROUTER_ESTIMATES)
@@ -104,3 +104,24 @@ $(ECO_REPORTS)/timing_%.txt: $(ECO_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIP
 
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/timing_SS.txt $(ECO_REPORTS)/timing_FF.txt
+
+# DELIVERED TOP
+# From release 1.2 the project's own checks and the hand-off read the ECO's top.
+TOP_FINAL_RESULTS := $(ECO_RESULTS)
+TOP_FINAL_LEVEL := pam4_mlsd_eco
+TOP_FINAL_CONFIG := signoff/pam4_mlsd_eco.toml
+TOP_FINAL_STITCHING := $(ECO_REPORTS)/eco.log
+TOP_FINAL_RTL := $(ECO_RTL)
+
+# EQUIVALENCE
+# The ECO's routed netlist against the netlist that synthesis made of the patched RTL, register by
+# register, with the scan outputs left out and scan_en held low. The tile and the SRAMs are
+# compared at their pins. The sign-off command compares the routed netlist with the patched RTL
+# as well.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/equivalence/routed.ok
+
+$(ECO_BUILD)/equivalence/routed.ok: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST) tools/netlist_equivalence.sh flow/common/drop_outputs.py
+	$(call netlist_equivalence,$(ECO_BUILD)/equivalence/routed,pam4_mlsd,$(ECO_NETLIST),$<,$(KIT_SS_LIBS) $(TOP_MACRO_LIBS),\
+	  dsp_clk ahb_clk,scan_out,scan_en=0)
+	touch $@
