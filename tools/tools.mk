@@ -45,3 +45,8 @@ reset_x = SIMULATE="$(simulation_command)" python3 scripts/reset_x.py $(1) $(2) 
 # ECO CHANGED POINTS
 # $(call eco_points,WORK,OLD_NETLIST,NEW_NETLIST,LIBS)
 eco_points = THREADS=$(THREADS) tools/eco_points.sh $(1) $(2) $(3) $(4)
+
+# NETLIST EQUIVALENCE
+# $(call netlist_equivalence,WORK,TOP,GOLDEN,CANDIDATE,LIBS,CLOCKS,REMOVED_OUTPUTS,CONSTANTS)
+netlist_equivalence = EQ_CLOCKS="$(6)" EQ_REMOVE="$(7)" EQ_CONSTANTS="$(8)" THREADS=$(THREADS) \
+  tools/netlist_equivalence.sh $(1) $(2) $(3) $(4) $(5)
