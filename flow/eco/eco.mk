@@ -125,3 +125,36 @@ $(ECO_BUILD)/equivalence/routed.ok: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST) tool
 	$(call netlist_equivalence,$(ECO_BUILD)/equivalence/routed,pam4_mlsd,$(ECO_NETLIST),$<,$(KIT_SS_LIBS) $(TOP_MACRO_LIBS),\
 	  dsp_clk ahb_clk,scan_out,scan_en=0)
 	touch $@
+
+# FROZEN TABLE
+# The swept cells that the sign-off configuration lists must be those the ECO swept.
+.PHONY: eco-frozen eco-frozen-write eco-frozen-bad-inputs
+eco-frozen: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(TOP_FINAL_CONFIG)
+
+eco-frozen-write: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(TOP_FINAL_CONFIG) --write
+
+# Bad input: the configuration with one swept cell taken out of its list
+eco-frozen-bad-inputs: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
+	mkdir -p $(ECO_BUILD)/bad_inputs
+	awk '/# SWEPT CELLS/ { block = 1 } block && !done && /"_/ { sub(/"[^"]*", /, ""); done = 1 } { print }' \
+	  $(TOP_FINAL_CONFIG) > $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
+	! cmp -s $(TOP_FINAL_CONFIG) $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
+	! python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt \
+	  --config $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml > $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.log
+	grep -E '^eco_frozen: FAIL: 1 swept cells not listed' $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.log
+
+# PICTURE
+# The ECO's cells marked, on the spine around them and on the whole top.
+ECO_MARKED := ^(eco_|u_realign\.st_erased_count|u_threshold\.thr_erased)
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/pam4_mlsd_eco.png
+
+$(ECO_BUILD)/pam4_mlsd_eco.png: $(ECO_RESULTS)/6_final.odb flow/eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" MARKED='$(ECO_MARKED)' DEF=$(<:.odb=.def) \
+	  PNG=$(abspath $(@:.png=_plain.png)) MARKS=$(abspath $(@:.png=.marks)) $(PICTURE) flow/eco/picture.tcl > $(@:.png=.png.log) 2>&1 \
+	  || (tail -5 $(@:.png=.png.log); false)
+	test -s $(@:.png=.marks)
+	convert $(@:.png=_plain.png) -fill red -stroke red -draw "$$(cat $(@:.png=.marks))" $@
