@@ -157,7 +157,8 @@ power-groups-bad-inputs:
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
 SIGNOFF_STEPS := build-tile build-top build-eco signoff-tile signoff-top signoff-eco eco-equivalence eco-frozen \
-  reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff
+  reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff \
+  eco-abstract
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
 
@@ -181,6 +182,7 @@ signoff_step_scan-top = $(MAKE) scan-top
 signoff_step_resetx-tile = $(MAKE) resetx-tile
 signoff_step_resetx-top = $(MAKE) resetx-top
 signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
+signoff_step_eco-abstract = $(MAKE) eco-abstract
 
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log

@@ -158,3 +158,28 @@ $(ECO_BUILD)/pam4_mlsd_eco.png: $(ECO_RESULTS)/6_final.odb flow/eco/picture.tcl
 	  || (tail -5 $(@:.png=.png.log); false)
 	test -s $(@:.png=.marks)
 	convert $(@:.png=_plain.png) -fill red -stroke red -draw "$$(cat $(@:.png=.marks))" $@
+
+# ABSTRACT AGAINST RELEASE 1.1
+# The ECO top's abstract must keep release 1.1's outline and pins. Release 1.1's abstract is
+# written from its final database by the same script as the hand-off's.
+ECO_LEF_BUILD := $(ECO_BUILD)/abstract
+HANDOFF_TOP_LEF = $(BUILD)/handoff/pam4_mlsd/pam4_mlsd.lef
+
+.PHONY: eco-abstract eco-abstract-bad-inputs
+eco-abstract: $(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef scripts/lef_compare.py
+	test -s $(HANDOFF_TOP_LEF) || { echo "eco-abstract: $(HANDOFF_TOP_LEF) is missing, make handoff writes it"; exit 1; }
+	python3 scripts/lef_compare.py $< $(HANDOFF_TOP_LEF) --report $(ECO_LEF_BUILD)/compare.txt
+
+$(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef: $(TOP_ECO_RESULTS)/6_final.odb flow/handoff/abstract.tcl
+	mkdir -p $(@D)
+	LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(@:.lef=.log) 2>&1 \
+	  || (tail -20 $(@:.lef=.log); rm -f $@; false)
+	rm -f $(@:.lef=.written.lef)
+
+# Bad input: the ECO's abstract with one pin shape moved by 0.048 um
+eco-abstract-bad-inputs: $(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef scripts/lef_compare.py
+	awk '/^  PIN cw_lock$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1 } { print }' \
+	  $(HANDOFF_TOP_LEF) > $(ECO_LEF_BUILD)/moved_pin.lef
+	! cmp -s $(HANDOFF_TOP_LEF) $(ECO_LEF_BUILD)/moved_pin.lef
+	! python3 scripts/lef_compare.py $< $(ECO_LEF_BUILD)/moved_pin.lef --report $(ECO_LEF_BUILD)/moved_pin.txt
+	grep -E '^FAIL 1 pins differ .*cw_lock' $(ECO_LEF_BUILD)/moved_pin.txt
