@@ -150,6 +150,64 @@ power-groups-bad-inputs:
 	! $(call power_groups,$(POWER_BUILD)/inflated.tsv,$(POWER_BUILD)/inflated.txt) > $(POWER_BUILD)/inflated.log
 	grep -E '^power_groups: FAIL: total ' $(POWER_BUILD)/inflated.log
 
+# WORST PATHS
+# The worst setup path at SS and hold path at FF of each sign-off run and of flat timing, by slack
+# across every path group, as an excerpt for the release record. The ECO top's run is read only
+# when WORST_PATHS_ECO_RUN names it.
+WORST_PATHS_BUILD ?= $(BUILD)/worst_paths
+WORST_PATHS_OUT ?= $(WORST_PATHS_BUILD)/worst_paths.rst
+WORST_PATHS_LABEL ?=
+WORST_PATHS_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
+WORST_PATHS_TOP_RUN ?= $(BUILD)/signoff/pam4_mlsd
+WORST_PATHS_ECO_RUN ?=
+WORST_PATHS_FLAT ?= $(FLAT_BUILD)
+WORST_PATHS_MODES ?= func shift
+
+# $(call worst_paths,TILE_RUN,TOP_RUN,FLAT,REPORT)
+worst_paths = python3 scripts/worst_paths.py --label '$(WORST_PATHS_LABEL)' --tile-run $(1) --top-run $(2) \
+  $(if $(WORST_PATHS_ECO_RUN),--eco-run $(WORST_PATHS_ECO_RUN)) --flat $(3) --modes $(WORST_PATHS_MODES) --report $(4)
+
+.PHONY: worst-paths worst-paths-bad-inputs
+worst-paths:
+	@test -n '$(WORST_PATHS_LABEL)' || { echo 'worst_paths: FAIL: WORST_PATHS_LABEL must name the run'; false; }
+	$(call worst_paths,$(WORST_PATHS_TILE_RUN),$(WORST_PATHS_TOP_RUN),$(WORST_PATHS_FLAT),$(WORST_PATHS_OUT))
+
+# Bad inputs
+# Copies of the sign-off reports with one fault each: the tile's setup report at SS without its
+# slack lines, the tile's hold report at FF empty, and the top's setup report at SS cut after its
+# first path. The last one is caught only against the run's recorded slack, because the first
+# path of the top's report is in the max_delay group, far from the worst. A flat timing folder
+# without its reports must fail too.
+WORST_PATHS_BAD := $(WORST_PATHS_BUILD)/bad_inputs
+
+# $(call worst_paths_copy,RUN,FOLDER)
+worst_paths_copy = mkdir -p $(2) && cd $(1) && cp --parents report.json timing/*/SS/setup.rpt timing/*/FF/hold.rpt $(abspath $(2))
+
+worst-paths-bad-inputs:
+	rm -rf $(WORST_PATHS_BAD)
+	mkdir -p $(WORST_PATHS_BAD)/no_flat
+	$(call worst_paths_copy,$(WORST_PATHS_TILE_RUN),$(WORST_PATHS_BAD)/no_slack/mlsd_tile)
+	sed -i '/ slack (/d' $(WORST_PATHS_BAD)/no_slack/mlsd_tile/timing/func/SS/setup.rpt
+	! grep -q ' slack (' $(WORST_PATHS_BAD)/no_slack/mlsd_tile/timing/func/SS/setup.rpt
+	! $(call worst_paths,$(WORST_PATHS_BAD)/no_slack/mlsd_tile,$(WORST_PATHS_TOP_RUN),$(WORST_PATHS_FLAT),\
+	  $(WORST_PATHS_BAD)/no_slack.rst) > $(WORST_PATHS_BAD)/no_slack.log
+	grep -E '^worst_paths: FAIL: .*/func/SS/setup.rpt:[0-9]+: the path from .* has 0 slack lines' $(WORST_PATHS_BAD)/no_slack.log
+	$(call worst_paths_copy,$(WORST_PATHS_TILE_RUN),$(WORST_PATHS_BAD)/empty/mlsd_tile)
+	: > $(WORST_PATHS_BAD)/empty/mlsd_tile/timing/func/FF/hold.rpt
+	! $(call worst_paths,$(WORST_PATHS_BAD)/empty/mlsd_tile,$(WORST_PATHS_TOP_RUN),$(WORST_PATHS_FLAT),\
+	  $(WORST_PATHS_BAD)/empty.rst) > $(WORST_PATHS_BAD)/empty.log
+	grep -E '^worst_paths: FAIL: .*/func/FF/hold.rpt is empty' $(WORST_PATHS_BAD)/empty.log
+	$(call worst_paths_copy,$(WORST_PATHS_TOP_RUN),$(WORST_PATHS_BAD)/cut/pam4_mlsd)
+	awk '/^Startpoint:/ { count++ } count < 2' $(WORST_PATHS_TOP_RUN)/timing/func/SS/setup.rpt \
+	  > $(WORST_PATHS_BAD)/cut/pam4_mlsd/timing/func/SS/setup.rpt
+	test $$(grep -c '^Startpoint:' $(WORST_PATHS_BAD)/cut/pam4_mlsd/timing/func/SS/setup.rpt) -eq 1
+	! $(call worst_paths,$(WORST_PATHS_TILE_RUN),$(WORST_PATHS_BAD)/cut/pam4_mlsd,$(WORST_PATHS_FLAT),\
+	  $(WORST_PATHS_BAD)/cut.rst) > $(WORST_PATHS_BAD)/cut.log
+	grep -E '^worst_paths: FAIL: the worst setup path of .*/func/SS/setup.rpt has .* but the run records ' $(WORST_PATHS_BAD)/cut.log
+	! $(call worst_paths,$(WORST_PATHS_TILE_RUN),$(WORST_PATHS_TOP_RUN),$(WORST_PATHS_BAD)/no_flat,\
+	  $(WORST_PATHS_BAD)/no_flat.rst) > $(WORST_PATHS_BAD)/no_flat.log
+	grep -E '^worst_paths: FAIL: cannot read .*/no_flat/flat_func_SS.txt' $(WORST_PATHS_BAD)/no_flat.log
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each with its figures recorded,
 # then the project's own checks and the hand-off views. A step that fails does not stop the
