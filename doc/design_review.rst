@@ -7,7 +7,9 @@ reading of the plan added R9 and R10, and the layout work added R11. A
 reading of the landed runs and scripts added R12 to R19, which concern the
 layout flow, the constraints, the views and the checks rather than the
 plan. A reading of release 1.0 for area and power added R20 to R25, and
-the first release run of 1.1 added R26. The last column names the test
+the first release run of 1.1 added R26. The review of the ECO plan of
+release 1.2, by a reviewer who had only the specification and that plan,
+added R27 to R36, and a reading of release 1.1 added R37 to R39. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -307,6 +309,129 @@ Area, power and release
      - Before the clock tree, the buffer or repeater on each port's net
        is moved to the core's edge beside its pin and kept there.
      - ``make handoff``; release-3
+   * - R27
+     - ECO plan: the new registers hang on clock leaves of old registers
+       (``CW_COUNT`` and the snapshot, ``T``), and nets of old gates gain
+       loads, so old paths launched or captured there move. A repair held
+       to the new paths alone leaves them. Seen in the first layout of the
+       ECO: ``thr_t[0]/SI`` fell to +1.7 ps hold at FF when five new
+       registers joined its leaf.
+     - high
+     - The repair takes every endpoint after a new cell, after an old
+       driver whose net changed, and every input of a register on a clock
+       leaf that gained registers. Old cells stay locked and untouched, so
+       only new cells are sized and nets buffered. Every path is then timed
+       by the sign-off in both modes at every corner. The count is formed
+       by a one-hot select beside ``T``, not a mux after it.
+     - ECO stage timing; ``pam4_mlsd_eco`` slack; flat timing; release-4
+   * - R28
+     - ECO plan: the frozen placement counts every swept gate of release
+       1.1 as a change, so the table cannot hold with the new cells alone
+       as exceptions, and a loose pattern would also excuse a cell removed
+       by mistake.
+     - medium
+     - The swept gates are listed by name in the frozen table, written
+       from the ECO's report and checked against it (``make eco-frozen``,
+       with a bad input that must fail). Only cells whose outputs drive
+       nothing are swept, never a register, a macro, a cell without
+       outputs or a cell of the ECO.
+     - ``pam4_mlsd_eco`` frozen; ``make eco-frozen``
+   * - R29
+     - ECO plan: copying whole fan-in cones rebuilds unchanged logic, about
+       850 cells before repair for the read mux, the AHB read data and the
+       new logic, against the goal of 1,000 added cells.
+     - medium
+     - A cone stops at any net that an old gate of the routed database
+       already computes, found by simulation on uniform and biased
+       patterns, among old gates that still serve unchanged points.
+       Equivalence of the routed netlist proves every match. Two faults of
+       the first matches were caught that way: an old gate of the read
+       data that differed only at 0x098, and a gate of the threshold
+       compare that differed only at saturation.
+     - ``make eco-equivalence``; ``pam4_mlsd_eco`` goals
+   * - R30
+     - ECO plan: a run cannot reach the accumulator's upper carries (over
+       2,000 codewords for bit 16), and with E = 0 the count stays 0, so a
+       cut upper carry passes every run.
+     - medium
+     - The bench's fault cuts the carry into bit 3, which the runs reach,
+       and every run that reads the register has E above 0 with symbols
+       below T. The upper carries are covered by equivalence of the
+       netlist, not by simulation.
+     - ``pam4_mlsd_eco`` faults; bench
+   * - R31
+     - ECO plan: drops, E switching and the snapshot edge are shown by
+       runs (``lock``, ``params``, ``hist``) that did not read the new
+       register, so a count that also took dropped codewords would pass.
+     - medium
+     - The bench reads ``ERASED_COUNT`` with the other status words at
+       every hold point and run end, so every run that compares status
+       compares it.
+     - bench, every run
+   * - R32
+     - ECO plan: a write to 0x098 while ``DSP_READY`` is 0 was left
+       undefined.
+     - low
+     - The widened decode treats 0x098 as the other dsp-domain registers:
+       any transfer ends with ERROR while ``DSP_READY`` is 0, a write is
+       otherwise ignored with OKAY. Stated in the interface specification
+       and written in the ``dsp_reset`` run.
+     - bench ``dsp_reset``
+   * - R33
+     - ECO plan: the interface specification still called 0x098 unmapped,
+       and software cannot tell release 1.1 (0 with no wait state) from
+       1.2.
+     - low
+     - The register table marks ``ERASED_COUNT`` as present from release
+       1.2 and says what 1.1 returns there. No release field was added.
+     - review of the interface specification
+   * - R34
+     - ECO plan: ``CW_COUNT`` and ``ERASED_COUNT`` are read by two
+       handshakes, so a pair can straddle a counted codeword.
+     - low
+     - Stated in the table of requests that meet: differences over many
+       codewords are exact, a single pair is not.
+     - bench ``hist`` and ``workload``
+   * - R35
+     - ECO plan: new registers under the prefix ``eco_`` would no longer
+       pair by name with the netlist of synthesis.
+     - low
+     - The new registers keep the names synthesis gave them, and only
+       combinational and repair cells take the prefix.
+     - ``make eco-equivalence``; ``pam4_mlsd_eco`` equiv
+   * - R36
+     - ECO plan: the spliced chains change length, and patterns made for
+       1.1 would be misaligned.
+     - low
+     - The chain lengths after the ECO (1,976, 1,976, 1,976 and 1,977 on
+       ``scan_in[35:32]``) are in the integration notes, and the scan
+       shift check reads them from the ECO's own report.
+     - ``make scan-top``; release-4
+   * - R37
+     - Release 1.1: the router's noise cures are off at the top and the
+       sign-off has no noise or crosstalk-delay check, but neither the
+       integration notes nor the README said so.
+     - medium
+     - Both say that no crosstalk analysis was run, which nets lost their
+       cures, that the reset nets are routed at double spacing instead,
+       and where long buses run side by side at minimum spacing on M6 and
+       M7 (``make parallel-runs``).
+     - crosstalk-1.1; ``runs/crosstalk.rst``
+   * - R38
+     - Release 1.1: the top's Liberty was written and compared in the
+       functional mode only, while chip integration times scan shift at
+       100 MHz through ``scan_in``, ``scan_out`` and ``scan_en``.
+     - medium
+     - The shift mode's Liberty at SS and FF is written and compared
+       against flat timing in the shift mode, as the functional one is.
+     - handoff-shift; ``make handoff``; release-4
+   * - R39
+     - Release 1.1: its release record gave slacks but no paths.
+     - low
+     - ``make worst-paths`` writes the worst setup path at SS and hold path
+       at FF of each level and of flat timing, and the release record of
+       1.2 gives them before and after the ECO.
+     - ``runs/release_1_2.rst``
 
 Status
 ------

@@ -16,8 +16,10 @@ proc eco_error {message} {
   error "ECO: $message"
 }
 
+# Names from the netlist of synthesis have their brackets unescaped
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $name] }
   if {$inst eq "NULL"} { eco_error "no instance $name in the database" }
   return $inst
 }
@@ -36,12 +38,13 @@ proc output_iterm {inst} {
   return ""
 }
 
+set pin_nets 0
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { eco_error "[$inst getName] has no pin $pin" }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "eco_net_[$inst getName]_$pin"]
+    set net [odb::dbNet_create [ord::get_db_block] "eco_net_pin_[incr ::pin_nets]"]
     $iterm connect $net
   }
   return $net
@@ -63,9 +66,8 @@ proc port_net {name} {
 }
 
 # TOUCHED NETS
-# A net that loses a pin loses its wires, and the router routes it again. A net that only gains
-# pins, such as a clock leaf or an old gate's output tapped by new logic, keeps its wires, and
-# the router adds the branches to the new pins.
+# Every net whose pins change loses its wires, and the router routes it again. Wires kept on a
+# net that only gained pins, such as a clock leaf, left 93 nets partly routed.
 set touched [dict create]
 set grown [dict create]
 proc touch {net} {
@@ -140,6 +142,8 @@ foreach register $eco_registers {
   lassign $register name master_name clock_gate
   set twin [scan_twin $master_name]
   if {$twin eq ""} { eco_error "$master_name has no scan twin" }
+  # The database keeps the brackets of a register's name escaped, as it read them from Verilog
+  set name [string map {[ \\[ ] \\]} $name]
   if {[$block findInst $name] ne "NULL"} { eco_error "register $name is already in the database" }
   odb::dbInst_create $block [$db findMaster $twin] $name
   lappend new_registers [list $name $clock_gate]
@@ -480,7 +484,7 @@ dict for {name flag} [dict merge $grown $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   incr rerouted
-  if {[dict exists $touched $name] && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -548,6 +552,12 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 puts "ECO: [dict size $reached_names] endpoints reached, [llength $unreached] held out of the repair"
 set_false_path -setup -hold -to $unreached
 
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts "ECO: before repair"
@@ -556,7 +566,7 @@ report_worst_slack -min -digits 1
 repair_design
 # No cell moves, since old cells stay where they are and the clock tree is frozen. Ends that
 # already meet the hold margin get no padding.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 report_checks -path_delay min -group_path_count 20 -slack_max $::env(HOLD_SLACK_MARGIN) -format end -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 puts "ECO: after repair"
@@ -573,11 +583,6 @@ foreach inst [$block getInsts] {
 puts "ECO: $repair_count cells added by the repair"
 foreach inst $untouchable { $inst setDoNotTouch 0 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $held [$inst getName]]} {
