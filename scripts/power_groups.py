@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--tile-master", default="mlsd_tile")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--own-at-most", type=float, help="bound on the top's own cells, in mW")
     args = parser.parse_args()
 
     top = read_json(args.top_report)
@@ -122,6 +123,11 @@ def main():
     for group, _ in [("logic", None)] + PURPOSES:
         lines.append(f"{'  ' + group:<34} {own_count.get(group, 0):>7} {own_mw.get(group, 0.0):>9.2f}")
     lines.append(f"{'total':<34} {'':>7} {total_mw:>9.2f}")
+    if args.own_at_most is not None and own_total_mw > args.own_at_most:
+        lines.append(f"power_groups: FAIL: the top's own cells draw {own_total_mw:.2f} mW, over {args.own_at_most:.2f} mW")
+        Path(args.report).write_text("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        sys.exit(1)
     lines.append(f"power_groups: PASS, the groups add up to the sign-off total of {total_mw:.2f} mW")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -129,19 +129,22 @@ POWER_BUILD := $(BUILD)/power_groups
 POWER_TOP_RUN ?= $(BUILD)/signoff/$(TOP_FINAL_LEVEL)
 POWER_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
 POWER_INSTANCES ?= $(POWER_TOP_RUN)/power/instances.tsv
+# The ECO may add 0.2 mW to the 11.67 mW of release 1.1's own cells (release-3)
+POWER_OWN_AT_MOST ?= 11.87
 
 # $(call power_groups,INSTANCES,REPORT)
 power_groups = python3 scripts/power_groups.py --top-report $(POWER_TOP_RUN)/report.json \
   --tile-report $(POWER_TILE_RUN)/report.json --instances $(1) \
-  --limits signoff/pam4_mlsd.limits.toml --report $(2)
+  --limits signoff/pam4_mlsd.limits.toml --report $(2) $(if $(POWER_OWN_AT_MOST),--own-at-most $(POWER_OWN_AT_MOST))
 
 .PHONY: power-groups power-groups-bad-inputs
 power-groups:
 	mkdir -p $(POWER_BUILD)
 	$(call power_groups,$(POWER_INSTANCES),$(POWER_BUILD)/power_groups.txt)
 
-# Bad input
-# One clock buffer given a hundred times its power, about 0.5 mW more than the total
+# Bad inputs
+# One clock buffer given a hundred times its power, about 0.5 mW more than the total, and a
+# bound on the top's own cells of 1 mW
 power-groups-bad-inputs:
 	mkdir -p $(POWER_BUILD)
 	awk -F '\t' 'BEGIN { OFS = FS } !done && $$1 ~ /^clkbuf/ { $$6 = 100 * $$6; done = 1 } { print }' \
@@ -149,6 +152,8 @@ power-groups-bad-inputs:
 	! cmp -s $(POWER_INSTANCES) $(POWER_BUILD)/inflated.tsv
 	! $(call power_groups,$(POWER_BUILD)/inflated.tsv,$(POWER_BUILD)/inflated.txt) > $(POWER_BUILD)/inflated.log
 	grep -E '^power_groups: FAIL: total ' $(POWER_BUILD)/inflated.log
+	! $(MAKE) --no-print-directory power-groups POWER_OWN_AT_MOST=1.0 > $(POWER_BUILD)/own_bound.log
+	grep -E "^power_groups: FAIL: the top's own cells draw [0-9.]+ mW, over 1.00 mW" $(POWER_BUILD)/own_bound.log
 
 # WORST PATHS
 # The worst setup path at SS and hold path at FF of each sign-off run and of flat timing, by slack
