@@ -306,33 +306,46 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# The new registers of one clock gate share one leaf net, that of the gate's register nearest
-# to their centre, so that the short paths among them, the counter's own and the chain's, see no
-# skew between leaves.
+# The new registers of one clock gate get a leaf of their own: a copy of the leaf buffer of the
+# gate's register nearest to their centre, on the same net as that buffer, placed at their
+# centre. Hung on one old leaf instead, the 32 registers of the count took the clock slew to
+# 78.9 ps at TT against the limit of 60.
 set new_names [lmap register $new_registers { lindex $register 0 }]
 set by_gate [dict create]
 foreach register $new_registers {
   lassign $register name gate_name
   dict lappend by_gate $gate_name [find_inst $name]
 }
+set clock_buffers 0
 dict for {gate_name insts} $by_gate {
   set siblings [clock_leaf_registers $gate_name]
   if {$siblings eq ""} { eco_error "no register of the database hangs on $gate_name" }
-  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
-  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / [llength $insts]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 1 }]] / [llength $insts]}]
   set sibling ""
   foreach other $siblings {
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$sibling eq "" || $distance < $best} { set sibling $other; set best $distance }
   }
+  set leaf_net [[$sibling findITerm CLK] getNet]
+  set leaf_buffer [[output_iterm_of_net $leaf_net] getInst]
+  if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    eco_error "the leaf of [$sibling getName] is driven by [$leaf_buffer getName], not a buffer"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_clock_[incr clock_buffers]"]
+  set net [odb::dbNet_create $block "eco_clock_net_$clock_buffers"]
+  $net setSigType CLOCK
+  connect [$buffer findITerm A] [[$leaf_buffer findITerm A] getNet]
+  connect [output_iterm $buffer] $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
   foreach inst $insts {
-    connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
+    connect [$inst findITerm CLK] $net
     connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
   }
-  puts "ECO: [llength $insts] registers of $gate_name clocked beside [$sibling getName]"
+  puts "ECO: [llength $insts] registers of $gate_name on [$buffer getName], a [[$leaf_buffer getMaster] getName] beside [$leaf_buffer getName]"
 }
 
 # SCAN CHAINS
@@ -534,14 +547,24 @@ dict for {name flag} [dict merge $grown $touched] {
 set leaf_inputs {}
 dict for {name flag} $grown {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![is_scan_flop [[$inst getMaster] getName]]} continue
-    lappend from_pins {*}[sta_pin $inst QN]
-    foreach pin {D SI} { lappend leaf_inputs {*}[sta_pin $inst $pin] }
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set nets [list $net]
+  while {$nets ne ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop $master]} {
+        lappend from_pins {*}[sta_pin $inst QN]
+        foreach pin {D SI} { lappend leaf_inputs {*}[sta_pin $inst $pin] }
+      } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
   }
 }
+
 set reached [concat [get_fanout -from $from_pins -endpoints_only -flat] $leaf_inputs]
 set reached_names [dict create]
 foreach pin $reached { dict set reached_names [get_full_name $pin] 1 }
