@@ -203,6 +203,7 @@ clean::
 	rm -rf $(TILE_BUILD)
 
 -include flow/top/top.mk
+include flow/eco/eco.mk
 
 # PICTURES
 # The layout pictures committed under runs/, reduced to 64 colours.

@@ -1,0 +1,106 @@
+# RELEASE 1.2 ECO
+# The erased-symbol count, added to the routed top of release 1.1. The RTL, model and testbench
+# changes are patches in eco/, applied to copies under the build folder, so that the checkout's
+# own sources and the locked testbench and vectors stay as they are.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+
+# PATCHED SOURCES
+# One copy of the RTL, model, testbench and test cases, patched; the patched model then writes
+# the test vectors of the copy. Each patch must apply without offset or fuzz.
+ECO_SOURCES_DONE := $(ECO_SRC)/sources.done
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_DONE)
+
+$(ECO_SOURCES_DONE): $(wildcard $(ECO_PATCHES)) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.v) \
+    $(shell find tests/cases -type f 2>/dev/null)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || { echo "eco: $$patch is missing"; exit 1; }; \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -F 0 < $$patch > $(ECO_SRC)/$$(basename $$patch .patch).log \
+	    || { cat $(ECO_SRC)/$$(basename $$patch .patch).log; exit 1; }; \
+	  ! grep -q -E 'offset|fuzz' $(ECO_SRC)/$$(basename $$patch .patch).log || { cat $(ECO_SRC)/$$(basename $$patch .patch).log; exit 1; }; \
+	done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+# SYNTHESIS
+# The same script, libraries and constraints as the top of release 1.1.
+ECO_NETLIST := $(ECO_BUILD)/synth/pam4_mlsd.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): KIT_SS_LIBS += $(TOP_MACRO_LIBS)
+$(ECO_NETLIST): KIT_DONT_USE := $(filter-out DFFASRHQNx1_*,$(KIT_DONT_USE))
+
+$(ECO_NETLIST): $(ECO_SOURCES_DONE) $(TOP_TILE_LIB) $(TOP_FUNC_SDC) tools/synth.tcl
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth
+	$(call synthesize,pam4_mlsd,$(TOP_FUNC_SDC),$(ECO_BUILD)/synth,$(ECO_RTL))
+	cat $(ECO_BUILD)/synth/cell_counts.txt
+
+clean::
+	rm -rf $(ECO_BUILD)
+
+# CHANGED POINTS
+# The new netlist against the old one, register by register and output by output. The report
+# lists the points that differ and the registers that are new.
+ECO_POINTS := $(ECO_BUILD)/points/points.json
+
+$(ECO_POINTS): $(ECO_NETLIST) $(TOP_NETLIST) tools/eco_points.sh
+	$(call eco_points,$(ECO_BUILD)/points,$(TOP_NETLIST),$(ECO_NETLIST),$(KIT_SS_LIBS) $(TOP_MACRO_LIBS))
+
+# CONES
+# The fan-in cones of the changed points, as the list of cells and connections that the layout
+# script adds to the routed top. Logic that the old database already has is reused.
+ECO_CONES := $(ECO_BUILD)/cones/patch.tcl
+ECO_OLD_DATABASE := $(TOP_ECO_RESULTS)/6_final
+
+$(ECO_CONES): $(ECO_POINTS) $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_OLD_DATABASE).v scripts/eco_cones.py
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(TOP_NETLIST) --database $(ECO_OLD_DATABASE).v \
+	  --points $(ECO_POINTS) --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef \
+	  --libs $(filter %.lib.gz,$(KIT_SS_LIBS)) --tcl $@ --report $(@D)/cones.txt
+
+# LAYOUT
+# The cones go into release 1.1's final routed top, which the flow's own final report and GDS
+# then finish as the variant eco_count. Sign-off reads this variant.
+ECO_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/eco_count
+ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco_count
+
+# The repair reads the corners and margins of the top's route settings, and the kit's hold
+# buffers, which the flow's own repair at global route lets in too.
+ECO_DONT_USE := $(filter-out SDF* *xp*_ASAP7*,$(KIT_DONT_USE)) $(foreach first,A HA I M N O X,$(first)*xp*_ASAP7*)
+ECO_REPAIR_VARS = ECO_SLOW_LIBS="$(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)" \
+  ECO_FAST_LIBS="$(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)" ECO_SDC=$(TOP_FUNC_SDC) ECO_DONT_USE="$(ECO_DONT_USE)" \
+  PLATFORM_DIR=$(KIT_DIR) ROUTER_ESTIMATES_TCL=$(TOP_ROUTER_ESTIMATES) SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OLD_DATABASE).odb $(ECO_CONES) flow/eco/apply.tcl flow/top/global_route.tcl flow/common/scan.tcl \
+    $(TOP_FUNC_SDC) $(TOP_ROUTER_ESTIMATES)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	LAYOUT_ODB=$< ECO_PATCH=$(ECO_CONES) ECO_ODB=$@ ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_REPORT=$(ECO_REPORTS)/eco.txt $(ECO_REPAIR_VARS) \
+	  $(LAYOUT_SHELL) flow/eco/apply.tcl > $(ECO_REPORTS)/eco.log 2>&1 || (tail -20 $(ECO_REPORTS)/eco.log; rm -f $@; false)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+	grep -h '^ECO: [0-9]\|^ECO: dsp' $(ECO_REPORTS)/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/top/final_layers.tcl flow/common/final_spef.tcl $(TOP_ROUTE_SETTINGS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=eco_count do-6_final.sdc do-6_report)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(TILE_GDS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=eco_count do-gds)
+
+# Timing of the ECO top at each corner, as for the stages of the top
+$(ECO_REPORTS)/timing_%.txt: $(ECO_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,$(ECO_RESULTS)/6_final.spef)
+	head -6 $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/timing_SS.txt $(ECO_REPORTS)/timing_FF.txt
