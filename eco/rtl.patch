@@ -118,7 +118,7 @@ diff -ru a/rtl/mlsd_threshold.sv b/rtl/mlsd_threshold.sv
  
    logic [15:0][5:0] level_three;
    logic [15:0][5:0] level_four;
-+  logic [16:0]      within;
++  logic [16:0]      within_limit;
    logic [4:0]       threshold;
 +  logic [4:0]       erased;
    logic             clk_threshold;
@@ -129,13 +129,13 @@ diff -ru a/rtl/mlsd_threshold.sv b/rtl/mlsd_threshold.sv
      threshold   = 5'd0;
      for (int v = 0; v < 16; v++) begin
 -      threshold = threshold + 5'(level_four[v] <= {1'b0, erase_max_q});
-+      within[v] = level_four[v] <= {1'b0, erase_max_q};
-+      threshold = threshold + 5'(within[v]);
++      within_limit[v] = level_four[v] <= {1'b0, erase_max_q};
++      threshold = threshold + 5'(within_limit[v]);
 +    end
-+    within[16] = 1'b0;
-+    erased     = 5'd0;
++    within_limit[16] = 1'b0;
++    erased           = 5'd0;
 +    for (int v = 0; v < 16; v++) begin
-+      if (within[v] && !within[v + 1]) begin
++      if (within_limit[v] && !within_limit[v + 1]) begin
 +        erased = erased | level_four[v][4:0];
 +      end
      end
