@@ -237,6 +237,7 @@ check-bad-inputs:
 
 # CONTINUOUS INTEGRATION
 # The test command: the model's self-test and the function checks of both levels,
+# the patched model's self-test and the bench of release 1.2 on the patched sources,
 # then the tile through placement with its floorplan check, equivalence and early
 # sign-off, the tile's views, and the top placed on them with its early sign-off.
 .PHONY: ci ci-function ci-layout
@@ -245,6 +246,9 @@ ci: ci-function ci-layout
 ci-function: model
 	signoff run signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlsd_tile
 	signoff run signoff/pam4_mlsd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pam4_mlsd
+	$(MAKE) eco-sources
+	python3 $(ECO_SRC)/model/test_model.py
+	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
 
 ci-layout:
 	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs
