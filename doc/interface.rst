@@ -119,6 +119,8 @@ Register           Address     R/W  Fields                                      
 ``CW_DROPPED``     0x090       R    codewords dropped by loss of lock                             dsp
 ``LOG_STATUS``     0x094       R    ``[8:0]`` entries written (0 to 256), ``[31:16]`` entries     dsp
                                     lost, saturating at 65535
+``ERASED_COUNT``   0x098       R    RS symbols erased in the codewords that ``CW_COUNT``          dsp
+                                    counts, from release 1.2
 ``HIST0``          0x100       R    ``[9:0]`` bin 0, ``[25:16]`` bin 1; a read takes a new         dsp
                                     snapshot copy
 ``HIST1-7``        0x104-11C   R    bins ``2w`` and ``2w+1`` of the copy, as ``HIST0``              0
@@ -133,6 +135,16 @@ the low 16 bits of ``CW_COUNT`` once that codeword was counted, so the first
 codeword after a reset is number 1. FRAMING is 1 only while codewords are
 being framed, not while the realigner waits for its first codeword start. VALID is 0
 until a codeword has completed since the dsp domain's reset.
+
+``ERASED_COUNT`` adds, for every codeword that ``CW_COUNT`` counts, the number of its
+RS symbols whose minimum is below its threshold ``T``. These are the symbols whose ten
+bits leave with ``fec_erase`` set, so a codeword adds at most its ``E``. Dropped
+codewords and pass-through records add nothing. Like the other status registers, it
+is read through the handshake, a write to it is ignored with OKAY, and any transfer to
+it while ``DSP_READY`` is 0 ends with ERROR. Before release 1.2, 0x098 was unmapped and
+read 0 with no wait state, also during a dsp reset. No register tells the two releases
+apart, and a 1.2 part with no erasures since its reset also reads 0, so software must
+know the release from elsewhere.
 
 Transfers
 ~~~~~~~~~
@@ -204,6 +216,11 @@ Log read of the entry written in that cycle     The read returns the SRAM's old 
                                                 one cycle later copies the new one.
 Status read while a counter moves               Order free. The word is the counter's value in one ``dsp_clk`` cycle between    ``workload``
                                                 the address phase and the response.
+``ERASED_COUNT`` read as a codeword is counted  The word is taken in the ``dsp_clk`` cycle in which the fetch starts, so a        ``hist``
+                                                codeword counted on that edge is not in it, and a read one cycle later
+                                                includes it. Seen from the AHB side, either sum can be returned.
+``CW_COUNT`` and ``ERASED_COUNT`` read in turn  Two handshakes, so a codeword can be counted between the reads. Differences     ``workload``, ``hist``
+                                                taken over many codewords are exact.
 Commit during traffic                           The configuration switches at one beat boundary, given by ``CFG_BEAT``.         ``commit``
 Load while beats of the last one are in flight  Accepted beats keep the levels, ``B`` and ``S`` of their configuration, and      ``stress``, ``params``
                                                 a codeword takes the ``E`` of its first beat.
@@ -217,6 +234,11 @@ dsp reset during an open commit                 The handshake ends, ``BUSY`` sta
                                                 once ``DSP_READY`` rises.
 dsp reset during a dsp-domain read              Order free. The read ends with ERROR, or with OKAY and its word if the word     ``ahb_reset``
                                                 arrived first.
+dsp reset while codewords are counted           ``ERASED_COUNT`` is cleared with ``CW_COUNT`` on one edge. Reads and writes of  ``dsp_reset``, ``lock``, ``ahb_reset``
+                                                it end with ERROR while ``DSP_READY`` is 0, and the first read after that
+                                                returns the count since the reset.
+AHB reset alone while codewords are counted     ``ERASED_COUNT`` keeps its value, and the first access after the reset is       ``ahb_reset``
+                                                served normally.
 AHB reset during a transfer                     The transfer is abandoned, and a read's open handshake with it.                 ``ahb_reset``
 AHB reset during a commit                       Order free. A commit not yet taken by the dsp side is abandoned, and            ``ahb_reset``
                                                 ``CFG_BEAT`` tells whether it was loaded. ``BUSY`` is clear after the reset.

@@ -206,6 +206,9 @@ the codeword is flagged as erased when its RS symbol's minimum is below
 ``T``. Pass-through records carry no erasure flags and no strobe. A dropped
 codeword changes neither the histogram snapshot nor the codeword count.
 
+From release 1.2, every codeword that is counted adds its number of RS symbols
+with a minimum below ``T`` to ``ERASED_COUNT``. That number is at most ``E``.
+
 Output
 ~~~~~~
 
@@ -273,6 +276,14 @@ On the output side, a pass-through record reaches the ``fec_`` ports
 codeword's threshold is ready 6 cycles after its last write, and its first
 beat reaches the ports ``X`` = 7 cycles after that write, against the bound
 of 8. Its 85 beats then leave on consecutive cycles.
+
+The threshold stage registers the codeword's erased count beside ``T``, in the
+same cycle and under the same clock gate. The counts of RS symbols with a
+minimum of ``v`` or less grow with ``v``, so the erased count is the count at
+``v = T - 1``, taken where the compare with ``E`` passes at ``v`` and fails at
+``v + 1``, and 0 when ``T`` is 0. The snapshot stage takes ``T`` one cycle
+later. On that edge ``CW_COUNT`` is incremented and the erased count added to
+``ERASED_COUNT``, so the two always cover the same codewords.
 
 A codeword is read only once its last record is written, and the reader
 starts two cycles later, so at most 87 of the 128 buffer entries are in
