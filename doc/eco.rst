@@ -18,7 +18,8 @@ of the number of its RS symbols whose minimum is below its threshold
 32 bits, wraps, and is cleared by the dsp reset. Dropped codewords and
 pass-through records add nothing, since neither is counted by
 ``CW_COUNT``. It is read through the same handshake as the other
-dsp-domain registers, and a read while ``DSP_READY`` is 0 ends with ERROR.
+dsp-domain registers. A write to it is ignored with OKAY, and a read or
+write while ``DSP_READY`` is 0 ends with ERROR.
 
 Where the count is taken
 ------------------------
@@ -44,10 +45,11 @@ Crossing
 No new crossing. The dsp end of the read handshake selects the status word
 by the low three bits of the word address, and 0x098 is word 6 of the
 status block (0x080 to 0x094 are words 0 to 5). Word 6 now carries
-``ERASED_COUNT`` instead of 0. The AHB side's decode of a status read
-widens from words 0 to 5 to words 0 to 6, so a read of 0x098 starts the
-handshake, waits with ``ahb_hreadyout`` low, and returns the held word, as
-a read of ``CW_COUNT`` does. Before release 1.2, 0x098 was unmapped and
+``ERASED_COUNT`` instead of 0. The AHB side's status decode widens from
+words 0 to 5 to words 0 to 6, so a read of 0x098 starts the handshake,
+waits with ``ahb_hreadyout`` low, and returns the held word, as a read of
+``CW_COUNT`` does. The same decode gives the ERROR of a write while
+``DSP_READY`` is 0. Before release 1.2, 0x098 was unmapped and
 read 0 with no wait state. The held word is the same qualified crossing
 (``read_word``) as before.
 
@@ -107,9 +109,28 @@ Checks
   placement and clock tree, with only the ECO's own cells listed as
   exceptions. Its own goals are no cell moved, at most 1,000 cells added,
   and the cells removed and nets rerouted recorded.
-* The testbench reads ``ERASED_COUNT`` in the workload, stress and both
-  reset runs and compares it with the model bit for bit. A netlist or RTL
-  with one carry of the accumulator cut must fail it.
+* The testbench reads ``ERASED_COUNT`` with the other status words at every
+  hold and at the end of every run, and compares it with the model bit for
+  bit. The workload run also reads it after ``CW_COUNT`` in traffic, the
+  hist run aims a read at the edge that counts a codeword and one at the
+  edge after it, and the dsp reset of the lock, dsp_reset and ahb_reset
+  runs reads and writes it while ``DSP_READY`` is 0 (ERROR) and reads 0
+  after it. The status and hold lines of the patched vectors carry it as a
+  seventh word.
+* With the vectors of release 1.1 most runs would count 0, since their
+  codewords have no RS symbol below ``T`` or none is framed. The patched
+  generator therefore frames a codeword before the dsp reset of the
+  dsp_reset and ahb_reset runs, on a quieter channel, raises ``E`` in the
+  lock and gaps runs, lowers the noise of the hist and params runs, adds a
+  fifth codeword and two holds to hist for its aimed reads, and gives
+  params an ``E`` of 31. Every run but commit, overflow and gray now counts
+  erased symbols (34 in workload, 121 in stress).
+* A copy with the carry into bit 3 of the accumulator cut
+  (``tests/faults/erased_carry.patch``) must fail the bench, and fails the
+  workload, hist, params and stress runs. No run counts past 121, so the
+  carries into bit 7 and above and the wrap are not reached in simulation.
+  Equivalence covers them in the netlist, and the model's self-test covers
+  the wrap.
 * The scan shift simulation runs through every chain of the ECO's netlist.
 
 What is frozen
