@@ -183,3 +183,6 @@ eco-abstract-bad-inputs: $(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef scripts/lef_compare.
 	! cmp -s $(HANDOFF_TOP_LEF) $(ECO_LEF_BUILD)/moved_pin.lef
 	! python3 scripts/lef_compare.py $< $(ECO_LEF_BUILD)/moved_pin.lef --report $(ECO_LEF_BUILD)/moved_pin.txt
 	grep -E '^FAIL 1 pins differ .*cw_lock' $(ECO_LEF_BUILD)/moved_pin.txt
+
+# The ECO's bench reads the patched sources
+bench-pam4_mlsd_eco: $(ECO_SOURCES_DONE)
