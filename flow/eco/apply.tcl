@@ -512,6 +512,7 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -layers {M4 M5}
 source $::env(ROUTER_ESTIMATES_TCL)
+source $::env(ECO_REPAIR_TCL)
 set_dont_use $::env(ECO_DONT_USE)
 set untouchable {}
 foreach inst [$block getInsts] {
@@ -565,7 +566,7 @@ dict for {name flag} $grown {
   }
 }
 
-set reached [concat [get_fanout -from $from_pins -endpoints_only -flat] $leaf_inputs]
+set reached [concat [eco_endpoints_after $from_pins] $leaf_inputs]
 set reached_names [dict create]
 foreach pin $reached { dict set reached_names [get_full_name $pin] 1 }
 set unreached {}
@@ -586,12 +587,7 @@ estimate_parasitics -global_routing
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
-# No cell moves, since old cells stay where they are and the clock tree is frozen. Ends that
-# already meet the hold margin get no padding.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
-report_checks -path_delay min -group_path_count 20 -slack_max $::env(HOLD_SLACK_MARGIN) -format end -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+eco_repair_timing $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
 puts "ECO: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -79,10 +79,11 @@ ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco_count
 ECO_DONT_USE := $(filter-out SDF* *xp*_ASAP7*,$(KIT_DONT_USE)) $(foreach first,A HA I M N O X,$(first)*xp*_ASAP7*)
 ECO_REPAIR_VARS = ECO_SLOW_LIBS="$(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEW_SLOW_LIB)" \
   ECO_FAST_LIBS="$(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEW_FAST_LIB)" ECO_SDC=$(TOP_FUNC_SDC) ECO_DONT_USE="$(ECO_DONT_USE)" \
-  PLATFORM_DIR=$(KIT_DIR) ROUTER_ESTIMATES_TCL=$(TOP_ROUTER_ESTIMATES) SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
+  PLATFORM_DIR=$(KIT_DIR) ROUTER_ESTIMATES_TCL=$(TOP_ROUTER_ESTIMATES) ECO_REPAIR_TCL=$(ECO_REPAIR) \
+  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_OLD_DATABASE).odb $(ECO_CONES) flow/eco/apply.tcl flow/top/global_route.tcl flow/common/scan.tcl \
-    $(TOP_FUNC_SDC) $(TOP_ROUTER_ESTIMATES)
+    $(TOP_FUNC_SDC) $(TOP_ROUTER_ESTIMATES) $(ECO_REPAIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	LAYOUT_ODB=$< ECO_PATCH=$(ECO_CONES) ECO_ODB=$@ ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_REPORT=$(ECO_REPORTS)/eco.txt $(ECO_REPAIR_VARS) \
