@@ -72,42 +72,56 @@ ECO steps
    constraints as release 1.1.
 4. The changed points are found by comparing the synthesized netlist of
    release 1.1 with the new one, register by register and output by
-   output: the new registers, and every register or output whose next
-   state or value differs.
+   output: the new registers, every register or output whose next state
+   or value differs, and every point whose cone reaches a new register.
+   Here they are the 37 new registers, the dsp read word's bits 31 to 0,
+   the AHB read data, ``ahb_hreadyout``, ``ahb_hresp`` and the AHB
+   transfer state (105 points).
 5. For each changed point, its fan-in cone is copied from the new netlist
    into the routed database, down to registers, ports and macro pins,
-   which keep their names in both. New cells get the prefix ``eco_``. The
-   new registers become scan flip-flops of the same drive and flavour as
-   synthesis gave, on the clock net of the registers that share their
-   clock gate.
+   which keep their names in both. A cone stops earlier at any net that an
+   old gate of the database already computes, among gates that still serve
+   unchanged points, found by simulating both netlists on the same random
+   values. New cells get the prefix ``eco_``. The new registers keep the
+   names synthesis gave them and become scan flip-flops of the same drive
+   and flavour.
 6. Gates that no longer drive anything are swept, repeatedly, until none
-   is left.
-7. The new scan flip-flops are spliced into the four dsp-domain chains of
-   the top, each next to a flip-flop of that chain near it, so that the
-   chains stay within one flip-flop of each other (1,967 each before the
-   ECO).
-8. Every old cell is locked. The new cells are placed at the centre of the
+   is left. A register, a macro, a cell without outputs or a cell of the
+   ECO is never swept.
+7. The new registers of each clock gate get a leaf buffer of their own,
+   a copy of the leaf buffer of the gate's nearest old register, on the
+   same net, so that no old leaf carries more load.
+8. The new scan flip-flops are spliced into the four dsp-domain chains of
+   the top in four runs of consecutive registers, one run for each chain,
+   so that the chains stay within one flip-flop of each other (1,967 each
+   before the ECO, 1,976 to 1,977 after).
+9. Every old cell is locked. The new cells are placed at the centre of the
    pins they connect to and legalized, so no old cell moves. Fill cells
    are taken out first and put back last.
-9. Routing is incremental: the global route is reopened, the wires of
-   every net whose pins changed are removed, and the router routes those
-   nets. Setup and hold are repaired on the new paths only, with the old
-   cells locked, and the result is routed again.
-10. Fill, the final report with extracted parasitics, and GDS follow as in
+10. Routing is incremental: the global route is reopened, and every net
+    whose pins changed loses its wires. Setup and hold are repaired on the
+    global routes at every endpoint that the ECO reaches (after a new cell,
+    after an old driver whose net changed, and at the registers below a
+    clock net that changed), with old cells locked and kept from sizing.
+    The router then routes the changed nets.
+11. Fill, the final report with extracted parasitics, and GDS follow as in
     the flow. The top's LEF, Liberty at SS and FF in both modes, netlist,
     SPEF and SDC are written from the ECO's database.
 
 Checks
 ------
 
-* Equivalence proves the ECO's routed netlist equal to the patched RTL, and
-  its sign-off configuration (``pam4_mlsd_eco``) compares it with the
-  patched RTL and with the netlist of step 3.
+* Equivalence proves the ECO's routed netlist equal to the netlist of
+  step 3, register by register (``make eco-equivalence``), and the sign-off
+  configuration (``pam4_mlsd_eco``) compares it with that netlist and with
+  the patched RTL.
 * The sign-off configuration includes the top's locked limits unchanged,
   with the same modes, constraints, macros and crossings, and a frozen
   table against release 1.1's final top: ports, pins, pin order, outline,
-  placement and clock tree, with only the ECO's own cells listed as
-  exceptions. Its own goals are no cell moved, at most 1,000 cells added,
+  placement and clock tree. The exceptions are the new registers and
+  their leaf buffers, which join the clock tree, and the swept gates, which
+  leave the placement, each listed by name (``make eco-frozen`` checks the
+  list against the ECO's report). Its own goals are no cell moved, at most 1,000 cells added,
   and the cells removed and nets rerouted recorded.
 * The testbench reads ``ERASED_COUNT`` with the other status words at every
   hold and at the end of every run, and compares it with the model bit for
