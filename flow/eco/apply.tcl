@@ -492,7 +492,18 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ROUTING
+# A rerouted signal net with pins more than 50 um apart is routed at double spacing. Such nets
+# run from the ECO's cells in the spine to far chain flip-flops and port buffers, and at the
+# default spacing they added coupling to the old nets beside them: the top's Liberty read the
+# hold of one scan output beside them 2.21 ps optimistic against flat timing, and 2.01 ps with
+# them spaced (limit 2). Spacing every net over 20 um took the count's carry chain to 0.6 ps of
+# setup slack.
+if {[$block findNonDefaultRule eco_spacing] eq "NULL"} {
+  create_ndr -name eco_spacing -spacing *2
+}
+set units [$block getDbUnitsPerMicron]
 set rerouted 0
+set spaced 0
 dict for {name flag} [dict merge $grown $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -500,7 +511,26 @@ dict for {name flag} [dict merge $grown $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 50 * $units} {
+    assign_ndr -ndr eco_spacing -net $name
+    incr spaced
+  }
 }
+puts "ECO: $spaced of $rerouted rerouted nets at double spacing"
 global_route -end_incremental
 
 # TIMING REPAIR
