@@ -468,3 +468,15 @@ both SRAM figures, and fails on a bad input. The run was made with the
 locked files beside the checkout and ``lock`` passed at both levels, and
 the top's Liberty agrees with flat timing within 1.96 ps at every port.
 The top's own-cell power misses the goal of 10.9 mW, which stays open.
+
+The release run of 1.2 (release-4, ``runs/release_1_2.rst``) shows R27 to
+R39 on the ECO's top: SIGNOFF PASS for ``pam4_mlsd_eco`` with its frozen
+table (no cell moved, 406 swept cells listed, the new registers and their
+two leaf buffers on the clock tree), 905 added cells, clock slew within
+its limit, equivalence of the routed netlist, the bench reading
+``ERASED_COUNT`` in every run and the cut carry caught, the scan chains at
+1,976 to 1,977, the shift-mode Liberty handed off, and the worst paths
+before and after. Flat timing keeps +33.9 ps of setup at SS and +8.7 ps of
+hold at FF. The top's Liberty misses its 2 ps against flat timing by 0.01
+ps at one scan output, which stays open (R29's long nets, routed at double
+spacing, took it from 2.21 ps).

@@ -7,9 +7,21 @@ contains eight copies of the hardened tile ``mlsd_tile`` (127.808 x
 registers are specified in the interface specification, and the algorithm
 and physical plan in the design plan. Every measured figure below names the
 run that made it, as the run records name them. These notes describe
-release 1.1. Its release run, release-3, built both levels from a clean
-checkout of commit ``2000693`` and signed them off. Release 1.0 was signed
-off by release-1, whose figures are given here only where we compare them.
+release 1.1, and what release 1.2 changes. Release 1.1's release run,
+release-3, built both levels from a clean checkout of commit ``2000693``
+and signed them off. Release 1.0 was signed off by release-1, whose figures
+are given here only where we compare them.
+
+Release 1.2 adds the read-only register ``ERASED_COUNT`` at 0x098 (see the
+interface specification) as an ECO on the routed top of release 1.1. The
+tile, the SRAMs, the ports, the pins, the outline and every placed cell of
+1.1 stay where they are. The ECO adds 905 cells, removes 406 gates that the
+new logic left without loads, and routes 1,671 nets again; 37 new scan
+flip-flops join the top's four dsp chains. The top's abstract has the pins
+and outline of release 1.1, so the chip's floorplan does not change. Its
+Liberty, netlist, SPEF and GDS are those of the ECO's top. Figures of
+release 1.2 come from its release run, release-4. How the ECO was built is
+in the ECO plan (``doc/eco.rst``) and its record (``runs/eco_1_2.rst``).
 
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
@@ -387,16 +399,19 @@ shifting, and use ``scan_en`` to shift. No chain mixes clock domains.
 Chains                         Port bits                        Clock      Chains  Flops per chain
 =============================  ===============================  =========  ======  ==================
 tile ``t``, chain ``c``        ``[4t+c]``, ``[31:0]`` in all    dsp_clk    32      1,246 to 1,247
-top, dsp domain                ``[35:32]``                      dsp_clk    4       1,967
+top, dsp domain                ``[35:32]``                      dsp_clk    4       1,976 to 1,977
 top, AHB domain                ``[36]``                         ahb_clk    1       502
 =============================  ===============================  =========  ======  ==================
 
-The counts are those of the final netlists of release-3, whose scan
-simulations found all 48,250 scan flops on a complete chain and passed a
-flush pattern and a random load through every chain. A chain can invert
-its data, so each chain's parity must be taken from the netlist, as the
-scan simulation does. The longest chain, 1,967 flops, sets 1,967 shift
-cycles per load. The SRAMs are not in the chains and have no built-in
+The counts are those of the final netlists of release 1.2 (release-4).
+The ECO spliced its 37 new flip-flops into the top's dsp chains, which had
+1,967 flops each in release 1.1: chains 32, 33 and 35 have 1,976 and chain
+34 has 1,977, so patterns made for release 1.1 do not fit. The scan
+simulations found every scan flop on a complete chain and passed a flush
+pattern and a random load through every chain. A chain can invert its
+data, so each chain's parity must be taken from the netlist, as the scan
+simulation does. The longest chain, 1,977 flops, sets 1,977 shift cycles
+per load. The SRAMs are not in the chains and have no built-in
 test, so a pattern must treat their read data as unknown. Capture is timed
 only at the 100 MHz shift clock. No test patterns were generated and no
 fault coverage was measured.
@@ -426,6 +441,14 @@ Corner  Port              Check                      Flat (ps)   Liberty (ps)   
 SS      ``scan_out[18]``  clock to output, earliest  510.98      512.94         1.96
 FF      ``scan_out[22]``  clock to output, earliest  287.95      289.60         1.65
 ======  ================  =========================  ==========  =============  ==============
+
+In release-4 both Liberty files of the ECO's top passed 3,171 of 3,172
+port checks. The one miss is the same port: ``scan_out[18]`` at SS,
+earliest clock to output, 514.87 ps in the Liberty against 512.86 ps
+flat, 2.01 ps optimistic. Nets that the ECO routed beside the 121 um net
+from ``u_tile_4`` to that port's buffer slowed the path by about 2 ps, and
+the model followed the flat path 0.05 ps less closely than in release 1.1.
+An integrator should allow 0.1 ps more hold at that port.
 
 SRAM estimates
 --------------
@@ -501,7 +524,11 @@ These weaknesses remain, as the sign-off notes and these notes give them:
   712 pairs of nets run side by side at minimum spacing on M6 and M7 for
   20 um or more, 22.6 mm in all and up to 84 um a pair, against 50 pairs
   in release 1.0. Over the tiles, 9.0 mm of the top's M6 wires run beside
-  the tiles' own M6 tracks (run crosstalk-1.1).
+  the tiles' own M6 tracks (run crosstalk-1.1). The ECO of release 1.2
+  routes its rerouted nets whose pins lie over 50 um apart at double
+  spacing as well (111 nets); its top has 688 such pairs, 21.9 mm in all
+  and again up to 84 um a pair (run crosstalk-1.2, ``make parallel-runs``
+  on the ECO's top).
 
 Not covered by these notes, and not yet run:
 

@@ -24,6 +24,16 @@ rebuilds its results with ``make signoff`` from a clean checkout.
      - ``2000693``
      - release-3 (``release_1_1.rst``), with the locked files beside the
        checkout; release-2 at ``0d482c1`` had failed its hand-off step
-     - the commit that adds this row
+     - ``e27de93``
      - SIGNOFF PASS at both levels with ``lock`` compared, 14 of 14 steps;
        the top's own-cell power goal open in ``signoff/pending``
+   * - 1.2
+     - ``da9cec7``
+     - release-4 (``release_1_2.rst``), with the locked files beside the
+       checkout; the ECO top ``pam4_mlsd_eco`` built on release 1.1's
+       routed top
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd`` and ``pam4_mlsd_eco``
+       with ``lock`` compared, 18 of 19 steps; the hand-off comparison
+       missed its 2 ps by 0.01 ps at one port, open in ``signoff/pending``
+       with the own-cell power goal of 1.1

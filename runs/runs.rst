@@ -347,3 +347,64 @@ Routed top and own checks
      - 712 pairs of 20 um or more, 22.6 mm side by side (1.0: 50 pairs)
      - 97,782 die
      - ``crosstalk.rst``
+   * - handoff-shift
+     - ``pam4_mlsd``
+     - the top's Liberty of the shift mode at SS and FF on release-3's
+       top, against flat timing in the shift mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,172 port checks passed, worst 1.96 ps optimistic
+     - 97,782 die
+     - ``doc/integration.rst`` (Views)
+   * - eco-1 to eco-7
+     - ``pam4_mlsd``
+     - the ECO of release 1.2 on release 1.1's routed top, to GDS:
+       changed cones, sweep, chains, repair, incremental route
+     - eco-1 -351.3, eco-7 +30.6 (top alone, flow's extraction)
+     - 0 (eco-7)
+     - eco-7 +9.1 (FF)
+     - n/a
+     - 0
+     - 686 to 1,265 added; eco-7 912 added, 406 swept
+     - 97,782 die
+     - ``eco_1_2.rst``
+   * - crosstalk-1.2
+     - ``pam4_mlsd_eco``
+     - ``make parallel-runs`` on the ECO's routed top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 688 pairs of 20 um or more, 21.9 mm side by side
+     - 97,782 die
+     - ``release_1_2.rst``
+   * - eco-power-1
+     - ``pam4_mlsd_eco``
+     - the sign-off's power check on the ECO's layout with release 1.1's
+       bench, then ``make power-groups``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top's own cells 11.68 mW (release-3: 11.67 mW)
+     - 97,782 die
+     - ``release_1_2.rst``
+   * - release-4
+     - all three
+     - ``make signoff`` from a clean checkout of ``da9cec7`` with the locked
+       files: SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd`` and
+       ``pam4_mlsd_eco``, 18 of 19 steps passed (hand-off 2.01 ps against
+       2 ps)
+     - +33.9 (flat, SS)
+     - 0
+     - +8.7 (flat, FF)
+     - 0
+     - 0 judged
+     - ECO top 31,768, whole 247,720; 905 added, 406 swept
+     - 8,167 and 97,782 die
+     - ``release_1_2.rst``

@@ -27,3 +27,19 @@ pam4_mlsd,setup_slack_ns,0.071442
 pam4_mlsd,synth_cells,23686
 pam4_mlsd,timed_endpoints,47507
 pam4_mlsd,wire_length_um,520828
+pam4_mlsd_eco,bench_exit_cycles,7
+pam4_mlsd_eco,bench_latency_cycles,26
+pam4_mlsd_eco,bench_symbols_per_cycle,32
+pam4_mlsd_eco,cell_area_um2,5076.62
+pam4_mlsd_eco,core_area_um2,96190.8
+pam4_mlsd_eco,die_area_um2,97781.6
+pam4_mlsd_eco,excepted_endpoints,1424
+pam4_mlsd_eco,exceptions,22
+pam4_mlsd_eco,hold_slack_ns,0.010621
+pam4_mlsd_eco,max_delays_ns,1
+pam4_mlsd_eco,period_ns,1
+pam4_mlsd_eco,power_mw,155.182
+pam4_mlsd_eco,setup_slack_ns,0.041408
+pam4_mlsd_eco,synth_cells,24265
+pam4_mlsd_eco,timed_endpoints,47692
+pam4_mlsd_eco,wire_length_um,533797
