@@ -103,6 +103,8 @@ ECO steps
     global routes at every endpoint that the ECO reaches (after a new cell,
     after an old driver whose net changed, and at the registers below a
     clock net that changed), with old cells locked and kept from sizing.
+    Changed nets whose pins lie over 50 um apart are routed at double
+    spacing, so that they add little coupling to the old nets beside them.
     The router then routes the changed nets.
 11. Fill, the final report with extracted parasitics, and GDS follow as in
     the flow. The top's LEF, Liberty at SS and FF in both modes, netlist,

@@ -31,8 +31,10 @@ eco-5       old cells locked through the repair                         760     
                                                                                                                  parasitics
 eco-6       new registers under the database's escaped names, every     760       926       +37.4     +10.6      clock slew 78.9 ps at TT
             changed net routed in full
-eco-7       a leaf buffer of their own for the new registers of each    760       912       +30.6     +9.1       sign-off passes
-            clock gate
+eco-7       a leaf buffer of their own for the new registers of each    760       912       +30.6     +9.1       sign-off passes; Liberty
+            clock gate                                                                                           2.21 ps optimistic at a port
+eco-8       rerouted nets with pins over 50 um apart at double          760       905       +30.5     +9.0       release-4; Liberty 2.01 ps
+            spacing (111 nets)
 ==========  ==========================================================  ========  ========  ========  =========  ============================
 
 Slacks are those of the top alone on the flow's extracted parasitics
@@ -61,3 +63,14 @@ Findings
 * New registers hung on old clock leaves took the leaf's slew over the
   limit. Each clock gate's new registers now have a leaf buffer of their
   own, a copy of the nearest leaf buffer on the same net.
+* The hand-off comparison of eco-7's top read the hold of ``scan_out[18]``
+  2.21 ps optimistic against flat timing (release 1.1: 1.96 ps, limit 2).
+  The path was untouched, but the ECO's long nets now ran beside its 121 um
+  net and slowed both of its buffers by about 9 ps. Routing the rerouted
+  nets with pins over 50 um apart at double spacing (eco-8) took it to
+  2.01 ps. Spacing every net over 20 um gave 1.99 ps but took the count's
+  carry chain to +0.6 ps of setup slack, and a setup margin of 40 ps in the
+  repair then needed 1,081 added cells; keeping the double spacing only on
+  nets that reach old cells left the carry chain at +17.3 ps. eco-8 is the
+  release, and the miss stays open.
+
