@@ -8,7 +8,7 @@ reading of the landed runs and scripts added R12 to R19, which concern the
 layout flow, the constraints, the views and the checks rather than the
 plan. A reading of release 1.0 for area and power added R20 to R25, and
 the first release run of 1.1 added R26. The review of the ECO plan of
-release 1.2, by a reviewer who had only the specification and that plan,
+release 1.2, made from the specification and that plan alone,
 added R27 to R36, and a reading of release 1.1 added R37 to R39. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
