@@ -354,9 +354,9 @@ Area, power and release
        2,000 codewords for bit 16), and with E = 0 the count stays 0, so a
        cut upper carry passes every run.
      - medium
-     - The bench's fault cuts the carry into bit 3, which the runs reach,
-       and every run that reads the register has E above 0 with symbols
-       below T. The upper carries are covered by equivalence of the
+     - The bench's fault cuts the carry into bit 3, which the runs reach.
+       The patched vectors give every run but commit, overflow and gray
+       codewords with symbols below T, so that the count is not 0. The upper carries are covered by equivalence of the
        netlist, not by simulation.
      - ``pam4_mlsd_eco`` faults; bench
    * - R31
@@ -403,8 +403,8 @@ Area, power and release
      - ECO plan: the spliced chains change length, and patterns made for
        1.1 would be misaligned.
      - low
-     - The chain lengths after the ECO (1,976, 1,976, 1,976 and 1,977 on
-       ``scan_in[35:32]``) are in the integration notes, and the scan
+     - The chain lengths after the ECO (1,977 on chain 34, 1,976 on chains
+       32, 33 and 35) are in the integration notes, and the scan
        shift check reads them from the ECO's own report.
      - ``make scan-top``; release-4
    * - R37
