@@ -165,7 +165,7 @@ checks; the tile through global placement with its floorplan and scan
 check, equivalence and early sign-off; the floorplan check on a faulty
 floorplan, where it must fail; the routed tile's views; and the top placed
 on them with its early sign-off. On a clean clone with an empty `HOME` it
-passed in 1,344 s (`.ci/run`, commit `9305693`, beside a sign-off run).
+passed in 1,117 s (`.ci/run`, commit `84f6beb`).
 
 Other targets:
 
