@@ -40,7 +40,7 @@ four dsp chains, now 1,976 to 1,977 long. Release 1.1's RTL, constraints,
 scripts and database are unchanged, and `make` still builds them byte for
 byte.
 
-**Signed off, one hand-off check open.** In one `make signoff` from a clean
+**Not signed off: one hand-off check open.** In one `make signoff` from a clean
 checkout with the locked limits, bench and vectors beside it (run
 release-4), all three configurations gave SIGNOFF PASS with `lock`
 compared: the tile `mlsd_tile` (27 checks), release 1.1's top `pam4_mlsd`
@@ -51,7 +51,8 @@ shift and the four-state reset on the ECO top, and its abstract against
 1.1's. The hand-off comparison failed at one port: the top's Liberty reads
 the hold of `scan_out[18]` 2.01 ps optimistic against flat timing, against
 at most 2 ps (1.96 ps in 1.1), after three layouts; it stands in
-[signoff/pending](signoff/pending). The record is
+[signoff/pending](signoff/pending), and until it passes release 1.2 is not
+signed off, although every level gave SIGNOFF PASS. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst), and the ECO's attempts are in
 [runs/eco_1_2.rst](runs/eco_1_2.rst).
 
