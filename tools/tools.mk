@@ -20,6 +20,8 @@ TOP_ROUTER_SETTINGS := tools/top_router.tcl
 TOP_ROUTER_ESTIMATES := tools/top_estimates.tcl
 # The ECO's repair and its search of the endpoints it reaches, in the router's own commands.
 ECO_REPAIR := tools/eco_repair.tcl
+# The metal-only ECO's detailed route and least lengths, in the router's own commands.
+METAL_ROUTE := tools/metal_route.tcl
 # Own scripts on a saved stage, with the same tool.
 LAYOUT_SHELL = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # An SDC line that matches nothing is only a warning as the router reads the constraints.
