@@ -204,6 +204,7 @@ clean::
 
 -include flow/top/top.mk
 include flow/eco/eco.mk
+include flow/metal/metal.mk
 
 # PICTURES
 # The layout pictures committed under runs/, reduced to 64 colours.

@@ -219,7 +219,7 @@ worst-paths-bad-inputs:
 # rest. Each level is built by a make of its own, because the top reads the tile's views only
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
-SIGNOFF_STEPS := build-tile build-top build-eco signoff-tile signoff-top signoff-eco eco-equivalence eco-frozen \
+SIGNOFF_STEPS := build-tile build-top build-eco build-metal signoff-tile signoff-top signoff-eco signoff-metal eco-equivalence eco-frozen \
   reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff \
   eco-abstract
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
@@ -228,9 +228,11 @@ SIGNOFF_THREADS := 8
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-eco = $(MAKE) eco-layout THREADS=$(SIGNOFF_THREADS)
+signoff_step_build-metal = $(MAKE) metal-layout THREADS=$(SIGNOFF_THREADS)
 signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml --record
 signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml --record
-signoff_step_signoff-eco = signoff run $(TOP_FINAL_CONFIG) --record
+signoff_step_signoff-eco = signoff run $(ECO_CONFIG) --record
+signoff_step_signoff-metal = signoff run $(TOP_FINAL_CONFIG) --record
 signoff_step_eco-equivalence = $(MAKE) eco-equivalence THREADS=$(SIGNOFF_THREADS)
 signoff_step_eco-frozen = $(MAKE) eco-frozen
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
@@ -251,6 +253,7 @@ signoff_step_eco-abstract = $(MAKE) eco-abstract
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
 signoff_verdict_signoff-top = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top.log
 signoff_verdict_signoff-eco = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-eco.log
+signoff_verdict_signoff-metal = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-metal.log
 
 .PHONY: signoff
 signoff:

@@ -111,6 +111,7 @@ eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/timing_SS.txt $(ECO_REPORT
 TOP_FINAL_RESULTS := $(ECO_RESULTS)
 TOP_FINAL_LEVEL := pam4_mlsd_eco
 TOP_FINAL_CONFIG := signoff/pam4_mlsd_eco.toml
+ECO_CONFIG := signoff/pam4_mlsd_eco.toml
 TOP_FINAL_STITCHING := $(ECO_REPORTS)/eco.log
 TOP_FINAL_RTL := $(ECO_RTL)
 
@@ -131,17 +132,17 @@ $(ECO_BUILD)/equivalence/routed.ok: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST) tool
 # The swept cells that the sign-off configuration lists must be those the ECO swept.
 .PHONY: eco-frozen eco-frozen-write eco-frozen-bad-inputs
 eco-frozen: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(TOP_FINAL_CONFIG)
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(ECO_CONFIG)
 
 eco-frozen-write: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(TOP_FINAL_CONFIG) --write
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --config $(ECO_CONFIG) --write
 
 # Bad input: the configuration with one swept cell taken out of its list
 eco-frozen-bad-inputs: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
 	mkdir -p $(ECO_BUILD)/bad_inputs
 	awk '/# SWEPT CELLS/ { block = 1 } block && !done && /"_/ { sub(/"[^"]*", /, ""); done = 1 } { print }' \
-	  $(TOP_FINAL_CONFIG) > $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
-	! cmp -s $(TOP_FINAL_CONFIG) $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
+	  $(ECO_CONFIG) > $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
+	! cmp -s $(ECO_CONFIG) $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml
 	! python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt \
 	  --config $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.toml > $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.log
 	grep -E '^eco_frozen: FAIL: 1 swept cells not listed' $(ECO_BUILD)/bad_inputs/one_swept_cell_missing.log

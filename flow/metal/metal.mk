@@ -1,0 +1,64 @@
+# RELEASE 1.3 METAL-ONLY ECO
+# Release 1.2's final routed top, with wiring changed alone: the nets in flow/metal/nets.txt keep
+# their wires under a wider spacing, or are routed again around them. No cell or connection
+# changes, and the flow's own final report and GDS finish the layout as the variant metal.
+METAL_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/metal
+METAL_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/metal
+METAL_NETS := flow/metal/nets.txt
+
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(METAL_NETS) flow/metal/apply.tcl flow/top/global_route.tcl $(METAL_ROUTE)
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+	LAYOUT_ODB=$< METAL_NETS=$(METAL_NETS) METAL_ODB=$@ METAL_DRC_REPORT=$(METAL_REPORTS)/metal_drc.rpt \
+	  METAL_REPORT=$(METAL_REPORTS)/metal.txt METAL_ROUTE_TCL=$(METAL_ROUTE) $(LAYOUT_SHELL) flow/metal/apply.tcl > $(METAL_REPORTS)/metal.log 2>&1 \
+	  || (tail -20 $(METAL_REPORTS)/metal.log; rm -f $@; false)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+	grep -h '^METAL: ' $(METAL_REPORTS)/metal.log
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb flow/top/final_layers.tcl flow/common/final_spef.tcl $(TOP_ROUTE_SETTINGS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=metal do-6_final.sdc do-6_report)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(TILE_GDS)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=metal do-gds)
+
+$(METAL_REPORTS)/timing_%.txt: $(METAL_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIPTS)
+	$(call top_stage_timing,$@,$*,$<,$(METAL_RESULTS)/6_final.spef)
+	head -6 $@
+
+.PHONY: metal-layout
+metal-layout: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/timing_SS.txt $(METAL_REPORTS)/timing_FF.txt
+
+# NETS OF THE ECO
+# Written from release 1.2's final DEF, its sign-off parasitics and the nets of the paths that
+# miss the crosstalk bound on it. The list is committed, so that the layout does not wait for
+# the sign-off run of release 1.2.
+METAL_NETS_SPEF ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef
+METAL_NETS_PATHS ?= $(BUILD)/crosstalk/release_1_2/path_nets_func_SS.txt
+METAL_PORT_NETS := net1104
+
+.PHONY: metal-nets metal-nets-bad-inputs
+metal-nets: scripts/metal_nets.py
+	python3 scripts/metal_nets.py --def $(ECO_RESULTS)/6_final.def --spef $(METAL_NETS_SPEF) --path-nets $(METAL_NETS_PATHS) \
+	  $(addprefix --port-net ,$(METAL_PORT_NETS)) --out $(METAL_NETS)
+
+# Bad inputs: parasitics without coupling, and a port net that the DEF lacks
+metal-nets-bad-inputs: scripts/metal_nets.py
+	mkdir -p $(BUILD)/metal_bad_inputs
+	awk '/^\*CAP/ { cap = 1 } /^\*RES|^\*END/ { cap = 0 } !(cap && NF == 4) { print }' $(METAL_NETS_SPEF) \
+	  > $(BUILD)/metal_bad_inputs/no_coupling.spef
+	! python3 scripts/metal_nets.py --def $(ECO_RESULTS)/6_final.def --spef $(BUILD)/metal_bad_inputs/no_coupling.spef \
+	  --path-nets $(METAL_NETS_PATHS) --port-net net1104 --out $(BUILD)/metal_bad_inputs/nets.txt > $(BUILD)/metal_bad_inputs/no_coupling.log
+	grep -E '^metal_nets: FAIL: .* holds no coupling capacitance' $(BUILD)/metal_bad_inputs/no_coupling.log
+	! python3 scripts/metal_nets.py --def $(ECO_RESULTS)/6_final.def --spef $(METAL_NETS_SPEF) \
+	  --path-nets $(METAL_NETS_PATHS) --port-net no_such_net --out $(BUILD)/metal_bad_inputs/nets.txt > $(BUILD)/metal_bad_inputs/no_net.log
+	grep -E '^metal_nets: FAIL: port net no_such_net is not in' $(BUILD)/metal_bad_inputs/no_net.log
+
+clean::
+	rm -rf $(METAL_RESULTS) $(METAL_REPORTS)
+
+# DELIVERED TOP
+# From release 1.3 the project's own checks and the hand-off read the metal-only top.
+TOP_FINAL_RESULTS := $(METAL_RESULTS)
+TOP_FINAL_LEVEL := pam4_mlsd_metal
+TOP_FINAL_CONFIG := signoff/pam4_mlsd_metal.toml
