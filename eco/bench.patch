@@ -1,6 +1,21 @@
 diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
 --- a/tb/pam4_mlsd_tb.sv
 +++ b/tb/pam4_mlsd_tb.sv
+@@ -24,12 +24,12 @@
+   localparam int ENTRY_DELAY = 20;         // beat n + 1 to the log entry of beat n
+ 
+   // BENCH LIMITS
+-  localparam int MAX_BEATS = 2048;
++  localparam int MAX_BEATS = 8192;
+   localparam int MAX_EXPECT = 8192;
+   localparam int MAX_BLOCKS = 256;
+   localparam int MAX_GROUPS = 64;
+   localparam int MAX_LOG = 2048;
+-  localparam int MAX_SNAPSHOTS = 64;
++  localparam int MAX_SNAPSHOTS = 128;
+   localparam int MAX_STATUS = 64;
+   localparam int MAX_HOLDS = 16;
+   localparam int MAX_CONFIGS = 16;
 @@ -51,6 +51,7 @@
    localparam logic [11:0] CW_COUNT = 12'h08C;
    localparam logic [11:0] CW_DROPPED = 12'h090;
@@ -66,7 +81,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
                     $sformatf("hold %0d", index));
    endtask
  
-@@ -969,7 +973,34 @@
+@@ -969,7 +973,39 @@
          fail("final status depends on a switch that CFG_BEAT did not select");
        line = group_selected[status_group];
      end
@@ -89,6 +104,9 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
 +  endfunction
 +
 +  // CW_COUNT, then ERASED_COUNT: two handshakes, so a codeword may be counted between them
++  int          erased_reads;
++  logic [31:0] erased_last;
++
 +  task automatic check_erased_count(output int counted);
 +    logic [31:0] count;
 +    logic [31:0] erased;
@@ -99,10 +117,12 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
 +      fail($sformatf("ERASED_COUNT reads %0d after CW_COUNT read %0d, model %0d or %0d", erased, count,
 +                     erased_through(segment_out, int'(count)), erased_through(segment_out, int'(count) + 1)));
 +    counted = int'(count);
++    erased_reads++;
++    erased_last = erased;
    endtask
  
    // histogram copy against the model's snapshot of the codeword that HIST_INFO names
-@@ -1100,6 +1131,12 @@
+@@ -1100,6 +1136,12 @@
      queue_write(n, CW_COUNT, 32'h1);
      ahb_sequence(n);
      if (!seq_error[0]) fail("dsp register write during dsp reset answered OKAY");
@@ -115,7 +135,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      expect_read(LEVEL0, staged_level0, "staging register during dsp reset");
      if (commit_now) begin
        ahb_write(COMMIT, 32'h1);
-@@ -1127,7 +1164,8 @@
+@@ -1127,7 +1169,8 @@
  
    // DSP_READY stays low for at least 8 dsp cycles after the release, so a dsp register read
    // in the first cycle ends with ERROR. The read right behind the first DSP_READY of 1 must
@@ -125,7 +145,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    task automatic first_access_after_dsp_reset();
      int n;
      int polls;
-@@ -1143,10 +1181,13 @@
+@@ -1143,10 +1186,13 @@
        n = 0;
        queue_read(n, COMMIT);
        queue_read(n, BEAT_COUNT);
@@ -140,7 +160,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
          if (seq_rdata[1] !== 32'h0) fail($sformatf("BEAT_COUNT after dsp reset reads %0d", seq_rdata[1]));
          break;
        end
-@@ -1188,6 +1229,7 @@
+@@ -1188,6 +1234,7 @@
    endtask
  
    task automatic test_workload();
@@ -148,7 +168,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_hist();
      if (hist_valid_reads != 0) fail("histogram VALID before any codeword");
      while (!driver_done) begin
-@@ -1195,6 +1237,7 @@
+@@ -1195,6 +1242,7 @@
        check_hist();
        check_some_log(1);
        check_beat_count();
@@ -156,7 +176,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      end
    endtask
  
-@@ -1268,6 +1311,10 @@
+@@ -1268,6 +1316,10 @@
    // The dsp reset comes just after the commit's request has risen, before the dsp side can
    // take it, so the commit copy is sent again after the reset.
    task automatic test_dsp_reset();
@@ -167,7 +187,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      wait_hold(0);
      ahb_write(COMMIT, 32'h1);
      @(posedge ahb_clk);
-@@ -1323,11 +1370,16 @@
+@@ -1323,11 +1375,16 @@
      int          index;
      int          n;
      int          commit_beat;
@@ -185,7 +205,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      @(negedge ahb_clk);
      #(0.4);
      ahb_reset_assert();
-@@ -1340,6 +1392,8 @@
+@@ -1340,6 +1397,8 @@
      if (seq_rdata[0] > beats_total || seq_rdata[0] < params[16] - 2)
        fail($sformatf("BEAT_COUNT after AHB reset reads %0d with %0d beats sent", seq_rdata[0], beats_total));
      if (seq_rdata[1] !== 32'h0) fail("LEVEL0 not at its default after AHB reset");
@@ -194,15 +214,38 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_ahb_defaults();
      ahb_read(COMMIT, data);
      if (data[0]) fail("COMMIT.BUSY set after AHB reset");
-@@ -1487,6 +1541,7 @@
+@@ -1484,9 +1543,22 @@
+     log_reads++;
+   endtask
+ 
++  // Waits for hold 'index', or with -1 for the driver's last beat. Where run parameter 17 is
++  // set, ERASED_COUNT is read every that many dsp cycles meanwhile.
++  task automatic wait_hold_counting(input int index);
++    int counted;
++    if (params[17] > 0)
++      while (!(index < 0 ? driver_done : (holds_reached > index && driver_held))) begin
++        repeat (params[17]) @(posedge dsp_clk);
++        check_erased_count(counted);
++      end
++    wait (index < 0 ? driver_done : (holds_reached > index && driver_held));
++  endtask
++
    task automatic test_params();
      for (int h = 0; h < params[16]; h++) begin
-       wait_hold(h);
+-      wait_hold(h);
++      wait_hold_counting(h);
 +      ahb_write(ERASED_COUNT, 32'hFFFF_FFFF);
        check_hold(h);
        write_staging(h + 1);
        ahb_write(COMMIT, 32'h1);
-@@ -1501,7 +1556,7 @@
+@@ -1495,13 +1567,13 @@
+       release_driver();
+       check_hist();
+     end
+-    wait (driver_done);
++    wait_hold_counting(-1);
+     check_hist();
+   endtask
  
    // unmapped and read-only addresses, and a narrow access served as a word
    task automatic test_registers();
@@ -211,7 +254,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      logic [31:0] data;
      int          n;
  
-@@ -1517,6 +1572,8 @@
+@@ -1517,6 +1589,8 @@
      if (!data[0]) fail("write to STATUS changed LOADED");
      ahb_write(HIST_INFO, 32'hFFFF_FFFF);
      expect_read(HIST_INFO, 32'h0, "write to a read-only register");
@@ -220,7 +263,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
  
      // byte write of LEVEL5 back to its value, then a halfword read
      n = 0;
-@@ -1532,9 +1589,13 @@
+@@ -1532,9 +1606,13 @@
    // Back-to-back copies, so that some meet a codeword's end. At two holds the beat that
    // completes a codeword is released so that the HIST0 read takes its word at the edge of
    // the codeword's snapshot, and then one cycle after it. The first must still give the
@@ -236,7 +279,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_hist();
      for (int h = 0; h < 2; h++) begin
        while (!(holds_reached > h && driver_held)) check_hist();
-@@ -1544,6 +1605,21 @@
+@@ -1544,6 +1622,21 @@
          fail($sformatf("HIST0 read %0d cycles after the snapshot of codeword %0d named codeword %0d",
                         h, params[16 + h], last_hist_number));
      end
@@ -258,3 +301,22 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      while (!driver_done) check_hist();
      if (hist_valid_reads < 5 || hist_numbers < 3)
        fail($sformatf("%0d histogram reads over %0d codewords, too few", hist_valid_reads, hist_numbers));
+@@ -1606,6 +1699,8 @@
+     typed_checked = 0;
+     hist_valid_reads = 0;
+     hist_numbers = 0;
++    erased_reads = 0;
++    erased_last = '0;
+     last_hist_number = '0;
+     log_epoch = 0;
+     log_reads = 0;
+@@ -1683,6 +1778,9 @@
+     note($sformatf("%0d input beats sent, %0d output beats checked", beats_total, records_checked));
+     if (hist_valid_reads > 0) note($sformatf("%0d histogram reads matched the model", hist_valid_reads));
+     if (log_reads > 0) note($sformatf("%0d log entries matched the model", log_reads));
++    if (erased_reads > 0)
++      note($sformatf("%0d ERASED_COUNT reads matched the model, the last at %0d", erased_reads,
++                     erased_last));
+     if ((flags[FLAG_GRAY] || flags[FLAG_OVERFLOW]) && typed_checked == 0) fail("no typed beat checked");
+ 
+     if (flags[FLAG_TIMING]) begin

@@ -145,7 +145,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      seg = case.segment(case.configs[0])
      acquire = (12, 9)
      frame = acquire[0] + 85
-@@ -647,9 +663,9 @@
+@@ -647,23 +663,69 @@
  
  
  def case_params():
@@ -156,7 +156,71 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +            config(LEVELS, burst=15, shift=0, erase=31, log_arm=0),
              config(LEVELS, burst=15, shift=3, erase=30, log_arm=0),
              config(LEVELS, burst=1, shift=0, erase=0, log_arm=0)]
-     for cfg in cfgs:
+-    for cfg in cfgs:
++    counting = config(LEVELS, burst=1, shift=3, erase=31, log_arm=0)
++    for cfg in cfgs + [counting]:
+         case.add_config(cfg)
+     seg = case.segment(cfgs[0])
+     acquire = (4, 13)
+     frame = acquire[0] + 85
+-    switches = [frame + 30, frame + 85 + 30, frame + 170 + 30]
++    switches = [frame + 30, frame + 85 + 30, frame + 170 + 30, frame + 255 - 6]
+     case.beats(seg, frame + 85 * 3 + 2 + 3)
+     seg.acquire.append(acquire)
+     for index, beat in enumerate(switches):
+         case.mark(seg, beat, CTRL_HOLD)
+-        seg.loads[beat] = cfgs[index + 1]
+-    case.params = {0: len(switches)}
++        seg.loads[beat] = case.configs[index + 1]
++
++    # LONG COUNT
++    # From the fourth codeword on, E = 31 on a quiet channel, with a disagreement in every 17th
++    # RS symbol, 31 to a codeword. B = 1 and S = 3 take the next symbol's reliabilities to 0 or
++    # 1, so that each codeword adds 31 to ERASED_COUNT, which passes 2048 before the last.
++    codewords = 70
++    marked = set()
++    for n in range(3, codewords):
++        start = (frame + 85 * n) * 32 + acquire[1]
++        marked.update(start + 5 * (17 * i + 8) + 1 for i in range(31))
++
++    def disagree(k, samples, dfe):
++        dfe = list(dfe)
++        for s in range(32):
++            if 32 * k + s in marked:
++                dfe[s] = (case.channel.symbols[s - 32] + 2) % 4
++        return dfe
++
++    case.channel.sigma = 1.0
++    case.beats(seg, frame + 85 * codewords + 2 + 3 - len(seg.beats), dfe_error=disagree)
++
++    # A paused commit of the same configuration after the codeword that first carries into each
++    # bit from 7 to 11. The hold reads the count there with the pipeline empty.
++    total = 0
++    carries = {}
++    for number, threshold, bins in run_segment(seg)["snapshots"]:
++        before = total
++        total += sum(bins[:threshold])
++        for bit in range(7, 12):
++            if before < 1 << bit <= total:
++                carries[bit] = number
++    assert sorted(carries) == list(range(7, 12)), ("ERASED_COUNT ends at", total)
++    for bit, number in sorted(carries.items()):
++        beat = frame + 85 * number + 40
++        case.mark(seg, beat, CTRL_HOLD)
++        seg.loads[beat] = counting
++        case.add_config(counting)
++        switches.append(beat)
++
++    def carried_at_holds(s, result):
++        counts = [hold[6] for hold in result["holds"][-len(carries) - 1:-1]]
++        for bit, before, after in zip(range(7, 12), [0] + counts, counts):
++            assert before < 1 << bit <= after, (bit, before, after)
++
++    case.check = carried_at_holds
++    case.params = {0: len(switches), 1: 500}
+     return case
+ 
+ 
 diff -ru a/model/mlsd.py b/model/mlsd.py
 --- a/model/mlsd.py
 +++ b/model/mlsd.py
