@@ -916,7 +916,8 @@ def main():
     libs = {corner: text.split() for corner, text in parse_pairs(args.libs, "--libs").items()}
     spefs = parse_pairs(args.spef, "--spef")
     macro_paths = parse_pairs(args.macro_netlist, "--macro-netlist")
-    other_edge = {corner: float(value) for corner, value in parse_pairs(args.other_level_edge, "--other-level-edge").items()}
+    other_edge = {corner: float(value)
+                  for corner, value in parse_pairs(args.other_level_edge, "--other-level-edge").items()}
     corners = list(libs)
     for corner, paths in libs.items():
         if not paths:
@@ -1125,7 +1126,7 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    note(f"{lines[-1]} ({time.time() - started:.0f} s, report {args.report})")
+    print(f"{lines[-1]} ({time.time() - started:.0f} s, report {args.report})", flush=True)
     return 1 if failures else 0
 
 
