@@ -33,12 +33,25 @@ if {$view eq "flat"} {
 # PARASITICS
 # Read again after the constraints, because a net whose load the SDC changes keeps the model
 # reduced while the constraints were read.
+# The crosstalk bound reads coupling at twice its value in late delays and at none in early
+# ones. Its late files also carry the coupling over the tiles as ground capacitance.
+set bound [expr {[info exists ::env(BOUND)] && $::env(BOUND)}]
 proc read_parasitics {} {
-  global view tiles
-  read_spef $::env(TOP_SPEF)
+  global view tiles bound
+  if {$bound} {
+    read_spef -max -coupling_reduction_factor 2 $::env(TOP_SPEF_LATE)
+    read_spef -min -coupling_reduction_factor 0 $::env(TOP_SPEF)
+  } else {
+    read_spef $::env(TOP_SPEF)
+  }
   if {$view eq "flat"} {
     foreach tile $tiles {
-      read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+      if {$bound} {
+        read_spef -max -coupling_reduction_factor 2 -path [get_full_name $tile] $::env(TILE_SPEF_LATE)
+        read_spef -min -coupling_reduction_factor 0 -path [get_full_name $tile] $::env(TILE_SPEF)
+      } else {
+        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+      }
     }
   }
 }
@@ -66,6 +79,11 @@ puts $report "Top netlist $::env(TOP_NETLIST), SPEF $::env(TOP_SPEF)"
 if {$view eq "flat"} {
   puts $report "Tile netlist $::env(TILE_NETLIST), SPEF $::env(TILE_SPEF), read under [llength $tiles] instances"
 }
+if {$bound} {
+  puts $report "Crosstalk bound: coupling x2 in late delays ($::env(TOP_SPEF_LATE), $::env(TILE_SPEF_LATE)), x0 in early delays"
+}
+set judged [expr {[info exists ::env(JUDGE)] ? $::env(JUDGE) : "setup hold"}]
+puts $report "Judged: $judged"
 puts $report "SDC $::env(SDC)"
 puts $report "[llength [get_cells -hierarchical * -filter is_hierarchical==false]] leaf instances\n"
 puts $figures "tiles\t[llength $tiles]"
@@ -177,9 +195,37 @@ foreach {delay check} {max setup min hold} {
   puts $figures "${check}_wns\t[format %.1f $wns]"
   puts $figures "${check}_tns\t[format %.1f $tns]"
   puts $figures "${check}_failing\t$count"
-  if {$wns < 0} {
+  if {$wns < 0 && $check in $judged} {
     lappend failures "$check [format %.1f $wns] ps"
   }
+}
+
+# WORST PATHS BY LEVEL
+# Ends inside a tile, and ends at the top (its registers, macros and output ports).
+if {$view eq "flat"} {
+  set tile_ends {}
+  set top_ends [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {[string match u_tile_* [get_full_name $pin]]} {
+      lappend tile_ends $pin
+    } else {
+      lappend top_ends $pin
+    }
+  }
+  foreach {level ends} [list tile $tile_ends top $top_ends] {
+    foreach {delay check} {max setup min hold} {
+      set paths [find_timing_paths -to $ends -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+      puts $report "\nWorst $check paths ending in the $level (slack ps, start -> end)"
+      foreach path_end $paths {
+        puts $report [format "%10.1f  %s -> %s" [get_property $path_end slack] \
+          [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+      }
+      if {[llength $paths] > 0} {
+        puts $figures "${level}_${check}\t[format %.1f [get_property [lindex $paths 0] slack]]"
+      }
+    }
+  }
+  puts $report ""
 }
 
 # ACROSS THE TILE BOUNDARY
@@ -239,6 +285,31 @@ foreach {direction pins} [list into $tile_inputs out_of $tile_outputs] {
 }
 with_output_to_variable text { report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 1 }
 puts $report "\n$text"
+
+# NETS OF FAILING PATHS
+# The top's nets on the judged paths that fail, for the wiring fixes of the metal-only ECO.
+if {[info exists ::env(PATH_NETS)]} {
+  set names [dict create]
+  foreach {delay check} {max setup min hold} {
+    if {$check ni $judged} continue
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 200 -endpoint_path_count 3] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        set name [get_full_name $net]
+        if {![string match u_tile_* $name]} {
+          dict set names $name $check
+        }
+      }
+    }
+  }
+  set nets_file [open $::env(PATH_NETS) w]
+  dict for {name check} $names {
+    puts $nets_file "$name $check"
+  }
+  close $nets_file
+}
 
 # VERDICT
 set seconds [expr {[clock seconds] - $started}]

@@ -47,6 +47,12 @@ patch = "tests/faults/erased_carry.patch"
 build = "make eco-sources"
 fails = "bench"
 
+# The accumulator with its carry into bit 11 cut. Only the params run counts past 2047.
+[[fault]]
+patch = "tests/faults/erased_carry_high.patch"
+build = "make eco-sources"
+fails = "bench"
+
 # MODES
 [[mode]]
 name = "func"
