@@ -251,6 +251,7 @@ ci-function: model
 	$(MAKE) eco-sources
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
+	signoff run signoff/pam4_mlsd_metal.toml --only lock,design --out $(BUILD)/ci/pam4_mlsd_metal
 
 ci-layout:
 	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs
@@ -260,3 +261,6 @@ ci-layout:
 include flow/common/signoff.mk
 include flow/common/checks.mk
 include flow/common/handoff.mk
+include flow/common/tile_coupling.mk
+include flow/common/crosstalk.mk
+include flow/common/glitch.mk
