@@ -35,7 +35,7 @@ metal-layout: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/timing_SS.txt $(META
 # the sign-off run of release 1.2.
 METAL_NETS_SPEF ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef
 METAL_NETS_PATHS ?= $(BUILD)/crosstalk/release_1_2/path_nets_func_SS.txt
-METAL_PORT_NETS := net1104
+METAL_PORT_NETS := net1104 net1121 net1114 net1122 net1112 net1119 net1106 net1125 net1126 net1118 net1103 net1123 net1096 net1099
 
 .PHONY: metal-nets metal-nets-bad-inputs
 metal-nets: scripts/metal_nets.py
