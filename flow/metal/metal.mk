@@ -2,25 +2,26 @@
 # Release 1.2's final routed top, with wiring changed alone: the nets in flow/metal/nets.txt keep
 # their wires under a wider spacing, or are routed again around them. No cell or connection
 # changes, and the flow's own final report and GDS finish the layout as the variant metal.
-METAL_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/metal
-METAL_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/metal
+METAL_VARIANT := metal
+METAL_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/$(METAL_VARIANT)
+METAL_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/$(METAL_VARIANT)
 METAL_NETS := flow/metal/nets.txt
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(METAL_NETS) flow/metal/apply.tcl flow/top/global_route.tcl $(METAL_ROUTE)
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
 	LAYOUT_ODB=$< METAL_NETS=$(METAL_NETS) METAL_ODB=$@ METAL_DRC_REPORT=$(METAL_REPORTS)/metal_drc.rpt \
-	  METAL_REPORT=$(METAL_REPORTS)/metal.txt METAL_ROUTE_TCL=$(METAL_ROUTE) $(LAYOUT_SHELL) flow/metal/apply.tcl > $(METAL_REPORTS)/metal.log 2>&1 \
+	  METAL_REPORT=$(METAL_REPORTS)/metal.txt METAL_MOVED_REPORT=$(METAL_REPORTS)/metal_moved.txt METAL_ROUTE_TCL=$(METAL_ROUTE) $(LAYOUT_SHELL) flow/metal/apply.tcl > $(METAL_REPORTS)/metal.log 2>&1 \
 	  || (tail -20 $(METAL_REPORTS)/metal.log; rm -f $@; false)
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
 	grep -h '^METAL: ' $(METAL_REPORTS)/metal.log
 
 $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb flow/top/final_layers.tcl flow/common/final_spef.tcl $(TOP_ROUTE_SETTINGS)
-	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=metal do-6_final.sdc do-6_report)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report)
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
 
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(TILE_GDS)
-	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=metal do-gds)
+	$(call layout,$(TOP_ROUTE_CONFIG),$(TOP_BUILD),$(TOP_ROUTE_VARS) FLOW_VARIANT=$(METAL_VARIANT) do-gds)
 
 $(METAL_REPORTS)/timing_%.txt: $(METAL_RESULTS)/6_final.odb $(TOP_STAGE_TIMING_SCRIPTS)
 	$(call top_stage_timing,$@,$*,$<,$(METAL_RESULTS)/6_final.spef)
