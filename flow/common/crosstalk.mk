@@ -59,3 +59,34 @@ crosstalk-bound-bad-inputs: scripts/spef_ground.py scripts/crosstalk_bound.py $(
 	! python3 scripts/crosstalk_bound.py --summary $(BOUND_BAD)/summary.txt $(addprefix $(BOUND_BAD)/,$(notdir $(BOUND_SESSIONS))) \
 	  > $(BOUND_BAD)/missing_report.log
 	grep -E '^crosstalk_bound: FAIL: .*bound_func_FF.txt left no verdict' $(BOUND_BAD)/missing_report.log
+
+# CROSSTALK ANALYSIS
+# The coupling over the tiles, the bound, the receiving pins' noise margins and the glitch
+# estimate of both levels, on the delivered top. A step that fails does not stop the rest.
+CROSSTALK_STEPS := tile-coupling crosstalk-bound glitch-pins noise-margins glitch-tile glitch-top
+CROSSTALK_LOGS := $(BUILD)/crosstalk/steps
+crosstalk_vars = NOISE_PINS=$(GLITCH_PINS) NOISE_MARGINS=$(GLITCH_MARGINS)
+
+# $(call crosstalk_run,LOGS,STEPS,VARIABLES)
+define crosstalk_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(foreach step,$(2),start=$$(date +%s); verdict=PASS; \
+	  $(MAKE) --no-print-directory $(step) $(3) > $(1)/$(step).log 2>&1 || verdict=FAIL; \
+	  printf '%-16s %s %6d s  %s\n' $(step) $$verdict $$(( $$(date +%s) - start )) $(1)/$(step).log | tee -a $(1)/steps.txt;)
+	! grep -q ' FAIL ' $(1)/steps.txt
+endef
+
+.PHONY: crosstalk crosstalk-1-2
+crosstalk:
+	$(call crosstalk_run,$(CROSSTALK_LOGS),$(CROSSTALK_STEPS),$(crosstalk_vars) GLITCH_EXTRA=$(BOUND_PAIRS))
+
+# Release 1.2's top, from its sign-off run, beside the same tiles and with the same margins
+CROSSTALK_1_2 := $(BUILD)/crosstalk/release_1_2
+crosstalk-1-2:
+	$(call crosstalk_run,$(CROSSTALK_1_2)/steps,tile-coupling crosstalk-bound glitch-tile glitch-top,$(crosstalk_vars) TILE_COUPLING_BUILD=$(CROSSTALK_1_2) \
+	  GLITCH_EXTRA=$(CROSSTALK_1_2)/tile_coupling.csv \
+	  TILE_COUPLING_TOP_DEF=$(ECO_RESULTS)/6_final.def BOUND_BUILD=$(CROSSTALK_1_2)/bound FLAT_INPUTS=$(CROSSTALK_1_2)/flat_inputs.txt \
+	  FLAT_TOP_NETLIST=$(BUILD)/signoff/pam4_mlsd_eco/layout/final.v FLAT_TOP_SPEF_SS=$(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/pam4_mlsd_eco/parasitics/FF.spef GLITCH_BUILD=$(CROSSTALK_1_2) \
+	  GLITCH_RUN_top=$(BUILD)/signoff/pam4_mlsd_eco GLITCH_MARGINS=$(GLITCH_MARGINS))
