@@ -34,7 +34,7 @@ MARGIN_COLUMNS = ["cell", "pin", "corner", "vdd", "low_margin_v", "high_margin_v
 EXTRA_COLUMNS = ["victim_level", "victim_net", "tile_instance", "aggressor_level", "aggressor_net",
                  "coupling_ff", "length_um", "layer"]
 SRAM_PREFIXES = ("fakeram", "fakeregfile")
-KIND_ORDER = ["clock", "reset", "set", "enable"]
+KIND_ORDER = ["clock", "reset", "set", "enable", "static", "sync", "sram"]
 
 
 def fail(message):
@@ -181,13 +181,14 @@ class Library:
 
     def read_cell(self, name, body):
         cell = {"pins": {}, "library": self, "icg": "clock_gating_integrated_cell" in body.attrs,
-                "clear": set(), "preset": set()}
+                "clear": set(), "preset": set(), "sequential": False}
         for group in body.groups:
             if group.kind == "pin":
                 self.read_pin(cell, group.name, group, {})
             elif group.kind == "bus":
                 self.read_bus(cell, group)
             elif group.kind in ("ff", "latch", "ff_bank", "latch_bank"):
+                cell["sequential"] = True
                 # A state kept inverted (next_state "!D", output QN) turns the Liberty clear into a
                 # set of the stored data, as in DFFASRHQNx1, whose SETN is the clear of IQN.
                 stored = (group.attrs.get("next_state") or group.attrs.get("data_in") or "").replace(" ", "")
@@ -605,66 +606,99 @@ class Design:
 
 
 class MacroView:
-    """Receiving cell pins inside a hardened macro, by its port."""
+    """A hardened macro's own netlist, seen from its ports."""
 
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, port_driver):
+        self.netlist = netlist
+        self.design = Design(netlist, cells, {}, port_driver)
         self.receivers = {}
-        nets = {}
-        for instance, pin, name in netlist.pin_nets(cells):
-            cell_name = netlist.instances[instance][0]
-            if cells[cell_name]["pins"][pin]["direction"] == "input":
-                nets.setdefault(name, []).append((cell_name, pin))
+        self.drivers = {}
         for port, direction in netlist.ports.items():
+            net = self.design.index[port]
             if direction == "input":
-                self.receivers[port] = nets.get(port, [])
+                self.receivers[port] = self.design.receivers[net]
+            elif direction == "output":
+                self.drivers[port] = self.design.driver[net]
+        self.results = {}
 
 
 def receiving_pins(design, cells, net):
-    """Standard-cell (cell, pin) pairs that receive the net, and whether any receiver is estimated."""
+    """Standard-cell (cell, pin) pairs that receive the net, whether a receiver takes the table's
+    smallest margin, and whether one is an SRAM pin."""
     pins = []
     estimated = False
+    sram = False
     if net in design.output_ports:
         estimated = True
     for instance, cell_name, pin in design.receivers[net]:
         if cell_name.startswith(SRAM_PREFIXES):
-            estimated = True
+            sram = True
         elif cell_name in design.macros:
             view = design.macros[cell_name]
             inside = view.receivers.get(pin)
             if inside is None:
                 fail(f"{cell_name} has no input port {pin} in its netlist")
-            pins.extend(inside)
+            for inner_instance, inner_cell, inner_pin in inside:
+                if inner_cell.startswith(SRAM_PREFIXES):
+                    sram = True
+                else:
+                    pins.append((inner_cell, inner_pin))
             if not inside:
                 estimated = True
         else:
             pins.append((cell_name, pin))
-    return pins, estimated
+    return pins, estimated, sram
 
 
-def net_kinds(design, cells):
+def buffer_outputs(design, cells, instance, cell_name):
+    connections = design.netlist.instances[instance][1]
+    return [design.index[net] for pin, net in connections.items()
+            if cells[cell_name]["pins"][pin]["direction"] == "output"]
+
+
+class Classes:
+    def __init__(self, static_ports, sync_patterns, sync_pin, sram_pins):
+        self.static_ports = static_ports
+        self.sync_patterns = sync_patterns
+        self.sync_pin = sync_pin
+        self.sram_pins = sram_pins
+        self.synchronizers = 0
+        self.srams = 0
+
+    def sync_pin_of(self, instance, cell):
+        if not cell["sequential"] or not any(pattern in instance for pattern in self.sync_patterns):
+            return None
+        if self.sync_pin not in cell["pins"]:
+            fail(f"synchronizer {instance} has no pin {self.sync_pin}")
+        return self.sync_pin
+
+
+def pin_kinds(classes, instance, cell_name, cell, pin, kinds):
+    info = cell["pins"][pin]
+    if info["enable"] and cell["icg"]:
+        kinds.add("enable")
+    if pin in cell["clear"]:
+        kinds.add("reset")
+    if pin in cell["preset"]:
+        kinds.add("set")
+    if classes.sync_pin_of(instance, cell) == pin:
+        kinds.add("sync")
+    if cell_name.startswith(SRAM_PREFIXES) and pin in classes.sram_pins:
+        kinds.add("sram")
+
+
+def net_kinds(design, cells, classes):
     kinds = [set() for _ in design.names]
     for net in range(len(design.names)):
         for instance, cell_name, pin in design.receivers[net]:
             cell = cells[cell_name]
-            info = cell["pins"][pin]
-            if info["clock"]:
+            if cell["pins"][pin]["clock"]:
                 kinds[net].add("clock")
-            if info["enable"] and cell["icg"]:
-                kinds[net].add("enable")
-            if pin in cell["clear"]:
-                kinds[net].add("reset")
-            if pin in cell["preset"]:
-                kinds[net].add("set")
+            pin_kinds(classes, instance, cell_name, cell, pin, kinds[net])
             if cell_name in design.macros:
                 view = design.macros[cell_name]
-                for inner_cell, inner_pin in view.receivers.get(pin, []):
-                    inner = cells[inner_cell]
-                    if inner_pin in inner["clear"]:
-                        kinds[net].add("reset")
-                    if inner_pin in inner["preset"]:
-                        kinds[net].add("set")
-                    if inner["pins"][inner_pin]["enable"] and inner["icg"]:
-                        kinds[net].add("enable")
+                for inner_instance, inner_cell, inner_pin in view.receivers.get(pin, []):
+                    pin_kinds(classes, inner_instance, inner_cell, cells[inner_cell], inner_pin, kinds[net])
 
     # Clock network
     # Every buffer or inverter between a clock source and the clock pins is walked back from the
@@ -686,6 +720,46 @@ def net_kinds(design, cells):
             if "clock" not in kinds[upstream]:
                 kinds[upstream].add("clock")
                 pending.append(upstream)
+    if not any(kinds):
+        fail(f"no net of {design.netlist.path} reaches a clock, reset, set or clock-gate enable pin")
+
+    # Static nets
+    # The fan-out of each held port through buffers and inverters, stopping at macro pins.
+    pending = []
+    for port in classes.static_ports:
+        if design.netlist.ports.get(port) != "input":
+            fail(f"static port {port} is not an input of {design.netlist.module}")
+        pending.append(design.index[port])
+    while pending:
+        net = pending.pop()
+        if "static" in kinds[net]:
+            continue
+        kinds[net].add("static")
+        for instance, cell_name, pin in design.receivers[net]:
+            if cell_name not in design.macros and is_buffer(cells[cell_name]):
+                pending.extend(buffer_outputs(design, cells, instance, cell_name))
+
+    # Synchronizers and SRAM controls
+    macro_instances = {}
+    for instance, (cell_name, connections) in design.netlist.instances.items():
+        cell = cells[cell_name]
+        if classes.sync_pin_of(instance, cell):
+            classes.synchronizers += 1
+            if classes.sync_pin not in connections:
+                fail(f"synchronizer {instance} has nothing on {classes.sync_pin}")
+        if cell_name.startswith(SRAM_PREFIXES):
+            classes.srams += 1
+            if not any(pin in connections for pin in classes.sram_pins):
+                fail(f"SRAM {instance} ({cell_name}) has none of the control pins {' '.join(classes.sram_pins)}")
+        if cell_name in design.macros:
+            macro_instances[cell_name] = macro_instances.get(cell_name, 0) + 1
+    for cell_name, count in macro_instances.items():
+        inner = design.macros[cell_name].netlist.instances
+        for instance, (inner_cell, connections) in inner.items():
+            if classes.sync_pin_of(instance, cells[inner_cell]):
+                classes.synchronizers += count
+            if inner_cell.startswith(SRAM_PREFIXES):
+                classes.srams += count
     return kinds
 
 
@@ -745,23 +819,53 @@ def read_extra(path, level, design_name, net_index):
 
 
 # CORNER
-def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge):
+def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge, corner=None):
     size = len(design.names)
     pin_caps = numpy.zeros(size)
     for net in range(size):
         total = 0.0
         for instance, cell_name, pin in design.receivers[net]:
-            total += cells[cell_name]["pins"][pin]["capacitance"]
+            if corner is None or cell_name not in design.macros:
+                total += cells[cell_name]["pins"][pin]["capacitance"]
         if net in design.output_ports:
             total += port_load
         pin_caps[net] = total
     coupled = numpy.bincount(parasitics.victim, weights=parasitics.coupling, minlength=size)
-    load = parasitics.ground + coupled + pin_caps
+
+    # Macro side
+    # A net on a macro pin goes on inside the macro: the macro's own net behind the pin adds its
+    # coupling, ground and pin capacitance and wire resistance, in place of the pin capacitance of
+    # the macro's Liberty view, and a net that a macro drives is held by the cell inside.
+    inner_cc = numpy.zeros(size)
+    inner_rate = numpy.zeros(size)
+    inner_load = numpy.zeros(size)
+    inner_wire = numpy.zeros(size)
+    inner_driver = {}
+    if corner is not None:
+        for net in range(size):
+            sides = [(cell_name, pin) for instance, cell_name, pin in design.receivers[net]
+                     if cell_name in design.macros]
+            driver = design.driver[net]
+            if driver is not None and driver[0] != "port" and driver[1] in design.macros:
+                inside = design.macros[driver[1]].drivers.get(driver[2])
+                if inside is None or inside[0] == "port":
+                    fail(f"{driver[1]} output {driver[2]} has no driving cell in its netlist")
+                inner_driver[net] = inside
+                sides.append((driver[1], driver[2]))
+            for cell_name, pin in sides:
+                view = design.macros[cell_name]
+                side = view.results[corner]
+                inner = view.design.index[pin]
+                inner_cc[net] += side["cc"][inner]
+                inner_rate[net] += side["rate"][inner]
+                inner_load[net] += side["ground"][inner] + side["pin_caps"][inner] + side["cc"][inner]
+                inner_wire[net] += side["wire"][inner]
+    load = parasitics.ground + coupled + pin_caps + inner_load
 
     # Driver tables
     groups = {}
     for net in range(size):
-        driver = design.driver[net]
+        driver = inner_driver.get(net, design.driver[net])
         if driver is None:
             continue
         key = driver[1] if driver[0] == "port" else (driver[1], driver[2])
@@ -795,7 +899,7 @@ def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge):
             hold_estimated[nets[flat]] = True
         hold[nets] = numpy.maximum(slope, 0.0)
     hold_estimated |= numpy.isnan(hold)
-    resistance_ohm = numpy.where(numpy.isnan(hold), 0.0, hold) * 1000.0 + parasitics.resistance
+    resistance_ohm = numpy.where(numpy.isnan(hold), 0.0, hold) * 1000.0 + parasitics.resistance + inner_wire
 
     # Coupling sums
     rate = parasitics.coupling / edge[parasitics.aggressor]
@@ -826,8 +930,8 @@ def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge):
         extra_rate = numpy.zeros(0)
     finite = numpy.isfinite(rate)
     rate_sum = numpy.bincount(victims[finite], weights=rate[finite], minlength=size)
-    rate_sum += numpy.bincount(extra_victims, weights=extra_rate, minlength=size)
-    cc_sum = coupled + numpy.bincount(extra_victims, weights=extra_cc, minlength=size)
+    rate_sum += numpy.bincount(extra_victims, weights=extra_rate, minlength=size) + inner_rate
+    cc_sum = coupled + numpy.bincount(extra_victims, weights=extra_cc, minlength=size) + inner_cc
     load_total = load + numpy.bincount(extra_victims, weights=extra_cc, minlength=size)
 
     # Noise
@@ -855,6 +959,9 @@ def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge):
         "noise": noise, "devgan": devgan, "charge": charge, "cc": cc_sum, "edge": edge,
         "worst_aggressor": worst_aggressor, "worst_cc": worst_cc, "extra_aggressor": extra_aggressor,
         "tie": hold_estimated, "fastest": float(numpy.min(edge[numpy.isfinite(edge)])),
+        "hold": hold, "rate": rate_sum, "ground": parasitics.ground, "pin_caps": pin_caps,
+        "wire": parasitics.resistance, "inner_cc": inner_cc, "inner_wire": inner_wire,
+        "inner_driver": inner_driver,
     }
 
 
@@ -900,6 +1007,12 @@ def main():
     parser.add_argument("--libs", action="append", required=True, metavar="CORNER=FILES")
     parser.add_argument("--margins")
     parser.add_argument("--macro-netlist", action="append", metavar="CELL=FILE")
+    parser.add_argument("--macro-spef", action="append", metavar="CELL=CORNER=FILE")
+    parser.add_argument("--static-ports", default="", metavar="PORTS")
+    parser.add_argument("--sync-patterns", default="", metavar="PATTERNS")
+    parser.add_argument("--sync-pin", default="D")
+    parser.add_argument("--sram-control-pins", default="", metavar="PINS")
+    parser.add_argument("--sram-margin", type=float, default=0.1, metavar="FRACTION_OF_VDD")
     parser.add_argument("--extra-coupling")
     parser.add_argument("--other-level-edge", action="append", metavar="CORNER=PS")
     parser.add_argument("--port-driver", default="BUFx2_ASAP7_75t_L/Y")
@@ -916,6 +1029,15 @@ def main():
     libs = {corner: text.split() for corner, text in parse_pairs(args.libs, "--libs").items()}
     spefs = parse_pairs(args.spef, "--spef")
     macro_paths = parse_pairs(args.macro_netlist, "--macro-netlist")
+    macro_spefs = {}
+    for value in args.macro_spef or []:
+        cell, text = parse_pairs([value], "--macro-spef").popitem()
+        corner, path = parse_pairs([text], "--macro-spef").popitem()
+        macro_spefs.setdefault(cell, {})[corner] = path
+    if not 0 < args.sram_margin < 1:
+        fail(f"--sram-margin {args.sram_margin} is not a fraction of VDD")
+    classes = Classes(args.static_ports.split(), args.sync_patterns.split(), args.sync_pin,
+                      args.sram_control_pins.split())
     other_edge = {corner: float(value)
                   for corner, value in parse_pairs(args.other_level_edge, "--other-level-edge").items()}
     corners = list(libs)
@@ -925,6 +1047,17 @@ def main():
         for path in paths:
             check_file(path, "Liberty")
     if not args.write_pins:
+        for cell, corner_paths in macro_spefs.items():
+            if cell not in macro_paths:
+                fail(f"--macro-spef {cell} without --macro-netlist {cell}")
+            for corner, path in corner_paths.items():
+                if corner not in libs:
+                    fail(f"--macro-spef {cell} for corner {corner} without --libs {corner}")
+                check_file(path, "macro SPEF")
+        for cell in macro_paths:
+            absent = [corner for corner in libs if corner not in macro_spefs.get(cell, {})]
+            if absent:
+                fail(f"no --macro-spef {cell}={'|'.join(absent)}=FILE: the macro side of boundary nets is unknown")
         if not spefs:
             fail("no --spef")
         if not args.margins:
@@ -967,18 +1100,18 @@ def main():
     for cell in hard_macros:
         if cell not in macro_netlists:
             fail(f"{cell} pins receive nets at this level: give --macro-netlist {cell}=NETLIST")
-    macros = {cell: MacroView(view, cells) for cell, view in macro_netlists.items()}
     if port_driver[1] not in cells[port_driver[0]]["pins"]:
         fail(f"--port-driver {args.port_driver}: no such pin")
+    macros = {cell: MacroView(view, cells, port_driver) for cell, view in macro_netlists.items()}
     design = Design(netlist, cells, macros, port_driver)
-    kinds = net_kinds(design, cells)
+    kinds = net_kinds(design, cells, classes)
+    if args.level == "top" and classes.sync_patterns and not classes.synchronizers:
+        fail(f"no register of {netlist.module} or its macros matches --sync-patterns {args.sync_patterns}")
     judged = [net for net in range(len(design.names)) if kinds[net]]
-    if not judged:
-        fail(f"no net of {args.netlist} reaches a clock, reset, set or clock-gate enable pin")
 
     # Receiving pins
     receivers = [receiving_pins(design, cells, net) for net in range(len(design.names))]
-    needed = sorted({pair for pins, estimated in receivers for pair in pins})
+    needed = sorted({pair for pins, estimated, sram in receivers for pair in pins})
     if args.write_pins:
         with open(args.write_pins, "w") as handle:
             for cell_name, pin in needed:
@@ -991,14 +1124,17 @@ def main():
     if absent:
         fail(f"{len(absent)} receiving pins without a margin in {args.margins}: {' '.join(absent[:8])}")
     threshold = {}
-    estimated = numpy.array([flag for pins, flag in receivers])
+    estimated = numpy.array([flag or sram for pins, flag, sram in receivers])
+    sram_margin = {corner: args.sram_margin * vdd[corner] for corner in corners}
     for corner in corners:
         values = numpy.full(len(design.names), numpy.inf)
-        for net, (pins, flag) in enumerate(receivers):
+        for net, (pins, flag, sram) in enumerate(receivers):
             if pins:
                 values[net] = min(margins[(cell_name, pin, corner)] for cell_name, pin in pins)
             if flag:
                 values[net] = min(values[net], floor[corner])
+            if sram:
+                values[net] = min(values[net], sram_margin[corner])
         threshold[corner] = values
 
     extra = read_extra(args.extra_coupling, args.level, netlist.module, design.index) if args.extra_coupling else []
@@ -1007,6 +1143,17 @@ def main():
     results = {}
     spef_cache = {}
     spef_notes = []
+    macro_notes = []
+    for cell, view in macros.items():
+        for corner in corners:
+            path = macro_spefs[cell][corner]
+            digest = (cell, os.path.getsize(path), file_digest(path))
+            if digest not in spef_cache:
+                spef_cache[digest] = Parasitics(path, view.design.index)
+                note(f"{path}: {spef_cache[digest].entries} coupling entries ({time.time() - started:.0f} s)")
+            view.results[corner] = corner_noise(view.design, corner_cells[corner], spef_cache[digest],
+                                                vdd[corner], 0.0, [], None)
+            macro_notes.append(f"Macro SPEF {cell} {corner}: {path}")
     for corner in corners:
         path = spefs.get(corner, next(iter(spefs.values())))
         digest = (os.path.getsize(path), file_digest(path))
@@ -1016,7 +1163,7 @@ def main():
         parasitics = spef_cache[digest]
         spef_notes.append(f"{corner}: {path}{'' if corner in spefs else ' (no SPEF of its own)'}")
         results[corner] = corner_noise(design, corner_cells[corner], parasitics, vdd[corner], args.port_load,
-                                       extra, other_edge.get(corner))
+                                       extra, other_edge.get(corner), corner)
         results[corner]["parasitics"] = parasitics
         note(f"corner {corner} estimated ({time.time() - started:.0f} s)")
 
@@ -1038,6 +1185,8 @@ def main():
             driver_text = "undriven"
         elif driver[0] == "port":
             driver_text = f"port:{driver[1][0]}"
+        elif net in result["inner_driver"]:
+            driver_text = f"{driver[1]}/{result['inner_driver'][net][1]}"
         else:
             driver_text = driver[1]
         bound = "devgan" if result["devgan"][net] <= result["charge"][net] else "charge"
@@ -1046,6 +1195,8 @@ def main():
             flags.append("estimated")
         if result["tie"][net]:
             flags.append("held-estimated")
+        if result["inner_cc"][net] > 0 or result["inner_wire"][net] > 0 or net in result["inner_driver"]:
+            flags.append("macro-side")
         limit = threshold[corner][net]
         verdict = "PASS" if worst_margin[net] >= 0 else "FAIL"
         return [design.names[net], "+".join(kind for kind in KIND_ORDER if kind in kinds[net]) or "data",
@@ -1059,6 +1210,11 @@ def main():
             fail(f"judged net {design.names[net]} has no driver")
         if not numpy.isfinite(worst_margin[net]):
             fail(f"judged net {design.names[net]} has no receiving pin with a margin")
+        for corner in corners:
+            hold = results[corner]["hold"][net]
+            if not hold > 0:
+                fail(f"judged net {design.names[net]} has no holding resistance at {corner} "
+                     f"(driver {design.driver[net][1]})")
     judged.sort(key=lambda net: (worst_margin[net], design.names[net]))
     data = [net for net in range(size) if not kinds[net] and design.driver[net] is not None
             and numpy.isfinite(worst_margin[net])]
@@ -1085,15 +1241,46 @@ def main():
         "  R_wire: the net's total SPEF resistance, a bound on the path to any coupling node",
         "  t_edge_i: faster of the aggressor driver's rise and fall transition (table value, not scaled to",
         "    full swing) at the aggressor's total load, at the smallest input-slew index",
-        f"  input ports are driven by {args.port_driver}; output ports load {args.port_load} fF",
-        "  threshold: the smallest low or high DC noise margin of the receiving pins at the corner; SRAM",
-        "    pins, output ports and tile ports with no cell behind them take the smallest margin of the",
-        "    table at that corner (estimated)",
+        f"  input ports: no driver is known at this level, so each is assumed held by {args.port_driver}",
+        "    (an assumption, not the driver of the level above); tie cells hold as that driver does; a",
+        "    judged net whose holding resistance comes out 0 ohm stops the run",
+        f"  output ports load {args.port_load} fF",
+    ]
+    if macros:
+        lines += [
+            "  macro boundary: a net on a pin of " + ", ".join(sorted(macros)) + " goes on inside it. The macro's own",
+            "    net behind the pin, from its SPEF, adds its coupling (aggressors inside the macro at their own",
+            "    edges, its input ports held as above) and its ground and pin capacitance in place of the pin",
+            "    capacitance of the macro's Liberty view, and its wire resistance to R_wire; a net that a macro",
+            "    output drives is held by the cell driving that port inside the macro, at the load of both",
+            "    parts, and that cell's transition is its edge as an aggressor",
+        ]
+    else:
+        lines.append("  macro boundary: no hardened macro at this level")
+    lines += [
+        "  threshold: the smallest low or high DC noise margin of the receiving pins at the corner;",
+        f"    SRAM pins take {args.sram_margin * 100:.0f}% of the corner's VDD ("
+        + ", ".join(f"{corner} {sram_margin[corner]:.3f} V" for corner in corners) + ", estimated);",
+        "    output ports and tile ports with no cell behind them take the smallest margin of the table",
+        "    at that corner (estimated)",
         "  each net is judged at the corner with the least threshold minus noise",
+        "Classes: each judged net passes or fails; data nets are listed",
+        "  clock: nets into clock pins and the buffers and inverters of the clock network",
+        "  reset, set: nets into asynchronous clear and preset pins, inside macros too",
+        "  enable: nets into clock-gate enable and test pins",
+        "  static: nets held constant by the mode, so no timing path covers them: the fan-out through",
+        f"    buffers and inverters of the ports {args.static_ports or '(none given)'}",
+        f"  sync: nets into pin {args.sync_pin} of registers whose name contains "
+        + (" or ".join(classes.sync_patterns) or "(no pattern given)")
+        + f" ({classes.synchronizers} registers); a tied D is judged as a tie net",
+        f"  sram: nets into the SRAM control pins {args.sram_control_pins or '(none given)'} "
+        f"({classes.srams} SRAMs); SRAM",
+        "    clocks are judged as clock, address, data and write-mask pins are listed as data",
         f"Netlist: {args.netlist}",
     ]
     for cell, path in macro_paths.items():
         lines.append(f"Macro netlist: {cell}={path}")
+    lines += macro_notes
     lines += [f"SPEF {text}" for text in spef_notes]
     lines.append(f"Margins: {args.margins}")
     for corner in corners:
@@ -1102,13 +1289,21 @@ def main():
         lines.append(f"Corner {corner}: VDD {vdd[corner]} V, {len(library_names[corner])} libraries, "
                      f"{parasitics.entries} coupling entries, {int(parasitics.extracted.sum())} of {size} nets "
                      f"extracted, fastest aggressor edge {result['fastest']:.2f} ps")
+    if macros:
+        result = results[corners[0]]
+        inward = sum(1 for net in range(size) if result["inner_cc"][net] > 0 or result["inner_wire"][net] > 0)
+        lines.append(f"Macro boundary: {inward} nets with a macro side, {len(result['inner_driver'])} of them "
+                     "held by a cell inside a macro")
     if args.extra_coupling:
         edges = ", ".join(f"{corner} {other_edge[corner]:.2f} ps (given)" if corner in other_edge
                           else f"{corner} {results[corner]['fastest']:.2f} ps (fastest of this level)"
                           for corner in corners)
         lines.append(f"Extra coupling: {args.extra_coupling}, {len(extra)} rows for this level; "
                      f"other-level aggressor edge {edges}")
-    lines.append(f"Judged nets: {len(judged)} ({sum(1 for net in judged if 'clock' in kinds[net])} clock), "
+    def by_kind(nets):
+        return ", ".join(f"{kind} {sum(1 for net in nets if kind in kinds[net])}" for kind in KIND_ORDER)
+
+    lines.append(f"Judged nets: {len(judged)} ({by_kind(judged)}), "
                  f"Devgan binds on {devgan_bound}, charge sharing on {len(judged) - devgan_bound}")
     lines.append("")
     lines.append("JUDGED NETS")
@@ -1118,7 +1313,7 @@ def main():
     lines += format_table(columns, [row(net) for net in data])
     lines.append("")
     if failures:
-        lines.append(f"glitch: FAIL: {len(failures)} nets over threshold")
+        lines.append(f"glitch: FAIL: {len(failures)} nets over threshold ({by_kind(failures)})")
     else:
         worst = judged[0]
         lines.append(f"glitch: PASS {len(judged)} judged nets, least margin {worst_margin[worst]:.4f} V "

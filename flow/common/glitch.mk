@@ -1,7 +1,8 @@
 # GLITCH ESTIMATE
 # Peak coupled noise on every net of a routed level while its driver holds it, against the DC
-# noise margins of its receiving pins. Clock, asynchronous set and reset, and clock-gate enable
-# nets are judged; data nets are listed. This is the project's own analysis, not a sign-off step.
+# noise margins of its receiving pins. Clock, asynchronous set and reset, clock-gate enable, static,
+# synchronizer and SRAM control nets are judged; data nets are listed. This is the project's own
+# analysis, not a sign-off step.
 GLITCH_BUILD := $(BUILD)/crosstalk
 GLITCH_LEVELS := tile top
 GLITCH_CORNERS := SS FF
@@ -20,6 +21,27 @@ GLITCH_MARGINS ?= $(GLITCH_BUILD)/noise_margins.csv
 GLITCH_PINS := $(GLITCH_BUILD)/pins.txt
 GLITCH_WORST ?= 50
 
+# Judged classes
+# scan_en and scan_mode are held at 0 by the case analysis of the func mode; the tile sees only
+# scan_en. The first stage of a synchronizer is sync_2ff's meta register or a reset synchronizer's
+# stages[0]. The SRAM control pins are the write, chip and read enables of fakeram and fakeregfile.
+GLITCH_STATIC_PORTS_top ?= scan_en scan_mode
+GLITCH_STATIC_PORTS_tile ?= scan_en
+GLITCH_SYNC_PATTERNS ?= _sync.meta reset_sync.stages[0]
+GLITCH_SYNC_PIN ?= D
+GLITCH_SRAM_CONTROL_PINS ?= we_in ce_in wen_in ren_in
+GLITCH_SRAM_MARGIN ?= 0.10
+
+# $(call glitch_classes,LEVEL)
+glitch_classes = --static-ports "$(GLITCH_STATIC_PORTS_$(1))" --sync-patterns "$(GLITCH_SYNC_PATTERNS)" \
+  --sync-pin $(GLITCH_SYNC_PIN) --sram-control-pins "$(GLITCH_SRAM_CONTROL_PINS)" --sram-margin $(GLITCH_SRAM_MARGIN)
+
+# Tile side of the top's nets
+# The top reads the tile's own netlist and SPEF, the same files the tile level reads.
+# $(call glitch_macro[,WITH_SPEF])
+glitch_macro = --macro-netlist mlsd_tile=$(GLITCH_NETLIST_tile) \
+  $(if $(1),$(foreach corner,$(GLITCH_CORNERS),--macro-spef mlsd_tile=$(corner)=$(call glitch_spef,tile,$(corner))))
+
 # Coupling over the tiles
 # Rows from outside the SPEF, between the top's wires over a tile and the tile's own wires. An
 # aggressor of the other level switches with a fixed edge, a little faster than the fastest
@@ -31,7 +53,7 @@ GLITCH_OTHER_EDGE_FF ?= 4.0
 # $(call glitch,LEVEL,NETLIST,SPEF_SS,SPEF_FF,MARGINS,REPORT[,OPTIONS])
 glitch = python3 scripts/glitch.py --level $(1) --netlist $(2) --spef SS=$(3) --spef FF=$(4) \
   $(foreach corner,$(GLITCH_CORNERS),--libs $(corner)="$(GLITCH_LIBS_$(corner))") \
-  $(if $(filter top,$(1)),--macro-netlist mlsd_tile=$(GLITCH_NETLIST_tile)) \
+  $(if $(filter top,$(1)),$(call glitch_macro,spef)) $(call glitch_classes,$(1)) \
   $(if $(GLITCH_EXTRA),--extra-coupling $(GLITCH_EXTRA) \
     $(foreach corner,$(GLITCH_CORNERS),--other-level-edge $(corner)=$(GLITCH_OTHER_EDGE_$(corner)))) \
   --margins $(5) --worst $(GLITCH_WORST) --report $(6) $(7)
@@ -39,7 +61,7 @@ glitch = python3 scripts/glitch.py --level $(1) --netlist $(2) --spef SS=$(3) --
 # $(call glitch_pins,LEVEL,NETLIST,LIST)
 glitch_pins = python3 scripts/glitch.py --level $(1) --netlist $(2) \
   $(foreach corner,$(GLITCH_CORNERS),--libs $(corner)="$(GLITCH_LIBS_$(corner))") \
-  $(if $(filter top,$(1)),--macro-netlist mlsd_tile=$(GLITCH_NETLIST_tile)) --write-pins $(3)
+  $(if $(filter top,$(1)),$(call glitch_macro)) $(call glitch_classes,$(1)) --write-pins $(3)
 
 .PHONY: glitch glitch-pins glitch-bad-inputs $(addprefix glitch-,$(GLITCH_LEVELS))
 glitch: $(addprefix glitch-,$(GLITCH_LEVELS))
@@ -60,7 +82,7 @@ $(addprefix glitch-,$(GLITCH_LEVELS)): glitch-%:
 	$(call glitch,$*,$(GLITCH_NETLIST_$*),$(call glitch_spef,$*,SS),$(call glitch_spef,$*,FF),$(GLITCH_MARGINS),$(GLITCH_BUILD)/$*/glitch.txt) \
 	  > $(GLITCH_BUILD)/$*/glitch.log 2>&1; status=$$?; cat $(GLITCH_BUILD)/$*/glitch.log; \
 	  grep -Eq '^glitch: (PASS|FAIL)' $(GLITCH_BUILD)/$*/glitch.txt 2>/dev/null || { rm -f $(GLITCH_BUILD)/$*/glitch.txt; exit 1; }; \
-	  sed -n '/^JUDGED NETS/,+11p' $(GLITCH_BUILD)/$*/glitch.txt; exit $$status
+	  sed -n '/^JUDGED NETS/,+11p' $(GLITCH_BUILD)/$*/glitch.txt; grep '^Judged nets' $(GLITCH_BUILD)/$*/glitch.txt; exit $$status
 
 # BAD INPUTS
 # Each file below is the tile's input with one fault, and each run must stop with its own message.
