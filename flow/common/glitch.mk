@@ -91,6 +91,25 @@ GLITCH_VDD_SS ?= 0.63
 GLITCH_VDD_FF ?= 0.77
 GLITCH_BAD_NETLIST = $(GLITCH_NETLIST_tile)
 GLITCH_BAD_SPEF = $(call glitch_spef,tile,SS)
+GLITCH_BAD_STATIC_NET ?= scan_en
+GLITCH_BAD_SCALE ?= 1000
+
+# Largest coupling of one net scaled
+# The first pass finds the net's largest coupling pair, the second scales it wherever it is listed.
+# The tile's scan_en port net is short: its largest coupling, 0.02 fF, gives 0.07 V when scaled by
+# 100 and 0.2 V is the margin of every pin here, so the fault scales it by 1000.
+GLITCH_BAD_SCALE_AWK = \
+  FNR == NR && $$1 == "*NAME_MAP" { map = 1; next } \
+  FNR == NR && $$1 ~ /^\*(PORTS|D_NET)$$/ { map = 0 } \
+  FNR == NR && map && NF == 2 && $$2 == net { id = $$1 } \
+  FNR == NR && $$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \
+  FNR == NR && inside && $$1 == "*CAP" { cap = 1; next } \
+  FNR == NR && $$1 ~ /^\*(RES|END)$$/ { cap = 0 } \
+  FNR == NR && inside && cap && NF == 4 && $$4 + 0 > best { best = $$4 + 0; first = $$2; second = $$3 } \
+  FNR == NR { next } \
+  FNR == 1 && best == 0 { print "no coupling on net " net > "/dev/stderr"; exit 1 } \
+  NF == 4 && $$1 ~ /^[0-9]+$$/ && (($$2 == first && $$3 == second) || ($$2 == second && $$3 == first)) { $$4 = $$4 * scale } \
+  { print }
 
 # $(call glitch_bad,CASE,NETLIST,SPEF,MARGINS,MESSAGE)
 define glitch_bad
@@ -121,4 +140,8 @@ glitch-bad-inputs:
 	printf 'module mlsd_tile (a, y);\n input a;\n output y;\n INVx1_ASAP7_75t_L u_inverter (.A(a),\n    .Y(y));\nendmodule\n' \
 	  > $(GLITCH_BAD)/no_clock.v
 	$(call glitch_bad,no_judged_nets,$(GLITCH_BAD)/no_clock.v,$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/margins.csv,no net of .* reaches a clock)
+	awk -v net='$(GLITCH_BAD_STATIC_NET)' -v scale=$(GLITCH_BAD_SCALE) '$(GLITCH_BAD_SCALE_AWK)' \
+	  $(GLITCH_BAD_SPEF) $(GLITCH_BAD_SPEF) > $(GLITCH_BAD)/static_coupling.spef
+	$(call glitch_bad,static_coupling,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD)/static_coupling.spef,$(GLITCH_BAD)/margins.csv,[0-9]+ nets over threshold)
+	grep -E '^$(GLITCH_BAD_STATIC_NET) +static .* FAIL ' $(GLITCH_BAD)/static_coupling.txt
 	@echo "glitch-bad-inputs: every bad input failed"
