@@ -9,7 +9,10 @@ layout flow, the constraints, the views and the checks rather than the
 plan. A reading of release 1.0 for area and power added R20 to R25, and
 the first release run of 1.1 added R26. The review of the ECO plan of
 release 1.2, made from the specification and that plan alone,
-added R27 to R36, and a reading of release 1.1 added R37 to R39. The last column names the test
+added R27 to R36, and a reading of release 1.1 added R37 to R39. A
+reading of release 1.2 added R40 to R42, and the review of the crosstalk
+method and metal-only ECO plan of release 1.3, made from the specification
+and that plan alone, added R43 to R55. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -432,6 +435,162 @@ Area, power and release
        at FF of each level and of flat timing, and the release record of
        1.2 gives them before and after the ECO.
      - ``runs/release_1_2.rst``
+
+Crosstalk and metal-only ECO
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R40
+     - Release 1.2: the hand-off miss at ``scan_out[18]`` was fought at the
+       aggressors. Three layouts changed the spacing of the ECO's own nets,
+       and the carry chain paid for it, while the victim, the 121 um net
+       from ``u_tile_4``'s ``scan_out[2]`` to the port's buffer, had no
+       rule.
+     - medium
+     - The victim and every other scan output net within 0.5 ps of the
+       limit (fourteen nets) keep their wires under triple spacing, and
+       their neighbours are routed again around them. The figures of each
+       port before and after are in the run record.
+     - ``make handoff`` on the metal-only top; release-5
+   * - R41
+     - Release 1.2: no run takes ``ERASED_COUNT`` past bit 6, so its upper
+       carries were shown by equivalence alone.
+     - medium
+     - The ECO bench's ``params`` run ends on a channel that erases 31
+       symbols a codeword and counts to 2,119, reading the register
+       against the model after the first carry into each of bits 7 to 11
+       and every 500 cycles. A fault with the carry into bit 11 cut
+       (``tests/faults/erased_carry_high.patch``) fails it, and the other
+       runs alone pass with it.
+     - sign-off ``faults`` of ``pam4_mlsd_eco`` and ``pam4_mlsd_metal``
+   * - R42
+     - Release 1.2: the integration notes and README said only that no
+       crosstalk analysis had been run.
+     - low
+     - Both give the bound's and the estimate's method and figures for
+       releases 1.2 and 1.3, and what they leave out.
+     - ``doc/integration.rst``; README
+   * - R43
+     - Plan review: glitches on data nets were never judged, on the reason
+       that the bound covers them. It does not cover a quiet net, nor nets
+       that no path times: ``scan_en`` held at 0 in the functional mode
+       and running over a tile, the SRAMs' enables, a synchronizer's first
+       stage.
+     - high
+     - The estimate also judges nets that a mode holds constant
+       (``scan_en``, ``scan_mode`` and their buffer trees), nets into a
+       synchronizer's first stage, and nets into the SRAMs' write, read
+       and chip enables.
+     - ``make glitch-top``, ``glitch-tile``; bad input ``static_coupling``
+   * - R44
+     - Plan review: over a tile a top M6 wire runs on a reserved track
+       between the tile's own wires, which a top ECO cannot move, and
+       there is no other layer along x and no supply wire to shield with.
+     - high
+     - Stated in the plan: couplings onto tile wires are cured only where
+       the top's wire can leave the tile. No shield is drawn (V7 stays
+       frozen). The over-tile couplings stay in the bound and the
+       estimate.
+     - ``make tile-coupling``; runs record
+   * - R45
+     - Plan review: the ECO works on the top alone, but the bound and the
+       estimate report tile nets too.
+     - high
+     - Each miss is classed as a top net, a tile net with a top aggressor,
+       or a tile net with tile aggressors only. The last class has no cure
+       at the top and stays open with its figure.
+     - runs record; ``signoff/pending``
+   * - R46
+     - Plan review: the release did not require the bound or the estimate
+       to pass, and a neighbour moved by the ECO could newly fail.
+     - high
+     - The release run runs ``make crosstalk`` and ``make crosstalk-1-2``
+       on the whole die, not on the changed nets alone, and a miss stays
+       open in ``signoff/pending`` with its figure. The sign-off's frozen
+       check records every rerouted net.
+     - release-5
+   * - R47
+     - Plan review: a factor of two and zero is no bound for an aggressor
+       much faster than its victim (the factor can reach three and minus
+       one).
+     - medium
+     - Stated as left out of the bound. Not corrected.
+     - none; open
+   * - R48
+     - Plan review: the timer credits back the crosstalk on the common clock
+       path for setup too, although the launch and capture edges are a
+       cycle apart.
+     - medium
+     - Measured on the worst setup path: the credit is 13.8 ps under the
+       bound against 11.3 ps on the normal extraction, so 2.5 ps of it is
+       crosstalk. Stated, not taken off the figures.
+     - bound-5
+   * - R49
+     - Plan review: hold is judged at FF alone, while the specification
+       asks for hold at SS and FF.
+     - medium
+     - The bound reports hold at SS beside the judged figures. Flat timing
+       on the normal extraction already fails on any negative hold at SS.
+     - ``make crosstalk-bound``; ``make flat-timing``
+   * - R50
+     - Plan review: a net that crosses the tile boundary was estimated in
+       two halves, with an ideal port driving the tile's half.
+     - medium
+     - At the top, a net into a tile pin takes the tile's own net behind
+       the pin (coupling, capacitance, resistance), and a net driven by a
+       tile takes the driving cell inside the tile. At the tile, an input
+       port is held by a stated driver (BUFx2), never by 0 ohm.
+     - ``make glitch-top``
+   * - R51
+     - Plan review: the SRAMs' delay tables do not grow with load, and the
+       smallest margin of the standard cells is no bound for an SRAM pin.
+     - medium
+     - SRAM pins take a stated margin of 10% of the supply, marked as an
+       estimate, and their holding resistance comes from the transition
+       table. The bound's blindness on SRAM outputs is stated.
+     - ``make glitch-top``
+   * - R52
+     - Plan review: the over-tile estimate puts its capacitance at the load
+       pins, has no crossing coefficient in the rules, misses wires beside
+       the tile and does not say how the mirrored tiles are handled.
+     - medium
+     - The crossing coefficient is the fringe that the rules give an
+       isolated wire to a plane, which leans high. Top wires beside a
+       tile's edge are counted on M4. Each instance's orientation is
+       applied, and no top shape overlaps a tile shape of another net.
+       The placement at the load pins is stated.
+     - ``make tile-coupling``
+   * - R53
+     - Plan review: the 2.01 ps at ``scan_out[18]`` is an error of the
+       views, not of crosstalk, and a least length would make it worse.
+     - medium
+     - No port net gets a least length. The victim was tried kept, routed
+       again at the default rule, and on M4 to M5 and M6 to M7 (runs
+       record).
+     - ``make handoff``; release-5
+   * - R54
+     - Plan review: the frozen table does not hold the clock wiring or the
+       lower layers of the grid, and its start is a rebuilt release 1.2.
+     - medium
+     - The ECO stage compares every supply shape before and after and
+       lists each kept net that the router moved (clock nets among them)
+       with its length. The release run checks that release 1.2's final
+       DEF, database and GDS rebuild byte for byte.
+     - ``make metal-layout``; release-5
+   * - R55
+     - Plan review: the extraction writes couplings under its threshold as
+       ground, so the bound neither doubles nor drops them.
+     - low
+     - Stated as left out of the bound.
+     - none; open
 
 Status
 ------

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--path-nets", required=True, help="nets on the paths that miss the setup bound")
     parser.add_argument("--port-net", action="append", default=[], help="a port net that the hand-off comparison names")
+    parser.add_argument("--port-net-layers", action="append", default=[],
+                        help="NET=LOW-HIGH: a port net routed again on these layers instead of kept")
     parser.add_argument("--threshold", type=float, default=0.05, help="least coupling to the victims, fF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -122,6 +124,12 @@ def main():
     for port_net in args.port_net:
         if plain(port_net) not in names:
             fail(f"port net {port_net} is not in {args.def_file}")
+    port_layers = {}
+    for item in args.port_net_layers:
+        net, _, layers = item.partition("=")
+        if net not in args.port_net or not layers:
+            fail(f"--port-net-layers {item} does not name a port net and its layers")
+        port_layers[net] = layers
 
     victims = {plain(net) for net in clocks} | set(setup) | {plain(net) for net in args.port_net}
     totals = aggressors(args.spef, victims)
@@ -134,7 +142,10 @@ def main():
         out.write(f"# of {args.threshold} fF or more are routed again around them.\n")
         out.write("\n# PORT NETS OF THE HAND-OFF COMPARISON\n")
         for port_net in args.port_net:
-            out.write(f"{names[plain(port_net)]} 3 keep\n")
+            if port_net in port_layers:
+                out.write(f"{names[plain(port_net)]} 3 route layers={port_layers[port_net]}\n")
+            else:
+                out.write(f"{names[plain(port_net)]} 3 keep\n")
         out.write("\n# NETS ON PATHS THAT MISS THE SETUP BOUND\n")
         for net in setup:
             out.write(f"{names[net]} 2 keep\n")

@@ -36,12 +36,15 @@ metal-layout: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/timing_SS.txt $(META
 # the sign-off run of release 1.2.
 METAL_NETS_SPEF ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef
 METAL_NETS_PATHS ?= $(BUILD)/crosstalk/release_1_2/path_nets_func_SS.txt
+# scan_out[18]'s net is routed again on M4 and M5: kept, or on M6 and M7, the hand-off comparison
+# read it 2.01 and 2.05 ps optimistic (runs/crosstalk_1_3.rst).
+METAL_PORT_LAYERS := net1104=M4-M5
 METAL_PORT_NETS := net1104 net1121 net1114 net1122 net1112 net1119 net1106 net1125 net1126 net1118 net1103 net1123 net1096 net1099
 
 .PHONY: metal-nets metal-nets-bad-inputs
 metal-nets: scripts/metal_nets.py
 	python3 scripts/metal_nets.py --def $(ECO_RESULTS)/6_final.def --spef $(METAL_NETS_SPEF) --path-nets $(METAL_NETS_PATHS) \
-	  $(addprefix --port-net ,$(METAL_PORT_NETS)) --out $(METAL_NETS)
+	  $(addprefix --port-net ,$(METAL_PORT_NETS)) $(addprefix --port-net-layers ,$(METAL_PORT_LAYERS)) --out $(METAL_NETS)
 
 # Bad inputs: parasitics without coupling, and a port net that the DEF lacks
 metal-nets-bad-inputs: scripts/metal_nets.py
