@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import csv
+import functools
+import glob
+import gzip
+import itertools
+import os
+import re
+import subprocess
+import sys
+
+import numpy
+
+CORNERS = ("SS", "TT", "FF")
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+RAILS = ("VDD", "VSS")
+CELL_PATTERN = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+SWEEP_POINTS = 140
+RUN_TIMEOUT_S = 600
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+# KIT NETLISTS
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.lines = []
+        self.blocks = {}
+        with open(path) as handle:
+            for line in handle:
+                line = line.rstrip("\n")
+                if line.startswith("+") and self.lines:
+                    self.lines[-1] += " " + line[1:]
+                else:
+                    self.lines.append(line)
+        start = None
+        for number, line in enumerate(self.lines):
+            words = line.split()
+            if words[:1] and words[0].lower() == ".subckt":
+                start = (words[1], number)
+            elif words[:1] and words[0].lower() == ".ends" and start:
+                self.blocks[start[0]] = (start[1], number + 1)
+                start = None
+
+    def block(self, name):
+        first, last = self.blocks[name]
+        return self.lines[first:last]
+
+
+class Cell:
+    def __init__(self, name, netlist):
+        self.name = name
+        self.netlist = netlist
+        body = netlist.block(name)
+        self.ports = body[0].split()[2:]
+        self.transistors = []
+        net_of_node = {}
+        for line in body[1:]:
+            words = line.split()
+            if not words:
+                continue
+            if words[0].upper().startswith("M"):
+                drain, gate, source = words[1], words[2], words[3]
+                self.transistors.append({"name": words[0], "nodes": (drain, gate, source), "model": words[5]})
+            elif words[0].startswith("x_PM_"):
+                net = words[-1].split("%", 1)[1]
+                for node in words[2:-1]:
+                    net_of_node[node] = net
+        self.net_of_node = net_of_node
+        self.gated = {}
+        self.channels = {}
+        for transistor in self.transistors:
+            drain, gate, source = (self.net(node) for node in transistor["nodes"])
+            transistor["gate"] = gate
+            transistor["channel"] = (drain, source)
+            self.gated.setdefault(gate, []).append(transistor)
+            for net in (drain, source):
+                self.channels.setdefault(net, []).append(transistor)
+        signals = [port for port in self.ports if port.upper() not in RAILS]
+        self.outputs = [port for port in signals if self.channels.get(port)]
+        self.inputs = [port for port in signals if port not in self.outputs]
+
+    def net(self, node):
+        if node.upper() in RAILS:
+            return node.upper()
+        return self.net_of_node.get(node, node)
+
+    def first_stage(self, net):
+        """Nets that the transistors gated by net drive, through series stacks."""
+        seen = set(id(transistor) for transistor in self.gated.get(net, []))
+        queue = [other for transistor in self.gated.get(net, []) for other in transistor["channel"]]
+        for transistor in self.channels.get(net, []):
+            seen.add(id(transistor))
+            queue.extend(other for other in transistor["channel"] if other != net)
+        stages = []
+        visited = set()
+        while queue:
+            current = queue.pop()
+            if current in visited or current in RAILS:
+                continue
+            visited.add(current)
+            if self.gated.get(current) or current in self.outputs:
+                stages.append(current)
+                continue
+            for transistor in self.channels.get(current, []):
+                if id(transistor) not in seen:
+                    seen.add(id(transistor))
+                    queue.extend(transistor["channel"])
+        return sorted(stages)
+
+    @functools.cached_property
+    def storage(self):
+        drives = {net: set(self.first_stage(net)) for net in self.gated}
+        state = {}
+
+        def loops(net):
+            state[net] = 1
+            for target in drives.get(net, ()):
+                if state.get(target) == 1 or (target not in state and loops(target)):
+                    return True
+            state[net] = 2
+            return False
+
+        return any(net not in state and loops(net) for net in drives)
+
+    def probe_node(self, net):
+        """A node of the net inside the cell, for ngspice to print."""
+        if net in self.ports:
+            return None
+        for transistor in self.transistors:
+            for node in transistor["nodes"]:
+                if self.net(node) == net and node.upper() not in RAILS:
+                    return node
+        fail("{}: net {} reaches no transistor".format(self.name, net))
+
+    def runtime_copy(self, path):
+        """The cell with its parasitic nets, in the form ngspice's OSDI devices take."""
+        names = [self.name] + sorted(name for name in self.netlist.blocks if name.startswith("PM_" + self.name + "%"))
+        with open(path, "w") as handle:
+            for name in names:
+                for line in self.netlist.block(name):
+                    words = [word for word in line.split() if not word.startswith("$")]
+                    if words and words[0].upper().startswith("M") and name == self.name:
+                        # OSDI devices take names that start with N, and BSIM-CMG sizes by nfin alone.
+                        words[0] = "N" + words[0]
+                        words = [word for word in words if not word.upper().startswith("W=")]
+                    handle.write(" ".join(words) + "\n")
+
+
+# LIBERTY CONDITIONS
+def corner_conditions(lib_dir, flavour, corner, cell, cache):
+    key = (flavour, corner)
+    if key not in cache:
+        libraries = []
+        pattern = os.path.join(lib_dir, "asap7sc7p5t_*_{}_{}_nldm_*.lib*".format(FLAVOURS[flavour], corner))
+        for path in sorted(glob.glob(pattern)):
+            if "FAKE" in path:
+                continue
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as handle:
+                text = handle.read()
+            voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.eE+-]+)\s*;", text, re.M)
+            temperature = re.search(r"^\s*nom_temperature\s*:\s*([0-9.eE+-]+)\s*;", text, re.M)
+            if not voltage or not temperature:
+                fail("{} gives no nom_voltage or nom_temperature".format(path))
+            cells = set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", text, re.M))
+            libraries.append((path, float(voltage.group(1)), float(temperature.group(1)), cells))
+        if not libraries:
+            fail("no {} Liberty for {} under {}".format(corner, FLAVOURS[flavour], lib_dir))
+        cache[key] = libraries
+    for path, voltage, temperature, cells in cache[key]:
+        if cell in cells:
+            return voltage, temperature
+    fail("no {} Liberty of {} holds {}".format(corner, FLAVOURS[flavour], cell))
+
+
+# DECKS
+def combinations(cell, pin):
+    held = [port for port in cell.inputs if port != pin]
+    if len(held) > 7:
+        fail("{} has {} other inputs, too many to hold at every combination".format(cell.name, len(held)))
+    seeds = (0, 1) if cell.storage else (0,)
+    return [(dict(zip(held, levels)), seed)
+            for levels in itertools.product((0, 1), repeat=len(held)) for seed in seeds]
+
+
+def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature, case, stages):
+    held, seed = case
+    lines = ["{} {} {}".format(cell.name, pin, corner),
+             ".include {}".format(os.path.join(models, "ngspice", "7nm_{}.pm".format(corner))),
+             ".include {}".format(cell_file),
+             ".temp {}".format(temperature),
+             "VSUPPLY vdd 0 {}".format(voltage),
+             "VSWEEP sweep 0 0",
+             # The pin rises and falls twice within one sweep, so that each half starts from the
+             # state that the cell holds after the pin's last edge, not from one that a fresh
+             # operating point picks. The second rise gives the low margin, the second fall the high.
+             "BPIN pin 0 V = {0} - abs(abs(V(sweep) - {1}) - {0})".format(voltage, 2 * voltage)]
+    connections = []
+    for port in cell.ports:
+        if port.upper() == "VSS":
+            connections.append("0")
+        elif port.upper() == "VDD":
+            connections.append("vdd")
+        elif port == pin:
+            connections.append("pin")
+        elif port in held:
+            connections.append("vdd" if held[port] else "0")
+        else:
+            connections.append("out_" + port)
+    lines.append("X0 {} {}".format(" ".join(connections), cell.name))
+    for port in cell.outputs:
+        lines.append(".nodeset v(out_{})={}".format(port, voltage * seed))
+    probes = []
+    for net in stages:
+        node = cell.probe_node(net)
+        probes.append("v(out_{})".format(net) if node is None else "v(x0.{})".format(node.lower()))
+    lines += [".control", "set wr_singlescale", "set wr_vecnames", "option numdgt=7",
+              "dc VSWEEP 0 {} {}".format(4 * voltage, voltage / SWEEP_POINTS),
+              "wrdata sweep.txt v(pin) " + " ".join(probes), ".endc", ".end"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return probes
+
+
+def read_data(path, probes):
+    if not os.path.exists(path):
+        fail("ngspice wrote no {}".format(path))
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().split()
+        for line in handle:
+            words = line.split()
+            if len(words) != len(header):
+                fail("{}: line of {} columns, {} expected".format(path, len(words), len(header)))
+            rows.append([float(word) for word in words])
+    if len(header) != len(probes) + 2 or len(rows) != 4 * SWEEP_POINTS + 1:
+        fail("{}: {} columns and {} rows, not the sweep asked for".format(path, len(header), len(rows)))
+    return numpy.array(rows)
+
+
+# UNITY-GAIN POINTS
+# The margins are DC: the pin moves slowly enough for every node to settle, so they bound a
+# glitch of any width and are pessimistic for the short glitches that coupling gives.
+def unity_point(pin, node, voltage, rising):
+    """Pin voltage at which the node's gain first reaches 1, sweeping from the held level."""
+    order = numpy.argsort(pin)
+    pin, node = pin[order], node[order]
+    keep = numpy.concatenate(([True], numpy.diff(pin) > 1e-9))
+    pin, node = pin[keep], node[keep]
+    grid = numpy.linspace(0.0, voltage, SWEEP_POINTS + 1)
+    level = numpy.interp(grid, pin, node)
+    if level.max() - level.min() < 0.5 * voltage:
+        return None
+    gain = numpy.abs(numpy.gradient(level, grid))
+    indices = range(len(grid)) if rising else range(len(grid) - 1, -1, -1)
+    previous = None
+    for index in indices:
+        if gain[index] >= 1.0:
+            if previous is None:
+                return grid[index]
+            share = (1.0 - gain[previous]) / (gain[index] - gain[previous])
+            return grid[previous] + share * (grid[index] - grid[previous])
+        previous = index
+    return None
+
+
+def simulate(job):
+    cell, pin, corner, voltage, temperature, cell_file, models, work, number, case, stages = job
+    folder = os.path.join(work, "{}.{}.{}".format(cell.name, pin, corner), "case{}".format(number))
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, ".spiceinit"), "w") as handle:
+        handle.write("osdi {}\n".format(os.path.join(models, "osdi", "bsimcmg.osdi")))
+    if os.path.exists(os.path.join(folder, "sweep.txt")):
+        os.remove(os.path.join(folder, "sweep.txt"))
+    probes = write_deck(os.path.join(folder, "deck.cir"), cell, pin, cell_file, models, corner,
+                        voltage, temperature, case, stages)
+
+    try:
+        run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder,
+                             capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
+    except FileNotFoundError:
+        fail("ngspice is not on PATH")
+    except subprocess.TimeoutExpired:
+        fail("{} {} {}: ngspice ran over {} s (see {})".format(cell.name, pin, corner, RUN_TIMEOUT_S, folder))
+    log = run.stdout + run.stderr
+    with open(os.path.join(folder, "ngspice.log"), "w") as handle:
+        handle.write(log)
+    errors = [line for line in log.splitlines() if re.search(r"\berror\b|aborted|interrupted", line, re.I)]
+    if run.returncode != 0 or errors:
+        fail("{} {} {}: ngspice failed (exit {}): {} (see {})".format(
+            cell.name, pin, corner, run.returncode, errors[0].strip() if errors else "no message",
+            os.path.join(folder, "ngspice.log")))
+    data = read_data(os.path.join(folder, "sweep.txt"), probes)
+    rise = data[2 * SWEEP_POINTS:3 * SWEEP_POINTS + 1]
+    fall = data[3 * SWEEP_POINTS:]
+
+    low, high = None, None
+    for column in range(len(probes)):
+        low_point = unity_point(rise[:, 1], rise[:, column + 2], voltage, True)
+        high_point = unity_point(fall[:, 1], fall[:, column + 2], voltage, False)
+        if low_point is not None:
+            low = low_point if low is None else min(low, low_point)
+        if high_point is not None:
+            high = voltage - high_point if high is None else min(high, voltage - high_point)
+    return low, high
+
+
+# PIN LIST
+def read_pins(path):
+    if not os.path.exists(path):
+        fail("no pin list {}".format(path))
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            fail("{}:{}: expected 'CELL PIN', got '{}'".format(path, number, line.strip()))
+        if tuple(words) not in pins:
+            pins.append(tuple(words))
+    if not pins:
+        fail("the pin list {} is empty".format(path))
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pins", required=True, help="one 'CELL PIN' a line")
+    parser.add_argument("--corners", nargs="+", required=True, choices=CORNERS)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--work", default=os.path.join("build", "crosstalk", "noise_margin"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--models", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "asap7", "models"))
+    parser.add_argument("--netlists", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "asap7", "netlist"))
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms", "asap7", "lib", "NLDM"))
+    args = parser.parse_args()
+
+    # No earlier table may stand for this run
+    if os.path.exists(args.out):
+        os.remove(args.out)
+    partial = args.out + ".partial"
+    if os.path.exists(partial):
+        os.remove(partial)
+
+    try:
+        pins = read_pins(args.pins)
+        work = os.path.abspath(args.work)
+        models = os.path.abspath(args.models)
+        for corner in args.corners:
+            card = os.path.join(models, "ngspice", "7nm_{}.pm".format(corner))
+            if not os.path.exists(card):
+                fail("no model card {}".format(card))
+        if not os.path.exists(os.path.join(models, "osdi", "bsimcmg.osdi")):
+            fail("no {}".format(os.path.join(models, "osdi", "bsimcmg.osdi")))
+        os.makedirs(os.path.join(work, "cells"), exist_ok=True)
+
+        # Cells and pins
+        netlists, cells, conditions = {}, {}, {}
+        jobs = []
+        for name, pin in pins:
+            match = CELL_PATTERN.search(name)
+            if not match:
+                fail("unknown cell {}: not an ASAP7 standard cell, so no transistor netlist".format(name))
+            flavour = match.group(1)
+            if flavour not in netlists:
+                path = os.path.join(args.netlists, "asap7sc7p5t_28_{}.sp".format(flavour))
+                if not os.path.exists(path):
+                    fail("no cell netlist {}".format(path))
+                netlists[flavour] = Netlist(path)
+            if name not in netlists[flavour].blocks:
+                fail("unknown cell {}: not in {}".format(name, netlists[flavour].path))
+            if name not in cells:
+                cells[name] = Cell(name, netlists[flavour])
+                cells[name].runtime_copy(os.path.join(work, "cells", name + ".sp"))
+            cell = cells[name]
+            if pin not in cell.ports or pin.upper() in RAILS:
+                fail("{} has no pin {} (pins: {})".format(name, pin, " ".join(cell.inputs + cell.outputs)))
+            if pin in cell.outputs:
+                fail("{} {} is an output".format(name, pin))
+            stages = cell.first_stage(pin)
+            if not stages:
+                fail("{} {}: the pin drives no stage".format(name, pin))
+            for corner in args.corners:
+                voltage, temperature = corner_conditions(args.liberty, flavour, corner, name, conditions)
+                for number, case in enumerate(combinations(cell, pin)):
+                    jobs.append((cell, pin, corner, voltage, temperature, os.path.join(work, "cells", name + ".sp"),
+                                 models, work, number, case, stages))
+
+        # Sweeps
+        margins = {}
+        pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
+        try:
+            for job, (low, high) in zip(jobs, pool.map(simulate, jobs)):
+                key = (job[0].name, job[1], job[2])
+                entry = margins.setdefault(key, {"vdd": job[3], "low": [], "high": [], "cases": 0, "stages": job[10]})
+                entry["cases"] += 1
+                entry["low"] += [low] if low is not None else []
+                entry["high"] += [high] if high is not None else []
+        finally:
+            pool.shutdown(cancel_futures=True)
+
+        # Worst over cases and stages
+        results = []
+        for (name, pin, corner), entry in margins.items():
+            if not entry["low"] or not entry["high"]:
+                fail("{} {} {}: no unity-gain point in any {} sweep of nodes {} (see {})".format(
+                    name, pin, corner, "rising" if not entry["low"] else "falling", " ".join(entry["stages"]),
+                    os.path.join(work, "{}.{}.{}".format(name, pin, corner))))
+            result = {"cell": name, "pin": pin, "corner": corner, "vdd": entry["vdd"],
+                      "low_margin_v": min(entry["low"]), "high_margin_v": min(entry["high"])}
+            results.append(result)
+            print("{:32} {:8} {} vdd {:.2f}  low {:.3f}  high {:.3f}  ({} cases, nodes {})".format(
+                name, pin, corner, entry["vdd"], result["low_margin_v"], result["high_margin_v"],
+                entry["cases"], " ".join(entry["stages"])))
+
+        # Table
+        with open(partial, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["cell", "pin", "corner", "vdd", "low_margin_v", "high_margin_v"])
+            for result in results:
+                writer.writerow([result["cell"], result["pin"], result["corner"], "{:.3f}".format(result["vdd"]),
+                                 "{:.4f}".format(result["low_margin_v"]), "{:.4f}".format(result["high_margin_v"])])
+        os.replace(partial, args.out)
+    except Failure as failure:
+        if os.path.exists(partial):
+            os.remove(partial)
+        print("noise_margin: FAIL: {}".format(failure), file=sys.stderr)
+        return 1
+    print("noise_margin: {} rows in {}".format(len(results), args.out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
