@@ -19,7 +19,10 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 RAILS = ("VDD", "VSS")
 CELL_PATTERN = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SWEEP_POINTS = 140
-RUN_TIMEOUT_S = 600
+RUN_TIMEOUT_S = 300
+SHUNTS = (1e12, 1e11, 1e10)
+RAMP_NS = 10.0
+HOLD_NS = 1.0
 
 
 class Failure(Exception):
@@ -194,18 +197,30 @@ def combinations(cell, pin):
             for levels in itertools.product((0, 1), repeat=len(held)) for seed in seeds]
 
 
-def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature, case, stages):
+def ramp_points():
+    points = [(0.0, 0), (HOLD_NS, 0)]
+    for level in (1, 0, 1, 0):
+        points += [(points[-1][0] + RAMP_NS, level), (points[-1][0] + RAMP_NS + HOLD_NS, level)]
+    return points
+
+
+def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature, case, stages, transient, shunt):
     held, seed = case
     lines = ["{} {} {}".format(cell.name, pin, corner),
              ".include {}".format(os.path.join(models, "ngspice", "7nm_{}.pm".format(corner))),
              ".include {}".format(cell_file),
              ".temp {}".format(temperature),
+             ".options rshunt={}".format(shunt),
              "VSUPPLY vdd 0 {}".format(voltage),
-             "VSWEEP sweep 0 0",
-             # The pin rises and falls twice within one sweep, so that each half starts from the
-             # state that the cell holds after the pin's last edge, not from one that a fresh
-             # operating point picks. The second rise gives the low margin, the second fall the high.
-             "BPIN pin 0 V = {0} - abs(abs(V(sweep) - {1}) - {0})".format(voltage, 2 * voltage)]
+             "VSWEEP sweep 0 0"]
+    # The pin rises and falls twice, so that each half starts from the state that the cell holds
+    # after the pin's last edge, not from one that a fresh operating point picks. The second rise
+    # gives the low margin, the second fall the high.
+    if transient:
+        lines.append("VPIN pin 0 PWL({})".format(" ".join(
+            "{}n {}".format(time, voltage * level) for time, level in ramp_points())))
+    else:
+        lines.append("BPIN pin 0 V = {0} - abs(abs(V(sweep) - {1}) - {0})".format(voltage, 2 * voltage))
     connections = []
     for port in cell.ports:
         if port.upper() == "VSS":
@@ -225,15 +240,18 @@ def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature,
     for net in stages:
         node = cell.probe_node(net)
         probes.append("v(out_{})".format(net) if node is None else "v(x0.{})".format(node.lower()))
+    if transient:
+        lines.append(".options method=gear")
     lines += [".control", "set wr_singlescale", "set wr_vecnames", "option numdgt=7",
-              "dc VSWEEP 0 {} {}".format(4 * voltage, voltage / SWEEP_POINTS),
+              "tran {0}n {1}n 0 {0}n".format(RAMP_NS / SWEEP_POINTS, ramp_points()[-1][0]) if transient
+              else "dc VSWEEP 0 {} {}".format(4 * voltage, voltage / SWEEP_POINTS),
               "wrdata sweep.txt v(pin) " + " ".join(probes), ".endc", ".end"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return probes
 
 
-def read_data(path, probes):
+def read_data(path, probes, transient):
     if not os.path.exists(path):
         fail("ngspice wrote no {}".format(path))
     rows = []
@@ -244,7 +262,11 @@ def read_data(path, probes):
             if len(words) != len(header):
                 fail("{}: line of {} columns, {} expected".format(path, len(words), len(header)))
             rows.append([float(word) for word in words])
-    if len(header) != len(probes) + 2 or len(rows) != 4 * SWEEP_POINTS + 1:
+    if transient:
+        complete = len(rows) > 4 * SWEEP_POINTS and rows[-1][0] * 1e9 >= 0.999 * ramp_points()[-1][0]
+    else:
+        complete = len(rows) == 4 * SWEEP_POINTS + 1
+    if len(header) != len(probes) + 2 or not complete:
         fail("{}: {} columns and {} rows, not the sweep asked for".format(path, len(header), len(rows)))
     return numpy.array(rows)
 
@@ -281,29 +303,46 @@ def simulate(job):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, ".spiceinit"), "w") as handle:
         handle.write("osdi {}\n".format(os.path.join(models, "osdi", "bsimcmg.osdi")))
-    if os.path.exists(os.path.join(folder, "sweep.txt")):
-        os.remove(os.path.join(folder, "sweep.txt"))
-    probes = write_deck(os.path.join(folder, "deck.cir"), cell, pin, cell_file, models, corner,
-                        voltage, temperature, case, stages)
-
-    try:
-        run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder,
-                             capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
-    except FileNotFoundError:
-        fail("ngspice is not on PATH")
-    except subprocess.TimeoutExpired:
-        fail("{} {} {}: ngspice ran over {} s (see {})".format(cell.name, pin, corner, RUN_TIMEOUT_S, folder))
-    log = run.stdout + run.stderr
-    with open(os.path.join(folder, "ngspice.log"), "w") as handle:
-        handle.write(log)
-    errors = [line for line in log.splitlines() if re.search(r"\berror\b|aborted|interrupted", line, re.I)]
-    if run.returncode != 0 or errors:
+    # A DC sweep stalls where a latch flips, so cells that store are first ramped in a transient,
+    # over 10 ns, a thousand times their delay, which keeps the ramp quasi-static. At 100 C the
+    # transient stalls in the clock inverter of some flip-flops, and the DC sweep is tried next.
+    # Shunts at every node let a DC sweep through a latch's flip; the largest that converges
+    # is taken, from 1 Tohm to 10 Gohm, which at VDD draw 1 pA to 77 pA against microamperes
+    # at the unity-gain point.
+    attempts = [(False, shunt) for shunt in SHUNTS]
+    if cell.storage:
+        attempts.insert(0, (True, SHUNTS[0]))
+    for transient, shunt in attempts:
+        if os.path.exists(os.path.join(folder, "sweep.txt")):
+            os.remove(os.path.join(folder, "sweep.txt"))
+        probes = write_deck(os.path.join(folder, "deck.cir"), cell, pin, cell_file, models, corner,
+                            voltage, temperature, case, stages, transient, shunt)
+        try:
+            run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder,
+                                 capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
+        except FileNotFoundError:
+            fail("ngspice is not on PATH")
+        except subprocess.TimeoutExpired:
+            fail("{} {} {}: ngspice ran over {} s (see {})".format(cell.name, pin, corner, RUN_TIMEOUT_S, folder))
+        log = run.stdout + run.stderr
+        with open(os.path.join(folder, "ngspice.log"), "w") as handle:
+            handle.write(log)
+        errors = [line for line in log.splitlines() if re.search(r"\berror\b|aborted|interrupted", line, re.I)]
+        if run.returncode == 0 and not errors:
+            break
+    else:
         fail("{} {} {}: ngspice failed (exit {}): {} (see {})".format(
             cell.name, pin, corner, run.returncode, errors[0].strip() if errors else "no message",
             os.path.join(folder, "ngspice.log")))
-    data = read_data(os.path.join(folder, "sweep.txt"), probes)
-    rise = data[2 * SWEEP_POINTS:3 * SWEEP_POINTS + 1]
-    fall = data[3 * SWEEP_POINTS:]
+    data = read_data(os.path.join(folder, "sweep.txt"), probes, transient)
+    if transient:
+        points = [time for time, level in ramp_points()]
+        time = data[:, 0] * 1e9
+        rise = data[(time >= points[5]) & (time <= points[6])]
+        fall = data[(time >= points[7]) & (time <= points[8])]
+    else:
+        rise = data[2 * SWEEP_POINTS:3 * SWEEP_POINTS + 1]
+        fall = data[3 * SWEEP_POINTS:]
 
     low, high = None, None
     for column in range(len(probes)):
