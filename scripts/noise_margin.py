@@ -211,16 +211,15 @@ def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature,
              ".include {}".format(cell_file),
              ".temp {}".format(temperature),
              ".options rshunt={}".format(shunt),
-             "VSUPPLY vdd 0 {}".format(voltage),
-             "VSWEEP sweep 0 0"]
-    # The pin rises and falls twice, so that each half starts from the state that the cell holds
-    # after the pin's last edge, not from one that a fresh operating point picks. The second rise
-    # gives the low margin, the second fall the high.
+             "VSUPPLY vdd 0 {}".format(voltage)]
+    # In the transient the pin rises and falls twice, so that each half starts from the state that
+    # the cell holds after the pin's last edge, not from one that a fresh operating point picks.
+    # The second rise gives the low margin, the second fall the high.
     if transient:
         lines.append("VPIN pin 0 PWL({})".format(" ".join(
             "{}n {}".format(time, voltage * level) for time, level in ramp_points())))
     else:
-        lines.append("BPIN pin 0 V = {0} - abs(abs(V(sweep) - {1}) - {0})".format(voltage, 2 * voltage))
+        lines.append("VPIN pin 0 0")
     connections = []
     for port in cell.ports:
         if port.upper() == "VSS":
@@ -242,10 +241,15 @@ def write_deck(path, cell, pin, cell_file, models, corner, voltage, temperature,
         probes.append("v(out_{})".format(net) if node is None else "v(x0.{})".format(node.lower()))
     if transient:
         lines.append(".options method=gear")
-    lines += [".control", "set wr_singlescale", "set wr_vecnames", "option numdgt=7",
-              "tran {0}n {1}n 0 {0}n".format(RAMP_NS / SWEEP_POINTS, ramp_points()[-1][0]) if transient
-              else "dc VSWEEP 0 {} {}".format(4 * voltage, voltage / SWEEP_POINTS),
-              "wrdata sweep.txt v(pin) " + " ".join(probes), ".endc", ".end"]
+    lines += [".control", "set wr_singlescale", "set wr_vecnames", "option numdgt=7"]
+    lines += [
+              "tran {0}n {1}n 0 {0}n".format(RAMP_NS / SWEEP_POINTS, ramp_points()[-1][0]),
+              "wrdata sweep.txt v(pin) " + " ".join(probes)] if transient else [
+              "dc VPIN 0 {} {}".format(voltage, voltage / SWEEP_POINTS),
+              "wrdata rise.txt v(pin) " + " ".join(probes),
+              "dc VPIN {} 0 {}".format(voltage, -voltage / SWEEP_POINTS),
+              "wrdata fall.txt v(pin) " + " ".join(probes)]
+    lines += [".endc", ".end"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return probes
@@ -265,7 +269,7 @@ def read_data(path, probes, transient):
     if transient:
         complete = len(rows) > 4 * SWEEP_POINTS and rows[-1][0] * 1e9 >= 0.999 * ramp_points()[-1][0]
     else:
-        complete = len(rows) == 4 * SWEEP_POINTS + 1
+        complete = len(rows) == SWEEP_POINTS + 1
     if len(header) != len(probes) + 2 or not complete:
         fail("{}: {} columns and {} rows, not the sweep asked for".format(path, len(header), len(rows)))
     return numpy.array(rows)
@@ -312,13 +316,16 @@ def simulate(job):
     attempts = [(False, shunt) for shunt in SHUNTS]
     if cell.storage:
         attempts.insert(0, (True, SHUNTS[0]))
+    # One thread each, as the runs go side by side
+    environment = dict(os.environ, OMP_NUM_THREADS="1")
     for transient, shunt in attempts:
-        if os.path.exists(os.path.join(folder, "sweep.txt")):
-            os.remove(os.path.join(folder, "sweep.txt"))
+        for name in ("sweep.txt", "rise.txt", "fall.txt"):
+            if os.path.exists(os.path.join(folder, name)):
+                os.remove(os.path.join(folder, name))
         probes = write_deck(os.path.join(folder, "deck.cir"), cell, pin, cell_file, models, corner,
                             voltage, temperature, case, stages, transient, shunt)
         try:
-            run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder,
+            run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder, env=environment,
                                  capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
         except FileNotFoundError:
             fail("ngspice is not on PATH")
@@ -334,15 +341,15 @@ def simulate(job):
         fail("{} {} {}: ngspice failed (exit {}): {} (see {})".format(
             cell.name, pin, corner, run.returncode, errors[0].strip() if errors else "no message",
             os.path.join(folder, "ngspice.log")))
-    data = read_data(os.path.join(folder, "sweep.txt"), probes, transient)
     if transient:
+        data = read_data(os.path.join(folder, "sweep.txt"), probes, transient)
         points = [time for time, level in ramp_points()]
         time = data[:, 0] * 1e9
         rise = data[(time >= points[5]) & (time <= points[6])]
         fall = data[(time >= points[7]) & (time <= points[8])]
     else:
-        rise = data[2 * SWEEP_POINTS:3 * SWEEP_POINTS + 1]
-        fall = data[3 * SWEEP_POINTS:]
+        rise = read_data(os.path.join(folder, "rise.txt"), probes, transient)
+        fall = read_data(os.path.join(folder, "fall.txt"), probes, transient)
 
     low, high = None, None
     for column in range(len(probes)):

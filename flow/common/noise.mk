@@ -36,8 +36,8 @@ noise-margins-bad-inputs: scripts/noise_margin.py
 	echo "INVx4_ASAP7_75t_L A" > $(NOISE_BAD)/no_unity_gain.txt
 	printf '#!/bin/sh\necho "deck.cir: simulation aborted" >&2\nexit 1\n' > $(NOISE_BAD)/failing_ngspice
 	# A stand-in ngspice that writes a sweep of the right shape in which no node moves.
-	printf '#!/bin/sh\ncolumns=$$(grep "^wrdata" deck.cir | wc -w)\nawk -v columns=$$columns %s > sweep.txt\n' \
-	  "'BEGIN { printf \"v-sweep\"; for (c = 3; c <= columns; c++) printf \" v%d\", c; print \"\"; for (r = 0; r <= 560; r++) { printf \"%d\", r; for (c = 3; c <= columns; c++) printf \" 0.35\"; print \"\" } }'" \
+	printf '#!/bin/sh\ncolumns=$$(grep -m 1 "^wrdata" deck.cir | wc -w)\nfor name in rise fall; do awk -v columns=$$columns %s > $$name.txt; done\n' \
+	  "'BEGIN { printf \"v-sweep\"; for (c = 3; c <= columns; c++) printf \" v%d\", c; print \"\"; for (r = 0; r <= 140; r++) { printf \"%d\", r; for (c = 3; c <= columns; c++) printf \" 0.35\"; print \"\" } }'" \
 	  > $(NOISE_BAD)/flat_ngspice
 	chmod +x $(NOISE_BAD)/failing_ngspice $(NOISE_BAD)/flat_ngspice
 	@$(call noise_bad_run,unknown_cell,unknown cell fakeram_256x64)
