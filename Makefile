@@ -264,3 +264,4 @@ include flow/common/handoff.mk
 include flow/common/tile_coupling.mk
 include flow/common/crosstalk.mk
 include flow/common/glitch.mk
+include flow/common/noise.mk

@@ -90,3 +90,8 @@ crosstalk-1-2:
 	  FLAT_TOP_NETLIST=$(BUILD)/signoff/pam4_mlsd_eco/layout/final.v FLAT_TOP_SPEF_SS=$(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef \
 	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/pam4_mlsd_eco/parasitics/FF.spef GLITCH_BUILD=$(CROSSTALK_1_2) \
 	  GLITCH_RUN_top=$(BUILD)/signoff/pam4_mlsd_eco GLITCH_MARGINS=$(GLITCH_MARGINS))
+
+# Bad inputs of every script of the analysis and of the ECO's net list
+.PHONY: crosstalk-bad-inputs
+crosstalk-bad-inputs: tile-coupling-bad-inputs crosstalk-bound-bad-inputs glitch-bad-inputs noise-margins-bad-inputs \
+  metal-nets-bad-inputs
