@@ -58,7 +58,7 @@ def main():
         fail(f"cannot read {args.spef}: {error}")
 
     # SPEF
-    # Capacitances are in pF in the extraction, and the pairs in fF.
+    # The pairs are in fF, and unit_scale is the fF of one capacitance unit of the SPEF.
     names = {}
     lines = []
     net = None
@@ -74,10 +74,10 @@ def main():
             stripped = line.strip()
             if stripped.startswith("*C_UNIT"):
                 fields = stripped.split()
-                scale = {"PF": 1e-3, "FF": 1.0}.get(fields[2].upper())
+                scale = {"PF": 1000.0, "FF": 1.0}.get(fields[2].upper())
                 if scale is None:
                     fail(f"{args.spef}: capacitance unit {fields[2]} not understood")
-                unit_scale = scale / float(fields[1])
+                unit_scale = scale * float(fields[1])
             elif stripped == "*NAME_MAP":
                 section = "map"
             elif section == "map" and stripped.startswith("*") and not stripped.startswith("*PORTS") \
