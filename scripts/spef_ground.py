@@ -15,8 +15,8 @@ def plain(name):
 
 
 # EXTRA COUPLING BY NET
-# A tile net takes the largest sum over the tile's instances, since every instance reads the
-# same parasitics.
+# A top net takes its sum over every tile it crosses. A tile net takes the largest sum over the
+# tile's instances, since every instance reads the same parasitics.
 def extra_by_net(path, level):
     per_instance = defaultdict(float)
     try:
@@ -37,7 +37,7 @@ def extra_by_net(path, level):
         per_instance[(plain(row["victim_net"]), row["tile_instance"])] += value
     extra = defaultdict(float)
     for (net, _), value in per_instance.items():
-        extra[net] = max(extra[net], value)
+        extra[net] = max(extra[net], value) if level == "tile" else extra[net] + value
     return extra
 
 
