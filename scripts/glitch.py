@@ -17,7 +17,8 @@ import numpy
 #   R_hold   = d(cell delay)/d(load) of the victim driver around the net's load, the larger of
 #              rise and fall, at the smallest input-slew index, plus the net's total SPEF resistance
 #   t_edge   = the faster of the aggressor driver's rise and fall transition at its own total
-#              load, at the smallest input-slew index
+#              load, at the smallest input-slew index; with --slews, the fastest transition that
+#              the timer gives at the driver pin instead
 #   devgan   = sum over aggressors of R_hold * Cc * VDD / t_edge
 #   charge   = VDD * sum Cc / (sum Cc + C_ground + C_pins)
 #   noise    = min(devgan, charge)
@@ -818,8 +819,75 @@ def read_extra(path, level, design_name, net_index):
     return rows
 
 
+# SLEWS
+# The timing session's table of the fastest transition at each driving pin, with a header that
+# names its corner, netlist, SPEF and SDC. A pin that the mode holds constant has - for its slew.
+SLEWS_HEADER = re.compile(r"# corner (\S+), netlist (\S+), SPEF (\S+), SDC (\S+)$")
+
+
+class Slews:
+    def __init__(self, path, corner, netlist_path):
+        check_file(path, "slews table")
+        self.path = path
+        self.pins = {}
+        with open(path) as handle:
+            header = SLEWS_HEADER.match(handle.readline().rstrip("\n"))
+            if header is None:
+                fail(f"{path} does not start with the header of a slews table")
+            self.corner, self.netlist, self.spef, self.sdc = header.groups()
+            if self.corner != corner:
+                fail(f"{path} is the timer's at corner {self.corner}, given for corner {corner}")
+            if os.path.realpath(self.netlist) != os.path.realpath(netlist_path):
+                fail(f"{path} was timed on netlist {self.netlist}, not {netlist_path}")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2 or fields[0] in self.pins:
+                    fail(f"unparsed line {number} of slews table {path}: {line.strip()[:80]!r}")
+                if fields[1] == "-":
+                    self.pins[fields[0]] = None
+                    continue
+                try:
+                    value = float(fields[1])
+                except ValueError:
+                    fail(f"unparsed line {number} of slews table {path}: {line.strip()[:80]!r}")
+                if not value > 0:
+                    fail(f"slew {fields[1]} at {fields[0]} on line {number} of {path}")
+                self.pins[fields[0]] = value
+        if not self.pins:
+            fail(f"slews table {path} has no pins")
+
+
+def driver_pin(driver):
+    if driver[0] == "port":
+        return None
+    instance, cell_name, pin = driver
+    return f"{instance}/{pin}"
+
+
+def timer_edges(design, edge, aggressors, slews, corner):
+    """Edges of the aggressor nets from the timer's slews; tie cells and held pins never switch."""
+    timed = numpy.full(len(design.names), numpy.inf)
+    missing = []
+    held = 0
+    for net in aggressors:
+        if not numpy.isfinite(edge[net]):
+            continue
+        name = driver_pin(design.driver[net]) or design.names[net]
+        if name not in slews.pins:
+            missing.append(name)
+        elif slews.pins[name] is None:
+            held += 1
+        else:
+            timed[net] = slews.pins[name]
+    if missing:
+        fail(f"{len(missing)} aggressor drivers of {design.netlist.module} at {corner} are missing from "
+             f"slews table {slews.path}: {' '.join(sorted(missing)[:8])}")
+    return timed, held
+
+
 # CORNER
-def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge, corner=None):
+def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge, corner=None, slews=None,
+                 slews_corner=None):
     size = len(design.names)
     pin_caps = numpy.zeros(size)
     for net in range(size):
@@ -901,13 +969,25 @@ def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge, c
     hold_estimated |= numpy.isnan(hold)
     resistance_ohm = numpy.where(numpy.isnan(hold), 0.0, hold) * 1000.0 + parasitics.resistance + inner_wire
 
+    # Aggressor edges
+    # An input port is named as the port, and a net that a macro output drives by the macro's pin,
+    # whose transition the timer takes from the macro's Liberty view at the net's load.
+    own_extra = [design.index[aggressor] for victim, instance, own, aggressor, value in extra if own]
+    switching = numpy.unique(numpy.concatenate([parasitics.aggressor, numpy.array(own_extra, dtype=numpy.int64)]))
+    held = 0
+    if slews is not None:
+        edge, held = timer_edges(design, edge, switching, slews, slews_corner)
+    aggressor_edges = edge[switching][numpy.isfinite(edge[switching])]
+    if not len(aggressor_edges):
+        fail(f"no aggressor of {design.netlist.module} switches at {slews_corner or 'its corner'}")
+
     # Coupling sums
     rate = parasitics.coupling / edge[parasitics.aggressor]
     victims = parasitics.victim
     aggressors = parasitics.aggressor
     values = parasitics.coupling
     if extra:
-        extra_edge = other_edge if other_edge is not None else numpy.min(edge[numpy.isfinite(edge)])
+        extra_edge = other_edge if other_edge is not None else float(aggressor_edges.min())
         best = {}
         for victim, instance, own, aggressor, value in extra:
             aggressor_edge = edge[design.index[aggressor]] if own else extra_edge
@@ -958,7 +1038,8 @@ def corner_noise(design, cells, parasitics, vdd, port_load, extra, other_edge, c
     return {
         "noise": noise, "devgan": devgan, "charge": charge, "cc": cc_sum, "edge": edge,
         "worst_aggressor": worst_aggressor, "worst_cc": worst_cc, "extra_aggressor": extra_aggressor,
-        "tie": hold_estimated, "fastest": float(numpy.min(edge[numpy.isfinite(edge)])),
+        "tie": hold_estimated, "fastest": float(aggressor_edges.min()),
+        "median_edge": float(numpy.median(aggressor_edges)), "aggressors": len(aggressor_edges), "held": held,
         "hold": hold, "rate": rate_sum, "ground": parasitics.ground, "pin_caps": pin_caps,
         "wire": parasitics.resistance, "inner_cc": inner_cc, "inner_wire": inner_wire,
         "inner_driver": inner_driver,
@@ -1015,6 +1096,8 @@ def main():
     parser.add_argument("--sram-margin", type=float, default=0.1, metavar="FRACTION_OF_VDD")
     parser.add_argument("--extra-coupling")
     parser.add_argument("--other-level-edge", action="append", metavar="CORNER=PS")
+    parser.add_argument("--slews", action="append", metavar="CORNER=FILE")
+    parser.add_argument("--macro-slews", action="append", metavar="CELL=CORNER=FILE")
     parser.add_argument("--port-driver", default="BUFx2_ASAP7_75t_L/Y")
     parser.add_argument("--port-load", type=float, default=10.0)
     parser.add_argument("--report")
@@ -1034,6 +1117,12 @@ def main():
         cell, text = parse_pairs([value], "--macro-spef").popitem()
         corner, path = parse_pairs([text], "--macro-spef").popitem()
         macro_spefs.setdefault(cell, {})[corner] = path
+    slew_paths = parse_pairs(args.slews, "--slews")
+    macro_slew_paths = {}
+    for value in args.macro_slews or []:
+        cell, text = parse_pairs([value], "--macro-slews").popitem()
+        corner, path = parse_pairs([text], "--macro-slews").popitem()
+        macro_slew_paths.setdefault(cell, {})[corner] = path
     if not 0 < args.sram_margin < 1:
         fail(f"--sram-margin {args.sram_margin} is not a fraction of VDD")
     classes = Classes(args.static_ports.split(), args.sync_patterns.split(), args.sync_pin,
@@ -1067,6 +1156,21 @@ def main():
         for corner in spefs:
             if corner not in libs:
                 fail(f"SPEF for corner {corner} without --libs {corner}")
+        if slew_paths:
+            absent = [corner for corner in libs if corner not in slew_paths]
+            if absent:
+                fail(f"no --slews for corner {' '.join(absent)}: each corner takes its edges from the timer or none does")
+            for cell in macro_paths:
+                absent = [corner for corner in libs if corner not in macro_slew_paths.get(cell, {})]
+                if absent:
+                    fail(f"no --macro-slews {cell}={'|'.join(absent)}=FILE: the edges inside the macro are unknown")
+        elif macro_slew_paths:
+            fail("--macro-slews without --slews")
+        for cell in macro_slew_paths:
+            if cell not in macro_paths:
+                fail(f"--macro-slews {cell} without --macro-netlist {cell}")
+        for path in list(slew_paths.values()) + [path for paths in macro_slew_paths.values() for path in paths.values()]:
+            check_file(path, "slews table")
         for path in list(spefs.values()) + [args.margins] + ([args.extra_coupling] if args.extra_coupling else []):
             check_file(path, "input")
     if "/" not in args.port_driver:
@@ -1138,6 +1242,9 @@ def main():
         threshold[corner] = values
 
     extra = read_extra(args.extra_coupling, args.level, netlist.module, design.index) if args.extra_coupling else []
+    slews = {corner: Slews(path, corner, args.netlist) for corner, path in slew_paths.items()}
+    macro_slews = {cell: {corner: Slews(path, corner, macro_paths[cell]) for corner, path in paths.items()}
+                   for cell, paths in macro_slew_paths.items()}
 
     # Corners
     results = {}
@@ -1152,7 +1259,8 @@ def main():
                 spef_cache[digest] = Parasitics(path, view.design.index)
                 note(f"{path}: {spef_cache[digest].entries} coupling entries ({time.time() - started:.0f} s)")
             view.results[corner] = corner_noise(view.design, corner_cells[corner], spef_cache[digest],
-                                                vdd[corner], 0.0, [], None)
+                                                vdd[corner], 0.0, [], None, None,
+                                                macro_slews[cell][corner] if slews else None, corner)
             macro_notes.append(f"Macro SPEF {cell} {corner}: {path}")
     for corner in corners:
         path = spefs.get(corner, next(iter(spefs.values())))
@@ -1163,7 +1271,7 @@ def main():
         parasitics = spef_cache[digest]
         spef_notes.append(f"{corner}: {path}{'' if corner in spefs else ' (no SPEF of its own)'}")
         results[corner] = corner_noise(design, corner_cells[corner], parasitics, vdd[corner], args.port_load,
-                                       extra, other_edge.get(corner), corner)
+                                       extra, other_edge.get(corner), corner, slews.get(corner), corner)
         results[corner]["parasitics"] = parasitics
         note(f"corner {corner} estimated ({time.time() - started:.0f} s)")
 
@@ -1239,8 +1347,19 @@ def main():
         "    the smallest input-slew index; where that table is flat (SRAM models) the transition slope",
         "    divided by ln((1 - lower)/(1 - upper)) of the slew thresholds",
         "  R_wire: the net's total SPEF resistance, a bound on the path to any coupling node",
-        "  t_edge_i: faster of the aggressor driver's rise and fall transition (table value, not scaled to",
-        "    full swing) at the aggressor's total load, at the smallest input-slew index",
+    ]
+    if slews:
+        lines += [
+            "  t_edge_i: the timer's fastest transition at the aggressor's driver pin, the least of rise and",
+            "    fall, early and late, at the corner (slews tables below; not scaled to full swing); a",
+            "    driver that the mode holds constant, as a tie cell, does not switch",
+        ]
+    else:
+        lines += [
+            "  t_edge_i: faster of the aggressor driver's rise and fall transition (table value, not scaled to",
+            "    full swing) at the aggressor's total load, at the smallest input-slew index",
+        ]
+    lines += [
         f"  input ports: no driver is known at this level, so each is assumed held by {args.port_driver}",
         "    (an assumption, not the driver of the level above); tie cells hold as that driver does; a",
         "    judged net whose holding resistance comes out 0 ohm stops the run",
@@ -1253,7 +1372,8 @@ def main():
             "    edges, its input ports held as above) and its ground and pin capacitance in place of the pin",
             "    capacitance of the macro's Liberty view, and its wire resistance to R_wire; a net that a macro",
             "    output drives is held by the cell driving that port inside the macro, at the load of both",
-            "    parts, and that cell's transition is its edge as an aggressor",
+            "    parts, and " + ("the timer's transition at the macro's pin, from its Liberty view, is its edge"
+                            if slews else "that cell's transition is its edge") + " as an aggressor",
         ]
     else:
         lines.append("  macro boundary: no hardened macro at this level")
@@ -1282,13 +1402,23 @@ def main():
         lines.append(f"Macro netlist: {cell}={path}")
     lines += macro_notes
     lines += [f"SPEF {text}" for text in spef_notes]
+    for corner, table in slews.items():
+        lines.append(f"Edges {corner}: timer slews {table.path} (netlist {table.netlist}, SPEF {table.spef}, "
+                     f"SDC {table.sdc})")
+    for cell, tables in macro_slews.items():
+        for corner, table in tables.items():
+            lines.append(f"Macro edges {cell} {corner}: timer slews {table.path} (SPEF {table.spef}, SDC {table.sdc})")
+    if not slews:
+        lines.append("Edges: Liberty output transition at the smallest input-slew index")
     lines.append(f"Margins: {args.margins}")
     for corner in corners:
         result = results[corner]
         parasitics = result["parasitics"]
         lines.append(f"Corner {corner}: VDD {vdd[corner]} V, {len(library_names[corner])} libraries, "
                      f"{parasitics.entries} coupling entries, {int(parasitics.extracted.sum())} of {size} nets "
-                     f"extracted, fastest aggressor edge {result['fastest']:.2f} ps")
+                     f"extracted, aggressor edges from {'the timer' if slews else 'Liberty'}: fastest "
+                     f"{result['fastest']:.2f} ps, median {result['median_edge']:.2f} ps over {result['aggressors']} "
+                     f"switching aggressors" + (f", {result['held']} held constant" if slews else ""))
     if macros:
         result = results[corners[0]]
         inward = sum(1 for net in range(size) if result["inner_cc"][net] > 0 or result["inner_wire"][net] > 0)

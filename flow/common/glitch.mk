@@ -8,8 +8,10 @@ GLITCH_LEVELS := tile top
 GLITCH_CORNERS := SS FF
 GLITCH_SRAM_LIBS ?= $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 GLITCH_TILE_VIEWS ?= $(TILE_VIEWS)
-GLITCH_LIBS_SS ?= $(KIT_SS_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_VIEWS)/mlsd_tile_slow.lib
-GLITCH_LIBS_FF ?= $(KIT_FF_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_VIEWS)/mlsd_tile_fast.lib
+GLITCH_TILE_LIB_SS ?= $(GLITCH_TILE_VIEWS)/mlsd_tile_slow.lib
+GLITCH_TILE_LIB_FF ?= $(GLITCH_TILE_VIEWS)/mlsd_tile_fast.lib
+GLITCH_LIBS_SS ?= $(KIT_SS_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_LIB_SS)
+GLITCH_LIBS_FF ?= $(KIT_FF_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_LIB_FF)
 
 # Inputs by level
 GLITCH_RUN_tile ?= $(BUILD)/signoff/mlsd_tile
@@ -50,10 +52,33 @@ GLITCH_EXTRA ?=
 GLITCH_OTHER_EDGE_SS ?= 6.0
 GLITCH_OTHER_EDGE_FF ?= 4.0
 
-# $(call glitch,LEVEL,NETLIST,SPEF_SS,SPEF_FF,MARGINS,REPORT[,OPTIONS])
+# Aggressor edges
+# Each aggressor switches with the fastest transition that the timer gives at its driver pin, in
+# a session of the level alone at the corner: the tile with its own constraints, the top with the
+# tile's Liberty view. The top's macro side takes the tile's. GLITCH_EDGES=liberty takes the
+# Liberty transition at the smallest input-slew index instead.
+GLITCH_EDGES ?= timer
+GLITCH_DESIGN_tile := mlsd_tile
+GLITCH_DESIGN_top := pam4_mlsd
+GLITCH_SDC_tile ?= constraints/mlsd_tile.func.sdc
+GLITCH_SDC_top ?= constraints/pam4_mlsd.func.sdc
+GLITCH_TIMING_THREADS ?= 4
+glitch_slews = $(GLITCH_BUILD)/$(1)/slews_$(2).tsv
+glitch_timing_libs = $(KIT_$(2)_LIBS) $(GLITCH_SRAM_LIBS) $(if $(filter top,$(1)),$(GLITCH_TILE_LIB_$(2)))
+
+# $(call driver_slews,LEVEL,CORNER,NETLIST,SPEF,SLEWS)
+driver_slews = DESIGN=$(GLITCH_DESIGN_$(1)) CORNER=$(2) TIMING_LIBS="$(call glitch_timing_libs,$(1),$(2))" \
+  NETLIST=$(3) SPEF=$(4) SDC=$(GLITCH_SDC_$(1)) SLEWS=$(5) $(LAYOUT_SHELL) scripts/driver_slews.tcl > $(5:.tsv=.log) 2>&1
+
+# $(call glitch_edges,LEVEL[,SLEWS_DIR])
+glitch_edges = $(if $(filter timer,$(GLITCH_EDGES)),\
+  $(foreach corner,$(GLITCH_CORNERS),--slews $(corner)=$(or $(2),$(GLITCH_BUILD)/$(1))/slews_$(corner).tsv) \
+  $(if $(filter top,$(1)),$(foreach corner,$(GLITCH_CORNERS),--macro-slews mlsd_tile=$(corner)=$(call glitch_slews,tile,$(corner)))))
+
+# $(call glitch,LEVEL,NETLIST,SPEF_SS,SPEF_FF,MARGINS,REPORT[,OPTIONS[,SLEWS_DIR]])
 glitch = python3 scripts/glitch.py --level $(1) --netlist $(2) --spef SS=$(3) --spef FF=$(4) \
   $(foreach corner,$(GLITCH_CORNERS),--libs $(corner)="$(GLITCH_LIBS_$(corner))") \
-  $(if $(filter top,$(1)),$(call glitch_macro,spef)) $(call glitch_classes,$(1)) \
+  $(if $(filter top,$(1)),$(call glitch_macro,spef)) $(call glitch_classes,$(1)) $(call glitch_edges,$(1),$(8)) \
   $(if $(GLITCH_EXTRA),--extra-coupling $(GLITCH_EXTRA) \
     $(foreach corner,$(GLITCH_CORNERS),--other-level-edge $(corner)=$(GLITCH_OTHER_EDGE_$(corner)))) \
   --margins $(5) --worst $(GLITCH_WORST) --report $(6) $(7)
@@ -73,6 +98,39 @@ glitch-pins:
 	$(foreach level,$(GLITCH_LEVELS),$(call glitch_pins,$(level),$(GLITCH_NETLIST_$(level)),$(GLITCH_BUILD)/pins_$(level).txt) &&) true
 	sort -u $(foreach level,$(GLITCH_LEVELS),$(GLITCH_BUILD)/pins_$(level).txt) > $(GLITCH_PINS)
 	wc -l $(GLITCH_PINS)
+
+# Driver slews
+# A session that fails leaves no table. The list of inputs is written again only when it
+# changes, so that a session runs again when it would read other files, not only newer ones.
+GLITCH_SLEW_INPUTS := $(GLITCH_BUILD)/slew_inputs.txt
+GLITCH_SLEW_INPUT_NAMES = $(foreach level,$(GLITCH_LEVELS),$(GLITCH_NETLIST_$(level)) $(GLITCH_SDC_$(level)) \
+  $(foreach corner,$(GLITCH_CORNERS),$(call glitch_spef,$(level),$(corner)) $(call glitch_timing_libs,$(level),$(corner))))
+
+.PHONY: glitch-slew-input-names
+glitch-slew-input-names:
+
+$(GLITCH_SLEW_INPUTS): glitch-slew-input-names
+	@mkdir -p $(GLITCH_BUILD)
+	@printf '%s\n' $(GLITCH_SLEW_INPUT_NAMES) | cmp -s - $@ || printf '%s\n' $(GLITCH_SLEW_INPUT_NAMES) > $@
+
+define glitch_slews_session
+$(call glitch_slews,$(1),$(2)): scripts/driver_slews.tcl $(GLITCH_SLEW_INPUTS) $(GLITCH_NETLIST_$(1)) $(GLITCH_SDC_$(1)) \
+    $(call glitch_spef,$(1),$(2)) $(if $(filter top,$(1)),$(GLITCH_TILE_LIB_$(2)))
+	mkdir -p $$(@D)
+	$$(call driver_slews,$(1),$(2),$(GLITCH_NETLIST_$(1)),$(call glitch_spef,$(1),$(2)),$$@) \
+	  || (tail -5 $$(@:.tsv=.log); rm -f $$@; false)
+	tail -1 $$(@:.tsv=.log)
+endef
+
+$(foreach level,$(GLITCH_LEVELS),$(foreach corner,$(GLITCH_CORNERS),$(eval $(call glitch_slews_session,$(level),$(corner)))))
+
+GLITCH_SLEW_FILES_tile = $(foreach corner,$(GLITCH_CORNERS),$(call glitch_slews,tile,$(corner)))
+GLITCH_SLEW_FILES_top = $(foreach corner,$(GLITCH_CORNERS),$(call glitch_slews,top,$(corner))) $(GLITCH_SLEW_FILES_tile)
+$(foreach level,$(GLITCH_LEVELS),$(eval glitch-$(level): $(if $(filter timer,$(GLITCH_EDGES)),$(GLITCH_SLEW_FILES_$(level)))))
+$(GLITCH_SLEW_FILES_top) glitch-bad-inputs: THREADS = $(GLITCH_TIMING_THREADS)
+
+.PHONY: glitch-slews
+glitch-slews: $(GLITCH_SLEW_FILES_top)
 
 # Levels
 # A run that ends without its verdict line leaves no report behind.
@@ -111,13 +169,32 @@ GLITCH_BAD_SCALE_AWK = \
   NF == 4 && $$1 ~ /^[0-9]+$$/ && (($$2 == first && $$3 == second) || ($$2 == second && $$3 == first)) { $$4 = $$4 * scale } \
   { print }
 
-# $(call glitch_bad,CASE,NETLIST,SPEF,MARGINS,MESSAGE)
+# Driver of a net
+# The instance pins on the net, from the netlist's statements, that the slews table lists as
+# driving pins, or the net itself where an input port drives it.
+GLITCH_BAD_DRIVER_AWK = \
+  FNR == NR { timed[$$1] = 1; next } \
+  { instance = $$2; sub(/^\\/, "", instance); rest = $$0; \
+    while (match(rest, /\.[A-Za-z_][A-Za-z0-9_]*[ \n]*\([^()]*\)/)) { \
+      connection = substr(rest, RSTART + 1, RLENGTH - 2); rest = substr(rest, RSTART + RLENGTH); \
+      pin = connection; sub(/[ \n]*\(.*/, "", pin); value = connection; sub(/^[^(]*\(/, "", value); \
+      gsub(/^[ \n]+|[ \n]+$$/, "", value); sub(/^\\/, "", value); \
+      if (value == net && (instance "/" pin) in timed) print instance "/" pin } } \
+  END { if (net in timed) print net }
+
+# $(call glitch_bad,CASE,NETLIST,SPEF,MARGINS,MESSAGE[,SLEWS_DIR])
 define glitch_bad
-	! $(call glitch,tile,$(2),$(3),$(3),$(4),$(GLITCH_BAD)/$(1).txt) > $(GLITCH_BAD)/$(1).log 2>&1
+	! $(call glitch,tile,$(2),$(3),$(3),$(4),$(GLITCH_BAD)/$(1).txt,,$(6)) > $(GLITCH_BAD)/$(1).log 2>&1
 	grep -E '^glitch: FAIL: $(5)' $(GLITCH_BAD)/$(1).log
 endef
 
-glitch-bad-inputs:
+# Slews
+# The bad inputs run with the timer's edges. The worst judged net of the tile with good inputs
+# names its worst aggressor, and slews tables without that net's driver pin must stop the run.
+# The timing session must stop on a netlist with a master in no Liberty and on a SPEF without
+# 20 of its nets.
+glitch-bad-inputs: GLITCH_EDGES = timer
+glitch-bad-inputs: $(GLITCH_SLEW_FILES_tile)
 	rm -rf $(GLITCH_BAD)
 	mkdir -p $(GLITCH_BAD)
 	$(call glitch_pins,tile,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD)/pins.txt)
@@ -144,4 +221,26 @@ glitch-bad-inputs:
 	  $(GLITCH_BAD_SPEF) $(GLITCH_BAD_SPEF) > $(GLITCH_BAD)/static_coupling.spef
 	$(call glitch_bad,static_coupling,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD)/static_coupling.spef,$(GLITCH_BAD)/margins.csv,[0-9]+ nets over threshold)
 	grep -E '^$(GLITCH_BAD_STATIC_NET) +static .* FAIL ' $(GLITCH_BAD)/static_coupling.txt
+	$(call glitch,tile,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD_SPEF),$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/margins.csv,$(GLITCH_BAD)/good.txt) \
+	  > $(GLITCH_BAD)/good.log 2>&1 || true
+	grep -Eq '^glitch: (PASS|FAIL)' $(GLITCH_BAD)/good.txt
+	awk '/^JUDGED NETS/ { getline; getline; sub(/\(.*/, "", $$6); print $$6; exit }' $(GLITCH_BAD)/good.txt > $(GLITCH_BAD)/worst_aggressor.txt
+	awk -F '\t' -v net="$$(cat $(GLITCH_BAD)/worst_aggressor.txt)" '$(GLITCH_BAD_DRIVER_AWK)' \
+	  $(call glitch_slews,tile,SS) RS=';' FS=' ' $(GLITCH_BAD_NETLIST) > $(GLITCH_BAD)/worst_driver.txt
+	test $$(wc -l < $(GLITCH_BAD)/worst_driver.txt) -eq 1
+	mkdir -p $(GLITCH_BAD)/slews
+	$(foreach corner,$(GLITCH_CORNERS),awk -F '\t' -v pin="$$(cat $(GLITCH_BAD)/worst_driver.txt)" '$$1 != pin' \
+	  $(call glitch_slews,tile,$(corner)) > $(GLITCH_BAD)/slews/slews_$(corner).tsv &&) true
+	test $$(( $$(wc -l < $(call glitch_slews,tile,SS)) - $$(wc -l < $(GLITCH_BAD)/slews/slews_SS.tsv) )) -eq 1
+	$(call glitch_bad,missing_slew,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/margins.csv,\
+	  1 aggressor drivers of mlsd_tile at SS are missing from slews table,$(GLITCH_BAD)/slews)
+	grep -qF "$$(cat $(GLITCH_BAD)/worst_driver.txt)" $(GLITCH_BAD)/missing_slew.log
+	! $(call driver_slews,tile,SS,$(GLITCH_BAD)/unknown_cell.v,$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/unknown_cell_slews.tsv)
+	grep -E 'Driver slews: mlsd_tile in .* does not link: 1 masters in no Liberty: INVx1_ASAP7_75t_Q' $(GLITCH_BAD)/unknown_cell_slews.log
+	test ! -e $(GLITCH_BAD)/unknown_cell_slews.tsv
+	awk '/^\*D_NET/ { dropped = (++count > 1000 && count <= 1020) } !dropped { print } /^\*END/ { dropped = 0 }' \
+	  $(GLITCH_BAD_SPEF) > $(GLITCH_BAD)/missing_nets.spef
+	! $(call driver_slews,tile,SS,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD)/missing_nets.spef,$(GLITCH_BAD)/missing_nets_slews.tsv)
+	grep -E 'Driver slews: [1-9][0-9]* drivers of loaded nets unannotated' $(GLITCH_BAD)/missing_nets_slews.log
+	test ! -e $(GLITCH_BAD)/missing_nets_slews.tsv
 	@echo "glitch-bad-inputs: every bad input failed"
