@@ -232,8 +232,7 @@ glitch-bad-inputs: $(GLITCH_SLEW_FILES_tile)
 	$(foreach corner,$(GLITCH_CORNERS),awk -F '\t' -v pin="$$(cat $(GLITCH_BAD)/worst_driver.txt)" '$$1 != pin' \
 	  $(call glitch_slews,tile,$(corner)) > $(GLITCH_BAD)/slews/slews_$(corner).tsv &&) true
 	test $$(( $$(wc -l < $(call glitch_slews,tile,SS)) - $$(wc -l < $(GLITCH_BAD)/slews/slews_SS.tsv) )) -eq 1
-	$(call glitch_bad,missing_slew,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/margins.csv,\
-	  1 aggressor drivers of mlsd_tile at SS are missing from slews table,$(GLITCH_BAD)/slews)
+	$(call glitch_bad,missing_slew,$(GLITCH_BAD_NETLIST),$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/margins.csv,1 aggressor drivers of mlsd_tile at SS are missing,$(GLITCH_BAD)/slews)
 	grep -qF "$$(cat $(GLITCH_BAD)/worst_driver.txt)" $(GLITCH_BAD)/missing_slew.log
 	! $(call driver_slews,tile,SS,$(GLITCH_BAD)/unknown_cell.v,$(GLITCH_BAD_SPEF),$(GLITCH_BAD)/unknown_cell_slews.tsv)
 	grep -E 'Driver slews: mlsd_tile in .* does not link: 1 masters in no Liberty: INVx1_ASAP7_75t_Q' $(GLITCH_BAD)/unknown_cell_slews.log
