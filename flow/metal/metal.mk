@@ -66,3 +66,22 @@ clean::
 TOP_FINAL_RESULTS := $(METAL_RESULTS)
 TOP_FINAL_LEVEL := pam4_mlsd_metal
 TOP_FINAL_CONFIG := signoff/pam4_mlsd_metal.toml
+
+# PICTURE
+# The whole top, with the nets routed again in red and the kept nets under a wider spacing in blue.
+.PHONY: metal-picture
+metal-picture: $(BUILD)/metal/pam4_mlsd_metal.png
+
+$(BUILD)/metal/pam4_mlsd_metal.png: $(METAL_RESULTS)/6_final.def flow/metal/picture.tcl scripts/net_marks.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$< FRAME=$(abspath $(@:.png=.frame)) \
+	  PNG=$(abspath $(@:.png=_plain.png)) $(PICTURE) flow/metal/picture.tcl > $(@:.png=.png.log) 2>&1 || (tail -5 $(@:.png=.png.log); false)
+	python3 scripts/net_marks.py --def $< --nets $(METAL_REPORTS)/metal.txt --frame $(@:.png=.frame) --marks $(@:.png=.marks)
+	cp $(@:.png=_plain.png) $@
+	rm -f $(@:.png=.part)_*
+	# The commands go in parts, since one argument may not hold them all.
+	for kind in route:red keep:blue; do \
+	  split -l 2500 $(@:.png=.marks).$${kind%%:*} $(@:.png=.part)_$${kind%%:*}_; \
+	  for part in $(@:.png=.part)_$${kind%%:*}_*; do convert $@ -stroke $${kind##*:} -draw "$$(cat $$part)" $@ || exit 1; done; \
+	done
+	rm -f $(@:.png=.part)_*
