@@ -209,12 +209,14 @@ include flow/metal/metal.mk
 # PICTURES
 # The layout pictures committed under runs/, reduced to 64 colours.
 .PHONY: pictures
-pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd.png $(ECO_BUILD)/pam4_mlsd_eco.png
+pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd.png $(ECO_BUILD)/pam4_mlsd_eco.png \
+  $(BUILD)/metal/pam4_mlsd_metal.png
 	convert $(TILE_BUILD)/mlsd_tile.png -colors 64 runs/mlsd_tile_placed.png
 	convert $(TILE_BUILD)/mlsd_tile_routed.png -colors 64 runs/mlsd_tile_routed.png
 	convert $(TOP_BUILD)/pam4_mlsd.png -colors 64 runs/pam4_mlsd_placed.png
 	convert $(TOP_BUILD)/pam4_mlsd.png -resize 1200x -colors 64 runs/pam4_mlsd_small.png
 	convert $(ECO_BUILD)/pam4_mlsd_eco.png -colors 64 runs/pam4_mlsd_eco.png
+	convert $(BUILD)/metal/pam4_mlsd_metal.png -colors 64 runs/pam4_mlsd_metal.png
 
 # FLOORPLAN CHECKS
 # The placed tile against its floorplan and scan targets, and the check itself
