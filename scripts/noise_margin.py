@@ -19,8 +19,10 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 RAILS = ("VDD", "VSS")
 CELL_PATTERN = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SWEEP_POINTS = 140
-RUN_TIMEOUT_S = 300
+RUN_TIMEOUT_S = 30
 SHUNTS = (1e12, 1e11, 1e10)
+RESISTOR_FLOOR = 1e-3
+MOST_COMBINATIONS = 8
 RAMP_NS = 10.0
 HOLD_NS = 1.0
 
@@ -122,19 +124,58 @@ class Cell:
         return sorted(stages)
 
     @functools.cached_property
+    def drives(self):
+        return {net: set(self.first_stage(net)) for net in self.gated}
+
+    @functools.cached_property
+    def looped(self):
+        """Nets on a loop of stages: the nodes that hold a state."""
+        nets = set()
+        for start in self.drives:
+            queue, visited = list(self.drives[start]), set()
+            while queue:
+                net = queue.pop()
+                if net == start:
+                    nets.add(start)
+                    break
+                if net not in visited:
+                    visited.add(net)
+                    queue.extend(self.drives.get(net, ()))
+        return nets
+
+    @property
     def storage(self):
-        drives = {net: set(self.first_stage(net)) for net in self.gated}
-        state = {}
+        return bool(self.looped)
 
-        def loops(net):
-            state[net] = 1
-            for target in drives.get(net, ()):
-                if state.get(target) == 1 or (target not in state and loops(target)):
-                    return True
-            state[net] = 2
-            return False
-
-        return any(net not in state and loops(net) for net in drives)
+    def steering_inputs(self, pin):
+        """Other inputs that reach a gate of the pin's first stage without passing a stored node."""
+        gates, visited = set(), set()
+        queue = list(self.first_stage(pin))
+        while queue:
+            net = queue.pop()
+            if net in visited or net in RAILS:
+                continue
+            visited.add(net)
+            for transistor in self.channels.get(net, []):
+                gates.add(transistor["gate"])
+                queue.extend(transistor["channel"])
+        drivers = {}
+        for net, targets in self.drives.items():
+            for target in targets:
+                drivers.setdefault(target, set()).add(net)
+        inputs, visited = set(), set()
+        queue = list(gates)
+        while queue:
+            net = queue.pop()
+            if net in visited or net in self.looped:
+                continue
+            visited.add(net)
+            if net in self.inputs:
+                inputs.add(net)
+            else:
+                queue.extend(drivers.get(net, ()))
+        inputs.discard(pin)
+        return [net for net in self.inputs if net in inputs]
 
     def probe_node(self, net):
         """A node of the net inside the cell, for ngspice to print."""
@@ -157,10 +198,33 @@ class Cell:
                         # OSDI devices take names that start with N, and BSIM-CMG sizes by nfin alone.
                         words[0] = "N" + words[0]
                         words = [word for word in words if not word.upper().startswith("W=")]
+                    if len(words) == 4 and words[0].upper().startswith("R") and float(words[3]) < RESISTOR_FLOOR:
+                        # The kit joins some nets by 10 uohm, a conductance that Newton's current check
+                        # never meets (BUFx2 had no operating point). At 1 mohm the microamperes of a
+                        # DC sweep drop nanovolts.
+                        words[3] = repr(RESISTOR_FLOOR)
                     handle.write(" ".join(words) + "\n")
 
 
-# LIBERTY CONDITIONS
+# LIBERTY CONDITIONS AND FUNCTIONS
+def output_functions(text):
+    functions = {}
+    cells = list(re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M))
+    for number, cell in enumerate(cells):
+        end = cells[number + 1].start() if number + 1 < len(cells) else len(text)
+        body = text[cell.end():end]
+        pins = list(re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", body, re.M))
+        outputs = {}
+        for index, pin in enumerate(pins):
+            group = body[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(body)]
+            function = re.search(r"^\s*function\s*:\s*\"([^\"]*)\"", group, re.M)
+            if re.search(r"^\s*direction\s*:\s*output\s*;", group, re.M) and function:
+                outputs[pin.group(1)] = function.group(1)
+        state = re.search(r"^\s*next_state\s*:\s*\"([^\"]*)\"", body, re.M)
+        functions[cell.group(1)] = (outputs, state.group(1) if state else None)
+    return functions
+
+
 def corner_conditions(lib_dir, flavour, corner, cell, cache):
     key = (flavour, corner)
     if key not in cache:
@@ -176,25 +240,69 @@ def corner_conditions(lib_dir, flavour, corner, cell, cache):
             temperature = re.search(r"^\s*nom_temperature\s*:\s*([0-9.eE+-]+)\s*;", text, re.M)
             if not voltage or not temperature:
                 fail("{} gives no nom_voltage or nom_temperature".format(path))
-            cells = set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", text, re.M))
-            libraries.append((path, float(voltage.group(1)), float(temperature.group(1)), cells))
+            libraries.append((path, float(voltage.group(1)), float(temperature.group(1)), output_functions(text)))
         if not libraries:
             fail("no {} Liberty for {} under {}".format(corner, FLAVOURS[flavour], lib_dir))
         cache[key] = libraries
-    for path, voltage, temperature, cells in cache[key]:
-        if cell in cells:
-            return voltage, temperature
+    for path, voltage, temperature, functions in cache[key]:
+        if cell in functions:
+            return (voltage, temperature) + functions[cell]
     fail("no {} Liberty of {} holds {}".format(corner, FLAVOURS[flavour], cell))
 
 
 # DECKS
-def combinations(cell, pin):
+def evaluator(cell, function):
+    """The Liberty function of the input levels, or None where it names a state."""
+    if not re.fullmatch(r"[\w\s!*+()]*", function):
+        return None
+    names = set(re.findall(r"\w+", function))
+    if not names or not names <= set(cell.inputs):
+        return None
+    expression = re.sub(r"\w+", lambda name: "levels[{!r}]".format(name.group(0)), function)
+    expression = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    return eval("lambda levels: bool({})".format(expression), {"__builtins__": {}, "bool": bool})
+
+
+def combinations(cell, pin, functions, next_state):
     held = [port for port in cell.inputs if port != pin]
-    if len(held) > 7:
-        fail("{} has {} other inputs, too many to hold at every combination".format(cell.name, len(held)))
-    seeds = (0, 1) if cell.storage else (0,)
-    return [(dict(zip(held, levels)), seed)
-            for levels in itertools.product((0, 1), repeat=len(held)) for seed in seeds]
+    evaluators = [evaluator(cell, function) for function in functions.values()]
+
+    # In a cell that stores, the other inputs that steer the pin's first stage, directly or
+    # through stages that hold no state, are held at every combination, each with both stored
+    # states. The rest reach the stage only through the stored state and are held all low, then
+    # all high: one level alone can pin the state so that the stage never moves (SETN of
+    # DFFASRHQNx1 with D high). Where the pin is in the flip-flop's next state, only the levels
+    # at which it steers that state are kept.
+    if cell.storage or not evaluators or None in evaluators:
+        steering = cell.steering_inputs(pin) if cell.storage else held
+        if len(steering) > 7:
+            fail("{} has {} other inputs, too many to hold at every combination".format(cell.name, len(steering)))
+        rest = [port for port in held if port not in steering]
+        seeds = (0, 1) if cell.storage else (0,)
+        levels = [dict({port: level for port in rest}, **dict(zip(steering, values)))
+                  for level in ((0, 1) if rest else (0,))
+                  for values in itertools.product((0, 1), repeat=len(steering))]
+        state = evaluator(cell, next_state) if cell.storage and next_state else None
+        if state and pin in re.findall(r"\w+", next_state):
+            levels = [entry for entry in levels if state(dict(entry, **{pin: 0})) != state(dict(entry, **{pin: 1}))]
+        return [(held_levels, seed) for held_levels in levels for seed in seeds]
+    every = [dict(zip(held, levels)) for levels in itertools.product((0, 1), repeat=len(held))]
+
+    # Only levels of the other inputs at which the pin steers an output
+    sensitizing = [levels for levels in every
+                   if any(function(dict(levels, **{pin: 0})) != function(dict(levels, **{pin: 1}))
+                          for function in evaluators)]
+    if not sensitizing:
+        fail("{} {}: the pin steers no output in the Liberty function".format(cell.name, pin))
+
+    # Beyond eight, only the four with the fewest other inputs high and the four with the most
+    # are swept: they put the weakest and the strongest networks beside the pin's transistors,
+    # the two ends of the range over which the switching threshold moves.
+    if len(sensitizing) > MOST_COMBINATIONS:
+        ranked = sorted(sensitizing, key=lambda levels: sum(levels.values()))
+        half = MOST_COMBINATIONS // 2
+        sensitizing = ranked[:half] + ranked[-half:]
+    return [(levels, 0) for levels in sensitizing]
 
 
 def ramp_points():
@@ -307,52 +415,61 @@ def simulate(job):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, ".spiceinit"), "w") as handle:
         handle.write("osdi {}\n".format(os.path.join(models, "osdi", "bsimcmg.osdi")))
-    # A DC sweep stalls where a latch flips, so cells that store are first ramped in a transient,
-    # over 10 ns, a thousand times their delay, which keeps the ramp quasi-static. At 100 C the
-    # transient stalls in the clock inverter of some flip-flops, and the DC sweep is tried next.
     # Shunts at every node let a DC sweep through a latch's flip; the largest that converges
     # is taken, from 1 Tohm to 10 Gohm, which at VDD draw 1 pA to 77 pA against microamperes
-    # at the unity-gain point.
+    # at the unity-gain point. Cells that store are last ramped in a transient over 10 ns, a
+    # thousand times their delay, which keeps the ramp quasi-static. Tried first, it stalled on
+    # the pin's gate node in 26 of the 48 cases of SDFHx1_R CLK, whose margins came out the same.
     attempts = [(False, shunt) for shunt in SHUNTS]
     if cell.storage:
-        attempts.insert(0, (True, SHUNTS[0]))
+        attempts.append((True, SHUNTS[0]))
     # One thread each, as the runs go side by side
     environment = dict(os.environ, OMP_NUM_THREADS="1")
-    for transient, shunt in attempts:
+    problems = []
+    for attempt, (transient, shunt) in enumerate(attempts):
         for name in ("sweep.txt", "rise.txt", "fall.txt"):
             if os.path.exists(os.path.join(folder, name)):
                 os.remove(os.path.join(folder, name))
         probes = write_deck(os.path.join(folder, "deck.cir"), cell, pin, cell_file, models, corner,
                             voltage, temperature, case, stages, transient, shunt)
+        log_file = os.path.join(folder, "ngspice{}.log".format(attempt))
         try:
             run = subprocess.run([os.environ.get("NGSPICE", "ngspice"), "-b", "deck.cir"], cwd=folder, env=environment,
                                  capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
         except FileNotFoundError:
             fail("ngspice is not on PATH")
         except subprocess.TimeoutExpired:
-            fail("{} {} {}: ngspice ran over {} s (see {})".format(cell.name, pin, corner, RUN_TIMEOUT_S, folder))
+            problems.append("ran over {} s".format(RUN_TIMEOUT_S))
+            continue
         log = run.stdout + run.stderr
-        with open(os.path.join(folder, "ngspice.log"), "w") as handle:
+        with open(log_file, "w") as handle:
             handle.write(log)
         errors = [line for line in log.splitlines() if re.search(r"\berror\b|aborted|interrupted", line, re.I)]
-        if run.returncode == 0 and not errors:
-            break
-    else:
-        fail("{} {} {}: ngspice failed (exit {}): {} (see {})".format(
-            cell.name, pin, corner, run.returncode, errors[0].strip() if errors else "no message",
-            os.path.join(folder, "ngspice.log")))
-    if transient:
-        data = read_data(os.path.join(folder, "sweep.txt"), probes, transient)
-        points = [time for time, level in ramp_points()]
-        time = data[:, 0] * 1e9
-        rise = data[(time >= points[5]) & (time <= points[6])]
-        fall = data[(time >= points[7]) & (time <= points[8])]
-    else:
-        rise = read_data(os.path.join(folder, "rise.txt"), probes, transient)
-        fall = read_data(os.path.join(folder, "fall.txt"), probes, transient)
+        if run.returncode != 0 or errors:
+            problems.append("exit {}: {} (see {})".format(
+                run.returncode, errors[0].strip() if errors else "no message", log_file))
+            continue
+        try:
+            if transient:
+                data = read_data(os.path.join(folder, "sweep.txt"), probes, transient)
+                points = [time for time, level in ramp_points()]
+                time = data[:, 0] * 1e9
+                rise = data[(time >= points[5]) & (time <= points[6])]
+                fall = data[(time >= points[7]) & (time <= points[8])]
+            else:
+                rise = read_data(os.path.join(folder, "rise.txt"), probes, transient)
+                fall = read_data(os.path.join(folder, "fall.txt"), probes, transient)
+        except Failure as failure:
+            problems.append(str(failure))
+            continue
+        low, high = margins(rise, fall, len(probes), voltage)
+        return {"low": low, "high": high, "attempt": attempt}
+    return {"problems": problems}
 
+
+def margins(rise, fall, columns, voltage):
     low, high = None, None
-    for column in range(len(probes)):
+    for column in range(columns):
         low_point = unity_point(rise[:, 1], rise[:, column + 2], voltage, True)
         high_point = unity_point(fall[:, 1], fall[:, column + 2], voltage, False)
         if low_point is not None:
@@ -439,52 +556,91 @@ def main():
             if not stages:
                 fail("{} {}: the pin drives no stage".format(name, pin))
             for corner in args.corners:
-                voltage, temperature = corner_conditions(args.liberty, flavour, corner, name, conditions)
-                for number, case in enumerate(combinations(cell, pin)):
+                voltage, temperature, functions, next_state = corner_conditions(
+                    args.liberty, flavour, corner, name, conditions)
+                for number, case in enumerate(combinations(cell, pin, functions, next_state)):
                     jobs.append((cell, pin, corner, voltage, temperature, os.path.join(work, "cells", name + ".sp"),
                                  models, work, number, case, stages))
 
         # Sweeps
-        margins = {}
+        # Cells that store take longest and go first
+        order = sorted(range(len(jobs)), key=lambda index: not jobs[index][0].storage)
+        outcomes = {}
         pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
         try:
-            for job, (low, high) in zip(jobs, pool.map(simulate, jobs)):
-                key = (job[0].name, job[1], job[2])
-                entry = margins.setdefault(key, {"vdd": job[3], "low": [], "high": [], "cases": 0, "stages": job[10]})
-                entry["cases"] += 1
-                entry["low"] += [low] if low is not None else []
-                entry["high"] += [high] if high is not None else []
+            for index, outcome in zip(order, pool.map(simulate, [jobs[index] for index in order])):
+                job = jobs[index]
+                outcomes.setdefault((job[0].name, job[1], job[2]), []).append(outcome)
         finally:
             pool.shutdown(cancel_futures=True)
 
         # Worst over cases and stages
-        results = []
-        for (name, pin, corner), entry in margins.items():
-            if not entry["low"] or not entry["high"]:
+        rows = {}
+        for job in jobs:
+            key = (job[0].name, job[1], job[2])
+            if key in rows:
+                continue
+            cases = outcomes[key]
+            converged = [case for case in cases if "problems" not in case]
+            lows = [case["low"] for case in converged if case["low"] is not None]
+            highs = [case["high"] for case in converged if case["high"] is not None]
+            if converged and (not lows or not highs):
                 fail("{} {} {}: no unity-gain point in any {} sweep of nodes {} (see {})".format(
-                    name, pin, corner, "rising" if not entry["low"] else "falling", " ".join(entry["stages"]),
-                    os.path.join(work, "{}.{}.{}".format(name, pin, corner))))
-            result = {"cell": name, "pin": pin, "corner": corner, "vdd": entry["vdd"],
-                      "low_margin_v": min(entry["low"]), "high_margin_v": min(entry["high"])}
+                    key[0], key[1], key[2], "rising" if not lows else "falling", " ".join(job[10]),
+                    os.path.join(work, "{}.{}.{}".format(*key))))
+            rows[key] = {"vdd": job[3], "cases": cases, "lows": lows, "highs": highs,
+                         "failed": len(cases) - len(converged), "stages": job[10]}
+
+        # Estimates
+        # A case that no attempt ran through leaves its row to the smallest margins of the pin's
+        # converged cases at that corner, or failing those, of the cell's other listed pins there.
+        converged = {key: (list(row["lows"]), list(row["highs"])) for key, row in rows.items()}
+        for (name, pin, corner), row in rows.items():
+            row["note"] = ""
+            if not row["failed"]:
+                continue
+            row["note"] = "estimated"
+            source = "the pin's other cases"
+            if not row["lows"]:
+                others = [values for key, values in converged.items() if key[0] == name and key[2] == corner]
+                row["lows"] = [value for lows, highs in others for value in lows]
+                row["highs"] = [value for lows, highs in others for value in highs]
+                source = "the cell's other pins"
+            problem = next(case for case in row["cases"] if "problems" in case)["problems"][-1]
+            if not row["lows"]:
+                fail("{} {} {}: ngspice failed in all {} cases, and no converged case of the cell at {} "
+                     "stands in: {}".format(name, pin, corner, len(row["cases"]), corner, problem))
+            print("noise_margin: {} {} {}: {} of {} cases failed ({}); margins estimated from {}".format(
+                name, pin, corner, row["failed"], len(row["cases"]), problem, source), file=sys.stderr)
+
+        results = []
+        for (name, pin, corner), row in rows.items():
+            result = {"cell": name, "pin": pin, "corner": corner, "vdd": row["vdd"],
+                      "low_margin_v": min(row["lows"]), "high_margin_v": min(row["highs"]), "note": row["note"]}
             results.append(result)
-            print("{:32} {:8} {} vdd {:.2f}  low {:.3f}  high {:.3f}  ({} cases, nodes {})".format(
-                name, pin, corner, entry["vdd"], result["low_margin_v"], result["high_margin_v"],
-                entry["cases"], " ".join(entry["stages"])))
+            print("{:32} {:8} {} vdd {:.2f}  low {:.3f}  high {:.3f}  ({} cases, nodes {}) {}".format(
+                name, pin, corner, row["vdd"], result["low_margin_v"], result["high_margin_v"],
+                len(row["cases"]), " ".join(row["stages"]), row["note"]))
 
         # Table
         with open(partial, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["cell", "pin", "corner", "vdd", "low_margin_v", "high_margin_v"])
+            writer.writerow(["cell", "pin", "corner", "vdd", "low_margin_v", "high_margin_v", "note"])
             for result in results:
                 writer.writerow([result["cell"], result["pin"], result["corner"], "{:.3f}".format(result["vdd"]),
-                                 "{:.4f}".format(result["low_margin_v"]), "{:.4f}".format(result["high_margin_v"])])
+                                 "{:.4f}".format(result["low_margin_v"]), "{:.4f}".format(result["high_margin_v"]),
+                                 result["note"]])
         os.replace(partial, args.out)
     except Failure as failure:
         if os.path.exists(partial):
             os.remove(partial)
         print("noise_margin: FAIL: {}".format(failure), file=sys.stderr)
         return 1
-    print("noise_margin: {} rows in {}".format(len(results), args.out))
+    every = [case for row in rows.values() for case in row["cases"]]
+    print("noise_margin: {} rows in {}; of {} cases {} converged at once, {} on a retry, {} failed; {} rows estimated".format(
+        len(results), args.out, len(every), sum(case.get("attempt") == 0 for case in every),
+        sum(case.get("attempt", 0) > 0 for case in every), sum("problems" in case for case in every),
+        sum(row["note"] == "estimated" for row in rows.values())))
     return 0
 
 

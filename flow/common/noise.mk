@@ -1,11 +1,12 @@
 # NOISE MARGINS
 # DC noise margins of the cell pins that the glitch estimate judges, from the kit's cell netlists
-# in ngspice.
+# in ngspice. A row that some sweep never converged for carries the note 'estimated' and the
+# smallest margins of the pin's converged sweeps, or of the cell's other pins, at that corner.
 NOISE_BUILD := $(BUILD)/crosstalk
 NOISE_PINS ?= $(NOISE_BUILD)/pins.txt
 NOISE_MARGINS ?= $(NOISE_BUILD)/noise_margins.csv
 NOISE_CORNERS := SS TT FF
-NOISE_JOBS ?= 4
+NOISE_JOBS ?= 12
 NOISE_BAD := $(NOISE_BUILD)/bad_inputs
 
 .PHONY: noise-margins noise-margins-bad-inputs
