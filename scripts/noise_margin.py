@@ -584,7 +584,7 @@ def main():
             converged = [case for case in cases if "problems" not in case]
             lows = [case["low"] for case in converged if case["low"] is not None]
             highs = [case["high"] for case in converged if case["high"] is not None]
-            if converged and (not lows or not highs):
+            if len(converged) == len(cases) and (not lows or not highs):
                 fail("{} {} {}: no unity-gain point in any {} sweep of nodes {} (see {})".format(
                     key[0], key[1], key[2], "rising" if not lows else "falling", " ".join(job[10]),
                     os.path.join(work, "{}.{}.{}".format(*key))))
@@ -601,15 +601,15 @@ def main():
                 continue
             row["note"] = "estimated"
             source = "the pin's other cases"
-            if not row["lows"]:
+            if not row["lows"] or not row["highs"]:
                 others = [values for key, values in converged.items() if key[0] == name and key[2] == corner]
                 row["lows"] = [value for lows, highs in others for value in lows]
                 row["highs"] = [value for lows, highs in others for value in highs]
                 source = "the cell's other pins"
             problem = next(case for case in row["cases"] if "problems" in case)["problems"][-1]
-            if not row["lows"]:
-                fail("{} {} {}: ngspice failed in all {} cases, and no converged case of the cell at {} "
-                     "stands in: {}".format(name, pin, corner, len(row["cases"]), corner, problem))
+            if not row["lows"] or not row["highs"]:
+                fail("{} {} {}: ngspice failed in {} of {} cases, and no converged case of the cell at {} "
+                     "stands in: {}".format(name, pin, corner, row["failed"], len(row["cases"]), corner, problem))
             print("noise_margin: {} {} {}: {} of {} cases failed ({}); margins estimated from {}".format(
                 name, pin, corner, row["failed"], len(row["cases"]), problem, source), file=sys.stderr)
 
