@@ -7,7 +7,7 @@ NOISE_PINS ?= $(NOISE_BUILD)/pins.txt
 NOISE_MARGINS ?= $(NOISE_BUILD)/noise_margins.csv
 NOISE_CORNERS := SS TT FF
 NOISE_JOBS ?= 12
-NOISE_BAD := $(NOISE_BUILD)/bad_inputs
+NOISE_BAD := $(NOISE_BUILD)/noise_bad_inputs
 
 .PHONY: noise-margins noise-margins-bad-inputs
 
