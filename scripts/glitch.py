@@ -770,9 +770,14 @@ def read_margins(path, corners, vdd):
     margins = {}
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
-        if reader.fieldnames != MARGIN_COLUMNS:
-            fail(f"{path} has columns {reader.fieldnames}, not {MARGIN_COLUMNS}")
+        # A last column note marks rows that the characterization estimated by its stated rule.
+        if reader.fieldnames not in (MARGIN_COLUMNS, MARGIN_COLUMNS + ["note"]):
+            fail(f"{path} has columns {reader.fieldnames}, not {MARGIN_COLUMNS} and an optional note")
+        estimated = 0
         for number, row in enumerate(reader, 2):
+            if row.get("note") not in (None, "", "estimated"):
+                fail(f"row {number} of {path} has the note '{row['note']}'")
+            estimated += row.get("note") == "estimated"
             try:
                 low = float(row["low_margin_v"])
                 high = float(row["high_margin_v"])
@@ -785,6 +790,8 @@ def read_margins(path, corners, vdd):
             margins[(row["cell"], row["pin"], corner)] = min(low, high)
     if not margins:
         fail(f"margin table {path} has no rows")
+    if estimated:
+        note(f"{estimated} rows of {path} are estimated by the characterization's rule")
     floor = {}
     for corner in corners:
         values = [value for (cell, pin, row_corner), value in margins.items() if row_corner == corner]
