@@ -43,3 +43,15 @@ pam4_mlsd_eco,setup_slack_ns,0.041408
 pam4_mlsd_eco,synth_cells,24265
 pam4_mlsd_eco,timed_endpoints,47692
 pam4_mlsd_eco,wire_length_um,533797
+pam4_mlsd_metal,bench_exit_cycles,7
+pam4_mlsd_metal,bench_latency_cycles,26
+pam4_mlsd_metal,bench_symbols_per_cycle,32
+pam4_mlsd_metal,cell_area_um2,5076.62
+pam4_mlsd_metal,core_area_um2,96190.8
+pam4_mlsd_metal,die_area_um2,97781.6
+pam4_mlsd_metal,hold_slack_ns,0.008465
+pam4_mlsd_metal,period_ns,1
+pam4_mlsd_metal,power_mw,155.128
+pam4_mlsd_metal,setup_slack_ns,0.032909
+pam4_mlsd_metal,synth_cells,24265
+pam4_mlsd_metal,wire_length_um,532924
