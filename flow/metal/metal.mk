@@ -32,8 +32,9 @@ metal-layout: $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/timing_SS.txt $(META
 
 # NETS OF THE ECO
 # Written from release 1.2's final DEF, its sign-off parasitics and the nets of the paths that
-# miss the crosstalk bound on it. The list is committed, so that the layout does not wait for
-# the sign-off run of release 1.2.
+# miss the setup bound on it. The list is committed, so that the layout does not wait for the
+# sign-off run of release 1.2. Its paths came from a bound session without the coupling over
+# the tiles (runs/crosstalk_1_3.rst); make crosstalk-1-2 writes the session with it.
 METAL_NETS_SPEF ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef
 METAL_NETS_PATHS ?= $(BUILD)/crosstalk/release_1_2/path_nets_func_SS.txt
 # scan_out[18]'s net is routed again on M4 and M5: kept, or on M6 and M7, the hand-off comparison
@@ -47,6 +48,7 @@ metal-nets: scripts/metal_nets.py
 	  $(addprefix --port-net ,$(METAL_PORT_NETS)) $(addprefix --port-net-layers ,$(METAL_PORT_LAYERS)) --out $(METAL_NETS)
 
 # Bad inputs: parasitics without coupling, and a port net that the DEF lacks
+metal-nets-bad-inputs: METAL_NETS_PATHS = $(CROSSTALK_1_2)/bound/bound_func_SS.nets
 metal-nets-bad-inputs: scripts/metal_nets.py
 	mkdir -p $(BUILD)/metal_bad_inputs
 	awk '/^\*CAP/ { cap = 1 } /^\*RES|^\*END/ { cap = 0 } !(cap && NF == 4) { print }' $(METAL_NETS_SPEF) \
