@@ -143,10 +143,17 @@ Checks
   erased symbols (34 in workload, 121 in stress).
 * A copy with the carry into bit 3 of the accumulator cut
   (``tests/faults/erased_carry.patch``) must fail the bench, and fails the
-  workload, hist, params and stress runs. No run counts past 121, so the
-  carries into bit 7 and above and the wrap are not reached in simulation.
-  Equivalence covers them in the netlist, and the model's self-test covers
-  the wrap.
+  workload, hist, params and stress runs.
+* From release 1.3 the params run ends on a quiet channel with ``E`` = 31,
+  ``B`` = 1, ``S`` = 3 and a DFE disagreement in every 17th RS symbol, so
+  each codeword erases 31 symbols. It runs 6,044 beats and counts to 2,119,
+  and the bench compares ``ERASED_COUNT`` with the model after the first
+  codeword that carries into each of bits 7 to 11 and every 500 dsp cycles.
+  A copy with the carry into bit 11 cut
+  (``tests/faults/erased_carry_high.patch``) fails the params run, and the
+  other runs pass with it. The bench's beat and snapshot limits grew to 8,192
+  and 128 for the run. The wrap is not reached in simulation; the model's
+  self-test covers it, and equivalence covers the netlist.
 * The scan shift simulation runs through every chain of the ECO's netlist.
 
 What is frozen
