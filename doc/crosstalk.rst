@@ -67,7 +67,7 @@ What the bound leaves out:
   and early difference on it, crosstalk included, from setup as well as
   hold, although the launch and capture edges of a setup check are a cycle
   apart. On the worst setup path this credit rose from 11.3 ps to 13.8 ps
-  under the bound (bound-5).
+  under the bound (metal-4 in the run record).
 * The inside of the SRAMs and the coupling between top wires and the
   SRAMs' own metal, which their abstracts do not show. The SRAMs' delay
   tables do not grow with load.
@@ -139,11 +139,11 @@ coupling of its leaf and branch nets, while the early launch reads none,
 and the common-path credit covers only the trunk. With the top's clock nets
 counted as shielded (their coupling taken as ground), the hold bound rose
 from -42.5 ps to -8.2 ps and the setup bound from -57.6 ps to +0.2 ps
-(bound-2). The setup misses lie on the threshold unit's compare paths.
+(xt-2). The setup misses lie on the threshold unit's compare paths.
 
 A victim cannot move without changing its own delay, and rerouting the
 clock nets at triple spacing changed their skew and made both bounds worse
-(attempt 1). So the victims keep their wires, under a non-default rule of
+(metal-1). So the victims keep their wires, under a non-default rule of
 wider spacing, and their neighbours are routed again around them. The
 router holds new wires at a victim's spacing, but does not move a kept
 wire, so each neighbour's wires are removed first. The nets

@@ -455,10 +455,11 @@ Crosstalk and metal-only ECO
        from ``u_tile_4``'s ``scan_out[2]`` to the port's buffer, had no
        rule.
      - medium
-     - The victim and every other scan output net within 0.5 ps of the
-       limit (fourteen nets) keep their wires under triple spacing, and
-       their neighbours are routed again around them. The figures of each
-       port before and after are in the run record.
+     - Every scan output net within 0.5 ps of the limit (fourteen nets)
+       keeps its wires under triple spacing, with its neighbours routed
+       again around it. Kept, the victim still read 2.01 ps, so it is
+       routed again at triple spacing on M4 and M5, where it reads 1.69 ps
+       and the worst port 1.81 ps (hand-1 to hand-4).
      - ``make handoff`` on the metal-only top; release-5
    * - R41
      - Release 1.2: no run takes ``ERASED_COUNT`` past bit 6, so its upper
@@ -532,7 +533,7 @@ Crosstalk and metal-only ECO
      - Measured on the worst setup path: the credit is 13.8 ps under the
        bound against 11.3 ps on the normal extraction, so 2.5 ps of it is
        crosstalk. Stated, not taken off the figures.
-     - bound-5
+     - metal-4 (``runs/crosstalk_1_3.rst``)
    * - R49
      - Plan review: hold is judged at FF alone, while the specification
        asks for hold at SS and FF.
@@ -572,9 +573,9 @@ Crosstalk and metal-only ECO
      - Plan review: the 2.01 ps at ``scan_out[18]`` is an error of the
        views, not of crosstalk, and a least length would make it worse.
      - medium
-     - No port net gets a least length. The victim was tried kept, routed
-       again at the default rule, and on M4 to M5 and M6 to M7 (runs
-       record).
+     - No port net gets a least length. The victim was tried kept (2.01
+       ps), routed again at the default rule (2.28 ps), on M6 and M7 (2.05
+       ps) and on M4 and M5 (1.69 ps), which is delivered.
      - ``make handoff``; release-5
    * - R54
      - Plan review: the frozen table does not hold the clock wiring or the
