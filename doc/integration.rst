@@ -7,7 +7,7 @@ contains eight copies of the hardened tile ``mlsd_tile`` (127.808 x
 registers are specified in the interface specification, and the algorithm
 and physical plan in the design plan. Every measured figure below names the
 run that made it, as the run records name them. These notes describe
-release 1.1, and what release 1.2 changes. Release 1.1's release run,
+release 1.1, and what releases 1.2 and 1.3 change. Release 1.1's release run,
 release-3, built both levels from a clean checkout of commit ``2000693``
 and signed them off. Release 1.0 was signed off by release-1, whose figures
 are given here only where we compare them.
@@ -22,6 +22,18 @@ and outline of release 1.1, so the chip's floorplan does not change. Its
 Liberty, netlist, SPEF and GDS are those of the ECO's top. Figures of
 release 1.2 come from its release run, release-4. How the ECO was built is
 in the ECO plan (``doc/eco.rst``) and its record (``runs/eco_1_2.rst``).
+
+Release 1.3 changes the top's wiring alone, on release 1.2's routed top,
+against crosstalk: its cells, their places, the netlist, the ports, the
+pins, the outline and the grid's M8 and M9 are those of release 1.2, and
+the tile is unchanged. The top's 708 clock nets, 174 nets on its worst
+setup paths and 14 scan output nets keep their wires under a wider spacing,
+and 3,722 neighbours are routed again around them; ``scan_out[18]``'s net
+is routed again on M4 and M5. The abstract is release 1.1's, and the
+Liberty, netlist, SPEF and GDS are those of the metal-only top. Figures of
+release 1.3 come from its release run, release-5. The method is in the
+crosstalk plan (``doc/crosstalk.rst``) and the attempts in
+``runs/crosstalk_1_3.rst``.
 
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
@@ -448,7 +460,13 @@ earliest clock to output, 514.87 ps in the Liberty against 512.86 ps
 flat, 2.01 ps optimistic. Nets that the ECO routed beside the 121 um net
 from ``u_tile_4`` to that port's buffer slowed the path by about 2 ps, and
 the model followed the flat path 0.05 ps less closely than in release 1.1.
-An integrator should allow 0.1 ps more hold at that port.
+
+In release-5 both Liberty files of the metal-only top pass all 3,172 port
+checks. The net of ``scan_out[18]`` is routed on M4 and M5, where its port
+reads 1.69 ps optimistic, and the worst is now ``scan_out[27]`` at SS,
+earliest clock to output, 1.81 ps. Every scan output reads between 1.4 and
+2.0 ps at SS: the difference comes from the views at these ports and moves
+with the route's resistance more than with its coupling.
 
 SRAM estimates
 --------------
@@ -515,20 +533,25 @@ These weaknesses remain, as the sign-off notes and these notes give them:
 * The Liberty of the top in release-3 is written and compared in the
   functional mode only. The shift mode's came later, from run handoff-shift
   (see "Views").
-* Crosstalk was not analysed at either level, and the sign-off has no
-  noise or crosstalk-delay check. From release 1.1 the router no longer
-  buffers the top's nets against noise. In release 1.0 that took 10,067
-  buffers at global route, on the buses to and from the tiles and the
-  SRAMs, on the ``fec_*`` outputs and inside the top. Only the reset nets
-  are routed at double spacing instead. In the routed top of release 1.1,
-  712 pairs of nets run side by side at minimum spacing on M6 and M7 for
-  20 um or more, 22.6 mm in all and up to 84 um a pair, against 50 pairs
-  in release 1.0. Over the tiles, 9.0 mm of the top's M6 wires run beside
-  the tiles' own M6 tracks (run crosstalk-1.1). The ECO of release 1.2
-  routes its rerouted nets whose pins lie over 50 um apart at double
-  spacing as well (111 nets); its top has 688 such pairs, 21.9 mm in all
-  and again up to 84 um a pair (run crosstalk-1.2, ``make parallel-runs``
-  on the ECO's top).
+* Crosstalk is covered by the project's own analysis, not by the
+  sign-off, which has no noise or crosstalk-delay check (run release-5,
+  ``make crosstalk``). The bound times the whole die with every coupling
+  capacitance doubled in late delays and dropped in early ones, the clock
+  paths included, and the coupling of the top's wires over a tile to the
+  tile's own wires added from an estimate by the kit's extraction rules
+  (678 fF over the eight tiles). It reads setup at SS -45.4 ps and hold at
+  FF -31.2 ps on release 1.3 (release 1.2: -57.6 and -42.5 ps), so the
+  bound is not met: the late capture clock through the top's clock
+  branches, half of whose capacitance is coupling, carries the hold misses,
+  and one hold path inside the tile reads -1.4 ps. The glitch estimate
+  (Devgan's bound or charge sharing, the smaller, with the timer's edges
+  and the receiving cells' DC noise margins from the kit's transistor
+  netlists) finds 26 judged nets of the top and 17 of the tile over their
+  margin, most of them clock-gate enables; the reset, set and
+  synchronizer nets pass. Neither analysis counts timing windows, noise
+  propagated through a stage, or the inside of the SRAMs. Since release
+  1.1 the router does not buffer the top's nets against noise, and the
+  reset nets are routed at double spacing.
 
 Not covered by these notes, and not yet run:
 
@@ -536,4 +559,5 @@ Not covered by these notes, and not yet run:
 * resets shorter than those simulated, and overlapping resets after
   power-up
 * capture at the functional clock rate
-* noise and crosstalk-delay analysis of either level
+* a crosstalk-delay or noise analysis with timing windows, or by a sign-off
+  tool
