@@ -640,3 +640,18 @@ before and after. Flat timing keeps +33.9 ps of setup at SS and +8.7 ps of
 hold at FF. The top's Liberty misses its 2 ps against flat timing by 0.01
 ps at one scan output, which stays open (R29's long nets, routed at double
 spacing, took it from 2.21 ps).
+
+The release run of 1.3 (release-5, ``runs/release_1_3.rst``) shows R40 to
+R55 on the metal-only top: SIGNOFF PASS for all four configurations with
+``lock`` compared, ``pam4_mlsd_metal`` with its frozen table (11 of 11
+items, no change) and its goals (no cell added, removed, resized or moved;
+5,788 nets rerouted); both faults caught, the carry into bit 11 by the
+``params`` run (R41); the hand-off comparison within 2 ps at every port,
+worst 1.81 ps at ``scan_out[27]`` and 1.69 ps at ``scan_out[18]`` (R40,
+R53); release 1.2's final DEF, database, netlist and SPEF rebuilt byte for
+byte by its own commit, and its GDS equal in layout (R54); and the
+crosstalk bound and glitch estimate on both tops (R46). The bound stays
+negative (setup at SS -45.4 ps, hold at FF -31.2 ps; release 1.2: -57.6
+and -42.5 ps) and 26 judged nets of the top and 17 of the tile stay over
+their noise margin (25 and 15), both open in ``signoff/pending``. R47 and
+R55 stay open as stated limits of the bound.

@@ -27,9 +27,9 @@ Release 1.3 changes the top's wiring alone, on release 1.2's routed top,
 against crosstalk: its cells, their places, the netlist, the ports, the
 pins, the outline and the grid's M8 and M9 are those of release 1.2, and
 the tile is unchanged. The top's 708 clock nets, 174 nets on its worst
-setup paths and 14 scan output nets keep their wires under a wider spacing,
-and 3,722 neighbours are routed again around them; ``scan_out[18]``'s net
-is routed again on M4 and M5. The abstract is release 1.1's, and the
+setup paths and 13 scan output nets keep their wires under a wider spacing,
+and 3,721 neighbours are routed again around them; ``scan_out[18]``'s net
+is routed again at triple spacing on M4 and M5. The abstract is release 1.1's, and the
 Liberty, netlist, SPEF and GDS are those of the metal-only top. Figures of
 release 1.3 come from its release run, release-5. The method is in the
 crosstalk plan (``doc/crosstalk.rst``) and the attempts in
@@ -533,25 +533,25 @@ These weaknesses remain, as the sign-off notes and these notes give them:
 * The Liberty of the top in release-3 is written and compared in the
   functional mode only. The shift mode's came later, from run handoff-shift
   (see "Views").
-* Crosstalk is covered by the project's own analysis, not by the
-  sign-off, which has no noise or crosstalk-delay check (run release-5,
-  ``make crosstalk``). The bound times the whole die with every coupling
+* Crosstalk is covered by the project's own analysis, not by the sign-off,
+  which has no noise or crosstalk-delay check (run release-5, ``make
+  crosstalk``). The bound times the whole die with every coupling
   capacitance doubled in late delays and dropped in early ones, the clock
   paths included, and the coupling of the top's wires over a tile to the
-  tile's own wires added from an estimate by the kit's extraction rules
-  (678 fF over the eight tiles). It reads setup at SS -45.4 ps and hold at
-  FF -31.2 ps on release 1.3 (release 1.2: -57.6 and -42.5 ps), so the
-  bound is not met: the late capture clock through the top's clock
-  branches, half of whose capacitance is coupling, carries the hold misses,
-  and one hold path inside the tile reads -1.4 ps. The glitch estimate
-  (Devgan's bound or charge sharing, the smaller, with the timer's edges
-  and the receiving cells' DC noise margins from the kit's transistor
+  tile's own wires added from an estimate by the kit's extraction rules (620
+  fF over the eight tiles in release 1.3, 678 fF in 1.2). It reads setup at
+  SS -45.4 ps and hold at FF -31.2 ps on release 1.3 (release 1.2: -57.6 and
+  -42.5 ps), so the bound is not met: the late capture clock through the
+  top's clock branches, half of whose capacitance is coupling, carries the
+  hold misses, and one hold path inside the tile reads -1.4 ps. The glitch
+  estimate (Devgan's bound or charge sharing, the smaller, with the timer's
+  edges and the receiving cells' DC noise margins from the kit's transistor
   netlists) finds 26 judged nets of the top and 17 of the tile over their
-  margin, most of them clock-gate enables; the reset, set and
-  synchronizer nets pass. Neither analysis counts timing windows, noise
-  propagated through a stage, or the inside of the SRAMs. Since release
-  1.1 the router does not buffer the top's nets against noise, and the
-  reset nets are routed at double spacing.
+  margin, most of them clock-gate enables; the reset, set and synchronizer
+  nets pass. Neither analysis counts timing windows, noise propagated
+  through a stage, or the inside of the SRAMs. Since release 1.1 the router
+  does not buffer the top's nets against noise, and the reset nets are
+  routed at double spacing.
 
 Not covered by these notes, and not yet run:
 

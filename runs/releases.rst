@@ -32,8 +32,18 @@ rebuilds its results with ``make signoff`` from a clean checkout.
      - release-4 (``release_1_2.rst``), with the locked files beside the
        checkout; the ECO top ``pam4_mlsd_eco`` built on release 1.1's
        routed top
-     - the commit that adds this row
+     - ``df8511b``
      - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd`` and ``pam4_mlsd_eco``
        with ``lock`` compared, 18 of 19 steps; the hand-off comparison
        missed its 2 ps by 0.01 ps at one port, open in ``signoff/pending``
        with the own-cell power goal of 1.1
+   * - 1.3
+     - ``5d04f20``
+     - release-5 (``release_1_3.rst``), with the locked files beside the
+       checkout; the metal-only top ``pam4_mlsd_metal`` built on release
+       1.2's routed top
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``pam4_mlsd_eco`` and
+       ``pam4_mlsd_metal`` with ``lock`` compared, 21 of 21 steps; the
+       crosstalk bound, the glitch estimate and the own-cell power goal
+       of 1.1 open in ``signoff/pending``

@@ -408,3 +408,82 @@ Routed top and own checks
      - ECO top 31,768, whole 247,720; 905 added, 406 swept
      - 8,167 and 97,782 die
      - ``release_1_2.rst``
+   * - xt-1, xt-2
+     - ``pam4_mlsd_eco``
+     - the crosstalk bound on release 1.2's sign-off parasitics, flat, in
+       the functional mode; xt-2 with the top's clock nets' coupling taken
+       as ground
+     - bound xt-1 -57.6, xt-2 +0.2 (flat, SS)
+     - n/a
+     - bound xt-1 -42.5, xt-2 -8.2 (flat, FF)
+     - n/a
+     - n/a
+     - 1,400 hold endpoints under the bound (xt-1)
+     - 97,782 die
+     - ``crosstalk_1_3.rst``
+   * - metal-1 to metal-7
+     - ``pam4_mlsd_metal``
+     - metal-only ECOs on release 1.2's routed top, judged on the sign-off
+       command's extraction: clock, setup-path and port nets kept or
+       routed again at wider spacing, their neighbours routed again;
+       metal-5 stopped in detailed route
+     - bound metal-1 -108.0, metal-6 -45.4; normal metal-6 +27.5 (flat, SS)
+     - n/a
+     - bound metal-6 -31.0; normal +8.5 (flat, FF)
+     - n/a
+     - 0 (metal-6)
+     - no cell changed; metal-6 3,722 nets routed again
+     - 97,782 die
+     - ``crosstalk_1_3.rst``
+   * - hand-1 to hand-4
+     - ``pam4_mlsd_metal``
+     - the hand-off comparison with ``scan_out[18]``'s net kept, or routed
+       again on M6 and M7, at the default rule, or on M4 and M5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst port 2.01, 2.05, 2.28 and 1.81 ps optimistic (hand-4 delivered)
+     - 97,782 die
+     - ``crosstalk_1_3.rst``
+   * - glitch-1, glitch-2
+     - both
+     - the glitch estimate with Liberty's fastest edges and 0.2 V margins
+       (glitch-1), then with the timer's edges (glitch-2), before the
+       characterized noise margins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - nets over: glitch-1 tile 31, top 54; glitch-2 tile 29, top 49
+     - n/a
+     - ``crosstalk_1_3.rst``
+   * - metal-power-1
+     - ``pam4_mlsd_metal``
+     - the sign-off's power check on the metal-only layout with release
+       1.1's bench, then ``make power-groups``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top's own cells 11.62 mW (release-3: 11.67 mW)
+     - 97,782 die
+     - ``release_1_3.rst``
+   * - release-5
+     - all four
+     - ``make signoff`` from a clean checkout of ``5d04f20`` with the locked
+       files: SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``,
+       ``pam4_mlsd_eco`` and ``pam4_mlsd_metal``, 21 of 21 steps passed;
+       then ``make crosstalk`` and ``make crosstalk-1-2``
+     - +27.5 (flat, SS); bound -45.4 (1.2: -57.6)
+     - 0
+     - +8.5 (flat, FF); bound -31.2 (1.2: -42.5)
+     - 0
+     - 0 judged
+     - metal-only top 31,768, whole 247,720; no cell changed, 5,788 nets
+       rerouted
+     - 8,167 and 97,782 die
+     - ``release_1_3.rst``

@@ -49,9 +49,13 @@ pam4_mlsd_metal,bench_symbols_per_cycle,32
 pam4_mlsd_metal,cell_area_um2,5076.62
 pam4_mlsd_metal,core_area_um2,96190.8
 pam4_mlsd_metal,die_area_um2,97781.6
+pam4_mlsd_metal,excepted_endpoints,1424
+pam4_mlsd_metal,exceptions,22
 pam4_mlsd_metal,hold_slack_ns,0.008465
+pam4_mlsd_metal,max_delays_ns,1
 pam4_mlsd_metal,period_ns,1
 pam4_mlsd_metal,power_mw,155.128
 pam4_mlsd_metal,setup_slack_ns,0.032909
 pam4_mlsd_metal,synth_cells,24265
+pam4_mlsd_metal,timed_endpoints,47692
 pam4_mlsd_metal,wire_length_um,532924
