@@ -14,24 +14,24 @@ release-5's build from its checkout::
 Before and after the metal-only ECO
 -----------------------------------
 
-=============  ==========  ===============================  ===============================
-Source         Check       release-4 (1.2)                  release-5 (1.3)
-=============  ==========  ===============================  ===============================
-tile           setup, SS   +37.8 ps, ``beta_q[0]`` to       +37.8 ps, the same path
+=============  ==========  ==================================  ==================================
+Source         Check       release-4 (1.2)                     release-5 (1.3)
+=============  ==========  ==================================  ==================================
+tile           setup, SS   +37.8 ps, ``beta_q[0]`` to          +37.8 ps, the same path
                            ``beta_q[33]``
-tile           hold, FF    +8.7 ps, ``beta_q[30]`` to the   +8.7 ps, the same path
+tile           hold, FF    +8.7 ps, ``beta_q[30]`` to the      +8.7 ps, the same path
                            next group's ``beta_q[30]``
-top            setup, SS   ECO top +41.4 ps,                metal-only top +32.9 ps,
-                           ``level_two_q[12]`` to           ``level_two_q[6]`` to
-                           ``thr_t[3]``                     ``thr_t[3]``
-top            hold, FF    ECO top +10.6 ps,                metal-only top +8.5 ps,
-                           ``held_symbol[194]`` to          ``u_burst.mk_tag`` to
-                           ``rec_symbol[102]``              ``thr_t[4]``'s scan input
-flat           setup, SS   +33.9 ps, ``level_two_q[12]`` to +27.5 ps, ``level_two_q[18]`` to
-                           ``thr_t[3]``                     ``thr_t[3]``
-flat           hold, FF    +8.7 ps, inside ``u_tile_0``     +8.5 ps, ``u_burst.mk_tag`` to
-                                                            ``thr_t[4]``
-=============  ==========  ===============================  ===============================
+top            setup, SS   ECO top +41.4 ps,                   metal-only top +32.9 ps,
+                           ``level_two_q[12]`` to              ``level_two_q[6]`` to
+                           ``thr_t[3]``                        ``thr_t[3]``
+top            hold, FF    ECO top +10.6 ps,                   metal-only top +8.5 ps,
+                           ``held_symbol[194]`` to             ``u_burst.mk_tag`` to
+                           ``rec_symbol[102]``                 ``thr_t[4]``'s scan input
+flat           setup, SS   +33.9 ps, ``level_two_q[12]`` to    +27.5 ps, ``level_two_q[18]`` to
+                           ``thr_t[3]``                        ``thr_t[3]``
+flat           hold, FF    +8.7 ps, inside ``u_tile_0``        +8.5 ps, ``u_burst.mk_tag`` to
+                                                               ``thr_t[4]``
+=============  ==========  ==================================  ==================================
 
 The tile is unchanged. The threshold unit's compare path into
 ``thr_t[3]`` stays the worst setup path of the top and of flat timing and
@@ -41,7 +41,7 @@ of flat timing is now a scan path at the top, +8.5 ps against the +5 ps
 that flat timing must keep.
 
 Written by make worst-paths
---------------------------
+---------------------------
 
 Worst paths of release-5 by slack across every path group, setup at SS and hold at FF. The sign-off runs report in ns and flat timing in ps, and every slack here is in ps.
 
