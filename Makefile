@@ -17,17 +17,45 @@ bench: $(patsubst designs/%.json,bench-%,$(wildcard designs/*.json))
 bench-%: designs/%.json
 	$(call bench,$<,$(BUILD)/bench/$*)
 
+# SPEED GRADES
+# GRADE=1100 builds the 1.1 GHz grade, in folders of its own and with its own constraints and
+# settings; without it the 1.0 GHz design is built.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
+# A grade's RTL is release 1.2's patched RTL with the grade's own patches in grade/GRADE/,
+# each applied to a copy without offset or fuzz, as the ECO's are.
+GRADE_SRC := $(BUILD)/grade$(GRADE_SUFFIX)/src
+GRADE_PATCHES := eco/rtl.patch $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_SOURCES_DONE := $(GRADE_SRC)/sources.done
+grade_rtl = $(if $(GRADE),$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(1)),$(1))
+
+ifneq ($(GRADE),)
+.PHONY: grade-sources
+grade-sources: $(GRADE_SOURCES_DONE)
+
+$(GRADE_SOURCES_DONE): $(GRADE_PATCHES) $(wildcard rtl/*.sv)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl $(GRADE_SRC)/
+	$(call apply_patches,$(GRADE_SRC),$(GRADE_PATCHES))
+	touch $@
+
+$(call grade_rtl,$(wildcard rtl/*.sv)): $(GRADE_SOURCES_DONE)
+endif
+
 # TILE
-TILE_BUILD := $(BUILD)/tile
-TILE_SOURCES := rtl/mlsd_pkg.sv rtl/clock_gate.sv \
-  $(sort $(filter-out rtl/mlsd_tile.sv,$(wildcard rtl/mlsd_tile_*.sv))) rtl/mlsd_tile.sv
-TILE_FUNC_SDC := constraints/mlsd_tile.func.sdc
+TILE_LEVEL := mlsd_tile$(GRADE_SUFFIX)
+TILE_BUILD := $(BUILD)/tile$(GRADE_SUFFIX)
+TILE_SOURCES := $(call grade_rtl,rtl/mlsd_pkg.sv rtl/clock_gate.sv \
+  $(sort $(filter-out rtl/mlsd_tile.sv,$(wildcard rtl/mlsd_tile_*.sv))) rtl/mlsd_tile.sv)
+TILE_FUNC_SDC := constraints/mlsd_tile$(GRADE_SUFFIX).func.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/mlsd_tile.v
-TILE_CONFIG := flow/tile/config.mk
+TILE_CONFIG := flow/tile/config$(GRADE_SUFFIX).mk
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/mlsd_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/mlsd_tile/base
 TILE_LOGS := $(TILE_BUILD)/logs/asap7/mlsd_tile/base
-TILE_SETTINGS := $(TILE_CONFIG) flow/common/kit.mk
+TILE_SETTINGS := $(TILE_CONFIG) flow/common/kit.mk $(if $(GRADE),flow/tile/config.mk flow/tile/grade_$(GRADE).mk)
 
 .PHONY: synth-tile place-tile
 
@@ -86,8 +114,8 @@ $(TILE_BUILD)/mlsd_tile.png: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/pictur
 
 # Stages after placement
 # These read route.mk, which adds the fast corner and the settings of the tree and the router.
-TILE_ROUTE_CONFIG := flow/tile/route.mk
-TILE_ROUTE_SETTINGS := $(TILE_SETTINGS) $(TILE_ROUTE_CONFIG)
+TILE_ROUTE_CONFIG := flow/tile/route$(GRADE_SUFFIX).mk
+TILE_ROUTE_SETTINGS := $(TILE_SETTINGS) $(TILE_ROUTE_CONFIG) $(if $(GRADE),flow/tile/route.mk)
 
 define tile_route_stage
 $(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_ROUTE_SETTINGS)
@@ -161,8 +189,8 @@ $(TILE_BUILD)/equivalence/placed.ok: $(TILE_RESULTS)/3_place.v $(TILE_NETLIST) t
 
 # Early sign-off
 .PHONY: early-tile
-early-tile: $(TILE_RESULTS)/3_5_place_dp.odb signoff/mlsd_tile.toml
-	signoff run signoff/mlsd_tile.toml --early $(<:.odb=.def)
+early-tile: $(TILE_RESULTS)/3_5_place_dp.odb signoff/$(TILE_LEVEL).toml
+	signoff run signoff/$(TILE_LEVEL).toml --early $(<:.odb=.def)
 
 # Views for the top
 # Abstract and timing views come from one stage of the tile's layout, its SPEF read where
@@ -222,7 +250,7 @@ pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_B
 # The placed tile against its floorplan and scan targets, and the check itself
 # against a top floorplan made with faults, on which it must fail.
 TILE_CHECK_ENV = CHECK_LEVEL=tile CHECK_DEF=$(1) CHECK_LEFS="$(KIT_LEFS)" \
-  CHECK_CONFIG="$(TILE_CONFIG) flow/common/kit.mk" CHECK_REPORT=$(2)
+  CHECK_CONFIG="$(TILE_SETTINGS)" CHECK_REPORT=$(2)
 
 .PHONY: check-tile check-bad-inputs
 check-tile: $(TILE_REPORTS)/placed_check.txt

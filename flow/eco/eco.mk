@@ -6,6 +6,14 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
+# $(call apply_patches,FOLDER,PATCHES): each patch in turn, failing on an offset or fuzz
+apply_patches = for patch in $(2); do \
+	  test -s $$patch || { echo "$$patch is missing"; exit 1; }; \
+	  patch -d $(1) -p1 --no-backup-if-mismatch -F 0 < $$patch > $(1)/$$(basename $$patch .patch).log \
+	    || { cat $(1)/$$(basename $$patch .patch).log; exit 1; }; \
+	  ! grep -q -E 'offset|fuzz' $(1)/$$(basename $$patch .patch).log || { cat $(1)/$$(basename $$patch .patch).log; exit 1; }; \
+	done
+
 # PATCHED SOURCES
 # One copy of the RTL, model, testbench and test cases, patched; the patched model then writes
 # the test vectors of the copy. Each patch must apply without offset or fuzz.
@@ -20,12 +28,7 @@ $(ECO_SOURCES_DONE): $(wildcard $(ECO_PATCHES)) $(wildcard rtl/*.sv model/*.py t
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  test -s $$patch || { echo "eco: $$patch is missing"; exit 1; }; \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -F 0 < $$patch > $(ECO_SRC)/$$(basename $$patch .patch).log \
-	    || { cat $(ECO_SRC)/$$(basename $$patch .patch).log; exit 1; }; \
-	  ! grep -q -E 'offset|fuzz' $(ECO_SRC)/$$(basename $$patch .patch).log || { cat $(ECO_SRC)/$$(basename $$patch .patch).log; exit 1; }; \
-	done
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
 	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 	touch $@
 
