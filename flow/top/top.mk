@@ -1,15 +1,17 @@
 # TOP
-TOP_BUILD := $(BUILD)/top
-TOP_SOURCES := rtl/mlsd_pkg.sv rtl/clock_gate.sv \
+TOP_LEVEL := pam4_mlsd$(GRADE_SUFFIX)
+TOP_BUILD := $(BUILD)/top$(GRADE_SUFFIX)
+TOP_SOURCES := $(call grade_rtl,rtl/mlsd_pkg.sv rtl/clock_gate.sv \
   $(sort $(filter-out rtl/mlsd_pkg.sv rtl/clock_gate.sv rtl/pam4_mlsd.sv rtl/mlsd_tile.sv rtl/mlsd_tile_%.sv,$(wildcard rtl/*.sv))) \
-  rtl/pam4_mlsd.sv
-TOP_FUNC_SDC := constraints/pam4_mlsd.func.sdc
-TOP_SHIFT_SDC := constraints/pam4_mlsd.shift.sdc
+  rtl/pam4_mlsd.sv)
+TOP_FUNC_SDC := constraints/$(TOP_LEVEL).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_LEVEL).shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/pam4_mlsd.v
-TOP_CONFIG := flow/top/config.mk
+TOP_CONFIG := flow/top/config$(GRADE_SUFFIX).mk
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/base
-TOP_SETTINGS := $(TOP_CONFIG) flow/top/top.mk flow/common/kit.mk $(TOP_BUILD)/outline.mk
+TOP_SETTINGS := $(TOP_CONFIG) flow/top/top.mk flow/common/kit.mk $(TOP_BUILD)/outline.mk \
+  $(if $(GRADE),flow/top/config.mk flow/top/grade_$(GRADE).mk)
 
 .PHONY: synth-top floorplan-top place-top early-top
 
@@ -106,7 +108,7 @@ $(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,,do-3_5_place_dp do-3
 
 # CHECKS AND REPORTS
 TOP_CHECK_ENV = CHECK_LEVEL=top CHECK_DEF=$(1) CHECK_LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" \
-  CHECK_CONFIG="$(TOP_CONFIG) $(TOP_BUILD)/outline.mk" CHECK_REPORT=$(2)
+  CHECK_CONFIG="$(TOP_CONFIG) $(if $(GRADE),flow/top/config.mk flow/top/grade_$(GRADE).mk) $(TOP_BUILD)/outline.mk" CHECK_REPORT=$(2)
 
 floorplan-top: $(TOP_RESULTS)/2_4_floorplan_pdn.odb $(TOP_REPORTS)/floorplan_check.txt
 
@@ -137,8 +139,8 @@ $(TOP_BUILD)/pam4_mlsd.png: $(TOP_RESULTS)/3_5_place_dp.odb flow/top/picture.tcl
 
 # STAGES AFTER PLACEMENT
 # These read route.mk, which adds the fast corner, the tree, the router and the tile's GDS.
-TOP_ROUTE_CONFIG := flow/top/route.mk
-TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_ROUTE_CONFIG)
+TOP_ROUTE_CONFIG := flow/top/route$(GRADE_SUFFIX).mk
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) $(TOP_ROUTE_CONFIG) $(if $(GRADE),flow/top/route.mk)
 TILE_VIEW_FAST_LIB ?= $(TILE_BUILD)/views/mlsd_tile_fast.lib
 TILE_GDS := $(TILE_RESULTS)/6_final.gds
 SRAM_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
@@ -225,8 +227,8 @@ $(TOP_BUILD)/pam4_mlsd_routed.png: $(TOP_ECO_RESULTS)/6_final.odb flow/top/pictu
 	  DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PICTURE) flow/top/picture.tcl > $(@:.png=.png.log) 2>&1
 	test -s $@
 
-early-top: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) signoff/pam4_mlsd.toml
-	signoff run signoff/pam4_mlsd.toml --early $(<:.odb=.def)
+early-top: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) signoff/$(TOP_LEVEL).toml
+	signoff run signoff/$(TOP_LEVEL).toml --early $(<:.odb=.def)
 
 clean::
 	rm -rf $(TOP_BUILD)
