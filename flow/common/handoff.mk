@@ -146,10 +146,38 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_sdc_rule,$(mode))))
 
+# The view is written on the final database, where each tile is its own Liberty view, or at 1 on
+# both levels' netlists with each tile's SPEF under its instance, as flat timing reads them.
+# Through the tile's view the top's timer drives the top's net from the tile's output pin as a
+# table, and the scan outputs that leave the tiles came out up to 1.35 ps late at SS, which the
+# comparison reads as optimism for hold (run f4-1). Release 1.3's views were written at 0.
+HANDOFF_VIEW_FLAT ?= 0
+ifeq ($(filter 0 1,$(HANDOFF_VIEW_FLAT)),)
+$(error HANDOFF_VIEW_FLAT is "$(HANDOFF_VIEW_FLAT)", not 0 or 1)
+endif
+handoff_view_source = $(if $(filter 1,$(HANDOFF_VIEW_FLAT)),flat,layout)
+
+handoff_view_inputs_layout = $(HANDOFF_FINAL_pam4_mlsd).odb $(call HANDOFF_TILE_LIBERTY,$(1))
+handoff_view_inputs_flat = $(call handoff_level,pam4_mlsd).v $(call handoff_level,mlsd_tile).v $(call handoff_spef,mlsd_tile,$(1))
+handoff_view_design_layout = TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb
+handoff_view_design_flat = TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $(HANDOFF_SRAM_LIBS)" DESIGN=pam4_mlsd TILE_MASTER=mlsd_tile \
+  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(call handoff_level,mlsd_tile).v TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1))
+
+# The setting is kept in a file that changes only with it, so that the views are written again
+# when it changes and not only when their inputs are newer.
+HANDOFF_VIEW_SETTING := $(HANDOFF_WORK)/view_flat.txt
+
+.PHONY: handoff-view-setting
+handoff-view-setting:
+
+$(HANDOFF_VIEW_SETTING): handoff-view-setting
+	@mkdir -p $(@D)
+	@echo $(HANDOFF_VIEW_FLAT) | cmp -s - $@ || echo $(HANDOFF_VIEW_FLAT) > $@
+
 define handoff_liberty_rule
-$(call HANDOFF_TOP_LIBERTY,$(1),$(2)): $(HANDOFF_FINAL_pam4_mlsd).odb $(call handoff_spef,pam4_mlsd,$(1)) $(call handoff_view_sdc,$(2)) \
-    $(call HANDOFF_TILE_LIBERTY,$(1)) flow/handoff/liberty.tcl
-	TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb \
+$(call HANDOFF_TOP_LIBERTY,$(1),$(2)): $(call handoff_view_inputs_$(handoff_view_source),$(1)) $(call handoff_spef,pam4_mlsd,$(1)) \
+    $(call handoff_view_sdc,$(2)) $(HANDOFF_VIEW_SETTING) flow/handoff/liberty.tcl
+	VIEW_SOURCE=$(handoff_view_source) $(call handoff_view_design_$(handoff_view_source),$(1)) \
 	  SPEF=$(call handoff_spef,pam4_mlsd,$(1)) VIEW_SDC=$(call handoff_view_sdc,$(2)) \
 	  VIEW_LIBRARY=pam4_mlsd$(call handoff_mode_tag,$(2))_$(HANDOFF_LIBERTY_$(1)) VIEW_LIB=$$@ \
 	  $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/pam4_mlsd$(call handoff_mode_tag,$(2))_$(1)_lib.log 2>&1 \
@@ -218,6 +246,10 @@ handoff_level_entries = \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call handoff_sdc,$(1),$(mode),$(corner)),\
     $(1),sdc,$(corner),$(mode),constraints/$(1).$(mode).sdc resolved on $(2).odb with $(notdir $(call handoff_spef,$(1),$(corner))))))
 
+handoff_view_origin_layout = $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(1))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(1)))
+handoff_view_origin_flat = $(notdir $(call handoff_level,pam4_mlsd).v) and $(notdir $(call handoff_level,mlsd_tile).v) \
+  with $(notdir $(call handoff_spef,pam4_mlsd,$(1))) and $(notdir $(call handoff_spef,mlsd_tile,$(1))) under each tile
+
 HANDOFF_ENTRIES = \
   $(call handoff_level_entries,mlsd_tile,$(HANDOFF_TILE_SOURCE)) \
   $(call handoff_entry,$(HANDOFF)/mlsd_tile/mlsd_tile.lef,mlsd_tile,lef,-,-,copy of $(TILE_VIEWS)/mlsd_tile.lef from views-tile$(,) reserved M6 tracks free) \
@@ -227,10 +259,10 @@ HANDOFF_ENTRIES = \
   $(call handoff_level_entries,pam4_mlsd,$(HANDOFF_TOP_SOURCE)) \
   $(call handoff_entry,$(call handoff_level,pam4_mlsd).lef,pam4_mlsd,lef,-,-,abstract of $(HANDOFF_TOP_SOURCE).odb$(,) each pin opened in the obstruction of its layer) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner),func),pam4_mlsd,liberty,$(corner),func,\
-    timing model of $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(corner))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(corner)))$(,) \
+    timing model of $(call handoff_view_origin_$(handoff_view_source),$(corner))$(,) \
     $(TOP_FUNC_SDC) without port drivers$(,) scan_en timed as data)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call HANDOFF_TOP_LIBERTY,$(corner),shift),pam4_mlsd,liberty,$(corner),shift,\
-    timing model of $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(corner))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(corner)))$(,) \
+    timing model of $(call handoff_view_origin_$(handoff_view_source),$(corner))$(,) \
     $(TOP_SHIFT_SDC) without port drivers)) \
   $(call handoff_entry,$(call handoff_report,func),pam4_mlsd,check,SS FF,func,the Liberty against flat timing at every port) \
   $(call handoff_entry,$(call handoff_report,shift),pam4_mlsd,check,SS FF,shift,the shift Liberty against flat timing in the shift mode at every port)
