@@ -286,7 +286,8 @@ clean::
 # BAD INPUTS
 # The comparison on a slow Liberty whose cw_lock setup arc is 30 ps short, and on a slow shift
 # Liberty whose scan_in[5] setup arc is 30 ps short, the abstract's check on a LEF without the
-# cw_lock pin, and the flat session on a tile SPEF without 20 of its nets. Each must fail.
+# cw_lock pin, the flat session on a tile SPEF without 20 of its nets, and the flat view's writer
+# on a tile netlist whose module does not link. Each must fail.
 # The scan_in[5] arc was up to 2 ps off before it was moved, so it fails at 28 to 32 ps.
 HANDOFF_BAD := $(BUILD)/handoff_bad_inputs
 
@@ -325,3 +326,10 @@ handoff-bad-inputs: handoff
 	! LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb ABSTRACT_LEF=$(HANDOFF_BAD)/pam4_mlsd.lef CHECK_ONLY=1 \
 	  $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(HANDOFF_BAD)/abstract.log 2>&1
 	grep -E '^Abstract: port cw_lock has no pin' $(HANDOFF_BAD)/abstract.log
+	sed 's/^module mlsd_tile\b/module mlsd_tile_unlinked/' $(call handoff_level,mlsd_tile).v > $(HANDOFF_BAD)/mlsd_tile.v
+	! VIEW_SOURCE=flat TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_SRAM_LIBS)" DESIGN=pam4_mlsd TILE_MASTER=mlsd_tile \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(HANDOFF_BAD)/mlsd_tile.v TILE_SPEF=$(call handoff_spef,mlsd_tile,SS) \
+	  SPEF=$(call handoff_spef,pam4_mlsd,SS) VIEW_SDC=$(call handoff_view_sdc,func) VIEW_LIBRARY=pam4_mlsd_slow \
+	  VIEW_LIB=$(HANDOFF_BAD)/pam4_mlsd_flat_slow.lib $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_BAD)/flat_view.log 2>&1
+	grep -E 'Liberty: u_tile_[0-9]+ holds no cells' $(HANDOFF_BAD)/flat_view.log
+	test ! -e $(HANDOFF_BAD)/pam4_mlsd_flat_slow.lib
