@@ -147,7 +147,8 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_sdc_rule,$(mode))))
 
 # The view is written on the final database, where each tile is its own Liberty view, or at 1 on
-# both levels' netlists with each tile's SPEF under its instance, as flat timing reads them.
+# both levels' netlists with supplies and each tile's SPEF under its instance, as flat timing
+# reads them.
 # Through the tile's view the top's timer drives the top's net from the tile's output pin as a
 # table, and the scan outputs that leave the tiles came out up to 1.35 ps late at SS, which the
 # comparison reads as optimism for hold (run f4-1). Release 1.3's views were written at 0.
@@ -158,10 +159,10 @@ endif
 handoff_view_source = $(if $(filter 1,$(HANDOFF_VIEW_FLAT)),flat,layout)
 
 handoff_view_inputs_layout = $(HANDOFF_FINAL_pam4_mlsd).odb $(call HANDOFF_TILE_LIBERTY,$(1))
-handoff_view_inputs_flat = $(call handoff_level,pam4_mlsd).v $(call handoff_level,mlsd_tile).v $(call handoff_spef,mlsd_tile,$(1))
+handoff_view_inputs_flat = $(call handoff_level,pam4_mlsd).pg.v $(call handoff_level,mlsd_tile).pg.v $(call handoff_spef,mlsd_tile,$(1))
 handoff_view_design_layout = TIMING_LIBS="$(call HANDOFF_LIBS_pam4_mlsd,$(1))" LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb
 handoff_view_design_flat = TIMING_LIBS="$(HANDOFF_KIT_LIBS_$(1)) $(HANDOFF_SRAM_LIBS)" DESIGN=pam4_mlsd TILE_MASTER=mlsd_tile \
-  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(call handoff_level,mlsd_tile).v TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1))
+  TOP_NETLIST=$(call handoff_level,pam4_mlsd).pg.v TILE_NETLIST=$(call handoff_level,mlsd_tile).pg.v TILE_SPEF=$(call handoff_spef,mlsd_tile,$(1))
 
 # The setting is kept in a file that changes only with it, so that the views are written again
 # when it changes and not only when their inputs are newer.
@@ -247,7 +248,7 @@ handoff_level_entries = \
     $(1),sdc,$(corner),$(mode),constraints/$(1).$(mode).sdc resolved on $(2).odb with $(notdir $(call handoff_spef,$(1),$(corner))))))
 
 handoff_view_origin_layout = $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(1))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(1)))
-handoff_view_origin_flat = $(notdir $(call handoff_level,pam4_mlsd).v) and $(notdir $(call handoff_level,mlsd_tile).v) \
+handoff_view_origin_flat = $(notdir $(call handoff_level,pam4_mlsd).pg.v) and $(notdir $(call handoff_level,mlsd_tile).pg.v) \
   with $(notdir $(call handoff_spef,pam4_mlsd,$(1))) and $(notdir $(call handoff_spef,mlsd_tile,$(1))) under each tile
 
 HANDOFF_ENTRIES = \
@@ -326,9 +327,9 @@ handoff-bad-inputs: handoff
 	! LAYOUT_ODB=$(HANDOFF_FINAL_pam4_mlsd).odb ABSTRACT_LEF=$(HANDOFF_BAD)/pam4_mlsd.lef CHECK_ONLY=1 \
 	  $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(HANDOFF_BAD)/abstract.log 2>&1
 	grep -E '^Abstract: port cw_lock has no pin' $(HANDOFF_BAD)/abstract.log
-	sed 's/^module mlsd_tile\b/module mlsd_tile_unlinked/' $(call handoff_level,mlsd_tile).v > $(HANDOFF_BAD)/mlsd_tile.v
+	sed 's/^module mlsd_tile\b/module mlsd_tile_unlinked/' $(call handoff_level,mlsd_tile).pg.v > $(HANDOFF_BAD)/mlsd_tile.pg.v
 	! VIEW_SOURCE=flat TIMING_LIBS="$(HANDOFF_KIT_LIBS_SS) $(HANDOFF_SRAM_LIBS)" DESIGN=pam4_mlsd TILE_MASTER=mlsd_tile \
-	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).v TILE_NETLIST=$(HANDOFF_BAD)/mlsd_tile.v TILE_SPEF=$(call handoff_spef,mlsd_tile,SS) \
+	  TOP_NETLIST=$(call handoff_level,pam4_mlsd).pg.v TILE_NETLIST=$(HANDOFF_BAD)/mlsd_tile.pg.v TILE_SPEF=$(call handoff_spef,mlsd_tile,SS) \
 	  SPEF=$(call handoff_spef,pam4_mlsd,SS) VIEW_SDC=$(call handoff_view_sdc,func) VIEW_LIBRARY=pam4_mlsd_slow \
 	  VIEW_LIB=$(HANDOFF_BAD)/pam4_mlsd_flat_slow.lib $(LAYOUT_SHELL) flow/handoff/liberty.tcl > $(HANDOFF_BAD)/flat_view.log 2>&1
 	grep -E 'Liberty: u_tile_[0-9]+ holds no cells' $(HANDOFF_BAD)/flat_view.log

@@ -28,6 +28,22 @@ switch $source {
         error "Liberty: [get_full_name $tile] holds no cells, so the tile's netlist did not link under it"
       }
     }
+
+    # The netlists with supplies give the top's supply ports, which the model writes as supply
+    # pins once each takes the type of the cell pins it reaches, as the layout types them
+    set supplies {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      set types [lsort -unique [lmap iterm [$net getITerms] { [$iterm getMTerm] getSigType }]]
+      if {$types in {POWER GROUND}} {
+        $bterm setSigType $types
+        lappend supplies [$bterm getName]
+      }
+    }
+    if {[llength $supplies] == 0} {
+      error "Liberty: no port of $design reaches only supply pins in $::env(TOP_NETLIST)"
+    }
     proc read_parasitics {} {
       read_spef $::env(SPEF)
       foreach tile $::tiles {
@@ -55,5 +71,5 @@ read_parasitics
 # MODEL
 write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $design $::env(VIEW_LIB)
 if {$source eq "flat"} {
-  puts "Liberty: $design written flat, with [llength $tiles] tiles linked from their netlist"
+  puts "Liberty: $design written flat, with [llength $tiles] tiles linked from their netlist and supplies [join $supplies {, }]"
 }
