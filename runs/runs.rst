@@ -487,3 +487,17 @@ Routed top and own checks
        rerouted
      - 8,167 and 97,782 die
      - ``release_1_3.rst``
+   * - f4-1 to f4-4
+     - ``pam4_mlsd_metal``
+     - the hand-off comparison at the scan outputs broken down stage by
+       stage on release-5's files, then the top's views written from flat
+       timing (``HANDOFF_VIEW_FLAT=1``) and compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst port 1.81 ps optimistic (``scan_out[27]``) before, 1.27 ps
+       (``scan_in[5]``) after; scan outputs 0.81 ps
+     - 97,782 die
+     - ``handoff_scan_outputs.rst``
