@@ -63,27 +63,53 @@ metal-nets-bad-inputs: scripts/metal_nets.py
 clean::
 	rm -rf $(METAL_RESULTS) $(METAL_REPORTS)
 
-# DELIVERED TOP
-# From release 1.3 the project's own checks and the hand-off read the metal-only top.
-TOP_FINAL_RESULTS := $(METAL_RESULTS)
-TOP_FINAL_LEVEL := pam4_mlsd_metal
-TOP_FINAL_CONFIG := signoff/pam4_mlsd_metal.toml
+# NETS THE ECO CHANGED
+# Every net whose wiring, vias or the rule written for a wire differ between release 1.2's final
+# DEF and the metal-only top's, with its cause: on the ECO's list, kept and moved by the router, or
+# not listed and moved off the new wires. The sign-off's nets_rerouted figure is compared when its
+# report is there. An analysis with no limit.
+METAL_CHANGES_BUILD := $(BUILD)/metal_changes
+METAL_CHANGES_BEFORE ?= $(ECO_RESULTS)/6_final.def
+METAL_CHANGES_AFTER ?= $(METAL_RESULTS)/6_final.def
+METAL_CHANGES_MOVED ?= $(METAL_REPORTS)/metal_moved.txt
+METAL_CHANGES_LEFS ?= $(KIT_LEFS) $(TOP_MACRO_LEFS)
+METAL_CHANGES_SIGNOFF ?= $(wildcard $(BUILD)/signoff/pam4_mlsd_metal/report.json)
 
-# PICTURE
-# The whole top, with the nets routed again in red and the kept nets under a wider spacing in blue.
-.PHONY: metal-picture
-metal-picture: $(BUILD)/metal/pam4_mlsd_metal.png
+# $(call metal_changes,BEFORE_DEF,AFTER_DEF,NETS,OUTPUT) writes OUTPUT.tsv and OUTPUT.txt
+metal_changes = python3 scripts/metal_changes.py --before $(1) --after $(2) --lefs $(METAL_CHANGES_LEFS) --nets $(3) \
+  --moved $(METAL_CHANGES_MOVED) $(if $(METAL_CHANGES_SIGNOFF),--signoff-report $(METAL_CHANGES_SIGNOFF)) \
+  --list $(4).tsv --summary $(4).txt
 
-$(BUILD)/metal/pam4_mlsd_metal.png: $(METAL_RESULTS)/6_final.def flow/metal/picture.tcl scripts/net_marks.py
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$< FRAME=$(abspath $(@:.png=.frame)) \
-	  PNG=$(abspath $(@:.png=_plain.png)) $(PICTURE) flow/metal/picture.tcl > $(@:.png=.png.log) 2>&1 || (tail -5 $(@:.png=.png.log); false)
-	python3 scripts/net_marks.py --def $< --nets $(METAL_REPORTS)/metal.txt --frame $(@:.png=.frame) --marks $(@:.png=.marks)
-	cp $(@:.png=_plain.png) $@
-	rm -f $(@:.png=.part)_*
-	# The commands go in parts, since one argument may not hold them all.
-	for kind in route:red keep:blue; do \
-	  split -l 2500 $(@:.png=.marks).$${kind%%:*} $(@:.png=.part)_$${kind%%:*}_; \
-	  for part in $(@:.png=.part)_$${kind%%:*}_*; do convert $@ -stroke $${kind##*:} -draw "$$(cat $$part)" $@ || exit 1; done; \
-	done
-	rm -f $(@:.png=.part)_*
+.PHONY: metal-changes metal-changes-bad-inputs
+metal-changes: scripts/metal_changes.py scripts/def_wires.py
+	mkdir -p $(METAL_CHANGES_BUILD)
+	rm -f $(METAL_CHANGES_BUILD)/changed_nets.*
+	$(call metal_changes,$(METAL_CHANGES_BEFORE),$(METAL_CHANGES_AFTER),$(METAL_NETS),$(METAL_CHANGES_BUILD)/changed_nets) \
+	  > $(METAL_CHANGES_BUILD)/changed_nets.log || { cat $(METAL_CHANGES_BUILD)/changed_nets.log; exit 1; }
+	cat $(METAL_CHANGES_BUILD)/changed_nets.log
+
+# Bad inputs
+# The metal-only DEF cut short in its nets, the same DEF with one net renamed, and a net list with
+# a net that neither DEF has. Each must fail with its own message.
+METAL_CHANGES_BAD := $(METAL_CHANGES_BUILD)/bad_inputs
+
+# $(call metal_changes_bad,NAME,AFTER_DEF,NETS,MESSAGE)
+define metal_changes_bad
+	! $(call metal_changes,$(METAL_CHANGES_BEFORE),$(2),$(3),$(METAL_CHANGES_BAD)/$(1)) > $(METAL_CHANGES_BAD)/$(1).log
+	cat $(METAL_CHANGES_BAD)/$(1).log
+	grep -Eq '^metal_changes: FAIL: $(strip $(4))' $(METAL_CHANGES_BAD)/$(1).log
+	test ! -e $(METAL_CHANGES_BAD)/$(1).tsv
+endef
+
+metal-changes-bad-inputs: scripts/metal_changes.py scripts/def_wires.py
+	rm -rf $(METAL_CHANGES_BAD)
+	mkdir -p $(METAL_CHANGES_BAD)
+	awk '/^NETS / { nets = 1 } nets && ++line == 20000 { exit } { print }' $(METAL_CHANGES_AFTER) > $(METAL_CHANGES_BAD)/short.def
+	$(call metal_changes_bad,short,$(METAL_CHANGES_BAD)/short.def,$(METAL_NETS),.*short\.def: the section NETS has no end)
+	awk '/^NETS / { nets = 1 } nets && !done && /^    - / { sub(/^    - [^ ]+/, "    - renamed_net"); done = 1 } { print }' \
+	  $(METAL_CHANGES_AFTER) > $(METAL_CHANGES_BAD)/renamed.def
+	! cmp -s $(METAL_CHANGES_AFTER) $(METAL_CHANGES_BAD)/renamed.def
+	$(call metal_changes_bad,renamed,$(METAL_CHANGES_BAD)/renamed.def,$(METAL_NETS),1 nets are not in .*renamed\.def)
+	{ cat $(METAL_NETS); echo "no_such_net 1 route"; } > $(METAL_CHANGES_BAD)/nets.txt
+	$(call metal_changes_bad,listed,$(METAL_CHANGES_AFTER),$(METAL_CHANGES_BAD)/nets.txt,.*nets\.txt lists no_such_net)
+	rm -f $(METAL_CHANGES_BAD)/*.def
