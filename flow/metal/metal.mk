@@ -113,3 +113,46 @@ metal-changes-bad-inputs: scripts/metal_changes.py scripts/def_wires.py
 	{ cat $(METAL_NETS); echo "no_such_net 1 route"; } > $(METAL_CHANGES_BAD)/nets.txt
 	$(call metal_changes_bad,listed,$(METAL_CHANGES_AFTER),$(METAL_CHANGES_BAD)/nets.txt,.*nets\.txt lists no_such_net)
 	rm -f $(METAL_CHANGES_BAD)/*.def
+
+# KEPT NETS CLOSER THAN THEIR SPACING
+# The kept nets' M6 and M7 wire that runs closer to another shape than their rule asks, with its
+# cause: another net's wire near a pin, a new wire beside a kept one, a kept wire the router moved,
+# both wires as in release 1.2, the tile's own wiring over a tile, or a power strap.
+METAL_SPACING_BUILD := $(BUILD)/metal_spacing
+METAL_SPACING_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+METAL_SPACING_RULES ?= metal_spacing_2 metal_spacing_3
+
+.PHONY: metal-spacing
+metal-spacing: scripts/rule_spacing.py scripts/def_wires.py
+	mkdir -p $(METAL_SPACING_BUILD)
+	rm -f $(METAL_SPACING_BUILD)/kept_*
+	python3 scripts/rule_spacing.py --def $(METAL_CHANGES_AFTER) --lefs $(METAL_CHANGES_LEFS) --tile-def $(METAL_SPACING_TILE_DEF) \
+	  --rules $(METAL_SPACING_RULES) --layers M6 M7 --before $(METAL_CHANGES_BEFORE) \
+	  --runs $(METAL_SPACING_BUILD)/kept_runs.tsv --summary $(METAL_SPACING_BUILD)/kept_summary.txt \
+	  > $(METAL_SPACING_BUILD)/kept.log || { cat $(METAL_SPACING_BUILD)/kept.log; exit 1; }
+	sed -n '1,/^By layer/p' $(METAL_SPACING_BUILD)/kept_summary.txt
+
+# DELIVERED TOP
+# From release 1.3 the project's own checks and the hand-off read the metal-only top.
+TOP_FINAL_RESULTS := $(METAL_RESULTS)
+TOP_FINAL_LEVEL := pam4_mlsd_metal
+TOP_FINAL_CONFIG := signoff/pam4_mlsd_metal.toml
+
+# PICTURE
+# The whole top, with the nets routed again in red and the kept nets under a wider spacing in blue.
+.PHONY: metal-picture
+metal-picture: $(BUILD)/metal/pam4_mlsd_metal.png
+
+$(BUILD)/metal/pam4_mlsd_metal.png: $(METAL_RESULTS)/6_final.def flow/metal/picture.tcl scripts/net_marks.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$< FRAME=$(abspath $(@:.png=.frame)) \
+	  PNG=$(abspath $(@:.png=_plain.png)) $(PICTURE) flow/metal/picture.tcl > $(@:.png=.png.log) 2>&1 || (tail -5 $(@:.png=.png.log); false)
+	python3 scripts/net_marks.py --def $< --nets $(METAL_REPORTS)/metal.txt --frame $(@:.png=.frame) --marks $(@:.png=.marks)
+	cp $(@:.png=_plain.png) $@
+	rm -f $(@:.png=.part)_*
+	# The commands go in parts, since one argument may not hold them all.
+	for kind in route:red keep:blue; do \
+	  split -l 2500 $(@:.png=.marks).$${kind%%:*} $(@:.png=.part)_$${kind%%:*}_; \
+	  for part in $(@:.png=.part)_$${kind%%:*}_*; do convert $@ -stroke $${kind##*:} -draw "$$(cat $$part)" $@ || exit 1; done; \
+	done
+	rm -f $(@:.png=.part)_*
