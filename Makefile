@@ -267,3 +267,4 @@ include flow/common/tile_coupling.mk
 include flow/common/crosstalk.mk
 include flow/common/glitch.mk
 include flow/common/noise.mk
+include flow/common/clock_spacing.mk
