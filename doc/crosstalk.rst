@@ -145,9 +145,13 @@ A victim cannot move without changing its own delay, and rerouting the
 clock nets at triple spacing changed their skew and made both bounds worse
 (metal-1). So the victims keep their wires, under a non-default rule of
 wider spacing, and their neighbours are routed again around them. The
-router holds new wires at a victim's spacing, but does not move a kept
-wire, so each neighbour's wires are removed first. The nets
-(``flow/metal/nets.txt``, written by ``scripts/metal_nets.py``):
+router does not reroute a kept wire unless it needs the room, so each
+neighbour's wires are removed first. It holds a new wire at a victim's
+spacing only where its search finds room. Elsewhere it lays the new wire
+on the next track and writes the kept wire there as TAPER, without its
+rule, which in release 1.3 left 577.6 um of kept wire beside new wires at
+minimum spacing (f12-2). The nets (``flow/metal/nets.txt``, written by
+``scripts/metal_nets.py``):
 
 * the fourteen scan output nets that release 1.2's hand-off comparison
   finds within 0.5 ps of its 2 ps limit, ``scan_out[18]``'s among them, at
@@ -202,5 +206,9 @@ Checks and release
   ``make crosstalk-1-2`` then give the bound and the glitch estimate of
   both releases, and a miss of either stays open with its figure.
 * ``make parallel-runs`` compares the metal-only top with release 1.2.
+* ``make metal-changes`` lists every net whose wiring differs from release
+  1.2's with its cause, and ``make metal-spacing`` every stretch of kept
+  wire on M6 and M7 that is closer to another shape than its rule. ``make
+  clock-spacing`` does the same for the clock nets of any routed top.
 * Each script of the analysis fails on a bad input: a SPEF without
   coupling, a missing report, an unknown cell.

@@ -126,6 +126,209 @@ lowered the worst enable at the top from 0.465 to 0.402 V, but only three
 fell below their margin, and the setup bound lost 18 ps. The tile's 17 are
 enables inside the tile, which no top ECO reaches.
 
+Nets the metal-only ECO changed
+-------------------------------
+
+The sign-off reads ``nets_rerouted = 5788`` for ``pam4_mlsd_metal``. The
+release record took 3,722 of these as routed again and 232 as kept nets
+that the router moved, which left 1,834 unexplained. ``make
+metal-changes`` (run f12-1, on the release run's DEFs of release 1.2 and
+1.3, the committed net list and the stage's ``metal_moved.txt``) compares
+every net wire by wire. A net's wires are joined along each track of each
+layer and keyed by the rule that the DEF writes for them (the net's rule,
+or none where the router wrote TAPER), its vias are compared by name and
+place and its patches by their rectangles, and the net has changed if any
+of these differ. The runs of this section and the next two read
+release-5's files (``BUILD`` is its build folder, ``KIT`` the ASAP7
+platform), each on one thread and side by side, in 48 s (f12-1), 24 s
+(f12-2) and 54 s (f12-3)::
+
+    make metal-changes metal-spacing clock-spacing \
+      METAL_CHANGES_BEFORE=BUILD/top/results/asap7/pam4_mlsd/eco_count/6_final.def \
+      METAL_CHANGES_AFTER=BUILD/top/results/asap7/pam4_mlsd/metal/6_final.def \
+      METAL_CHANGES_MOVED=BUILD/top/reports/asap7/pam4_mlsd/metal/metal_moved.txt \
+      METAL_CHANGES_SIGNOFF=BUILD/signoff/pam4_mlsd_metal/report.json \
+      METAL_SPACING_TILE_DEF=BUILD/tile/results/asap7/mlsd_tile/base/6_final.def \
+      CLOCK_SPACING_DEF=BUILD/top/results/asap7/pam4_mlsd/metal/6_final.def \
+      CLOCK_SPACING_TILE_DEF=BUILD/tile/results/asap7/mlsd_tile/base/6_final.def \
+      TOP_MACRO_LEFS="BUILD/top/fakeregfile_128x64.lef KIT/lef/fakeram_256x64.lef BUILD/top/mlsd_tile.lef"
+
+On this pair of DEFs the count is exactly the sign-off's::
+
+    changed wires, layers, points or vias: 5588 nets; the rule written for a wire alone: 200 more
+    sign-off's nets_rerouted: 5788, against 5788 here
+
+A net that is not on the ECO's list is explained by the nearest wire of a
+listed net to its old wiring, in this order:
+
+* its old wire overlapped a new wire of a net routed again, or stood
+  closer to it than the layer's spacing,
+* its old wire stood inside a kept net's wider spacing,
+* its old wire lay within 200 nm of a new wire of a listed net, where the
+  router's repair rips up and routes again the wires around its own,
+* its old wire met one of these tests against a net that had itself moved
+  for one of them (a knock-on).
+
+=============================================================  =====  ==========================================
+Cause                                                          Nets   Examples
+=============================================================  =====  ==========================================
+Routed again by the ECO's list                                 3,515  ``_00018_``, ``net1104``
+Kept, wires moved by the router                                  219  ``_08099_``, ``_09142_``
+Kept, same wires, written under another rule                     200  ``_09119_``, ``_09120_``
+Not listed, on or beside a new wire of a net routed again        752  ``_00045_``, ``_00547_``
+Not listed, inside a kept net's wider spacing                    355  ``_00084_``, ``_00095_``
+Not listed, within 200 nm of a new wire of a listed net          722  ``_00038_``, ``_00041_``
+Not listed, beside a net that moved for one of these               7  ``_04297_``, ``_14124_``
+Not listed, no cause found                                        18  ``_00965_``, ``_00505_``, ``_02518_``
+**Changed, as the sign-off counts**                            5,788
+Routed again, the same wires as before (not counted)             207  ``_00014_``, ``_00116_``
+Kept, unchanged (not counted)                                    476  ``_04411_``, ``_08057_``
+=============================================================  =====  ==========================================
+
+The difference from the release record's breakdown has three parts:
+
+* 207 of the 3,722 nets routed again came out with exactly their old
+  wires, so the sign-off does not count them.
+* 200 kept nets have their old wires but count, since the rule written for
+  some of their wires changed. Clock wires that release 1.2 wrote under
+  ``CTS_NDR_0`` are now written as ``TAPERRULE CTS_NDR_0``, and wires that
+  keep their new spacing are now written under ``metal_spacing_2`` or
+  ``metal_spacing_3``. 18 of these 200 are in ``metal_moved.txt``, whose
+  test compares only a net's wire length and shape count.
+* 5 kept nets changed without being in ``metal_moved.txt``
+  (``_09160_``, ``clknet_2_0_0__09126_``, ``clknet_2_1__f__09160_``,
+  ``clknet_leaf_1__09136_``, ``clknet_leaf_2__09138_``).
+
+So 1,854 nets off the list changed, not 1,834. Their changes:
+
+==========================  ========  ========  ======  ========  ====
+What changed                Made way  Held off  Near    Knock-on  None
+==========================  ========  ========  ======  ========  ====
+Part of its wiring             524       199      382        2      2
+At its pins only (0.5 um)      182       139      305        5      4
+All of its wiring (80%)         46        16       16        0      0
+Minimum-area patches only        0         1       19        0     12
+==========================  ========  ========  ======  ========  ====
+
+No net changed in its vias alone, and none by a shift of 20 nm or less.
+Of the 752 nets that made way, 699 overlapped a new wire. Of the 722 near
+ones, 567 lay within 50 nm of it, 527 of them at exactly the layer's
+minimum spacing.
+
+The 18 nets with no cause found are listed as such: 12 gained or lost a
+minimum-area patch and nothing else, 4 changed at their pins
+(``_00505_``, ``_12491_``, ``_14428_``, ``_20526_``) and 2 in part of
+their wiring (``_02518_``, ``_04969_``), with no listed net within 200 nm.
+The stage's log shows that the global router, after its incremental route
+of the 3,722 nets left an overflow of 381, routed them again together
+with the nets around the congestion. The stage writes no list of those
+nets, so these 18 could not be checked against it.
+
+The full per-net list is ``build/metal_changes/changed_nets.tsv`` (one
+line a net: cause, what changed, layers, wire removed and added in um, and
+the nearest listed net with its layer and gap), with the summary beside it
+in ``changed_nets.txt``. The list is generated and not committed.
+
+Kept wire at minimum spacing
+----------------------------
+
+``make parallel-runs`` on release-5 left 629.8 um of the kept nets' M6 and
+M7 wire at triple spacing and 271.9 um at double spacing at minimum
+spacing to another net. ``make metal-spacing`` (f12-2, on the 1.3 top with
+release 1.2's DEF as the earlier one and the tile's DEF placed at its eight
+instances) measures every stretch of the kept nets' M6 and M7 wire that is
+closer to another shape than its rule asks, and gives each its cause. For
+the other nets' wires alongside at minimum spacing it reproduces both
+figures exactly:
+
+=================================================================  ======  ======
+Cause, wire alongside another net's at minimum spacing (um)        Triple  Double
+=================================================================  ======  ======
+A new wire beside a kept wire that stayed as in release 1.2         355.0   222.7
+A kept wire that the router moved, beside another net               159.0     0.9
+Within 0.5 um of a pin of either net (pin access)                   107.3    45.8
+Both wires as in release 1.2                                          8.6     2.6
+Beside the tiles' own wires, or power straps                          0.0     0.0
+**Total, as make parallel-runs**                                    629.8   271.9
+=================================================================  ======  ======
+
+* Every micron of it is on wire that the router wrote as TAPER, that is
+  wire where the router itself gave up the rule. The stage's log puts
+  16,066 um of taper wire on 629 nets down to pins, but 748.6 of these
+  901.6 um lie farther than 0.5 um from any pin of either net.
+* The largest part is the rule not met by the router with no such reason.
+  A net routed again was laid on the track next to a kept wire that had
+  not moved, and the kept wire was then written as TAPER. Of the 577.6 um,
+  562.0 um lie beside nets on the ECO's own route list and 15.7 um beside
+  unlisted nets that the router moved (joining the runs of f12-2 with the
+  list of f12-1). So the router does not hold a new wire at a kept net's
+  spacing where its search finds no other room, which the method of the
+  ECO assumed ("Release 1.3: crosstalk analysis and metal-only ECO",
+  section Metal-only ECO).
+* The 159.8 um of moved kept wire is on 21 of the 219 kept nets that the
+  router moved.
+* Almost all of it is on M6 (844.3 um, and 57.4 um on M7).
+* Over the tiles the top's M6 wires run on the reserved tracks, three
+  tracks apart, so no two top M6 wires there are at minimum spacing.
+  Power straps are special nets, which ``make parallel-runs`` does not
+  read.
+
+Against every other shape, the tiles' own wiring and the supply included,
+the kept wire closer than its rule comes to 1,669.5 um:
+
+=================================================================  =======  ======
+Cause, any shape closer than the rule (um)                          Triple  Double
+=================================================================  =======  ======
+Beside a tile's own wire over the tile, on a reserved M6 track        57.1     0.0
+Beside a power strap or supply via, 72 to 95 nm away                 669.5     0.0
+Beside another net within 0.5 um of a pin of either net              118.6    45.9
+Beside another net, both wires as in release 1.2                       9.2     5.0
+Beside another net's new wire, own wire as in release 1.2            377.3   223.3
+Beside another net, own wire moved by the router                     162.7     0.9
+**Total**                                                          1,394.4   275.1
+=================================================================  =======  ======
+
+The power straps sit off the signal tracks, inside triple spacing but
+outside double, and a quiet strap shields rather than couples. The tile's
+wires beside a reserved track are the case of R44 in the design review,
+which a top ECO cannot cure.
+
+Clock wires closer than their rule
+----------------------------------
+
+``make clock-spacing`` gives the same report for every clock net of any
+routed top, for the 1.1 GHz speed grade. Each clock net is held to its own
+non-default rule in the DEF, or to ``CLOCK_SPACING`` (a rule of the DEF or
+a multiple of each layer's spacing) for every clock net, and
+``CLOCK_SPACING_NETS`` adds nets to the check. Its first run, f12-3, on
+the 1.3 top (708 clock nets, all under ``metal_spacing_3``, M1 to M7)::
+
+    cause                                                                      metal_spacing_3    all (um)    runs   nets
+    beside a tile's own wiring, over the tile                                             43.5        43.5      11      5
+    beside a power strap, rail or supply via                                            3125.0      3125.0    7538    541
+    beside a cell or macro pin or obstruction, or a port                                1009.5      1009.5    4252    456
+    beside another net within 0.5 um of a pin of either net                             1202.3      1202.3    6721    621
+    beside another net, no such reason: the router did not keep the rule                 556.3       556.3     866    215
+    all                                                                                 5936.6      5936.6   19388    649
+
+Most of it is near the cells: 3,654.5 um is on M2, beside the M2 rails
+(2,379.8 um) and the cells' own M2 obstructions and pins (1,009.2 um).
+1,641.1 um of clock wire runs alongside another net's wire at minimum
+spacing, all of it written as TAPER, and 521.5 um of that is away from any
+pin. Of the 556.3 um with no such reason, 292.1 um is on M6 and 141.5 um
+on M4. Ends and corners closer than the rule (8,685) are counted but carry
+no length.
+
+The bad inputs were run as f12-4 (``make metal-changes-bad-inputs``) and
+f12-5 (``make clock-spacing-bad-inputs``), and each case failed with its
+own message:
+
+* ``metal_changes``: the 1.3 DEF cut short in its nets, the same DEF with
+  one net renamed, and a net list with a net that neither DEF has.
+* ``rule_spacing``: the 1.3 DEF without its NONDEFAULTRULES section, a
+  further net that the DEF lacks, a clock net that names a rule the DEF
+  does not define, and the DEF cut short in its nets.
+
 Left open
 ---------
 
@@ -134,3 +337,7 @@ Left open
 * 26 judged nets of the top and 17 of the tile stay over their noise
   margin.
 * Both stand in ``signoff/pending``.
+* 629.8 um of the kept nets' wire at triple spacing and 271.9 um at double
+  still run at minimum spacing to another net, 577.6 um of it where a net
+  routed again was laid beside a kept wire (f12-2).
+* 18 nets changed with no cause found in the two DEFs (f12-1).

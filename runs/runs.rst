@@ -487,3 +487,19 @@ Routed top and own checks
        rerouted
      - 8,167 and 97,782 die
      - ``release_1_3.rst``
+   * - f12-1 to f12-5
+     - ``pam4_mlsd_metal``
+     - analyses of release-5's DEFs: the nets that the metal-only ECO
+       changed, by cause (f12-1), the kept nets' M6 and M7 wire closer than
+       their rule (f12-2), every clock net's wire closer than its rule
+       (f12-3), and the bad inputs of both scripts (f12-4, f12-5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,788 nets changed as the sign-off counts, 18 with no cause found;
+       kept wire at minimum spacing 629.8 and 271.9 um, 577.6 um of it
+       beside new wires
+     - 97,782 die
+     - ``crosstalk_1_3.rst``

@@ -196,6 +196,9 @@ Other targets:
     make crosstalk-1-2          # the same on release 1.2's top
     make crosstalk-bad-inputs   # every script of the analysis on its bad inputs
     make parallel-runs          # wires side by side at minimum spacing on M6 and M7
+    make metal-changes          # every net the metal-only ECO changed, by cause
+    make metal-spacing          # kept nets' M6 and M7 wire closer than their rule, by cause
+    make clock-spacing          # clock wire closer than its rule on a routed top (CLOCK_SPACING_DEF)
 
 `make signoff` took 152.0 minutes on 15 cores in release-5, four
 configurations, 51 of them beside a CI run and another build (90.4 minutes
