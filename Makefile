@@ -50,6 +50,7 @@ TILE_BUILD := $(BUILD)/tile$(GRADE_SUFFIX)
 TILE_SOURCES := $(call grade_rtl,rtl/mlsd_pkg.sv rtl/clock_gate.sv \
   $(sort $(filter-out rtl/mlsd_tile.sv,$(wildcard rtl/mlsd_tile_*.sv))) rtl/mlsd_tile.sv)
 TILE_FUNC_SDC := constraints/mlsd_tile$(GRADE_SUFFIX).func.sdc
+TILE_SHIFT_SDC := constraints/mlsd_tile.shift.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/mlsd_tile.v
 TILE_CONFIG := flow/tile/config$(GRADE_SUFFIX).mk
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/mlsd_tile/base
@@ -123,7 +124,7 @@ $(TILE_RESULTS)/$(1).odb: $(addprefix $(TILE_RESULTS)/,$(2)) $(3) $(TILE_ROUTE_S
 	LAYOUT_ODB=$$@ LAYOUT_DEF=$$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $$(@:.odb=.def.log) 2>&1
 endef
 
-$(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) constraints/mlsd_tile.shift.sdc \
+$(eval $(call tile_route_stage,4_1_cts,3_5_place_dp.odb,$(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) \
   $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) flow/tile/clock_prepare.tcl flow/tile/clock_tree.tcl,do-4_1_cts do-4_cts))
 $(eval $(call tile_route_stage,5_1_grt,4_1_cts.odb,flow/tile/global_route.tcl flow/common/global_route.tcl flow/common/modes.tcl,do-5_1_grt))
 $(eval $(call tile_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
@@ -234,6 +235,17 @@ clean::
 include flow/eco/eco.mk
 include flow/metal/metal.mk
 
+# DELIVERED TOP OF A SPEED GRADE
+# A grade's own checks and hand-off read its top as the scripted ECO stage leaves it. The top's
+# own chains were last stitched as the clock tree was built.
+ifneq ($(GRADE),)
+TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
+TOP_FINAL_LEVEL := $(TOP_LEVEL)
+TOP_FINAL_CONFIG := signoff/$(TOP_LEVEL).toml
+TOP_FINAL_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/4_1_cts.log
+TOP_FINAL_RTL := $(TOP_SOURCES)
+endif
+
 # PICTURES
 # The layout pictures committed under runs/, reduced to 64 colours.
 .PHONY: pictures
@@ -267,9 +279,25 @@ check-bad-inputs:
 	  CHECK_CONFIG=tests/cases/floorplan/bad_top.mk $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/bad_inputs/floorplan.log 2>&1
 	grep -E '^check_floorplan: [0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/bad_inputs/floorplan.log
 
+# RESERVED TRACKS
+# Both levels' final DEFs against their reserved M6 tracks
+RESERVED_REPORTS ?= $(BUILD)/reserved_tracks
+.PHONY: reserved-tracks-tile reserved-tracks-top
+
+reserved-tracks-tile:
+	mkdir -p $(RESERVED_REPORTS)
+	LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def REPORT=$(RESERVED_REPORTS)/reserved_tracks_tile$(GRADE_SUFFIX).txt \
+	  $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
+
+reserved-tracks-top:
+	mkdir -p $(RESERVED_REPORTS)
+	LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_FINAL_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
+	  REPORT=$(RESERVED_REPORTS)/reserved_tracks_top$(GRADE_SUFFIX).txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
+
 # CONTINUOUS INTEGRATION
 # The test command: the model's self-test and the function checks of both levels,
-# the patched model's self-test and the bench of release 1.2 on the patched sources,
+# the patched model's self-test and the bench of release 1.2 on the patched sources, the
+# 1.1 GHz grade's lock, design and bench checks at both levels,
 # then the tile through placement with its floorplan check, equivalence and early
 # sign-off, the tile's views, and the top placed on them with its early sign-off.
 .PHONY: ci ci-function ci-layout
@@ -282,6 +310,9 @@ ci-function: model
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
 	signoff run signoff/pam4_mlsd_metal.toml --only lock,design --out $(BUILD)/ci/pam4_mlsd_metal
+	$(MAKE) GRADE=1100 grade-sources
+	signoff run signoff/mlsd_tile_1100.toml --only lock,design,bench --out $(BUILD)/ci/mlsd_tile_1100
+	signoff run signoff/pam4_mlsd_1100.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_1100
 
 ci-layout:
 	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs

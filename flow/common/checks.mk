@@ -7,13 +7,13 @@ CHECK_TILE_STITCHING := $(TILE_LOGS)/3_1_place_gp_skip_io.log
 CHECK_TOP_STITCHING := $(TOP_FINAL_STITCHING)
 CHECK_SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 CHECK_TILE_RTL := $(TILE_SOURCES) tb/models/ICGx1_ASAP7_75t_L.v
-CHECK_TOP_RTL := $(TOP_FINAL_RTL) $(filter-out rtl/mlsd_pkg.sv rtl/clock_gate.sv,$(TILE_SOURCES)) \
+CHECK_TOP_RTL := $(TOP_FINAL_RTL) $(filter-out $(call grade_rtl,rtl/mlsd_pkg.sv rtl/clock_gate.sv),$(TILE_SOURCES)) \
   tb/models/ICGx1_ASAP7_75t_L.v $(CHECK_SRAM_MODELS)
 CHECK_SCRIPTS := scripts/scan_shift.py scripts/reset_x.py tb/scan_shift_tb.sv tb/reset_x_tb.sv
-SCAN_TILE_BUILD := $(BUILD)/scan_tile
-SCAN_TOP_BUILD := $(BUILD)/scan_top
-RESETX_TILE_BUILD := $(BUILD)/resetx_tile
-RESETX_TOP_BUILD := $(BUILD)/resetx_top
+SCAN_TILE_BUILD := $(BUILD)/scan_tile$(GRADE_SUFFIX)
+SCAN_TOP_BUILD := $(BUILD)/scan_top$(GRADE_SUFFIX)
+RESETX_TILE_BUILD := $(BUILD)/resetx_tile$(GRADE_SUFFIX)
+RESETX_TOP_BUILD := $(BUILD)/resetx_top$(GRADE_SUFFIX)
 
 # Shell lines that set $netlist to the top's latest netlist: the signed-off one after the ECO,
 # else the routed one, else one written from the placement. The top's build folder is only read.
@@ -50,8 +50,8 @@ resetx-top: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
 # BAD INPUTS
 # Tile netlists with one scan input left open, with the scan inputs of two chains exchanged, and
 # with the reset of the det_valid flip-flop cut. Each check must fail on them.
-SCAN_BAD := $(BUILD)/scan_bad_inputs
-RESETX_BAD := $(BUILD)/resetx_bad_inputs
+SCAN_BAD := $(BUILD)/scan_bad_inputs$(GRADE_SUFFIX)
+RESETX_BAD := $(BUILD)/resetx_bad_inputs$(GRADE_SUFFIX)
 
 define scan_bad_input
 	python3 scripts/scan_shift.py fault $(1) $(CHECK_TILE_NETLIST) $(SCAN_BAD)/mlsd_tile_$(1).v
@@ -77,7 +77,7 @@ resetx-bad-inputs: $(CHECK_TILE_NETLIST) $(CHECK_SCRIPTS)
 # PARALLEL RUNS
 # Signal wires of different nets side by side at minimum spacing on the top's upper layers, where
 # the router's noise cures no longer break them up. An analysis with no limit, on any routed DEF.
-PARALLEL_BUILD := $(BUILD)/parallel_runs
+PARALLEL_BUILD := $(BUILD)/parallel_runs$(GRADE_SUFFIX)
 PARALLEL_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 PARALLEL_MACRO_LEFS ?= $(TOP_MACRO_LEFS)
 PARALLEL_LAYERS ?= M6 M7

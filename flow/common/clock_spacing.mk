@@ -4,7 +4,7 @@
 # DEF, or CLOCK_SPACING for every clock net: a rule of the DEF or a multiple of each layer's
 # spacing. CLOCK_SPACING_NETS holds further nets to the same check, and CLOCK_SPACING_BEFORE names
 # an earlier DEF of the same top to tell wires that did not move. An analysis with no limit.
-CLOCK_SPACING_BUILD := $(BUILD)/clock_spacing
+CLOCK_SPACING_BUILD := $(BUILD)/clock_spacing$(GRADE_SUFFIX)
 CLOCK_SPACING_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 CLOCK_SPACING_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 CLOCK_SPACING_LEFS ?= $(KIT_LEFS) $(TOP_MACRO_LEFS)

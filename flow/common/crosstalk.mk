@@ -4,7 +4,7 @@
 # and the tile's own wires, which neither level's parasitics hold, goes into the late parasitics
 # as ground capacitance, twice its estimate. Setup is judged at SS and hold at FF. This is the
 # project's own analysis, not a sign-off step.
-BOUND_BUILD ?= $(BUILD)/crosstalk/bound
+BOUND_BUILD ?= $(BUILD)/crosstalk$(GRADE_SUFFIX)/bound
 BOUND_PAIRS ?= $(TILE_COUPLING_BUILD)/tile_coupling.csv
 BOUND_JUDGE_SS := setup
 BOUND_JUDGE_FF := hold
@@ -23,9 +23,9 @@ $(foreach corner,$(FLAT_CORNERS),$(eval $(call bound_late,top,$(corner),$(FLAT_T
 # Sessions
 # A session that finds a miss leaves its report; one that ends without a verdict is removed.
 define bound_session
-$(BOUND_BUILD)/bound_$(1)_$(2).txt: scripts/flat_timing.tcl constraints/pam4_mlsd.$(1).sdc $(FLAT_INPUTS) $(FLAT_TOP_NETLIST) \
+$(BOUND_BUILD)/bound_$(1)_$(2).txt: scripts/flat_timing.tcl constraints/$(TOP_LEVEL).$(1).sdc $(FLAT_INPUTS) $(FLAT_TOP_NETLIST) \
     $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF_$(2)) $(FLAT_TILE_SPEF_$(2)) $(BOUND_BUILD)/top_$(2).spef $(BOUND_BUILD)/tile_$(2).spef
-	$$(call flat_timing,flat,$(1),$(2),constraints/pam4_mlsd.$(1).sdc,$$@,BOUND=1 JUDGE=$(BOUND_JUDGE_$(2)) \
+	$$(call flat_timing,flat,$(1),$(2),constraints/$(TOP_LEVEL).$(1).sdc,$$@,BOUND=1 JUDGE=$(BOUND_JUDGE_$(2)) \
 	  TOP_SPEF_LATE=$(BOUND_BUILD)/top_$(2).spef TILE_SPEF_LATE=$(BOUND_BUILD)/tile_$(2).spef PATH_NETS=$$(@:.txt=.nets)) \
 	  || grep -q '^flat_timing: FAIL' $$@ || (tail -5 $$(@:.txt=.log); rm -f $$@; false)
 	tail -1 $$@
@@ -40,7 +40,7 @@ crosstalk-bound: $(BOUND_SESSIONS)
 
 # Bad inputs
 # Parasitics without a coupling capacitance, and pairs that name a net the parasitics lack.
-BOUND_BAD := $(BUILD)/crosstalk/bound_bad_inputs
+BOUND_BAD := $(BUILD)/crosstalk$(GRADE_SUFFIX)/bound_bad_inputs
 
 crosstalk-bound-bad-inputs: scripts/spef_ground.py scripts/crosstalk_bound.py $(FLAT_TOP_SPEF_SS) $(BOUND_PAIRS) $(BOUND_SESSIONS)
 	rm -rf $(BOUND_BAD)
@@ -64,7 +64,7 @@ crosstalk-bound-bad-inputs: scripts/spef_ground.py scripts/crosstalk_bound.py $(
 # The coupling over the tiles, the bound, the receiving pins' noise margins and the glitch
 # estimate of both levels, on the delivered top. A step that fails does not stop the rest.
 CROSSTALK_STEPS := tile-coupling crosstalk-bound glitch-pins noise-margins glitch-tile glitch-top
-CROSSTALK_LOGS := $(BUILD)/crosstalk/steps
+CROSSTALK_LOGS := $(BUILD)/crosstalk$(GRADE_SUFFIX)/steps
 crosstalk_vars = NOISE_PINS=$(GLITCH_PINS) NOISE_MARGINS=$(GLITCH_MARGINS)
 
 # $(call crosstalk_run,LOGS,STEPS,VARIABLES)

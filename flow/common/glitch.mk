@@ -3,7 +3,7 @@
 # noise margins of its receiving pins. Clock, asynchronous set and reset, clock-gate enable, static,
 # synchronizer and SRAM control nets are judged; data nets are listed. This is the project's own
 # analysis, not a sign-off step.
-GLITCH_BUILD := $(BUILD)/crosstalk
+GLITCH_BUILD := $(BUILD)/crosstalk$(GRADE_SUFFIX)
 GLITCH_LEVELS := tile top
 GLITCH_CORNERS := SS FF
 GLITCH_SRAM_LIBS ?= $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
@@ -14,7 +14,7 @@ GLITCH_LIBS_SS ?= $(KIT_SS_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_LIB_SS)
 GLITCH_LIBS_FF ?= $(KIT_FF_LIBS) $(GLITCH_SRAM_LIBS) $(GLITCH_TILE_LIB_FF)
 
 # Inputs by level
-GLITCH_RUN_tile ?= $(BUILD)/signoff/mlsd_tile
+GLITCH_RUN_tile ?= $(BUILD)/signoff/$(TILE_LEVEL)
 GLITCH_RUN_top ?= $(BUILD)/signoff/$(TOP_FINAL_LEVEL)
 GLITCH_NETLIST_tile ?= $(GLITCH_RUN_tile)/layout/final.v
 GLITCH_NETLIST_top ?= $(GLITCH_RUN_top)/layout/final.v
@@ -60,8 +60,8 @@ GLITCH_OTHER_EDGE_FF ?= 4.0
 GLITCH_EDGES ?= timer
 GLITCH_DESIGN_tile := mlsd_tile
 GLITCH_DESIGN_top := pam4_mlsd
-GLITCH_SDC_tile ?= constraints/mlsd_tile.func.sdc
-GLITCH_SDC_top ?= constraints/pam4_mlsd.func.sdc
+GLITCH_SDC_tile ?= $(TILE_FUNC_SDC)
+GLITCH_SDC_top ?= $(TOP_FUNC_SDC)
 GLITCH_TIMING_THREADS ?= 4
 glitch_slews = $(GLITCH_BUILD)/$(1)/slews_$(2).tsv
 glitch_timing_libs = $(KIT_$(2)_LIBS) $(GLITCH_SRAM_LIBS) $(if $(filter top,$(1)),$(GLITCH_TILE_LIB_$(2)))

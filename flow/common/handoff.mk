@@ -2,7 +2,7 @@
 # The files that an integrator takes of both levels, written from their final layouts. No layout
 # stage runs from here: the final files are held as they are, and the tile's views are brought up
 # to date first with its final database held.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
@@ -24,6 +24,12 @@ HANDOFF_RC_MODEL_FF := 0
 # Allowed optimism of the top's Liberty against flat timing at any port, in ps. Interpolation in
 # the model's tables left up to 1.4 ps, where a check without its derate was 6 ps off or more.
 HANDOFF_TOLERANCE := 2
+
+# Constraints of each level and mode
+HANDOFF_SDC_mlsd_tile_func := $(TILE_FUNC_SDC)
+HANDOFF_SDC_mlsd_tile_shift := $(TILE_SHIFT_SDC)
+HANDOFF_SDC_pam4_mlsd_func := $(TOP_FUNC_SDC)
+HANDOFF_SDC_pam4_mlsd_shift := $(TOP_SHIFT_SDC)
 
 # Final files
 HANDOFF_FINAL_mlsd_tile := $(abspath $(TILE_RESULTS))/6_final
@@ -107,7 +113,7 @@ $(foreach level,mlsd_tile pam4_mlsd,$(foreach corner,$(HANDOFF_CORNERS),$(eval $
 # Each mode as the final layout resolves it at each corner. The port delays count from the mean
 # clock arrival, which the written file gives as the clock pin of a register near that mean.
 define handoff_sdc_rule
-$(call handoff_sdc,$(1),$(2),$(3)): constraints/$(1).$(2).sdc $(HANDOFF_FINAL_$(1)).odb $(call handoff_spef,$(1),$(3)) \
+$(call handoff_sdc,$(1),$(2),$(3)): $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_FINAL_$(1)).odb $(call handoff_spef,$(1),$(3)) \
     $(call HANDOFF_VIEWS_$(1),$(3)) flow/handoff/constraints.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)
 	TIMING_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" LAYOUT_ODB=$(HANDOFF_FINAL_$(1)).odb \
@@ -134,7 +140,7 @@ $(call handoff_level,pam4_mlsd).lef: $(HANDOFF_FINAL_pam4_mlsd).odb flow/handoff
 # The shift model reads the tile's functional view as well. The tile's scan ports reach the top's
 # through one port buffer each, and a tile view written from its shift constraints had the same
 # arcs at every pin, with only its minimum period 0.001 ps apart.
-handoff_top_sdc = constraints/pam4_mlsd.$(1).sdc
+handoff_top_sdc = $(HANDOFF_SDC_pam4_mlsd_$(1))
 handoff_view_sdc = $(HANDOFF_WORK)/pam4_mlsd$(call handoff_mode_tag,$(1)).views.sdc
 
 define handoff_view_sdc_rule
@@ -151,8 +157,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_sdc_rule,$(mode))))
 # reads them.
 # Through the tile's view the top's timer drives the top's net from the tile's output pin as a
 # table, and the scan outputs that leave the tiles came out up to 1.35 ps late at SS, which the
-# comparison reads as optimism for hold (run f4-1). Release 1.3's views were written at 0.
-HANDOFF_VIEW_FLAT ?= 0
+# comparison reads as optimism for hold (run f4-1). Release 1.3's views were written at 0, and
+# the speed grade's are written at 1.
+HANDOFF_VIEW_FLAT ?= $(if $(GRADE),1,0)
 ifeq ($(filter 0 1,$(HANDOFF_VIEW_FLAT)),)
 $(error HANDOFF_VIEW_FLAT is "$(HANDOFF_VIEW_FLAT)", not 0 or 1)
 endif
@@ -245,7 +252,7 @@ handoff_level_entries = \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call handoff_spef,$(1),$(corner)),$(1),spef,$(corner),-,\
     extracted from $(2).odb with $(notdir $(HANDOFF_RC_RULES)) model $(HANDOFF_RC_MODEL_$(corner)): $(HANDOFF_RC_NOTE))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$(call handoff_sdc,$(1),$(mode),$(corner)),\
-    $(1),sdc,$(corner),$(mode),constraints/$(1).$(mode).sdc resolved on $(2).odb with $(notdir $(call handoff_spef,$(1),$(corner))))))
+    $(1),sdc,$(corner),$(mode),$(HANDOFF_SDC_$(1)_$(mode)) resolved on $(2).odb with $(notdir $(call handoff_spef,$(1),$(corner))))))
 
 handoff_view_origin_layout = $(HANDOFF_TOP_SOURCE).odb with $(notdir $(call handoff_spef,pam4_mlsd,$(1))) and $(notdir $(call HANDOFF_TILE_LIBERTY,$(1)))
 handoff_view_origin_flat = $(notdir $(call handoff_level,pam4_mlsd).pg.v) and $(notdir $(call handoff_level,mlsd_tile).pg.v) \
@@ -290,7 +297,7 @@ clean::
 # cw_lock pin, the flat session on a tile SPEF without 20 of its nets, and the flat view's writer
 # on a tile netlist whose module does not link. Each must fail.
 # The scan_in[5] arc was up to 2 ps off before it was moved, so it fails at 28 to 32 ps.
-HANDOFF_BAD := $(BUILD)/handoff_bad_inputs
+HANDOFF_BAD := $(BUILD)/handoff_bad_inputs$(GRADE_SUFFIX)
 
 handoff-bad-inputs: handoff
 	rm -rf $(HANDOFF_BAD)

@@ -2,7 +2,7 @@
 # DC noise margins of the cell pins that the glitch estimate judges, from the kit's cell netlists
 # in ngspice. A row that some sweep never converged for carries the note 'estimated' and the
 # smallest margins of the pin's converged sweeps, or of the cell's other pins, at that corner.
-NOISE_BUILD := $(BUILD)/crosstalk
+NOISE_BUILD := $(BUILD)/crosstalk$(GRADE_SUFFIX)
 NOISE_PINS ?= $(NOISE_BUILD)/pins.txt
 NOISE_MARGINS ?= $(NOISE_BUILD)/noise_margins.csv
 NOISE_CORNERS := SS TT FF

@@ -3,7 +3,7 @@
 # its instance. The same script on the top alone, with the tile's Liberty view, gives the
 # comparison. With several corners in one session the fast corner takes slow delays, so each
 # session loads one.
-FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_BUILD := $(BUILD)/flat_timing$(GRADE_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_VIEWS := flat liberty
@@ -17,16 +17,16 @@ FLAT_TILE_LIB_FF = $(TILE_VIEWS)/mlsd_tile_fast.lib
 # By default those that the sign-off runs of both levels wrote, with the SPEF extracted for each
 # corner. FLAT_SOURCE=flow takes the layout flow's final netlist and SPEF instead.
 FLAT_SOURCE ?= signoff
-FLAT_RESULTS_mlsd_tile = $(TILE_RESULTS)
+FLAT_RESULTS_$(TILE_LEVEL) = $(TILE_RESULTS)
 FLAT_RESULTS_$(TOP_FINAL_LEVEL) = $(TOP_FINAL_RESULTS)
 flat_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
 flat_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 flat_netlist_flow = $(FLAT_RESULTS_$(1))/6_final.v
 flat_spef_flow = $(FLAT_RESULTS_$(1))/6_final.spef
-FLAT_TILE_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),mlsd_tile)
+FLAT_TILE_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),$(TILE_LEVEL))
 FLAT_TOP_NETLIST ?= $(call flat_netlist_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL))
-FLAT_TILE_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,SS)
-FLAT_TILE_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),mlsd_tile,FF)
+FLAT_TILE_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),$(TILE_LEVEL),SS)
+FLAT_TILE_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),$(TILE_LEVEL),FF)
 FLAT_TOP_SPEF_SS ?= $(call flat_spef_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL),SS)
 FLAT_TOP_SPEF_FF ?= $(call flat_spef_$(FLAT_SOURCE),$(TOP_FINAL_LEVEL),FF)
 
@@ -53,10 +53,10 @@ $(FLAT_INPUTS): flat-input-names
 # A session that finds a miss leaves its report, which the summary reads. One that ends without
 # a verdict is removed, so that it runs again.
 define flat_session
-$(FLAT_BUILD)/$(1)_$(2)_$(3).txt: scripts/flat_timing.tcl constraints/pam4_mlsd.$(2).sdc $(FLAT_INPUTS) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(3)) \
+$(FLAT_BUILD)/$(1)_$(2)_$(3).txt: scripts/flat_timing.tcl constraints/$(TOP_LEVEL).$(2).sdc $(FLAT_INPUTS) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(3)) \
     $(if $(filter flat,$(1)),$(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_$(3)),$(FLAT_TILE_LIB_$(3)))
 	mkdir -p $(FLAT_BUILD)
-	$$(call flat_timing,$(1),$(2),$(3),constraints/pam4_mlsd.$(2).sdc,$$@) \
+	$$(call flat_timing,$(1),$(2),$(3),constraints/$(TOP_LEVEL).$(2).sdc,$$@) \
 	  || grep -q '^flat_timing: FAIL' $$@ || (tail -5 $$(@:.txt=.log); rm -f $$@; false)
 	tail -1 $$@
 endef
@@ -73,24 +73,25 @@ flat-timing: $(FLAT_SESSIONS)
 
 # Bad inputs
 # A dsp_clk period 10% short, and a tile SPEF without 20 of its nets. Each must fail.
-FLAT_BAD := $(BUILD)/flat_bad_inputs
+FLAT_BAD := $(BUILD)/flat_bad_inputs$(GRADE_SUFFIX)
+FLAT_SHORT_PERIOD := $(if $(GRADE),817,900)
 
 flat-timing-bad-inputs: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_SS)
 	rm -rf $(FLAT_BAD)
 	mkdir -p $(FLAT_BAD)
-	sed -e 's/-name dsp_clk -period 1000 /-name dsp_clk -period 900 /' constraints/pam4_mlsd.func.sdc > $(FLAT_BAD)/short_period.sdc
-	grep -q -- '-name dsp_clk -period 900 ' $(FLAT_BAD)/short_period.sdc
+	sed -e 's/-name dsp_clk -period [0-9]* /-name dsp_clk -period $(FLAT_SHORT_PERIOD) /' $(TOP_FUNC_SDC) > $(FLAT_BAD)/short_period.sdc
+	grep -q -- '-name dsp_clk -period $(FLAT_SHORT_PERIOD) ' $(FLAT_BAD)/short_period.sdc
 	! $(call flat_timing,flat,func,SS,$(FLAT_BAD)/short_period.sdc,$(FLAT_BAD)/short_period.txt)
 	grep -E '^flat_timing: FAIL: .*setup -' $(FLAT_BAD)/short_period.txt
 	awk '/^\*D_NET/ { dropped = (++count > 1000 && count <= 1020) } !dropped { print } /^\*END/ { dropped = 0 }' \
 	  $(FLAT_TILE_SPEF_SS) > $(FLAT_BAD)/tile_missing_nets.spef
-	! $(call flat_timing,flat,func,SS,constraints/pam4_mlsd.func.sdc,$(FLAT_BAD)/missing_nets.txt,\
+	! $(call flat_timing,flat,func,SS,$(TOP_FUNC_SDC),$(FLAT_BAD)/missing_nets.txt,\
 	  TILE_SPEF=$(FLAT_BAD)/tile_missing_nets.spef)
 	grep -E '^flat_timing: FAIL: .*unannotated' $(FLAT_BAD)/missing_nets.txt
 
 # TARGETS
 # Those of the specification that the sign-off command does not measure, from the final DEFs.
-TARGETS_BUILD := $(BUILD)/targets_check
+TARGETS_BUILD := $(BUILD)/targets_check$(GRADE_SUFFIX)
 TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TARGETS_TILE_FLOORPLAN_DEF ?= $(TILE_RESULTS)/2_1_floorplan.def
 TARGETS_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
@@ -125,17 +126,18 @@ targets-bad-inputs:
 # POWER GROUPS
 # The top's sign-off power split into the tiles (their own run), the SRAMs by their Liberty, the
 # SRAMs as planned, which the sign-off command adds on top of that, and the top's own cells.
-POWER_BUILD := $(BUILD)/power_groups
+POWER_BUILD := $(BUILD)/power_groups$(GRADE_SUFFIX)
 POWER_TOP_RUN ?= $(BUILD)/signoff/$(TOP_FINAL_LEVEL)
-POWER_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
+POWER_TILE_RUN ?= $(BUILD)/signoff/$(TILE_LEVEL)
 POWER_INSTANCES ?= $(POWER_TOP_RUN)/power/instances.tsv
-# The ECO may add 0.2 mW to the 11.67 mW of release 1.1's own cells (release-3)
-POWER_OWN_AT_MOST ?= 11.87
+# The ECO may add 0.2 mW to the 11.67 mW of release 1.1's own cells (release-3). The speed grade
+# scales that bound by its clock, to 13.06 mW.
+POWER_OWN_AT_MOST ?= $(if $(GRADE),13.06,11.87)
 
 # $(call power_groups,INSTANCES,REPORT)
 power_groups = python3 scripts/power_groups.py --top-report $(POWER_TOP_RUN)/report.json \
   --tile-report $(POWER_TILE_RUN)/report.json --instances $(1) \
-  --limits signoff/pam4_mlsd.limits.toml --report $(2) $(if $(POWER_OWN_AT_MOST),--own-at-most $(POWER_OWN_AT_MOST))
+  --limits signoff/$(TOP_LEVEL).limits.toml --report $(2) $(if $(POWER_OWN_AT_MOST),--own-at-most $(POWER_OWN_AT_MOST))
 
 .PHONY: power-groups power-groups-bad-inputs
 power-groups:
@@ -159,11 +161,11 @@ power-groups-bad-inputs:
 # The worst setup path at SS and hold path at FF of each sign-off run and of flat timing, by slack
 # across every path group, as an excerpt for the release record. The ECO top's run is read only
 # when WORST_PATHS_ECO_RUN names it.
-WORST_PATHS_BUILD ?= $(BUILD)/worst_paths
+WORST_PATHS_BUILD ?= $(BUILD)/worst_paths$(GRADE_SUFFIX)
 WORST_PATHS_OUT ?= $(WORST_PATHS_BUILD)/worst_paths.rst
 WORST_PATHS_LABEL ?=
-WORST_PATHS_TILE_RUN ?= $(BUILD)/signoff/mlsd_tile
-WORST_PATHS_TOP_RUN ?= $(BUILD)/signoff/pam4_mlsd
+WORST_PATHS_TILE_RUN ?= $(BUILD)/signoff/$(TILE_LEVEL)
+WORST_PATHS_TOP_RUN ?= $(BUILD)/signoff/$(if $(GRADE),$(TOP_LEVEL),pam4_mlsd)
 WORST_PATHS_ECO_RUN ?=
 WORST_PATHS_FLAT ?= $(FLAT_BUILD)
 WORST_PATHS_MODES ?= func shift
@@ -219,9 +221,18 @@ worst-paths-bad-inputs:
 # rest. Each level is built by a make of its own, because the top reads the tile's views only
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
-SIGNOFF_STEPS := build-tile build-top build-eco build-metal signoff-tile signoff-top signoff-eco signoff-metal eco-equivalence eco-frozen \
+# The speed grade's steps end in -1100 and run the same targets with GRADE=1100. The sign-off
+# runs of the tops read their tiles' runs, so the tiles' go first, and the four tops' then run
+# side by side, each in its own folder.
+SIGNOFF_BUILDS := build-tile build-top build-eco build-metal build-tile-1100 build-top-1100
+SIGNOFF_TILE_RUNS := signoff-tile signoff-tile-1100
+SIGNOFF_TOP_RUNS := signoff-top signoff-eco signoff-metal signoff-top-1100
+SIGNOFF_CHECKS := eco-equivalence eco-frozen \
   reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff \
   eco-abstract
+SIGNOFF_GRADE_CHECKS := $(addsuffix -1100,reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile \
+  scan-top resetx-tile resetx-top handoff abstract)
+SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
 
@@ -249,17 +260,40 @@ signoff_step_resetx-top = $(MAKE) resetx-top
 signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
 signoff_step_eco-abstract = $(MAKE) eco-abstract
 
+grade_step = $(MAKE) GRADE=1100 $(1)
+signoff_step_build-tile-1100 = $(call grade_step,route-tile views-tile THREADS=$(SIGNOFF_THREADS))
+signoff_step_build-top-1100 = $(call grade_step,route-top THREADS=$(SIGNOFF_THREADS))
+signoff_step_signoff-tile-1100 = signoff run signoff/mlsd_tile_1100.toml --record
+signoff_step_signoff-top-1100 = signoff run signoff/pam4_mlsd_1100.toml --record
+signoff_step_reserved-tracks-tile-1100 = $(call grade_step,reserved-tracks-tile RESERVED_REPORTS=$(SIGNOFF_LOGS))
+signoff_step_reserved-tracks-top-1100 = $(call grade_step,reserved-tracks-top RESERVED_REPORTS=$(SIGNOFF_LOGS))
+signoff_step_power-groups-1100 = $(call grade_step,power-groups)
+signoff_step_flat-timing-1100 = $(call grade_step,flat-timing)
+signoff_step_targets-1100 = $(call grade_step,targets)
+signoff_step_scan-tile-1100 = $(call grade_step,scan-tile)
+signoff_step_scan-top-1100 = $(call grade_step,scan-top)
+signoff_step_resetx-tile-1100 = $(call grade_step,resetx-tile)
+signoff_step_resetx-top-1100 = $(call grade_step,resetx-top)
+signoff_step_handoff-1100 = $(call grade_step,handoff THREADS=$(SIGNOFF_THREADS))
+signoff_step_abstract-1100 = $(call grade_step,eco-abstract)
+
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
 signoff_verdict_signoff-top = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top.log
 signoff_verdict_signoff-eco = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-eco.log
 signoff_verdict_signoff-metal = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-metal.log
+signoff_verdict_signoff-tile-1100 = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile-1100.log
+signoff_verdict_signoff-top-1100 = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top-1100.log
 
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) --no-print-directory signoff-step-$(step) \
+	$(foreach step,$(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS),$(MAKE) --no-print-directory signoff-step-$(step) \
+	  || echo '$(step) FAIL, the step could not run' >> $(SIGNOFF_LOGS)/steps.txt;)
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_TOP_RUNS)) $(addprefix signoff-step-,$(SIGNOFF_TOP_RUNS)) \
+	  || echo 'top sign-off runs FAIL, a step could not run' >> $(SIGNOFF_LOGS)/steps.txt
+	$(foreach step,$(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS),$(MAKE) --no-print-directory signoff-step-$(step) \
 	  || echo '$(step) FAIL, the step could not run' >> $(SIGNOFF_LOGS)/steps.txt;)
 	@echo; echo 'make signoff:'; cat $(SIGNOFF_LOGS)/steps.txt
 	@passed=$$(grep -c ' PASS ' $(SIGNOFF_LOGS)/steps.txt); failed=$$(grep -c ' FAIL' $(SIGNOFF_LOGS)/steps.txt); \

@@ -1,7 +1,7 @@
 # TILE COUPLING
 # Coupling between the top's wires over the tiles and the tiles' own wires, which neither level's
 # parasitics hold. An estimate from both routed DEFs and the kit's extraction rules, with no limit.
-TILE_COUPLING_BUILD := $(BUILD)/crosstalk
+TILE_COUPLING_BUILD := $(BUILD)/crosstalk$(GRADE_SUFFIX)
 TILE_COUPLING_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 TILE_COUPLING_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TILE_COUPLING_TILE_LEF ?= $(TOP_TILE_LEF)

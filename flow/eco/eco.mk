@@ -168,14 +168,16 @@ $(ECO_BUILD)/pam4_mlsd_eco.png: $(ECO_RESULTS)/6_final.odb flow/eco/picture.tcl
 # The ECO top's abstract must keep release 1.1's outline and pins. Release 1.1's abstract is
 # written from its final database by the same script as the hand-off's.
 ECO_LEF_BUILD := $(ECO_BUILD)/abstract
-HANDOFF_TOP_LEF = $(BUILD)/handoff/pam4_mlsd/pam4_mlsd.lef
+HANDOFF_TOP_LEF = $(HANDOFF)/pam4_mlsd/pam4_mlsd.lef
+# Release 1.1's routed top, whose abstract every later top keeps, the speed grade's included
+ECO_ABSTRACT_REFERENCE := $(BUILD)/top/results/asap7/pam4_mlsd/eco/6_final.odb
 
 .PHONY: eco-abstract eco-abstract-bad-inputs
 eco-abstract: $(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef scripts/lef_compare.py
 	test -s $(HANDOFF_TOP_LEF) || { echo "eco-abstract: $(HANDOFF_TOP_LEF) is missing, make handoff writes it"; exit 1; }
-	python3 scripts/lef_compare.py $< $(HANDOFF_TOP_LEF) --report $(ECO_LEF_BUILD)/compare.txt
+	python3 scripts/lef_compare.py $< $(HANDOFF_TOP_LEF) --report $(ECO_LEF_BUILD)/compare$(GRADE_SUFFIX).txt
 
-$(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef: $(TOP_ECO_RESULTS)/6_final.odb flow/handoff/abstract.tcl
+$(ECO_LEF_BUILD)/pam4_mlsd_1_1.lef: $(ECO_ABSTRACT_REFERENCE) flow/handoff/abstract.tcl
 	mkdir -p $(@D)
 	LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_SHELL) flow/handoff/abstract.tcl > $(@:.lef=.log) 2>&1 \
 	  || (tail -20 $(@:.lef=.log); rm -f $@; false)
