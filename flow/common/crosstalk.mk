@@ -60,6 +60,89 @@ crosstalk-bound-bad-inputs: scripts/spef_ground.py scripts/crosstalk_bound.py $(
 	  > $(BOUND_BAD)/missing_report.log
 	grep -E '^crosstalk_bound: FAIL: .*bound_func_FF.txt left no verdict' $(BOUND_BAD)/missing_report.log
 
+# PATHS ACROSS THE TILES' EDGE
+# The worst setup paths into the tiles and hold paths out of them under the bound, timed again in
+# release 1.2 and the delivered top with every stage, and compared stage by stage with the nets'
+# parasitics, their coupling over the tiles and their routes. Needs make crosstalk and make
+# crosstalk-1-2, whose files each release's variables name.
+EDGE_BUILD ?= $(BUILD)/crosstalk/edge
+EDGE_COUNT ?= 5
+EDGE_RELEASES := 1_2 1_3
+EDGE_NAME_1_2 := 1.2
+EDGE_NETLIST_1_2 ?= $(BUILD)/signoff/pam4_mlsd_eco/layout/final.v
+EDGE_SPEF_1_2_SS ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/SS.spef
+EDGE_SPEF_1_2_FF ?= $(BUILD)/signoff/pam4_mlsd_eco/parasitics/FF.spef
+EDGE_BOUND_1_2 ?= $(CROSSTALK_1_2)/bound
+EDGE_PAIRS_1_2 ?= $(CROSSTALK_1_2)/tile_coupling.csv
+EDGE_DEF_1_2 ?= $(ECO_RESULTS)/6_final.def
+EDGE_NAME_1_3 := 1.3
+EDGE_NETLIST_1_3 ?= $(FLAT_TOP_NETLIST)
+EDGE_SPEF_1_3_SS ?= $(FLAT_TOP_SPEF_SS)
+EDGE_SPEF_1_3_FF ?= $(FLAT_TOP_SPEF_FF)
+EDGE_BOUND_1_3 ?= $(BOUND_BUILD)
+EDGE_PAIRS_1_3 ?= $(BOUND_PAIRS)
+EDGE_DEF_1_3 ?= $(TOP_FINAL_RESULTS)/6_final.def
+EDGE_METAL_NETS ?= $(METAL_REPORTS)/metal.txt
+EDGE_METAL_MOVED ?= $(METAL_REPORTS)/metal_moved.txt
+EDGE_CHECK_SS := setup
+EDGE_CHECK_FF := hold
+
+# $(call edge_paths,KEY,CORNER)
+edge_paths = { TIMING_LIBS="$(FLAT_LIBS_$(2))" SDC=constraints/pam4_mlsd.func.sdc CORNER=$(2) \
+  PATHS=$(EDGE_BUILD)/paths_$(EDGE_CHECK_$(2)).txt REPORT=$(EDGE_BUILD)/paths_$(1)_$(2).txt \
+  TOP_NETLIST=$(EDGE_NETLIST_$(1)) TOP_SPEF=$(EDGE_SPEF_$(1)_$(2)) TOP_SPEF_LATE=$(EDGE_BOUND_$(1))/top_$(2).spef \
+  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) TILE_SPEF_LATE=$(EDGE_BOUND_$(1))/tile_$(2).spef \
+  $(LAYOUT_SHELL) scripts/edge_paths.tcl > $(EDGE_BUILD)/paths_$(1)_$(2).log 2>&1 \
+  || { tail -5 $(EDGE_BUILD)/paths_$(1)_$(2).log; rm -f $(EDGE_BUILD)/paths_$(1)_$(2).txt; false; }; }
+
+# $(call edge_sources,KEY,KEY)
+edge_sources = --names $(EDGE_NAME_$(1)) $(EDGE_NAME_$(2)) --top-spef $(EDGE_SPEF_$(1)_SS) $(EDGE_SPEF_$(2)_SS) \
+  --tile-spef $(FLAT_TILE_SPEF_SS) --pairs $(EDGE_PAIRS_$(1)) $(EDGE_PAIRS_$(2)) --defs $(EDGE_DEF_$(1)) $(EDGE_DEF_$(2)) \
+  --tile-def $(TILE_COUPLING_TILE_DEF) --metal-nets $(EDGE_METAL_NETS) --metal-moved $(EDGE_METAL_MOVED)
+
+# $(call edge_compare,KEY,KEY,OUT)
+edge_compare = python3 scripts/edge_trace.py compare $(call edge_sources,$(1),$(2)) \
+  $(foreach key,$(1) $(2),--reports $(EDGE_BUILD)/paths_$(key)_SS.txt $(EDGE_BUILD)/paths_$(key)_FF.txt) \
+  --listed $(EDGE_BUILD)/listed.tsv --out $(3) --stages $(3:.txt=.tsv)
+
+.PHONY: crosstalk-edge crosstalk-edge-bad-inputs
+crosstalk-edge: scripts/edge_paths.tcl scripts/edge_trace.py
+	mkdir -p $(EDGE_BUILD)
+	python3 scripts/edge_trace.py select --count $(EDGE_COUNT) \
+	  $(foreach key,$(EDGE_RELEASES),--bound $(EDGE_NAME_$(key)) $(EDGE_BOUND_$(key))/bound_func_SS.txt \
+	  $(EDGE_BOUND_$(key))/bound_func_FF.txt) --setup-out $(EDGE_BUILD)/paths_setup.txt --hold-out $(EDGE_BUILD)/paths_hold.txt \
+	  --listed $(EDGE_BUILD)/listed.tsv > $(EDGE_BUILD)/selected.txt || { cat $(EDGE_BUILD)/selected.txt; false; }
+	cat $(EDGE_BUILD)/selected.txt
+	$(foreach key,$(EDGE_RELEASES),$(foreach corner,SS FF,$(call edge_paths,$(key),$(corner)) &&)) true
+	$(call edge_compare,1_2,1_3,$(EDGE_BUILD)/compare.txt)
+
+# Bad inputs
+# A bound report without its list of paths into the tiles, a path report with one slack cut off,
+# and a listed slack 1 ps off what the session reads. Each must fail with its own message. Needs
+# make crosstalk-edge.
+EDGE_BAD := $(EDGE_BUILD)/bad_inputs
+
+crosstalk-edge-bad-inputs: scripts/edge_trace.py
+	rm -rf $(EDGE_BAD)
+	mkdir -p $(EDGE_BAD)
+	sed 's/^Worst setup paths into the tiles/Worst setup paths to the tiles/' $(EDGE_BOUND_1_3)/bound_func_SS.txt > $(EDGE_BAD)/bound_func_SS.txt
+	! python3 scripts/edge_trace.py select --bound 1.3 $(EDGE_BAD)/bound_func_SS.txt $(EDGE_BOUND_1_3)/bound_func_FF.txt \
+	  --setup-out $(EDGE_BAD)/paths_setup.txt --hold-out $(EDGE_BAD)/paths_hold.txt --listed $(EDGE_BAD)/listed.tsv \
+	  > $(EDGE_BAD)/no_list.log
+	grep -E "^edge_trace: FAIL: .*bound_func_SS.txt has no list 'Worst setup paths into the tiles'" $(EDGE_BAD)/no_list.log
+	awk '/slack \((VIOLATED|MET)\)/ { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
+	  $(EDGE_BUILD)/paths_1_3_FF.txt > $(EDGE_BAD)/paths_1_3_FF.txt
+	! python3 scripts/edge_trace.py compare $(call edge_sources,1_2,1_3) \
+	  --reports $(EDGE_BUILD)/paths_1_2_SS.txt $(EDGE_BUILD)/paths_1_2_FF.txt --reports $(EDGE_BUILD)/paths_1_3_SS.txt \
+	  $(EDGE_BAD)/paths_1_3_FF.txt --listed $(EDGE_BUILD)/listed.tsv --out $(EDGE_BAD)/cut.txt --stages $(EDGE_BAD)/cut.tsv \
+	  > $(EDGE_BAD)/cut.log
+	grep -E '^edge_trace: FAIL: .*paths_1_3_FF.txt: path hold .* has no slack time' $(EDGE_BAD)/cut.log
+	awk -F'\t' -v OFS='\t' 'NR == 1 { $$5 = sprintf("%.1f", $$5 + 1) } { print }' $(EDGE_BUILD)/listed.tsv > $(EDGE_BAD)/listed.tsv
+	! python3 scripts/edge_trace.py compare $(call edge_sources,1_2,1_3) \
+	  $(foreach key,1_2 1_3,--reports $(EDGE_BUILD)/paths_$(key)_SS.txt $(EDGE_BUILD)/paths_$(key)_FF.txt) \
+	  --listed $(EDGE_BAD)/listed.tsv --out $(EDGE_BAD)/listed.txt --stages $(EDGE_BAD)/listed_stages.tsv > $(EDGE_BAD)/listed.log
+	grep -E '^edge_trace: FAIL: the 1.2 setup path .* reads -?[0-9.]+ ps, and the bound listed -?[0-9.]+$$' $(EDGE_BAD)/listed.log
+
 # CROSSTALK ANALYSIS
 # The coupling over the tiles, the bound, the receiving pins' noise margins and the glitch
 # estimate of both levels, on the delivered top. A step that fails does not stop the rest.
