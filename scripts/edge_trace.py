@@ -542,6 +542,107 @@ def read_metal(nets_path, moved_path):
     return status
 
 
+# TRIAL PARASITICS
+# A wider spacing or a shield, as the coupling of the named nets scaled by a factor each. The
+# part taken off becomes ground capacitance at both ends, which is what a grounded wire between
+# the two nets would leave. Every other line is copied as it stands.
+def scale(args):
+    factors = {}
+    for line in read_lines(args.nets):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            factor = float(fields[1])
+        except (IndexError, ValueError):
+            fail(f"{args.nets}: cannot read '{line}'")
+        if not 0.0 <= factor <= 1.0:
+            fail(f"{args.nets}: factor {factor} of {fields[0]} is not between 0 and 1")
+        factors[plain(fields[0])] = factor
+    if not factors:
+        fail(f"{args.nets} names no net")
+
+    # First pass: the nets of the name map and of every pin, since a coupling line may name a pin
+    # of a net that comes later.
+    names = {}
+    pin_net = {}
+    section = None
+    net = None
+    for line in read_lines(args.spef):
+        if line.startswith("*NAME_MAP"):
+            section = "map"
+        elif line.startswith("*D_NET"):
+            fields = line.split()
+            net = plain(names.get(fields[1], fields[1]))
+            section = "conn"
+        elif section == "map":
+            fields = line.split()
+            if len(fields) == 2 and fields[0].startswith("*"):
+                names[fields[0]] = fields[1]
+            elif fields:
+                section = None
+        elif section == "conn" and (line.startswith("*I ") or line.startswith("*P ")):
+            pin_net[line.split()[1]] = net
+        elif line.startswith("*CAP"):
+            section = None
+
+    def node_net(node):
+        if node in pin_net:
+            return pin_net[node]
+        prefix = node.split(":")[0]
+        return plain(names.get(prefix, prefix))
+
+    missing = sorted(set(factors) - set(pin_net.values()))
+    if missing:
+        fail(f"{len(missing)} nets to scale are not in {args.spef}, first {missing[0]}")
+
+    # Second pass
+    out = []
+    section = None
+    number = 0
+    scaled = 0
+    moved = 0.0
+    net = None
+    for line in read_lines(args.spef):
+        if line.startswith("*D_NET"):
+            fields = line.split()
+            net = plain(names.get(fields[1], fields[1]))
+        elif line.startswith("*CAP"):
+            section = "cap"
+            number = 0
+            out.append(line)
+            continue
+        elif line.startswith("*RES") or line.startswith("*END"):
+            section = None
+        if section == "cap":
+            fields = line.split()
+            if len(fields) == 4:
+                first, second = node_net(fields[1]), node_net(fields[2])
+                factor = min(factors.get(first, 1.0), factors.get(second, 1.0))
+                if factor < 1.0:
+                    value = float(fields[3])
+                    own = fields[1] if first == net else fields[2]
+                    if factor > 0.0:
+                        number += 1
+                        out.append(f"{number} {fields[1]} {fields[2]} {value * factor:.6g}")
+                    number += 1
+                    out.append(f"{number} {own} {value * (1.0 - factor):.6g}")
+                    scaled += 1
+                    moved += value * (1.0 - factor)
+                    continue
+            if len(fields) in (3, 4):
+                number += 1
+                out.append(" ".join([str(number)] + fields[1:]))
+                continue
+        out.append(line)
+    if scaled == 0:
+        fail(f"no coupling capacitance of the named nets in {args.spef}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"edge_trace: {args.out}: {scaled} coupling capacitances of {len(factors)} nets scaled, "
+          f"{moved:.6g} capacitance units moved to ground")
+
+
 # COMPARISON
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
@@ -562,7 +663,8 @@ def compare(args):
     if missing:
         fail(f"path {' '.join(missing[0])} is timed in one release only")
 
-    # Each path timed again must read the slack that the bound's session listed for it.
+    # Each path timed again must read the slack that the bound's session listed for it. A trial
+    # layout has no listed slacks of its own.
     checked = 0
     for line in read_lines(args.listed):
         fields = line.split("\t")
@@ -802,9 +904,15 @@ def main():
     compared.add_argument("--band", type=float, default=5.0, help="depth of the band along the tile's pin edge, um")
     compared.add_argument("--out", required=True)
     compared.add_argument("--stages", required=True)
+    scaled = commands.add_parser("scale")
+    scaled.add_argument("--spef", required=True)
+    scaled.add_argument("--nets", required=True, help="lines of a net and the factor of its coupling")
+    scaled.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "select":
         select(args)
+    elif args.command == "scale":
+        scale(args)
     else:
         if len(args.reports) != 2:
             fail("--reports must be given once for each release")

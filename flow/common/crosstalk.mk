@@ -105,7 +105,7 @@ edge_compare = python3 scripts/edge_trace.py compare $(call edge_sources,$(1),$(
   $(foreach key,$(1) $(2),--reports $(EDGE_BUILD)/paths_$(key)_SS.txt $(EDGE_BUILD)/paths_$(key)_FF.txt) \
   --listed $(EDGE_BUILD)/listed.tsv --out $(3) --stages $(3:.txt=.tsv)
 
-.PHONY: crosstalk-edge crosstalk-edge-bad-inputs
+.PHONY: crosstalk-edge crosstalk-edge-trials crosstalk-edge-bad-inputs
 crosstalk-edge: scripts/edge_paths.tcl scripts/edge_trace.py
 	mkdir -p $(EDGE_BUILD)
 	python3 scripts/edge_trace.py select --count $(EDGE_COUNT) \
@@ -116,10 +116,64 @@ crosstalk-edge: scripts/edge_paths.tcl scripts/edge_trace.py
 	$(foreach key,$(EDGE_RELEASES),$(foreach corner,SS FF,$(call edge_paths,$(key),$(corner)) &&)) true
 	$(call edge_compare,1_2,1_3,$(EDGE_BUILD)/compare.txt)
 
+# Trial cures
+# The same paths on the delivered top with parasitics that a cure would leave. A band along each
+# tile's pin edge free of top M6 drops the coupling over the tiles of the tile nets that run there
+# (net127 and net1815, whose M6 lies 1.9 and 4.6 um from the edge). A top net's coupling is scaled by the
+# factor after its name. Nets routed from the start under double spacing carry 0.3 of the
+# coupling a length of the others do (eco_spacing against default in release 1.2, the
+# comparison's table by rule), and 0 stands for a shield. No trial changes a wire's resistance.
+# Each trial also times the whole die under the bound in the functional mode, for the worst
+# paths across the edge that the listed ones may no longer be. Needs make crosstalk-edge.
+EDGE_TRIALS := band reset_spacing band_reset capture_shield
+EDGE_BAND_band := net127 net1815
+EDGE_SCALE_band :=
+EDGE_BAND_reset_spacing :=
+EDGE_SCALE_reset_spacing := _09377_:0.3 net50481:0.3 net50486:0.3 net50487:0.3 net50490:0.3 net50491:0.3
+EDGE_BAND_band_reset := $(EDGE_BAND_band)
+EDGE_SCALE_band_reset := $(EDGE_SCALE_reset_spacing)
+EDGE_BAND_capture_shield :=
+EDGE_SCALE_capture_shield := clknet_2_0__f_dsp_clk:0 clknet_leaf_2_dsp_clk:0 clknet_leaf_9_dsp_clk:0 \
+  clknet_leaf_19_dsp_clk:0 _09169_:0 clknet_0__09169_:0 clknet_leaf_0__09169_:0 clknet_2_1__f_dsp_clk:0 \
+  clknet_3_1__f_dsp_clk:0 clknet_4_1__f_dsp_clk:0 clknet_leaf_21_dsp_clk:0 _09173_:0 clknet_0__09173_:0 \
+  clknet_leaf_2__09173_:0 clknet_4_2__f_dsp_clk:0 clknet_leaf_22_dsp_clk:0 _09172_:0 clknet_0__09172_:0 \
+  clknet_leaf_0__09172_:0 clknet_leaf_1__09172_:0
+$(foreach trial,$(EDGE_TRIALS),$(eval EDGE_NAME_$(trial) := $(trial)) \
+  $(eval EDGE_NETLIST_$(trial) = $(EDGE_NETLIST_1_3)) $(eval EDGE_DEF_$(trial) = $(EDGE_DEF_1_3)) \
+  $(eval EDGE_BOUND_$(trial) = $(EDGE_BUILD)/$(trial)) $(eval EDGE_PAIRS_$(trial) = $(EDGE_BUILD)/$(trial)/pairs.csv) \
+  $(foreach corner,SS FF,$(eval EDGE_SPEF_$(trial)_$(corner) = $(EDGE_BUILD)/$(trial)/top_normal_$(corner).spef)))
+
+# One target a trial
+define edge_trial
+.PHONY: crosstalk-edge-$(1)
+crosstalk-edge-$(1): scripts/edge_paths.tcl scripts/edge_trace.py scripts/spef_ground.py
+	rm -rf $(EDGE_BUILD)/$(1)
+	mkdir -p $(EDGE_BUILD)/$(1)
+	awk -F, -v nets="$(EDGE_BAND_$(1))" 'BEGIN { count = split(nets, names, " "); for (n = 1; n <= count; n++) band[names[n]] = 1 } \
+	  !(($$$$1 == "tile" && ($$$$2 in band)) || ($$$$4 == "tile" && ($$$$5 in band)))' $(EDGE_PAIRS_1_3) > $(EDGE_PAIRS_$(1))
+	test -z "$(EDGE_BAND_$(1))" || ! cmp -s $(EDGE_PAIRS_1_3) $(EDGE_PAIRS_$(1))
+	$(if $(EDGE_SCALE_$(1)),printf '%s %s\n' $(subst :, ,$(EDGE_SCALE_$(1))) > $(EDGE_BUILD)/$(1)/scale.txt)
+	$(foreach corner,SS FF,$(if $(EDGE_SCALE_$(1)),python3 scripts/edge_trace.py scale --spef $(EDGE_SPEF_1_3_$(corner)) \
+	  --nets $(EDGE_BUILD)/$(1)/scale.txt --out $(EDGE_SPEF_$(1)_$(corner)),cp $(EDGE_SPEF_1_3_$(corner)) $(EDGE_SPEF_$(1)_$(corner))) && \
+	  python3 scripts/spef_ground.py --spef $(EDGE_SPEF_$(1)_$(corner)) --extra $(EDGE_PAIRS_$(1)) --level top --factor 2 \
+	  --out $(EDGE_BOUND_$(1))/top_$(corner).spef && \
+	  python3 scripts/spef_ground.py --spef $(FLAT_TILE_SPEF_$(corner)) --extra $(EDGE_PAIRS_$(1)) --level tile --factor 2 \
+	  --out $(EDGE_BOUND_$(1))/tile_$(corner).spef &&) true
+	$$(call edge_paths,$(1),SS) && $$(call edge_paths,$(1),FF)
+	$$(call edge_compare,1_3,$(1),$(EDGE_BUILD)/compare_$(1).txt)
+	$(foreach corner,SS FF,$$(call flat_timing,flat,func,$(corner),constraints/pam4_mlsd.func.sdc,$(EDGE_BUILD)/$(1)/bound_func_$(corner).txt,\
+	  BOUND=1 JUDGE=$(BOUND_JUDGE_$(corner)) TOP_SPEF=$(EDGE_SPEF_$(1)_$(corner)) TOP_SPEF_LATE=$(EDGE_BOUND_$(1))/top_$(corner).spef \
+	  TILE_SPEF_LATE=$(EDGE_BOUND_$(1))/tile_$(corner).spef) || grep -q '^flat_timing: FAIL' $(EDGE_BUILD)/$(1)/bound_func_$(corner).txt;)
+	grep -H -E '^(setup_wns|hold_wns|into_setup|out_of_hold)\s' $(EDGE_BUILD)/$(1)/bound_func_SS.tsv $(EDGE_BUILD)/$(1)/bound_func_FF.tsv
+endef
+$(foreach trial,$(EDGE_TRIALS),$(eval $(call edge_trial,$(trial))))
+
+crosstalk-edge-trials: $(addprefix crosstalk-edge-,$(EDGE_TRIALS))
+
 # Bad inputs
 # A bound report without its list of paths into the tiles, a path report with one slack cut off,
-# and a listed slack 1 ps off what the session reads. Each must fail with its own message. Needs
-# make crosstalk-edge.
+# a listed slack 1 ps off what the session reads, and a net to scale that the parasitics lack.
+# Each must fail with its own message. Needs make crosstalk-edge.
 EDGE_BAD := $(EDGE_BUILD)/bad_inputs
 
 crosstalk-edge-bad-inputs: scripts/edge_trace.py
@@ -142,6 +196,11 @@ crosstalk-edge-bad-inputs: scripts/edge_trace.py
 	  $(foreach key,1_2 1_3,--reports $(EDGE_BUILD)/paths_$(key)_SS.txt $(EDGE_BUILD)/paths_$(key)_FF.txt) \
 	  --listed $(EDGE_BAD)/listed.tsv --out $(EDGE_BAD)/listed.txt --stages $(EDGE_BAD)/listed_stages.tsv > $(EDGE_BAD)/listed.log
 	grep -E '^edge_trace: FAIL: the 1.2 setup path .* reads -?[0-9.]+ ps, and the bound listed -?[0-9.]+$$' $(EDGE_BAD)/listed.log
+	printf 'net50490 0.5\nno_such_net 0.5\n' > $(EDGE_BAD)/scale.txt
+	! python3 scripts/edge_trace.py scale --spef $(EDGE_SPEF_1_3_SS) --nets $(EDGE_BAD)/scale.txt --out $(EDGE_BAD)/scaled.spef \
+	  > $(EDGE_BAD)/scale.log
+	grep -E '^edge_trace: FAIL: 1 nets to scale are not in .*, first no_such_net' $(EDGE_BAD)/scale.log
+	test ! -e $(EDGE_BAD)/scaled.spef
 
 # CROSSTALK ANALYSIS
 # The coupling over the tiles, the bound, the receiving pins' noise margins and the glitch
