@@ -126,6 +126,251 @@ lowered the worst enable at the top from 0.465 to 0.402 V, but only three
 fell below their margin, and the setup bound lost 18 ps. The tile's 17 are
 enables inside the tile, which no top ECO reaches.
 
+Paths across the tiles' edge
+----------------------------
+
+The ECO improved the bound over the die, but the paths across the tiles'
+edge read worse on the delivered top than on release 1.2. The figures are
+the first lines of the lists that the bound's sessions of release-5 write
+(``bound_func_SS.txt`` and ``bound_func_FF.txt`` of ``make crosstalk`` and
+``make crosstalk-1-2``), in the functional mode:
+
+=========================  ======  ======  =================================================
+Group                      1.2     1.3     Worst path in both releases
+=========================  ======  ======  =================================================
+setup into the tiles, SS   -4.9    -13.6   ``u_dsp_reset_sync.stages[1]`` to ``u_tile_6``
+                                           ``u_trellis.g_group[3].u_gate.u_icg_5/ENA``
+hold out of the tiles, FF  -13.7   -20.7   ``u_tile_3`` ``u_soft.det_result[12]`` to
+                                           ``u_burst.g_capture[3].result[12]``
+=========================  ======  ======  =================================================
+
+Run f3-3 read release-5's netlists, parasitics, DEFs and bound files in a
+working build. ``make crosstalk-edge`` took the five worst paths of each
+group in each release, 5 setup and 8 hold paths, timed each again in both
+releases with the bound's parasitics and every stage, and compared them
+stage by stage with each net's parasitics, its coupling over the tiles and
+its route. Every path read its listed slack again within 0.05 ps. The five
+setup paths are the same in both releases. The synchronized dsp reset runs
+from the synchronizer through the top's buffer tree into ``u_tile_6``'s
+``dsp_rst_n`` pin and on to five clock-gate enables of ``g_group[3]``. They
+share all but their last stage, and each lost 8.7 ps. Four of the five
+worst hold paths of 1.3 end in ``u_burst.g_capture[3]`` and lost 6.6 to
+7.3 ps. The two paths into ``g_capture[6]`` lost 2.8 ps, and the two into
+``g_capture[7]`` gained 2.8 and 3.8 ps.
+
+We split each slack at the last clock pin that launch and capture share,
+``clkbuf_1_0_0_dsp_clk/Y`` on the setup path and ``clkbuf_2_0__f_dsp_clk/Y``
+on the hold path. The delays before it cancel against the common path's
+credit. Setup slack is then the period and the capture branch less the
+launch branch, the data, the uncertainty and the library's setup time.
+Hold slack is the launch branch and the data less the capture branch, the
+uncertainty and the library's hold time:
+
+==================================  ======  ======  ======  ======  ======  ======
+ps                                  Setup                   Hold
+----------------------------------  ----------------------  ----------------------
+Part                                1.2     1.3     change  1.2     1.3     change
+==================================  ======  ======  ======  ======  ======  ======
+launch clock past the common pin    304.0   302.5   -1.5    96.0    96.5    +0.5
+data                                785.3   801.3   +16.0   51.9    52.0    +0.1
+capture clock past the common pin   172.1   178.0   +5.9    145.8   154.1   +8.3
+uncertainty                         30.0    30.0    0.0     8.0     8.0     0.0
+library time                        57.8    57.8    0.0     7.8     7.1     -0.7
+slack                               -4.9    -13.6   -8.7    -13.7   -20.7   -7.0
+==================================  ======  ======  ======  ======  ======  ======
+
+The setup loss lies in the data path, which gained 16.0 ps while the
+clocks gave 7.4 ps back. The hold loss lies in the late capture clock. The
+clock's arrival in the tiles moved in favour on both paths. The hold
+path's launch in ``u_tile_3`` came 0.5 ps later, and the setup path's
+capture in ``u_tile_6`` 5.9 ps later.
+
+The nets that decided it are below, with what changed on each and the
+change of its driver's and its wire's delay under the bound in ps. A load
+is the late one that the bound reads: ground, twice the coupling and twice
+the estimate over the tiles.
+
+==========================  =============================  ===============================  ===============================  ======
+Net                         Role                           1.2                              1.3                              Delay
+==========================  =============================  ===============================  ===============================  ======
+``net50490``                reset tree, routed again       M2 to M7, 33.9 um on M6 and M7,  M2 to M4 only, 1,100 ohm         +8.0
+                            at the default rule            425 ohm to ``load_slew50496``
+``net50481``                reset tree, routed again       73.4 um on M6, 820 ohm           73.8 um on M4, 1,061 ohm         +1.5
+``net50486``                reset tree, routed again       61.1 fF load                     52.6 fF                          -3.5
+``u_tile_6/net127``         ``dsp_rst_n`` buffered in the  estimate 0.52 fF, taken from     2.02 fF, taken from              +6.2
+                            tile, on M6 1.9 um from the    ``u_tile_0``                     ``u_tile_2``
+                            pin edge
+``u_tile_6/net1815``        buffer net to the enables,     0.36 fF, from ``u_tile_0``       1.26 fF, from ``u_tile_7``       +5.6
+                            on M6 4.6 um from the edge
+``clknet_1_0_0_dsp_clk``,   early capture clock of the     ground 21.1 and 16.5 fF          26.5 and 19.2 fF                 +5.9
+``clknet_2_1__f_dsp_clk``   setup path, kept
+``clknet_leaf_19_dsp_clk``  late capture clock of the      72.5 um, 46.8 um on M6 and M7,   moved by the router: 85.4 um,    +3.8
+                            hold path, kept                709 ohm to ``g_capture[3]``'s    15.4 um on M6, 1,223 ohm
+                                                           clock gate
+``clknet_0__09169_``        ``g_capture[3]``'s gated       coupling 2.2 fF                  moved onto M4 for 9 um: 6.9 fF,  +5.8
+                            clock, kept                                                     2.4 fF to its own next level
+``clknet_leaf_0__09169_``   its next level, kept           coupling 10.8 fF                 7.3 fF, neighbours routed away   -1.4
+==========================  =============================  ===============================  ===============================  ======
+
+The tile nets' delay includes the next stage, which their slower edge
+slows. The early capture clock's +5.9 ps is its part past the common pin,
+and a later capture works for setup.
+
+Why these nets moved:
+
+* The reset tree's nets had 0.05 fF or more of coupling to kept nets and
+  were routed again, and came back on lower layers. The 3,722 nets routed
+  again lost 32,300 um of M6 (76,530 to 44,217 um) and 8,700 um of M7
+  (13,700 to 5,022 um) to M2 to M5, since the kept nets' wider spacing
+  holds M6 and M7 tracks. A length of M2 has four times the resistance of
+  one on M6, which ``net50490``'s wire to ``load_slew50496`` shows (8.9 to
+  21.8 ps).
+* 11.8 ps of the 16.0 ps come from the tile nets, and none of it lies at
+  ``u_tile_6``. Its own copies of ``net127`` and ``net1815`` have no top
+  wire beside them in either release. The bound gives every tile copy the
+  largest estimate of the eight instances. The ECO routed ``net49441``
+  over ``u_tile_2`` and ``_22521_`` over ``u_tile_7`` again, with about as
+  much M6 over the tiles as before (21.5 um both times, and 92.0 against
+  86.8 um), but now on a reserved track next to these tile nets at minimum
+  spacing, for 14.4 and 10.1 um. The same stages into ``u_tile_2`` and
+  ``u_tile_7`` carry that coupling in fact. The path into ``u_tile_6``
+  shows it because the rest of that path leaves the least slack.
+* The kept clock nets of the setup path's early capture clock lost side
+  neighbours, so part of their coupling became ground capacitance, which
+  early delays read.
+* On the hold path, two kept clock nets of ``g_capture[3]``'s branch were
+  among the 232 that the router moved. ``clknet_4_2__f_dsp_clk`` on
+  ``g_capture[6]``'s branch moved onto M4 in the same way (coupling 0.6 to
+  3.0 fF, +3.2 ps). No net of these paths moved onto the reserved tracks
+  over its own tile.
+
+Trials
+~~~~~~
+
+``make crosstalk-edge-trials`` changes the delivered top's parasitics the
+way a cure would and times the listed paths and the whole die again under
+the bound. The routes and wire resistances stay those of 1.3. Double
+spacing is taken as 0.3 of a net's coupling, since nets routed from the
+start under double spacing carry that share. On release 1.2's top the
+ECO's ``eco_spacing`` nets carry 29.1 aF of coupling per um against 98.6
+for the default rule (nets of 20 um or more). Clock nets under the clock
+tree's rule carry 34.5 aF/um and those kept at triple spacing in 1.3 35.7,
+so wider spacing gives a clock net little more, and the last trial removes
+the capture branches' coupling as a shield would.
+
+==============  ==============================================================  =========  =========  ===============
+Trial           Parasitics changed on the delivered top                         Setup      Hold out   Die, setup SS
+                                                                                into the   of the     and hold FF
+                                                                                tiles, SS  tiles, FF
+==============  ==============================================================  =========  =========  ===============
+none            release 1.3                                                     -13.6      -20.7      -45.4, -31.2
+band            ``net127`` and ``net1815`` without their estimate over the      +4.3       -20.7      -45.4, -31.2
+                tiles, as with no top M6 within 5 um of a tile's pin edge
+reset_spacing   the reset tree's ``_09377_``, ``net50481``, ``net50486``,       +11.4      -20.7      -45.3, -31.2
+                ``net50487``, ``net50490`` and ``net50491`` at 0.3 of their
+                coupling
+band_reset      both                                                            +29.3      -20.7      -45.3, -31.2
+capture_shield  the coupling of the 20 top clock nets on the capture side of    -1.4       -3.3       -34.4, -27.5
+                the 8 hold paths taken as ground
+==============  ==============================================================  =========  =========  ===============
+
+Slacks in ps, each the worst of its group over the whole die.
+
+Cure for the next top
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz top is laid out from scratch on the same floorplan, so every
+rule below goes in before its first global route and no wire is kept and
+pushed aside later. The tile's signal pins lie on its north edge, which
+faces the spine in both rows (``R0`` below it, ``MX`` above).
+
+* A band along each tile's pin edge without top M6. The tile has
+  1,569.7 um of M6 on 91 nets within 5 um of that edge, the two nets above
+  among them, and a top wire on a reserved track there runs at minimum
+  spacing to them. The top keeps the other reserved tracks. Expected gain,
+  from the band trial, 17.9 ps on the setup paths into the tiles::
+
+      # PIN-EDGE BAND
+      set band 5.0
+      set block [ord::get_db_block]
+      set dbu [$block getDbUnitsPerMicron]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mlsd_tile"} continue
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] / double($dbu)}]
+        set x2 [expr {[$box xMax] / double($dbu)}]
+        if {[$inst getOrient] eq "MX"} {
+          set y1 [expr {[$box yMin] / double($dbu)}]
+          set y2 [expr {$y1 + $band}]
+        } else {
+          set y2 [expr {[$box yMax] / double($dbu)}]
+          set y1 [expr {$y2 - $band}]
+        }
+        set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 1.0
+      }
+
+* The synchronized reset into the tiles under the reset nets' double
+  spacing. Today ``reset_spacing`` stops at the synchronizers. It should
+  also cover the buffer tree from each tile's ``dsp_rst_n`` pin back to
+  the first gate that is not a buffer or an inverter. Expected gain, from
+  the reset_spacing trial, 25.0 ps, and 42.9 ps with the band (band_reset:
+  -13.6 to +29.3 ps)::
+
+      # RESET INTO THE TILES
+      set pending {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mlsd_tile"} {
+          lappend pending [[$inst findITerm dsp_rst_n] getNet]
+        }
+      }
+      set seen {}
+      while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[$net getName] in $seen} continue
+        lappend seen [$net getName]
+        assign_ndr -ndr reset_spacing -net [$net getName]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+          }
+        }
+      }
+
+* The same tree kept on M4 to M7 away from its pins, by a scripted route
+  guide: ``global_route -guide_file``, then the guides of these nets
+  rewritten so that every M2 or M3 box outside a gcell with one of the
+  net's pins moves up to M4 or M5 in the same direction, then
+  ``read_guides`` and ``detailed_route``. No trial models it. The change of
+  ``net50490`` and ``net50481`` above puts it at about 9 ps.
+* The clock nets with their rule from the clock tree on, every level
+  included (``create_ndr -name clock_spacing -spacing *3`` and ``assign_ndr
+  -ndr clock_spacing -all_clocks`` after the tree and before the first
+  global route). Release 1.2's tree left its last levels, such as
+  ``clknet_leaf_0__09169_`` with 10.8 fF of coupling, at the default rule.
+  The branches from the trunk to ``u_burst``'s capture gates and to the
+  tiles' clock pins stay on M5 to M7 by the same kind of guide. This gives back what the moved clock
+  nets cost, about 8.3 ps on ``g_capture[3]`` and 3.2 ps on
+  ``g_capture[6]``, which leaves the hold group near -12 ps. Spacing does
+  not reach the coupling that is left. Taking it all off the capture
+  branches, as the capture_shield trial does, would bring the group to
+  -3.3 ps, and the router draws no shield. The rest needs hold delay on the
+  paths from the tiles' ``det_result`` outputs to ``u_burst``, about 12 ps
+  under the bound, which hold repair adds once the layout's constraints
+  give those registers that much more hold uncertainty.
+
+Not checked: the trials keep 1.3's routes and resistances and scale
+parasitics only, the band's cost in the spine's congestion and the guide's
+pin access were not tried, only the functional mode was timed, and the
+1.1 GHz top's own paths were not timed. f3-3 took 14.5 minutes with 4
+threads on a shared machine, the trials 11.8 of them. In the same run
+``make crosstalk-edge-bad-inputs`` saw each script fail as it must on a
+bound report without its list of paths into the tiles, a path report with
+one slack cut off, a listed slack 1 ps off the one timed, and a net to
+scale that the parasitics lack.
+
 Left open
 ---------
 

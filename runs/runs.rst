@@ -487,3 +487,19 @@ Routed top and own checks
        rerouted
      - 8,167 and 97,782 die
      - ``release_1_3.rst``
+   * - f3-3
+     - ``pam4_mlsd_metal``, ``pam4_mlsd_eco``
+     - ``make crosstalk-edge``, ``crosstalk-edge-trials`` and
+       ``crosstalk-edge-bad-inputs`` on release-5's files: the paths across
+       the tiles' edge under the bound, stage by stage in both releases, and
+       four trial cures as parasitics on the delivered top
+     - bound into the tiles -13.6 (1.2: -4.9); trial band_reset +29.3
+       (flat, SS)
+     - n/a
+     - bound out of the tiles -20.7 (1.2: -13.7); trial capture_shield
+       -3.3 (flat, FF)
+     - n/a
+     - n/a
+     - no layout made
+     - n/a
+     - ``crosstalk_1_3.rst``
