@@ -215,6 +215,8 @@ def main():
     parser.add_argument("--power", required=True, help="the top's sign-off configuration with [power] sources")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--tile-outline", metavar="WIDTHxHEIGHT",
+                        help="a speed grade's tile keeps this outline in um, and its utilization is reported")
     options = parser.parse_args()
     for path in [options.tile_def, options.tile_floorplan_def, options.top_def, options.power, options.plan] + options.lefs:
         if not os.path.isfile(path):
@@ -254,11 +256,20 @@ def main():
         smaller_sites = math.floor((smaller_height * die_width / die_height - 2 * margin) / site_width + 1e-9)
         smaller = floorplan_area / (smaller_rows * row_height * smaller_sites * site_width)
         routed = routed_area / ((routed_core[2] - routed_core[0]) * (routed_core[3] - routed_core[1]))
-        judge(utilization <= TILE_UTILIZATION < smaller,
-              f"tile utilization {100 * utilization:.2f}% at the floorplan ({len(floorplan_cells)} cells, {floorplan_area:.1f} um2 "
-              f"over a core of {core_width:.3f} x {core_height:.3f} um), target {100 * TILE_UTILIZATION:.0f}%, and "
-              f"{100 * smaller:.2f}% on the outline one M6 track lower; routed {100 * routed:.1f}% "
-              f"({len(tile_cells)} cells with the tree, repair and hold cells, no taps or fill)")
+        if options.tile_outline:
+            # A speed grade keeps the outline that the 1.0 GHz tile took at the target, so its cells
+            # may fill that core further.
+            outline_width, outline_height = (float(value) for value in options.tile_outline.split("x"))
+            judge(abs(die_width - outline_width) < 1e-3 and abs(die_height - outline_height) < 1e-3,
+                  f"tile outline {die_width:.3f} x {die_height:.3f} um, to keep {outline_width:.3f} x {outline_height:.3f} um; "
+                  f"utilization {100 * utilization:.2f}% at the floorplan ({len(floorplan_cells)} cells, {floorplan_area:.1f} um2), "
+                  f"routed {100 * routed:.1f}% ({len(tile_cells)} cells with the tree, repair and hold cells, no taps or fill)")
+        else:
+            judge(utilization <= TILE_UTILIZATION < smaller,
+                  f"tile utilization {100 * utilization:.2f}% at the floorplan ({len(floorplan_cells)} cells, {floorplan_area:.1f} um2 "
+                  f"over a core of {core_width:.3f} x {core_height:.3f} um), target {100 * TILE_UTILIZATION:.0f}%, and "
+                  f"{100 * smaller:.2f}% on the outline one M6 track lower; routed {100 * routed:.1f}% "
+                  f"({len(tile_cells)} cells with the tree, repair and hold cells, no taps or fill)")
 
     # CHANNELS BETWEEN TILES
     tile_width = (tile["die"][2] - tile["die"][0]) / tile_dbu

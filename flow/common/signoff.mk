@@ -98,10 +98,14 @@ TARGETS_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 TARGETS_POWER ?= $(TOP_FINAL_CONFIG)
 TARGETS_PLAN ?= doc/plan.rst
 
+# A speed grade's tile keeps the 1.0 GHz tile's outline in place of the smallest at the target.
+TARGETS_TILE_OUTLINE := $(if $(GRADE),127.808x63.904)
+
 # $(call check_targets,POWER,REPORT[,TILE_FLOORPLAN_DEF])
 check_targets = python3 scripts/check_targets.py --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) \
   --tile-floorplan-def $(or $(3),$(TARGETS_TILE_FLOORPLAN_DEF)) \
-  --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) --power $(1) --plan $(TARGETS_PLAN) --report $(2)
+  --lefs $(KIT_LEFS) $(TOP_MACRO_LEFS) --power $(1) --plan $(TARGETS_PLAN) --report $(2) \
+  $(if $(TARGETS_TILE_OUTLINE),--tile-outline $(TARGETS_TILE_OUTLINE))
 
 .PHONY: targets targets-bad-inputs
 targets:
@@ -109,14 +113,22 @@ targets:
 	$(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/targets.txt)
 
 # Bad inputs
-# One VDD feed point moved 2 um off its strap, and a tile floorplan with its top row taken out
+# One VDD feed point moved 2 um off its strap, and a tile floorplan with its top row taken out, or
+# for a speed grade one whose outline is an M6 track lower
 targets-bad-inputs:
 	mkdir -p $(TARGETS_BUILD)
+ifeq ($(TARGETS_TILE_OUTLINE),)
 	awk '/^ROW / { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
 	  $(TARGETS_TILE_FLOORPLAN_DEF) > $(TARGETS_BUILD)/row_short.def
 	test $$(grep -c '^ROW ' $(TARGETS_BUILD)/row_short.def) -eq $$(( $$(grep -c '^ROW ' $(TARGETS_TILE_FLOORPLAN_DEF)) - 1 ))
 	! $(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/row_short.txt,$(TARGETS_BUILD)/row_short.def) > $(TARGETS_BUILD)/row_short.log
 	grep -E '^FAIL tile utilization ' $(TARGETS_BUILD)/row_short.txt
+else
+	awk '/^DIEAREA / { $$8 = $$8 - 576 } { print }' $(TARGETS_TILE_FLOORPLAN_DEF) > $(TARGETS_BUILD)/outline_low.def
+	! cmp -s $(TARGETS_TILE_FLOORPLAN_DEF) $(TARGETS_BUILD)/outline_low.def
+	! $(call check_targets,$(TARGETS_POWER),$(TARGETS_BUILD)/outline_low.txt,$(TARGETS_BUILD)/outline_low.def) > $(TARGETS_BUILD)/outline_low.log
+	grep -E '^FAIL tile outline 127.808 x 63.328 um' $(TARGETS_BUILD)/outline_low.txt
+endif
 	sed -e 's/\["M9", 7.68, 22.5\]/["M9", 9.68, 22.5]/' $(TARGETS_POWER) > $(TARGETS_BUILD)/moved_point.toml
 	grep -q '"M9", 9.68, 22.5' $(TARGETS_BUILD)/moved_point.toml
 	! $(call check_targets,$(TARGETS_BUILD)/moved_point.toml,$(TARGETS_BUILD)/moved_point.txt) > $(TARGETS_BUILD)/moved_point.log
@@ -223,7 +235,7 @@ worst-paths-bad-inputs:
 # the run repeats.
 # The speed grade's steps end in -1100 and run the same targets with GRADE=1100. The sign-off
 # runs of the tops read their tiles' runs, so the tiles' go first, and the four tops' then run
-# side by side, each in its own folder.
+# two at a time, each in its own folder: one takes up to 12 GB.
 SIGNOFF_BUILDS := build-tile build-top build-eco build-metal build-tile-1100 build-top-1100
 SIGNOFF_TILE_RUNS := signoff-tile signoff-tile-1100
 SIGNOFF_TOP_RUNS := signoff-top signoff-eco signoff-metal signoff-top-1100
@@ -235,6 +247,7 @@ SIGNOFF_GRADE_CHECKS := $(addsuffix -1100,reserved-tracks-tile reserved-tracks-t
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
+SIGNOFF_TOP_JOBS := 2
 
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
@@ -291,7 +304,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(foreach step,$(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS),$(MAKE) --no-print-directory signoff-step-$(step) \
 	  || echo '$(step) FAIL, the step could not run' >> $(SIGNOFF_LOGS)/steps.txt;)
-	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_TOP_RUNS)) $(addprefix signoff-step-,$(SIGNOFF_TOP_RUNS)) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_TOP_JOBS) $(addprefix signoff-step-,$(SIGNOFF_TOP_RUNS)) \
 	  || echo 'top sign-off runs FAIL, a step could not run' >> $(SIGNOFF_LOGS)/steps.txt
 	$(foreach step,$(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS),$(MAKE) --no-print-directory signoff-step-$(step) \
 	  || echo '$(step) FAIL, the step could not run' >> $(SIGNOFF_LOGS)/steps.txt;)
