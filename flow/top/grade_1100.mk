@@ -2,4 +2,16 @@
 # The 1.0 GHz top's settings with the grade's constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pam4_mlsd_1100.func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/pam4_mlsd_1100.shift.sdc
+
+# ROUTING
+# Clock nets at three times the layer spacing from the first route and more hold margin at the
+# registers that the crosstalk bound found short, then the scan mode net's buffers and the slew
+# of the nets that hold repair touched
 export GLOBAL_ROUTE_SETTINGS_TCL = $(TOP_FLOW_DIR)/global_route_1100.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_after_1100.tcl
+
+# TIMING REPAIR
+# With the clock nets spaced and the capture registers above given more margin, the crosstalk
+# bound still read -10.5 ps of hold at FF on 142 endpoints across the feeder, the burst tracker,
+# the realigner and the log, none worse (run grade-xt-2). Hold repair keeps 22 ps.
+export HOLD_SLACK_MARGIN = 22                 # ps

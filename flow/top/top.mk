@@ -155,7 +155,7 @@ endef
 $(eval $(call top_route_stage,4_1_cts,3_5_place_dp.odb,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TILE_VIEW_FAST_LIB) \
   $(addprefix flow/common/,clock_wires.tcl clock_tree.tcl modes.tcl scan.tcl) $(addprefix flow/top/,clock_prepare.tcl clock_tree.tcl) \
   $(TOP_ROUTER_ESTIMATES),do-4_1_cts do-4_cts))
-$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl flow/top/global_route_repair.tcl flow/common/global_route.tcl flow/common/modes.tcl $(if $(GRADE),flow/top/global_route_$(GRADE).tcl) \
+$(eval $(call top_route_stage,5_1_grt,4_1_cts.odb,flow/top/global_route.tcl flow/top/global_route_repair.tcl flow/common/global_route.tcl flow/common/modes.tcl $(if $(GRADE),flow/top/global_route_$(GRADE).tcl flow/top/global_route_after_$(GRADE).tcl) \
   $(TOP_ROUTER_ESTIMATES),do-5_1_grt))
 $(eval $(call top_route_stage,5_2_route,5_1_grt.odb,,do-5_2_route))
 $(eval $(call top_route_stage,5_3_fillcell,5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
