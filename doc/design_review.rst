@@ -12,7 +12,9 @@ release 1.2, made from the specification and that plan alone,
 added R27 to R36, and a reading of release 1.1 added R37 to R39. A
 reading of release 1.2 added R40 to R42, and the review of the crosstalk
 method and metal-only ECO plan of release 1.3, made from the specification
-and that plan alone, added R43 to R55. The last column names the test
+and that plan alone, added R43 to R55. The review of the 1.1 GHz speed
+grade's plan added R56 to R58, its first bench run R59, and a reading of
+release 1.3 R60 to R65. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -592,6 +594,123 @@ Crosstalk and metal-only ECO
      - low
      - Stated as left out of the bound.
      - none; open
+
+1.1 GHz speed grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R56
+     - Grade plan review: the testbench checks every stage's cycle exactly,
+       so a stage added to reach 1.1 GHz fails it even within the 34-cycle
+       latency and 8-beat exit bounds.
+     - high
+     - The grade keeps release 1.2's cycle behaviour. Both levels closed
+       at 908 ps by synthesis and repair alone (threshold voltage and
+       sizing), so the grade has no RTL patch and no retiming.
+     - the grade's workload and log runs at 908 ps on its RTL and netlists;
+       ``signoff run signoff/pam4_mlsd_1100.toml``
+   * - R57
+     - Grade plan review: a 909 ps clock cannot be simulated exactly at the
+       testbench's 1 ps resolution, and its aimed reads drift by a cycle
+       within about 455 cycles.
+     - medium
+     - The period is 908 ps in the constraints, the design descriptions and
+       the testbench, and CI runs the grade's bench at both levels.
+     - ``make ci``
+   * - R58
+     - Grade plan review: the power-groups check holds the top's own cells
+       to the 1.0 GHz bound of 11.87 mW, which a clock 10% faster cannot
+       meet.
+     - medium
+     - With ``GRADE=1100`` the check reads the grade's limits and tile run
+       and holds the top's own cells to 13.06 mW, the bound scaled by the
+       clock.
+     - ``make GRADE=1100 power-groups``
+   * - R59
+     - Grade, first bench run: at 908 ps the ``hist`` run fails its first
+       aimed HIST0 read. The testbench aims a read with a fixed fetch of 8
+       dsp_clk cycles after the AHB address phase, true on its clock
+       phases at 1.0 GHz. At 908 ps the AHB data phase of 2.5 ns is 2.75
+       dsp_clk cycles, and a read whose address phase falls more than
+       0.22 ns after a dsp_clk edge takes its word in the ninth cycle: the
+       fetch came in cycle 798, aimed at 797.
+     - high
+     - None in the project: the testbench is locked and the RTL is
+       release 1.2's, cycle for cycle. The run stands in
+       ``signoff/pending`` with the checks that need every run to pass.
+       R57's premise holds for the drift but not for this fixed fetch.
+     - grade-probe-1; ``make ci``
+   * - R60
+     - Reading of release 1.3: the metal-only ECO reports 5,788 nets
+       rerouted, and 1,834 of them were neither routed again by its list
+       nor listed as kept nets that the router moved.
+     - medium
+     - ``make metal-changes`` classifies every changed net by cause from
+       the two DEFs and matches the sign-off's count: 3,515 routed again,
+       219 kept and moved, 200 kept with their rule written anew, 1,836
+       moved off new wires of listed nets, 18 with no cause found (12 of
+       them a minimum-area patch only). The record's 1,834 was wrong.
+     - f12-1, f12-4
+   * - R61
+     - Reading of release 1.3: ``metal_moved.txt`` misses five kept nets
+       whose wires moved at the same length and shape count, and lists 18
+       that did not move.
+     - low
+     - The per-net list of ``make metal-changes`` replaces it for the
+       integrator.
+     - f12-1
+   * - R62
+     - Reading of release 1.3: 629.8 um of the kept victims' M6 and M7 wire
+       at triple spacing and 271.9 um at double still run at minimum
+       spacing. The router laid 577.6 um of new wire beside kept wire
+       without the kept net's spacing, and wrote the kept wire there
+       without its rule; 159.9 um is kept wire that it moved and 153.1 um
+       pin access. None lies beside the tiles' wires or the straps.
+     - high
+     - A metal-only ECO cannot hold a kept net's spacing against new
+       wires, so the grade's clock nets carry their rule from the first
+       global route and are never kept under a later one. ``make
+       clock-spacing`` reports every clock wire closer than its rule, by
+       cause, on any routed top.
+     - f12-2, f12-3; ``make GRADE=1100 clock-spacing``
+   * - R63
+     - Reading of release 1.3: 57.1 um of kept clock wire on the reserved
+       M6 tracks runs at minimum spacing to the tiles' own wires, which
+       the top cannot move.
+     - medium
+     - None at the top; the coupling stays in the crosstalk bound through
+       the over-tile estimate.
+     - f12-2
+   * - R64
+     - Reading of release 1.3: every scan output's Liberty reads 1.4 to
+       2.0 ps optimistic at SS. The top's view is written through the
+       tile's view, so the top's timer drives the top's net from the
+       tile's output pin as a table and the tile's clock pin as a lumped
+       load; the scan outputs come out 0.05 to 1.35 ps late at SS.
+     - medium
+     - ``HANDOFF_VIEW_FLAT=1`` writes the top's views from both levels'
+       netlists with each tile's SPEF under its instance, as flat timing
+       reads them; the scan outputs fall to 0.81 ps at SS and 0.86 ps at
+       FF on release 1.3's files. Release 1.3's views stay as they were
+       written, and the grade's are written this way.
+     - f4-1 to f4-4; ``make GRADE=1100 handoff``
+   * - R65
+     - Reading of release 1.3: the integrator's port driver sees a view's
+       pins as lumped capacitance, where flat timing sees the net with its
+       resistance; every output's earliest time reads 0.4 to 1.0 ps
+       optimistic, and input hold up to 1.27 ps.
+     - low
+     - None possible in a Liberty view. The term is stated in the
+       integration notes and is within the 2 ps limit.
+     - f4-1, f4-3
 
 Status
 ------

@@ -78,8 +78,15 @@ same DEF, database, netlist and SPEF byte for byte::
 The two GDS files differ in the date stamps of their library and cell
 records only: KLayout's ``strmcmp`` finds the layouts equal (exit 0), and
 on release 1.2's GDS against the metal-only top's it reports the first
-differing instances and exits 1. The metal-only top's DEF has SHA-256
-``fd9140699e8b12035735a31c31ff47c23ba504c862039a83c5242befdc48c10c``.
+differing instances and exits 1. The metal-only top's final files in
+release-5's build folder have these SHA-256 sums (the DEF's was taken in the
+run, the other three were read from the same folder afterwards), against
+which a later release checks that ``make`` still builds release 1.3::
+
+    fd9140699e8b12035735a31c31ff47c23ba504c862039a83c5242befdc48c10c  metal/6_final.def
+    a5ca0fb04a4a1a2fc09bd75597a3d252ad74dc26b718cae9b46db26cfeb9d282  metal/6_final.odb
+    f120e476c221ffd22e07fff8a81a72af9c3d9f26be91dfbd7933044761575745  metal/6_final.v
+    110e4d4cadd500a8207d80039b79c601aa82584dbc61e241b7736bf132e9c266  metal/6_final.spef
 
 The metal-only ECO
 ------------------
