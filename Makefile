@@ -236,13 +236,13 @@ include flow/eco/eco.mk
 include flow/metal/metal.mk
 
 # DELIVERED TOP OF A SPEED GRADE
-# A grade's own checks and hand-off read its top as the scripted ECO stage leaves it. The top's
-# own chains were last stitched as the clock tree was built.
+# A grade's own checks and hand-off read its top as the scripted ECO stage leaves it. The chain
+# lengths come from the first stitching; restitching along the tree keeps them.
 ifneq ($(GRADE),)
 TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
 TOP_FINAL_LEVEL := $(TOP_LEVEL)
 TOP_FINAL_CONFIG := signoff/$(TOP_LEVEL).toml
-TOP_FINAL_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/4_1_cts.log
+TOP_FINAL_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/3_1_place_gp_skip_io.log
 TOP_FINAL_RTL := $(TOP_SOURCES)
 endif
 
