@@ -258,6 +258,12 @@ pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_B
 	convert $(ECO_BUILD)/pam4_mlsd_eco.png -colors 64 runs/pam4_mlsd_eco.png
 	convert $(BUILD)/metal/pam4_mlsd_metal.png -colors 64 runs/pam4_mlsd_metal.png
 
+# The speed grade's routed tile and top, with GRADE set
+.PHONY: pictures-grade
+pictures-grade: $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd_routed.png
+	convert $(TILE_BUILD)/mlsd_tile_routed.png -colors 64 runs/mlsd_tile$(GRADE_SUFFIX)_routed.png
+	convert $(TOP_BUILD)/pam4_mlsd_routed.png -resize 1200x -colors 64 runs/pam4_mlsd$(GRADE_SUFFIX)_routed.png
+
 # FLOORPLAN CHECKS
 # The placed tile against its floorplan and scan targets, and the check itself
 # against a top floorplan made with faults, on which it must fail.

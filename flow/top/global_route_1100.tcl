@@ -20,11 +20,10 @@ puts "Clock spacing: $clock_nets clock nets at three times the layer spacing"
 # Under the crosstalk bound the first layout of the grade missed hold at FF at the registers that
 # take the equalizer's samples at the ports (-21.3 ps) and those that take the tiles' results (-5.4
 # ps), both at the ends of the longest clock branches, whose coupling the bound doubles in the
-# late capture clock (run grade-xt-1). Hold repair gives these registers 20 ps more on top of the
-# grade's margin.
+# late capture clock (run grade-xt-1). Hold repair gives these registers 30 ps more.
 foreach mode {func shift} {
   set_mode $mode
-  set_clock_uncertainty -hold 28 [get_pins {u_input.input_*/CLK u_burst.g_capture*.result*/CLK}]
+  set_clock_uncertainty -hold 38 [get_pins {u_input.input_*/CLK u_burst.g_capture*.result*/CLK}]
 }
 set_mode func
 

@@ -9,9 +9,3 @@ export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/pam4_mlsd_1100.shift.sdc
 # of the nets that hold repair touched
 export GLOBAL_ROUTE_SETTINGS_TCL = $(TOP_FLOW_DIR)/global_route_1100.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_after_1100.tcl
-
-# TIMING REPAIR
-# With the clock nets spaced and the capture registers above given more margin, the crosstalk
-# bound still read -10.5 ps of hold at FF on 142 endpoints across the feeder, the burst tracker,
-# the realigner and the log, none worse (run grade-xt-2). Hold repair keeps 22 ps.
-export HOLD_SLACK_MARGIN = 22                 # ps
