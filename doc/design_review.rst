@@ -13,8 +13,8 @@ added R27 to R36, and a reading of release 1.1 added R37 to R39. A
 reading of release 1.2 added R40 to R42, and the review of the crosstalk
 method and metal-only ECO plan of release 1.3, made from the specification
 and that plan alone, added R43 to R55. The review of the 1.1 GHz speed
-grade's plan added R56 to R58, its first bench run R59, and a reading of
-release 1.3 R60 to R65. The last column names the test
+grade's plan added R56 to R58, its first bench run R59, a reading of
+release 1.3 R60 to R68, and the grade's crosstalk bound R69. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -711,6 +711,50 @@ Crosstalk and metal-only ECO
      - None possible in a Liberty view. The term is stated in the
        integration notes and is within the 2 ps limit.
      - f4-1, f4-3
+
+   * - R66
+     - Reading of release 1.3: under the crosstalk bound the setup paths
+       into the tiles read -13.6 ps, against -4.9 ps in 1.2. The ECO
+       routed three nets of the reset tree again onto M2 to M4 (+4.2 ps),
+       and two top wires again onto reserved M6 tracks beside the pin-edge
+       nets of ``u_tile_2`` and ``u_tile_7`` (+11.8 ps, which the bound
+       gives every tile copy).
+     - medium
+     - The grade keeps top M6 out of a 5 um band along each tile's pin
+       edge and routes the reset tree into the tiles at the reset nets'
+       double spacing from the first route. The route guide that would
+       keep that tree on M4 to M7 was not tried.
+     - f3-3; grade-xt-2
+   * - R67
+     - Reading of release 1.3: under the bound the hold paths out of the
+       tiles read -20.7 ps, against -13.7 ps in 1.2, because the ECO's
+       router moved two kept clock nets of ``u_burst``'s capture branches
+       (``clknet_leaf_19_dsp_clk``, ``clknet_0__09169_``).
+     - medium
+     - The grade's clock nets are routed at triple spacing from the first
+       global route, and hold repair gives ``u_burst``'s capture registers
+       and the input registers 30 ps more hold uncertainty; the grade's
+       worst hold path out of the tiles reads +13.5 ps under the bound.
+     - f3-3; grade-xt-2
+   * - R68
+     - Reading of release 1.3: the bound gives every tile copy the worst
+       instance's over-tile coupling, so a path into one tile carries
+       coupling found over another.
+     - low
+     - None; the bound stays pessimistic there by design.
+     - f3-3
+   * - R69
+     - Grade: the bound's hold at FF is not met. With the clock nets
+       spaced and the port and capture registers given more margin, 142
+       endpoints across the feeder, the burst tracker, the realigner and
+       the log remain, worst -10.5 ps; a 22 ps hold margin everywhere left
+       62 endpoints, worst -17.6 ps at the log SRAM's data pins, for 4,051
+       more hold cells.
+     - medium
+     - Listed as missed with its best figure after three attempts
+       (grade-xt-1 to grade-xt-3); the hold repair would need the bound's
+       own per-endpoint shortfall as its margin.
+     - ``make GRADE=1100 crosstalk``
 
 Status
 ------

@@ -296,6 +296,13 @@ spine and the SRAMs. ``ahb_clk`` (400 MHz) clocks the AHB-Lite slave and
 its registers, and has no phase relation to ``dsp_clk``. In scan shift both
 clock ports carry the 100 MHz shift clock, and no chain mixes the domains.
 
+A 1.1 GHz speed grade runs ``dsp_clk`` at 908 ps, the longest period that
+the testbench's 1 ps resolution holds exactly, with the same function and
+the same cycle behaviour at every port and register. It keeps the port
+budgets in ns, so the macro's own share of each port path is 92 ps
+shorter, and bounds its crossings to one 908 ps period. The scan ports
+keep 40% of the period.
+
 Both resets assert asynchronously and release through a two-flop reset
 synchronizer in their own domain; ``scan_mode`` bypasses the synchronizers.
 Every other flop has a synchronous reset or none, because ASAP7's scan

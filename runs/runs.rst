@@ -533,3 +533,80 @@ Routed top and own checks
      - no layout made
      - n/a
      - ``crosstalk_1_3.rst``
+   * - grade-tile-2
+     - ``mlsd_tile_1100``
+     - routed and signed off (working build), 908 ps
+     - +31.7 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 27,292
+     - 8,167 die
+     - ``grade_1100.rst``
+   * - grade-tile-3
+     - ``mlsd_tile_1100``
+     - routed, hold repair at 20 ps
+     - +19.4 (final stage)
+     - 0
+     - +9.2 (final stage, FF)
+     - 0
+     - 0
+     - 29,161
+     - 8,167 die
+     - ``grade_1100.rst``
+   * - grade-top-1
+     - ``pam4_mlsd_1100``
+     - routed and signed off (working build), 908 ps
+     - +72.2 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0; 7 slew misses on ``scan_mode``
+     - 32,023
+     - 97,782 die
+     - ``grade_1100.rst``
+   * - grade-top-2
+     - ``pam4_mlsd_1100``
+     - routed, clock nets at triple spacing
+     - +32.3 (final stage)
+     - 0
+     - +9.8 (final stage, FF)
+     - 0
+     - 0
+     - 32,009
+     - 97,782 die
+     - ``grade_1100.rst``
+   * - grade-top-3
+     - ``pam4_mlsd_1100``
+     - routed, the grade's delivered settings
+     - +53.0 (final stage)
+     - 0
+     - +9.8 (final stage, FF)
+     - 7 edges
+     - 0
+     - 34,577
+     - 97,782 die
+     - ``grade_1100.rst``
+   * - grade-top-4
+     - ``pam4_mlsd_1100``
+     - routed, hold repair at 22 ps (not kept)
+     - +53.5 (final stage)
+     - 0
+     - +11.2 (final stage, FF)
+     - 2 edges
+     - 0
+     - 38,628
+     - 97,782 die
+     - ``grade_1100.rst``
+   * - grade-xt-1 to grade-xt-3
+     - ``pam4_mlsd_1100``
+     - crosstalk bound on grade-top-2 to grade-top-4, the flow's parasitics
+     - bound -92.8, -67.8, -83.2
+     - n/a
+     - bound -21.3, -10.5, -17.6 (FF)
+     - n/a
+     - n/a
+     - 191, 142 and 62 hold endpoints short
+     - n/a
+     - ``grade_1100.rst``
