@@ -234,8 +234,9 @@ worst-paths-bad-inputs:
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
 # the run repeats.
 # The speed grade's steps end in -1100 and run the same targets with GRADE=1100. The sign-off
-# runs of the tops read their tiles' runs, so the tiles' go first, and the four tops' then run
-# two at a time, each in its own folder: one takes up to 12 GB.
+# runs of the tops read their tiles' runs, so the tiles' go first. A top's run can take over 20 GB
+# at once, and two side by side ran out of 47 GB in release-6, so the tops run one at a time
+# unless SIGNOFF_TOP_JOBS says otherwise.
 SIGNOFF_BUILDS := build-tile build-top build-eco build-metal build-tile-1100 build-top-1100
 SIGNOFF_TILE_RUNS := signoff-tile signoff-tile-1100
 SIGNOFF_TOP_RUNS := signoff-top signoff-eco signoff-metal signoff-top-1100
@@ -247,7 +248,7 @@ SIGNOFF_GRADE_CHECKS := $(addsuffix -1100,reserved-tracks-tile reserved-tracks-t
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
-SIGNOFF_TOP_JOBS := 2
+SIGNOFF_TOP_JOBS ?= 1
 
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
