@@ -35,6 +35,10 @@ release 1.3 come from its release run, release-5. The method is in the
 crosstalk plan (``doc/crosstalk.rst``) and the attempts in
 ``runs/crosstalk_1_3.rst``.
 
+Release 1.4 adds a 1.1 GHz speed grade of release 1.2's design, laid out
+again at a 908 ps clock in the same outlines; what differs is in "1.1 GHz
+speed grade" below. The 1.0 GHz macro is release 1.3's, unchanged.
+
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
 copy for each cluster of at most 32 registers and sized to its load, so the
@@ -503,11 +507,69 @@ views and no layout, so these figures are estimates:
      - release-3
      - no layout inside the SRAM outlines
 
+1.1 GHz speed grade
+-------------------
+
+Release 1.4 adds a speed grade of the macro for a receive DSP that clocks
+the detector at 1.1 GHz. It drops into the 1.0 GHz macro's place: the top
+has release 1.1's outline, ports, pin sides, pin order and abstract
+(``make GRADE=1100 eco-abstract`` compares 838 pins and the outline and
+finds no difference), and the tiles keep their outline, pin edge and
+floorplan. Its function is release 1.2's,
+``ERASED_COUNT`` included, and every port and register behaves cycle for
+cycle as there, since the grade has no RTL change of its own. ``make
+GRADE=1100 handoff`` writes its GDS, LEF, Liberty at SS and FF in both
+modes, netlists, SPEF and SDC of both levels into a folder of their own
+(``build/handoff_1100``). Figures of the grade come from release-6, and
+the 1.0 GHz arrivals from release 1.1's tree, which 1.2 and 1.3 keep.
+
+===========================================  ===========================  ===========================
+What differs                                 1.0 GHz (release 1.3)        1.1 GHz grade
+===========================================  ===========================  ===========================
+``dsp_clk`` period                           1000 ps                      908 ps
+Crossings and reset inputs bounded to        1000 ps                      908 ps
+Scan port budgets, 40% of the period         400 ps                       363.2 ps
+Other port budgets                           eq 400 ps, cw and fec 450    the same, in ns
+                                             ps, AHB 1.25 ns
+SRAM power taken for IR drop                 2.0 and 1.5 mW               2.2 and 1.65 mW
+Mean ``dsp_clk`` arrival at registers, SS    356.2 ps (341.5 to 375.3)    365.7 ps (357.2 to 376.0)
+Mean ``dsp_clk`` arrival at registers, FF    211.8 ps (199.6 to 231.8)    218.8 ps (208.0 to 230.2)
+Top's clock nets                             kept at triple spacing by    at triple spacing from the
+                                             the metal-only ECO           first global route
+Top's Liberty written from                   the layout, each tile as     flat timing, each tile's
+                                             its Liberty view             netlist and SPEF
+Worst Liberty optimism against flat timing   1.81 ps                      1.25 ps
+Power at TT on the workload, top             155.13 mW                    174.24 mW
+Power at TT on its windows, tile             12.77 mW                     14.43 mW
+Top's own cells, release 1.2's workload      11.01 mW                     12.68 mW (at most 13.06)
+===========================================  ===========================  ===========================
+
+The period is 908 ps, not the 909 ps that the limits allow, so that the
+testbench's 1 ps resolution holds it exactly. The port budgets stay in ns
+because the neighbours' delays do not shrink with our clock, so the
+macro's own share of each port path is 92 ps shorter. Each SRAM is taken
+at its 1.0 GHz power scaled by the clock.
+
+The grade's top Liberty is written from flat timing. Written through the
+tile's own Liberty view, as release 1.3's is, the top's timer drives the
+top's net from the tile's output pin as a table and the tile's clock pin
+as a lumped load, and the scan outputs that leave the tiles came out up to
+1.35 ps late at SS (run f4-1). A part of 0.4 to 1.0 ps at every output and
+up to 1.3 ps of input hold stays in any Liberty view: the integrator's port
+driver sees each pin as a lumped capacitance, where flat timing sees the
+port's net with its resistance.
+
 Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
-release 1.1 it lists one. The top's own cells draw 11.67 mW at the typical
+release 1.4 the 1.1 GHz grade's top is not signed off: the locked
+testbench's ``hist`` run fails at 908 ps at its first aimed HIST0 read,
+because the testbench expects the dsp side to fetch 8 ``dsp_clk`` cycles
+after the AHB address phase, which its clock phases give at 1.0 GHz only,
+and coverage, mutants and the netlists' ``hist`` runs stand open with it
+(run grade-probe-1). The grade's crosstalk bound misses hold at FF by 26.2
+ps on 1,773 endpoints (release-6). At release 1.1 the list held one. The top's own cells draw 11.67 mW at the typical
 corner on the workload in release-3, against the 1.1 goal of at most
 10.9 mW, 20% below release 1.0's 13.6 mW.
 

@@ -610,3 +610,15 @@ Routed top and own checks
      - 191, 142 and 62 hold endpoints short
      - n/a
      - ``grade_1100.rst``
+   * - release-6
+     - all six
+     - ``make signoff`` from a clean clone of ``4991883``, then ``make
+       GRADE=1100 crosstalk``
+     - grade +60.9 (top), +30.0 (tile), +29.1 (flat); bound -115.1
+     - 0
+     - grade +9.2 (top), +10.8 (tile), +9.1 (flat, FF); bound -26.2
+     - 0
+     - 0
+     - grade top 34,577, tile 29,161
+     - 8,167 and 97,782 die
+     - ``release_1_4.rst``

@@ -11,6 +11,18 @@ mlsd_tile,setup_slack_ns,0.037786
 mlsd_tile,synth_cells,24453
 mlsd_tile,timed_endpoints,25739
 mlsd_tile,wire_length_um,164245
+mlsd_tile_1100,cell_area_um2,4609.58
+mlsd_tile_1100,core_area_um2,7732.18
+mlsd_tile_1100,die_area_um2,8167.44
+mlsd_tile_1100,excepted_endpoints,0
+mlsd_tile_1100,exceptions,1
+mlsd_tile_1100,hold_slack_ns,0.010815
+mlsd_tile_1100,period_ns,0.908
+mlsd_tile_1100,power_mw,14.4321
+mlsd_tile_1100,setup_slack_ns,0.030026
+mlsd_tile_1100,synth_cells,24677
+mlsd_tile_1100,timed_endpoints,25703
+mlsd_tile_1100,wire_length_um,166145
 pam4_mlsd,bench_exit_cycles,7
 pam4_mlsd,bench_latency_cycles,26
 pam4_mlsd,bench_symbols_per_cycle,32
@@ -27,6 +39,22 @@ pam4_mlsd,setup_slack_ns,0.071442
 pam4_mlsd,synth_cells,23686
 pam4_mlsd,timed_endpoints,47507
 pam4_mlsd,wire_length_um,520828
+pam4_mlsd_1100,bench_exit_cycles,7
+pam4_mlsd_1100,bench_latency_cycles,26
+pam4_mlsd_1100,bench_symbols_per_cycle,32
+pam4_mlsd_1100,cell_area_um2,5261.94
+pam4_mlsd_1100,core_area_um2,96190.8
+pam4_mlsd_1100,die_area_um2,97781.6
+pam4_mlsd_1100,excepted_endpoints,1424
+pam4_mlsd_1100,exceptions,22
+pam4_mlsd_1100,hold_slack_ns,0.009165
+pam4_mlsd_1100,max_delays_ns,0.908
+pam4_mlsd_1100,period_ns,0.908
+pam4_mlsd_1100,power_mw,174.24
+pam4_mlsd_1100,setup_slack_ns,0.060937
+pam4_mlsd_1100,synth_cells,24069
+pam4_mlsd_1100,timed_endpoints,47692
+pam4_mlsd_1100,wire_length_um,527409
 pam4_mlsd_eco,bench_exit_cycles,7
 pam4_mlsd_eco,bench_latency_cycles,26
 pam4_mlsd_eco,bench_symbols_per_cycle,32

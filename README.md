@@ -1,7 +1,8 @@
 # PAM4 MLSD detector
 
 The soft-output sequence detector for one lane of a 26.5625 GBd PAM4
-SerDes receiver, hardened on ASAP7 at 1.0 GHz. It takes 32 equalized
+SerDes receiver, hardened on ASAP7 at 1.0 GHz, with a 1.1 GHz speed grade
+of the same design. It takes 32 equalized
 samples a cycle, detects them in eight hardened four-state 1+alpha*D
 trellis tiles (`mlsd_tile`), marks bursts after DFE disagreements, realigns
 the bits to RS(544,514) codewords, and sends each codeword to the FEC with
@@ -16,100 +17,124 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `5d04f20`: its design, constraints, flow and ECOs
-are those of that commit, from which the release run was made, and the
-commits after it add the run's records and figures only. Release 1.2 is
-commit `da9cec7`, release 1.1 commit `2000693` and release 1.0 commit
-`cc1669b`. Releases are listed by commit in
-[runs/releases.rst](runs/releases.rst), and each release commit rebuilds
-with `make signoff`.
+Release 1.4 is commit `4991883`, and comes in two grades of the same
+design. The commits after it add the release run's records and figures,
+and the top sign-off runs' memory setting (see below). Release 1.3 is
+commit `5d04f20`, release 1.2 commit `da9cec7`, release 1.1 commit
+`2000693` and release 1.0 commit `cc1669b`; releases are listed by commit
+in [runs/releases.rst](runs/releases.rst), and each release commit
+rebuilds with `make signoff`.
 
-Release 1.3 is a metal-only ECO on release 1.2's routed top, against
-crosstalk ([doc/crosstalk.rst](doc/crosstalk.rst)). `make metal-layout`
-changes its wiring alone: the top's 708 clock nets, the 174 nets on the
-paths that miss the crosstalk bound's setup on release 1.2 and 13 of the
-14 scan output nets that its hand-off comparison finds within 0.5 ps of
-the limit keep their wires under a wider spacing, and 3,721 neighbours
-with 0.05 fF or more of coupling to them are routed again around them. The
-fourteenth, `scan_out[18]`'s net, is routed again at triple spacing on M4
-and M5. No cell is added, removed, resized or moved, fill cells included,
-no connection changes, and the power grid's M8, M9, V7 and V8 are
-untouched; the configuration `pam4_mlsd_metal` freezes the ports, netlist,
-base layers, clock tree, pins, pin order and outline against release 1.2's
-final DEF with no exception. Release 1.2 added the read-only register
-`ERASED_COUNT` at 0x098 as an ECO on release 1.1's routed top
-([doc/eco.rst](doc/eco.rst)); its RTL, model and bench changes are the
-patches in `eco/`, applied to copies under `build/`. The RTL, constraints,
-scripts and databases of releases 1.1 and 1.2 are unchanged, and `make`
-still builds release 1.2's final DEF, database, netlist and SPEF byte for
-byte before the metal-only stage (release-5, against a build of commit
-`da9cec7`; its GDS differs in date stamps only).
+- **1.0 GHz**, as released in 1.3: the tile `mlsd_tile` and the
+  metal-only top `pam4_mlsd_metal`, with release 1.1's top `pam4_mlsd` and
+  release 1.2's ECO top `pam4_mlsd_eco` on the way. Its RTL, constraints,
+  scripts and databases are unchanged, and `make` still builds release
+  1.3's final DEF, database, netlist and SPEF byte for byte (release-6,
+  against the sums in [runs/release_1_3.rst](runs/release_1_3.rst)).
+- **1.1 GHz speed grade**, `mlsd_tile_1100` and `pam4_mlsd_1100`
+  (`make GRADE=1100`): release 1.2's function, `ERASED_COUNT` included,
+  laid out again with `dsp_clk` at 908 ps at SS, as a drop-in for the 1.0
+  GHz macro. The top keeps release 1.1's outline, ports, pin sides, pin
+  order and abstract, and the tile its outline, pin edge and floorplan.
+  Synthesis and repair closed both levels at 908 ps, so the grade has no
+  RTL change and keeps release 1.2's cycle behaviour. Its own flow
+  settings route the top's clock nets at triple spacing from the first
+  global route, keep top M6 out of a 5 um band along each tile's pin edge,
+  route the reset tree into the tiles at double spacing, give the registers
+  that take the equalizer's samples and the tiles' results 30 ps more hold
+  margin, and repair hold in the tile at 20 ps; its views are written from
+  flat timing. The record is [runs/grade_1100.rst](runs/grade_1100.rst),
+  and the integration notes have a section on what differs.
 
-**Signed off.** In one `make signoff` from a clean checkout with the
-locked limits, bench and vectors beside it (run release-5), all four
-configurations gave SIGNOFF PASS with `lock` compared: the tile
-`mlsd_tile`, release 1.1's top `pam4_mlsd`, release 1.2's ECO top
-`pam4_mlsd_eco` and the metal-only top `pam4_mlsd_metal` (with its frozen
-table, goals and both faults). Every own check passed on the 1.3 top:
-the ECO's equivalence and frozen list, the reserved tracks, the power
-groups, flat timing, the targets, scan shift and the four-state reset, the
-hand-off comparison within 2 ps at every port in both modes, and the
-abstract against 1.1's: 21 of 21 steps. The record is
-[runs/release_1_3.rst](runs/release_1_3.rst), with the worst paths in
-[runs/worst_paths_1_3.rst](runs/worst_paths_1_3.rst).
+**Not signed off.** Release 1.4 was made by one `make signoff` from a
+clean checkout of `4991883` with the locked limits, bench and vectors
+beside it (run release-6). The tile `mlsd_tile`, the metal-only top
+`pam4_mlsd_metal` and the grade's tile `mlsd_tile_1100` gave SIGNOFF PASS
+with `lock` compared. The grade's top
+`pam4_mlsd_1100` gave SIGNOFF OPEN: 26 checks passed, and the only open
+items are the locked testbench's `hist` run at 908 ps and the checks that
+need every run to pass (coverage, mutants and the netlists' `hist` runs).
+The testbench aims its AHB reads with a fixed fetch of 8 `dsp_clk` cycles
+after the address phase, which holds on its clock phases at 1.0 GHz but
+not at 908 ps, where the AHB data phase is 2.75 cycles (design review
+R59); the RTL is release 1.2's, cycle for cycle. Every own check passed
+on both grades: 33 of 36 steps, the three others being these sign-off
+runs. The runs of `pam4_mlsd` and
+`pam4_mlsd_eco`, two at a time beside a CI run, ran the machine out of
+memory: the kernel killed `pam4_mlsd`'s routing check, which alone failed
+(28 of 29 checks passed, its figures equal to release-5's), and
+`pam4_mlsd_eco`'s whole run; neither was run again here. Both tops'
+layouts are byte for byte release-5's, whose runs passed, and `make
+signoff` now runs the tops one at a time. The release record is
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
-**Not met: the crosstalk bound and the glitch estimate.** The project's
-own crosstalk analysis (`make crosstalk`, not a sign-off check) reads the
-bound at -45.4 ps of setup at SS and -31.2 ps of hold at FF on the 1.3 top
-(release 1.2: -57.6 and -42.5 ps), and finds 26 judged nets of the top and
-17 of the tile over their noise margin (release 1.2: 25 and 15). Both
-stand in [signoff/pending](signoff/pending); the attempts are in
-[runs/crosstalk_1_3.rst](runs/crosstalk_1_3.rst).
+![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
-**RTL freeze** at commit `72ed292`; the checkout's RTL has not changed
-since, and the bench and its vectors are the locked ones. The RTL of 1.2
-and 1.3 is that RTL with `eco/rtl.patch`.
-
-![The metal-only ECO on the whole top: nets routed again in red, kept nets under a wider spacing in blue](runs/pam4_mlsd_metal.png)
-
-| Target | Limit | 1.2 (release-4) | 1.3 (release-5) |
+| Target | Limit | 1.0 GHz, release 1.3's design | 1.1 GHz grade |
 |---|---|---|---|
+| `dsp_clk` period at SS | 1.0 GHz; the grade at most 909 ps | 1000 ps | 908 ps |
 | Throughput | at least 32 symbols a cycle | 32.00 | 32.00 |
 | Latency, port to buffer write | at most 34 cycles, asserted in the workload run | 26 | 26 |
 | Exit, last write to first output | at most 8 beats, asserted in the workload run | 7 | 7 |
-| Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.8 ps, +8.7 ps | +37.8 ps, +8.7 ps |
-| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | ECO top +41.4 ps, +10.6 ps | metal-only top +32.9 ps, +8.5 ps |
-| Setup and hold, flat across both levels | at least +25 ps and +5 ps, both modes | +33.9 ps, +8.7 ps | +27.5 ps, +8.5 ps |
-| Crosstalk bound, flat, setup SS and hold FF | not negative, both modes | -57.6 ps, -42.5 ps | **-45.4 ps, -31.2 ps, missed** |
-| Glitch estimate, judged nets over their margin | none | top 25, tile 15 | **top 26, tile 17, missed** |
-| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +250 ps, hold +56 ps | output setup +249 ps, hold +55 ps |
-| Static IR drop, VDD and VSS | tile 1.0%, top 2.0% | tile 0.25%, 0.29%; top 1.23%, 1.34% | tile 0.25%, 0.29%; top 1.23%, 1.34% |
+| Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.8 ps, +8.7 ps | +30.0 ps, +10.8 ps |
+| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | metal-only top +32.9 ps, +8.5 ps | +60.9 ps, +9.2 ps |
+| Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +27.5 ps, +8.5 ps | +29.1 ps, +9.1 ps |
+| Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-45.4 ps, -31.2 ps, missed** (release-5) | **-115.1 ps, -26.2 ps, missed** |
+| Glitch estimate, judged nets over their margin | none | **top 26, tile 17, missed** (release-5) | not finished in this session |
+| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +249 ps, hold +55 ps | output setup +198 ps, hold +34 ps |
+| Static IR drop, VDD and VSS | tile 1.0%, top 2.0% | tile 0.25%, 0.29%; top 1.23%, 1.34% | tile 0.30%, 0.27%; top 1.39%, 1.51% |
 | Die area | tile at most 8,350 um2, top at most 100,000 um2 | 8,167 and 97,782 um2 | 8,167 and 97,782 um2 |
-| SLVT share | at most 32% of cells | tile 4.6%, top 5.2%, whole 4.7% | tile 4.6%, top 5.2%, whole 4.7% |
-| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,884 shapes off a free track | 0 of 19,845 shapes off a free track |
-| Top cells, tiles aside | about 24,000 | 24,265 at synthesis, 31,768 routed | 24,265 at synthesis, 31,768 routed |
-| ECO cells added, removed, resized, moved | 1.3: none | 905, 406, 0, 0 | 0, 0, 0, 0; 5,788 nets rerouted |
+| Tile utilization | 54%; the grade keeps the 1.0 GHz outline | 53.99% at the floorplan, 57.7% routed | 54.19% at the floorplan, 59.6% routed |
+| Channels between tiles | at most 10 um | 6.112 um | 6.112 um |
+| SLVT share | at most 32% of cells | tile 4.6%, top 5.2%, whole 4.7% | tile 7.6%, top 4.8%, whole 7.3% |
+| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,845 shapes off a free track | 0 of 19,599 shapes off a free track |
+| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.13 mW | tile 14.43 mW, top 174.24 mW |
+| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.01 mW (patched workload) | 12.68 mW |
+| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.81 ps at `scan_out[27]` | +1.25 ps at `scan_in[5]`, scan outputs at most 1.22 ps |
 | Top's abstract against 1.1 | same pins and outline | 838 pins and the outline, 0 differences | 838 pins and the outline, 0 differences |
-| Top's own cells, TT, 1.1's workload | at most 11.87 mW | 11.68 mW | 11.62 mW |
-| Wrong count fails the bench | a cut carry must fail | carry into bit 3 caught | carries into bits 3 and 11 caught |
-| Scan chains of the top's dsp domain | balanced | 1,976, 1,976, 1,977, 1,976 | 1,976, 1,976, 1,977, 1,976 |
-| Top Liberty against flat timing, both modes | no optimism over 2 ps | **+2.01 ps at `scan_out[18]`, missed** | +1.81 ps at `scan_out[27]` |
-| Side-by-side runs on M6 and M7 at minimum spacing | (analysis) | 688 pairs of 20 um or more, 21.9 mm | 318 pairs, 10.0 mm |
+| Wrong count fails the bench | a cut carry must fail | carries into bits 3 and 11 caught | carries into bits 3 and 11 caught |
+| Clock wire closer than its rule | (analysis) | 5,936.6 um, 556.3 um with no reason (f12-3) | 138.0 um, 2.3 um with no reason (grade-cs-1) |
 
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
-inside each. Every figure of the 1.3 column comes from release-5 (`make
-signoff`, `make crosstalk` and `make crosstalk-1-2` from a clean checkout
-of commit `5d04f20`), except the own-cell power on 1.1's workload (run
-metal-power-1), and every figure of the 1.2 column from release-4, except
-its crosstalk bound and glitch figures, which release-5 made on release
-1.2's top. Flat timing and the bound are the whole die with each tile's
-netlist and parasitics; the top's own figures read the tiles' Liberty
-views.
+inside each, in both grades. Every figure comes from release-6 (`make
+signoff` from a clean checkout of commit `4991883`, and the analyses after
+it), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
+on the same layout), the 1.0 GHz own-cell power (release-5, the same
+layout and workload) and the clock-wire figures (runs f12-3 and
+grade-cs-1, the latter on the working build's grade-top-3, byte for byte
+release-6's top). Flat timing and the bound are the whole die with each
+tile's netlist and parasitics; the tops' own figures read the tiles'
+Liberty views. Release 1.3's own table, with release 1.2 beside it, is in
+the README of commit `4f3d2ac`.
+
+**RTL freeze** at commit `72ed292`; the checkout's RTL has not changed
+since, and the bench and its vectors are the locked ones. The RTL of 1.2,
+1.3 and the 1.1 GHz grade is that RTL with `eco/rtl.patch`.
 
 ## Open
 
+- The grade's top is not signed off: the locked testbench's `hist` run
+  fails at 908 ps at its first aimed HIST0 read, and coverage, mutants and
+  the netlists' `hist` runs, which need every run to pass, stand open with
+  it in [signoff/pending](signoff/pending). The testbench's fixed fetch of
+  8 cycles after the AHB address phase holds only on its 1.0 GHz clock
+  phases (run grade-probe-1, design review R59). The design's cycle
+  behaviour is release 1.2's; the testbench is locked.
+- In release-6 the kernel killed `pam4_mlsd_eco`'s sign-off run and one
+  step of `pam4_mlsd`'s for memory; neither was run again. Their layouts
+  are release-5's byte for byte.
+- The crosstalk bound's hold at FF on the grade's top is not met: -26.2 ps
+  on 1,773 endpoints in release-6, on the sign-off's parasitics (release
+  1.3: -31.2 ps on 776), with setup at SS -115.1 ps (release 1.3: -45.4
+  ps) at the 908 ps clock. Three attempts on the flow's parasitics (runs
+  grade-xt-1 to grade-xt-3): spacing the clock nets, more hold margin at
+  the port and capture registers and the tile-edge cures took the hold
+  from -21.3 to -10.5 ps there, and a 22 ps hold margin everywhere left
+  -17.6 ps for 4,051 more hold cells. What remains spreads over the top's
+  own register paths, the worst from `u_input` into `u_feeder`. It stands
+  in [signoff/pending](signoff/pending).
 - The crosstalk bound is not met on the 1.3 top: setup at SS -45.4 ps on
   the threshold unit's compare path into `thr_t[3]`, hold at FF -31.2 ps
   (776 endpoints), both modes. The hold misses come from the coupling of
@@ -135,9 +160,11 @@ views.
   the workload; three tries on the rest fell short
   ([runs/top_area.rst](runs/top_area.rst)). The item stands in
   [signoff/pending](signoff/pending).
-- The scan outputs' Liberty reads 1.4 to 2.0 ps optimistic against flat
-  timing at SS at every scan output, an error of the views there; the worst
-  is 1.81 ps at `scan_out[27]`, within the hand-off's 2 ps.
+- The 1.0 GHz scan outputs' Liberty reads 1.4 to 2.0 ps optimistic
+  against flat timing at SS, worst 1.81 ps at `scan_out[27]`. The cause is
+  that the view is written through the tile's Liberty view (run f4-1); the
+  grade's views are written from flat timing and read at most 1.25 ps, and
+  release 1.3's stay as they were written.
 - The erased-symbol count's wrap is not reached in simulation; the model's
   self-test covers it and equivalence the netlist. Software cannot tell
   release 1.1 from 1.2 or 1.3 by a register.
@@ -145,8 +172,11 @@ views.
   unit's path into `thr_t[3]` (+27.5 ps flat, target 25).
 - The SRAMs have typical-only timing views, so every SRAM timing and
   power figure is an estimate.
-- The tile's power is 0.06 mW under its limit, a margin that rests on the
-  threshold voltages that setup repair chose.
+- The 1.0 GHz tile's power is 0.06 mW under its limit, a margin that rests
+  on the threshold voltages that setup repair chose. The grade's top keeps
+  0.38 mW under its own-cell bound of 13.06 mW.
+- CI runs the grade's lock, design and bench checks at both levels, but
+  not the grade's tile through placement, which its time does not allow.
 - The top keeps 3,749 hold cells, 2,351 of them between registers under
   separate clock gates.
 - Seven of the top's mutants cannot be shown at any port; the argument for
@@ -174,13 +204,16 @@ levels with coverage and mutants (`signoff run --only
 lock,design,bench,coverage,mutants`); the patched sources of release 1.2,
 their model's self-test, the ECO configuration's lock, design and bench
 checks and the metal-only configuration's lock and design checks (its
-bench is the ECO's); the tile through global placement with its floorplan
+bench is the ECO's); the 1.1 GHz grade's lock, design and bench checks at
+both levels, at 908 ps; the tile through global placement with its floorplan
 and scan check, equivalence and early sign-off; the floorplan check on a
 faulty floorplan, where it must fail; the routed tile's views; and the top
 placed on them with its early sign-off. On a clean clone with an empty
-`HOME` it passed in 1,303 s (21.7 minutes) on a quiet machine (`.ci/run`,
-commit `5d04f20`; 1,117 s at release 1.2, whose CI had neither the
-longer `params` run nor the metal-only configuration's checks).
+`HOME` it passed in 1,303 s (21.7 minutes) on a quiet machine at commit
+`5d04f20`; the grade's checks add about three minutes. At commit
+`4991883` a CI run beside release-6 passed its function checks, the
+grade's included, and was stopped in the layout part to give the release
+run its memory, so this commit's CI time was not measured.
 
 Other targets:
 
@@ -199,9 +232,13 @@ Other targets:
     make metal-changes          # every net the metal-only ECO changed, by cause
     make metal-spacing          # kept nets' M6 and M7 wire closer than their rule, by cause
     make clock-spacing          # clock wire closer than its rule on a routed top (CLOCK_SPACING_DEF)
+    make GRADE=1100 route-tile views-tile route-top   # the 1.1 GHz grade, in build/tile_1100 and build/top_1100
+    make GRADE=1100 handoff     # the grade's hand-off, in build/handoff_1100
+    make GRADE=1100 crosstalk   # and the grade's other own checks and analyses, likewise
 
-`make signoff` took 152.0 minutes on 15 cores in release-5, four
-configurations, 51 of them beside a CI run and another build (90.4 minutes
-for three in release-4), and `make crosstalk` 13.6 minutes more.
+`make signoff` took 197.7 minutes on 15 cores in release-6, six
+configurations with the four tops two at a time, its first 50 minutes
+beside a CI run (152.0 minutes for four in release-5). With the tops one
+at a time, as it now runs them, it takes about an hour more.
 Everything is built under `build/`, which may be a link to a folder
 outside the checkout; nothing under it is committed.
