@@ -126,4 +126,20 @@ The grade's own checks all passed::
     hand-off: 3,172 of 3,172 port checks in each mode, worst 1.25 ps at scan_in[5] (input hold, FF); scan outputs at most 1.22 ps
     abstract against 1.1: 838 pins and the outline of pam4_mlsd compared, 0 differences
 
-@CROSSTALK@
+Crosstalk on the grade
+----------------------
+
+``make GRADE=1100 crosstalk`` on the grade's top and tile, with the
+sign-off's parasitics (``build/crosstalk_1100/bound/summary.txt``)::
+
+    mode   corner judged       setup        hold  tile setup   tile hold   top setup    top hold  setup ends   hold ends
+    func   FF     hold         161.5       -26.2       262.2         3.6       161.5       -26.2           0        1773
+    func   SS     setup       -115.1       -34.3      -115.1        15.5       -70.8       -34.3         196         324
+    shift  FF     hold         820.9       -26.2      5332.2         3.6       820.9       -26.2           0        1827
+    shift  SS     setup        737.3       -34.3      4944.5        15.5       737.3       -34.3           0         514
+
+Release 1.3's top read -45.4 ps of setup at SS and -31.2 ps of hold at FF
+on 776 endpoints (release-5). The grade's hold misses sit on the top's own
+register paths, the worst from ``u_input`` into ``u_feeder``, and its
+setup misses on the paths into the tiles and inside the burst tracker. The
+glitch estimate's steps had not finished when this record was written.
