@@ -141,5 +141,15 @@ sign-off's parasitics (``build/crosstalk_1100/bound/summary.txt``)::
 Release 1.3's top read -45.4 ps of setup at SS and -31.2 ps of hold at FF
 on 776 endpoints (release-5). The grade's hold misses sit on the top's own
 register paths, the worst from ``u_input`` into ``u_feeder``, and its
-setup misses on the paths into the tiles and inside the burst tracker. The
-glitch estimate's steps had not finished when this record was written.
+setup misses on the paths into the tiles and inside the burst tracker.
+
+The glitch estimate judges 1,080 nets of the grade's top and 503 of its
+tile. 21 of the top's are over their margin (17 clock-gate enables, 9 mode
+constants, 1 SRAM enable, no clock net) and 16 of the tile's (16
+clock-gate enables, 2 constants), against 26 and 17 on release 1.3's top
+and tile (release-5), four of them clock nets then::
+
+    glitch: FAIL: 21 nets over threshold (clock 0, reset 0, set 0, enable 17, static 9, sync 0, sram 1)
+    glitch: FAIL: 16 nets over threshold (clock 0, reset 0, set 0, enable 16, static 2, sync 0, sram 0)
+
+The analysis took 20.7 minutes, the noise margins 15.6 of them.

@@ -82,7 +82,7 @@ signoff` now runs the tops one at a time. The release record is
 | Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | metal-only top +32.9 ps, +8.5 ps | +60.9 ps, +9.2 ps |
 | Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +27.5 ps, +8.5 ps | +29.1 ps, +9.1 ps |
 | Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-45.4 ps, -31.2 ps, missed** (release-5) | **-115.1 ps, -26.2 ps, missed** |
-| Glitch estimate, judged nets over their margin | none | **top 26, tile 17, missed** (release-5) | not finished in this session |
+| Glitch estimate, judged nets over their margin | none | **top 26, tile 17, missed** (release-5) | **top 21, tile 16, missed**; no clock net over |
 | Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +249 ps, hold +55 ps | output setup +198 ps, hold +34 ps |
 | Static IR drop, VDD and VSS | tile 1.0%, top 2.0% | tile 0.25%, 0.29%; top 1.23%, 1.34% | tile 0.30%, 0.27%; top 1.39%, 1.51% |
 | Die area | tile at most 8,350 um2, top at most 100,000 um2 | 8,167 and 97,782 um2 | 8,167 and 97,782 um2 |
@@ -134,7 +134,10 @@ since, and the bench and its vectors are the locked ones. The RTL of 1.2,
   from -21.3 to -10.5 ps there, and a 22 ps hold margin everywhere left
   -17.6 ps for 4,051 more hold cells. What remains spreads over the top's
   own register paths, the worst from `u_input` into `u_feeder`. It stands
-  in [signoff/pending](signoff/pending).
+  in [signoff/pending](signoff/pending). The grade's glitch estimate finds
+  21 judged nets of the top (17 clock-gate enables, 9 mode constants, 1
+  SRAM enable; some are both, no clock net) and 16 of the tile over their
+  margin (release 1.3: 26 and 17).
 - The crosstalk bound is not met on the 1.3 top: setup at SS -45.4 ps on
   the threshold unit's compare path into `thr_t[3]`, hold at FF -31.2 ps
   (776 endpoints), both modes. The hold misses come from the coupling of
