@@ -152,4 +152,4 @@ and tile (release-5), four of them clock nets then::
     glitch: FAIL: 21 nets over threshold (clock 0, reset 0, set 0, enable 17, static 9, sync 0, sram 1)
     glitch: FAIL: 16 nets over threshold (clock 0, reset 0, set 0, enable 16, static 2, sync 0, sram 0)
 
-The analysis took 20.7 minutes, the noise margins 15.6 of them.
+The analysis took 20.9 minutes, the noise margins 15.6 of them.
