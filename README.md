@@ -179,7 +179,8 @@ since, and the bench and its vectors are the locked ones. The RTL of 1.2,
   on the threshold voltages that setup repair chose. The grade's top keeps
   0.38 mW under its own-cell bound of 13.06 mW.
 - CI runs the grade's lock, design and bench checks at both levels, but
-  not the grade's tile through placement, which its time does not allow.
+  not the grade's tile through placement, which its time does not allow:
+  it took 31.8 minutes at commit `83b327b`, against the 20 aimed at.
 - The top keeps 3,749 hold cells, 2,351 of them between registers under
   separate clock gates.
 - Seven of the top's mutants cannot be shown at any port; the argument for
@@ -212,11 +213,10 @@ both levels, at 908 ps; the tile through global placement with its floorplan
 and scan check, equivalence and early sign-off; the floorplan check on a
 faulty floorplan, where it must fail; the routed tile's views; and the top
 placed on them with its early sign-off. On a clean clone with an empty
-`HOME` it passed in 1,303 s (21.7 minutes) on a quiet machine at commit
-`5d04f20`; the grade's checks add about three minutes. At commit
-`4991883` a CI run beside release-6 passed its function checks, the
-grade's included, and was stopped in the layout part to give the release
-run its memory, so this commit's CI time was not measured.
+`HOME` it passed in 1,906 s (31.8 minutes) at commit `83b327b`, on a
+machine otherwise idle but for its first minute (1,303 s at commit
+`5d04f20`, before the grade's checks). That is well over the 20 minutes
+aimed at, and is open.
 
 Other targets:
 
