@@ -306,16 +306,32 @@ reserved-tracks-top:
 # 1.1 GHz grade's lock, design and bench checks at both levels,
 # then the tile through placement with its floorplan check, equivalence and early
 # sign-off, the tile's views, and the top placed on them with its early sign-off.
-.PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+# The parts run side by side, CI_JOBS at a time, the longest first: each writes a folder of
+# its own, the sign-off command runs the top's mutants apart from its bench and coverage,
+# and make prints each part's output when it ends.
+CI_JOBS ?= 4
+CI_PARTS := ci-top-mutants ci-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function
+.PHONY: ci ci-function ci-layout $(CI_PARTS)
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-ci-function: model
+ci-function: ci-top-mutants ci-top-function ci-tile-function ci-eco-function ci-grade-function
+
+ci-top-mutants: model
+	signoff run signoff/pam4_mlsd.toml --only mutants --out $(BUILD)/ci/pam4_mlsd_mutants
+
+ci-top-function: model
+	signoff run signoff/pam4_mlsd.toml --only lock,design,bench,coverage --out $(BUILD)/ci/pam4_mlsd
+
+ci-tile-function: model
 	signoff run signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlsd_tile
-	signoff run signoff/pam4_mlsd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pam4_mlsd
-	$(MAKE) eco-sources
+
+ci-eco-function: $(ECO_SOURCES_DONE)
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
 	signoff run signoff/pam4_mlsd_metal.toml --only lock,design --out $(BUILD)/ci/pam4_mlsd_metal
+
+ci-grade-function: $(ECO_SOURCES_DONE)
 	$(MAKE) GRADE=1100 grade-sources
 	signoff run signoff/mlsd_tile_1100.toml --only lock,design,bench --out $(BUILD)/ci/mlsd_tile_1100
 	signoff run signoff/pam4_mlsd_1100.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_1100
