@@ -233,7 +233,8 @@ crosstalk-1-2:
 	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/pam4_mlsd_eco/parasitics/FF.spef GLITCH_BUILD=$(CROSSTALK_1_2) \
 	  GLITCH_RUN_top=$(BUILD)/signoff/pam4_mlsd_eco GLITCH_MARGINS=$(GLITCH_MARGINS))
 
-# Bad inputs of every script of the analysis and of the ECO's net list
+# Bad inputs of every script of the analysis and of the ECO's net list, the paths into the tiles,
+# the clock wires' spacing and the metal-only changes included. Needs make crosstalk and crosstalk-edge.
 .PHONY: crosstalk-bad-inputs
 crosstalk-bad-inputs: tile-coupling-bad-inputs crosstalk-bound-bad-inputs glitch-bad-inputs noise-margins-bad-inputs \
-  metal-nets-bad-inputs
+  metal-nets-bad-inputs crosstalk-edge-bad-inputs clock-spacing-bad-inputs metal-changes-bad-inputs
