@@ -336,10 +336,11 @@ ci-grade-function: $(ECO_SOURCES_DONE)
 	signoff run signoff/mlsd_tile_1100.toml --only lock,design,bench --out $(BUILD)/ci/mlsd_tile_1100
 	signoff run signoff/pam4_mlsd_1100.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_1100
 
+# The layout flow's stages run one after another, so the layout part takes no jobs from the others.
 ci-layout:
-	$(MAKE) place-tile check-tile equiv-tile early-tile check-bad-inputs
-	$(MAKE) route-tile views-tile
-	$(MAKE) place-top early-top
+	$(MAKE) -j1 place-tile check-tile equiv-tile early-tile check-bad-inputs
+	$(MAKE) -j1 route-tile views-tile
+	$(MAKE) -j1 place-top early-top
 
 include flow/common/signoff.mk
 include flow/common/checks.mk
