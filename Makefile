@@ -305,13 +305,14 @@ reserved-tracks-top:
 # the patched model's self-test and the bench of release 1.2 on the patched sources, the
 # 1.1 GHz grade's lock, design and bench checks at both levels,
 # then the tile through placement with its floorplan check, equivalence and early
-# sign-off, the tile's views, and the top placed on them with its early sign-off.
+# sign-off, the tile's views, the top placed on them with its early sign-off, and the
+# grade's tile through placement with its floorplan check and early sign-off.
 # The parts run side by side, CI_JOBS at a time, the longest first: each writes a folder of
 # its own, the sign-off command runs the top's mutants apart from its bench and coverage,
 # and make prints each part's output when it ends.
 CI_JOBS ?= 4
-CI_PARTS := ci-top-mutants ci-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function
-.PHONY: ci ci-function ci-layout $(CI_PARTS)
+CI_PARTS := ci-top-mutants ci-layout ci-grade-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function
+.PHONY: ci ci-function $(CI_PARTS)
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
@@ -331,8 +332,12 @@ ci-eco-function: $(ECO_SOURCES_DONE)
 	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
 	signoff run signoff/pam4_mlsd_metal.toml --only lock,design --out $(BUILD)/ci/pam4_mlsd_metal
 
-ci-grade-function: $(ECO_SOURCES_DONE)
+# The grade's sources are made once, before either grade part reads them.
+.PHONY: ci-grade-sources
+ci-grade-sources:
 	$(MAKE) GRADE=1100 grade-sources
+
+ci-grade-function: $(ECO_SOURCES_DONE) ci-grade-sources
 	signoff run signoff/mlsd_tile_1100.toml --only lock,design,bench --out $(BUILD)/ci/mlsd_tile_1100
 	signoff run signoff/pam4_mlsd_1100.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_1100
 
@@ -341,6 +346,9 @@ ci-layout:
 	$(MAKE) -j1 place-tile check-tile equiv-tile early-tile check-bad-inputs
 	$(MAKE) -j1 route-tile views-tile
 	$(MAKE) -j1 place-top early-top
+
+ci-grade-layout: ci-grade-sources
+	$(MAKE) -j1 GRADE=1100 place-tile check-tile early-tile
 
 include flow/common/signoff.mk
 include flow/common/checks.mk
