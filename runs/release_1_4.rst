@@ -153,3 +153,26 @@ and tile (release-5), four of them clock nets then::
     glitch: FAIL: 16 nets over threshold (clock 0, reset 0, set 0, enable 16, static 2, sync 0, sram 0)
 
 The analysis took 20.9 minutes, the noise margins 15.6 of them.
+
+CI side by side
+---------------
+
+The test command ran its parts one after another and took 1,906 s at
+commit ``83b327b``; the top's mutants alone take about 12 minutes
+(``signoff run signoff/pam4_mlsd.toml --only mutants``: 703 s on the
+working build, beside release-7's builds). ``make ci`` now runs seven parts
+four at a time, longest first, each with a folder of its own. Each run
+below is ``.ci/run`` on a clean clone with an empty ``HOME``, while
+release-7 ran on the same machine (its builds, tile runs and first top run)::
+
+    run        commit    parts                                          result
+    ci-par-1   7370965   six, the layout part's stages under the jobs     FAIL, stopped: the top's floorplan stage
+                                                                            copied a database that a stage beside it
+                                                                            had not yet written
+    ci-par-2   875b421   six, the layout part's stages one at a time      passed, make ci 1,090 s (18.3 min in all)
+    ci-par-3   ad737a9   seven, with the grade's tile through placement   passed, make ci 1,043 s (17.5 min in all)
+                         and its early sign-off
+
+In ci-par-1 the layout flow's own make took the jobs of the test command
+and ran the floorplan's stage goals side by side; the layout part now runs
+its flow with ``-j1``.

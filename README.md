@@ -178,9 +178,6 @@ since, and the bench and its vectors are the locked ones. The RTL of 1.2,
 - The 1.0 GHz tile's power is 0.06 mW under its limit, a margin that rests
   on the threshold voltages that setup repair chose. The grade's top keeps
   0.38 mW under its own-cell bound of 13.06 mW.
-- CI runs the grade's lock, design and bench checks at both levels, but
-  not the grade's tile through placement, which its time does not allow:
-  it took 31.8 minutes at commit `83b327b`, against the 20 aimed at.
 - The top keeps 3,749 hold cells, 2,351 of them between registers under
   separate clock gates.
 - Seven of the top's mutants cannot be shown at any port; the argument for
@@ -211,12 +208,15 @@ checks and the metal-only configuration's lock and design checks (its
 bench is the ECO's); the 1.1 GHz grade's lock, design and bench checks at
 both levels, at 908 ps; the tile through global placement with its floorplan
 and scan check, equivalence and early sign-off; the floorplan check on a
-faulty floorplan, where it must fail; the routed tile's views; and the top
-placed on them with its early sign-off. On a clean clone with an empty
-`HOME` it passed in 1,906 s (31.8 minutes) at commit `83b327b`, on a
-machine otherwise idle but for its first minute (1,303 s at commit
-`5d04f20`, before the grade's checks). That is well over the 20 minutes
-aimed at, and is open.
+faulty floorplan, where it must fail; the routed tile's views; the top
+placed on them with its early sign-off; and the grade's tile through
+placement with its floorplan check and early sign-off. These parts run
+side by side, four at a time (`CI_JOBS`), the top's mutants apart from its
+bench and coverage. On a clean clone with an empty `HOME` it passed in
+1,043 s (17.4 minutes; 17.5 with the package step) at commit `ad737a9`,
+beside a top sign-off run of the release run on the same machine (run
+ci-par-3 in [runs/release_1_4.rst](runs/release_1_4.rst)). Run one part after another, it took 1,906 s (31.8 minutes) at
+commit `83b327b`.
 
 Other targets:
 
