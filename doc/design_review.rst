@@ -641,7 +641,10 @@ Crosstalk and metal-only ECO
        phases at 1.0 GHz. At 908 ps the AHB data phase of 2.5 ns is 2.75
        dsp_clk cycles, and a read whose address phase falls more than
        0.22 ns after a dsp_clk edge takes its word in the ninth cycle: the
-       fetch came in cycle 798, aimed at 797.
+       fetch came in cycle 798, aimed at 797. By the crossing's timing seen
+       in that run, the aim holds only where the address phase falls 0.10
+       to 0.22 ns after a dsp_clk edge, about one phase in seven; at 1.0
+       GHz the testbench's reads all fall 0.12 ns after an edge.
      - high
      - None in the project: the testbench is locked and the RTL is
        release 1.2's, cycle for cycle. The run stands in
