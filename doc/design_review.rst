@@ -643,7 +643,8 @@ Crosstalk and metal-only ECO
        0.22 ns after a dsp_clk edge takes its word in the ninth cycle: the
        fetch came in cycle 798, aimed at 797. By the crossing's timing seen
        in that run, the aim holds only where the address phase falls 0.10
-       to 0.22 ns after a dsp_clk edge, about one phase in seven; at 1.0
+       to 0.22 ns after a dsp_clk edge, about one phase in seven (worked
+       out from that run, not simulated phase by phase); at 1.0
        GHz the testbench's reads all fall 0.12 ns after an edge.
      - high
      - None in the project: the testbench is locked and the RTL is
