@@ -1,5 +1,89 @@
-Release run of 1.4 (release-6)
-==============================
+Release runs of 1.4 (release-7 and release-6)
+=============================================
+
+Release-7
+---------
+
+``make signoff`` from a clean clone of commit ``a7641d2`` with an empty
+build folder and an empty ``HOME``, on 15 cores, with the locked limits,
+bench and vectors beside the checkout. The commit is release-6's
+``4991883`` with release-6's records and one setting: ``make signoff``
+runs the four top sign-off runs one at a time (``SIGNOFF_TOP_JOBS = 1``).
+It took 235.2 minutes (14,109 s). CI runs ci-par-1 to ci-par-3 (below)
+shared the machine during the builds, the tile runs and the first top run
+(02:10 to 03:01); the other three top runs and the own checks ran alone.
+Memory peaked at 42.3 GB with a CI run beside the first top run, and at
+29.2 GB once the top runs were alone. After the run, in the same checkout,
+the final metal-only files of release 1.3 were summed.
+
+Steps (``build/targets_signoff/steps.txt``)::
+
+    build-tile             PASS     154 s
+    build-top              PASS     298 s
+    build-eco              PASS     205 s
+    build-metal            PASS     153 s
+    build-tile-1100        PASS     247 s
+    build-top-1100         PASS     347 s
+    signoff-tile           PASS     664 s
+    signoff-tile-1100      PASS     641 s
+    signoff-top            PASS    2498 s
+    signoff-eco            PASS    2745 s
+    signoff-metal          PASS    2747 s
+    signoff-top-1100       FAIL    2782 s
+    eco-equivalence        PASS       5 s
+    eco-frozen             PASS       0 s
+    reserved-tracks-tile   PASS       2 s
+    reserved-tracks-top    PASS       6 s
+    power-groups           PASS       1 s
+    flat-timing            PASS      90 s
+    targets                PASS       4 s
+    scan-tile              PASS       6 s
+    scan-top               PASS      15 s
+    resetx-tile            PASS       6 s
+    resetx-top             PASS      10 s
+    handoff                PASS     116 s
+    eco-abstract           PASS       1 s
+    reserved-tracks-tile-1100 PASS       2 s
+    reserved-tracks-top-1100 PASS       8 s
+    power-groups-1100      PASS       1 s
+    flat-timing-1100       PASS      90 s
+    targets-1100           PASS       5 s
+    scan-tile-1100         PASS       7 s
+    scan-top-1100          PASS      14 s
+    resetx-tile-1100       PASS       6 s
+    resetx-top-1100        PASS       9 s
+    handoff-1100           PASS     224 s
+    abstract-1100          PASS       0 s
+    signoff: 35 passed, 1 failed
+
+Sign-off verdicts::
+
+    SIGNOFF PASS mlsd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pam4_mlsd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pam4_mlsd_eco: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS pam4_mlsd_metal: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS mlsd_tile_1100: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN pam4_mlsd_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, record
+
+The one failed step is ``pam4_mlsd_1100``'s run, whose verdict is OPEN on
+the locked testbench's ``hist`` run at 908 ps and the three checks that
+need every run to pass, as in release-6 (design review R59,
+``signoff/pending``). Every figure that ``--record`` wrote to
+``runs/signoff.csv`` equals the committed one (the file came out
+unchanged): release-6's for the other four, and release-5's for
+``pam4_mlsd`` and ``pam4_mlsd_eco``, which release-6 lost to memory:
+setup +71.4 and +41.4 ps at SS, hold +10.6 and +10.6 ps at FF, 155.79 and
+155.18 mW. The logs of all 24 own-check steps equal release-6's but for
+times and time stamps, on both grades, and release 1.3's final metal-only
+files came out byte for byte again::
+
+    fd9140699e8b12035735a31c31ff47c23ba504c862039a83c5242befdc48c10c  metal/6_final.def
+    a5ca0fb04a4a1a2fc09bd75597a3d252ad74dc26b718cae9b46db26cfeb9d282  metal/6_final.odb
+    f120e476c221ffd22e07fff8a81a72af9c3d9f26be91dfbd7933044761575745  metal/6_final.v
+    110e4d4cadd500a8207d80039b79c601aa82584dbc61e241b7736bf132e9c266  metal/6_final.spef
+
+Release-6
+---------
 
 ``make signoff`` from a clean clone of commit ``4991883`` with an empty
 build folder and an empty ``HOME``, on 15 cores, with the locked limits,
@@ -63,8 +147,8 @@ Sign-off verdicts::
     SIGNOFF PASS mlsd_tile_1100: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN pam4_mlsd_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, record
 
-Out of memory
--------------
+Out of memory (release-6)
+-------------------------
 
 The first pair of top runs, ``pam4_mlsd`` and ``pam4_mlsd_eco``, ran
 beside the CI run, and the machine's 47 GB ran out twice in six minutes.
@@ -78,11 +162,11 @@ which ended it without a verdict, and a 7.3 GB place-and-route session of
             error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 71 STEP 2428 ;; see build/signoff/pam4_mlsd/routing/tile17-1.log
 
 The CI run was stopped at once; the later pairs ran alone and peaked at
-43 GB. Neither killed run was repeated in this session. Both tops' final
+43 GB. Neither killed run was repeated that day; release-7 ran both. Both tops' final
 files are byte for byte those of release-5, whose runs of both passed, and
 ``pam4_mlsd``'s other 28 checks gave release-5's figures (setup +71.4 ps,
 hold +10.6 ps, 155.79 mW). ``make signoff`` now runs the tops one at a
-time (``SIGNOFF_TOP_JOBS``).
+time (``SIGNOFF_TOP_JOBS``), as release-7 did.
 
 Release 1.3 rebuilt
 -------------------

@@ -48,13 +48,15 @@ rebuilds its results with ``make signoff`` from a clean checkout.
        crosstalk bound, the glitch estimate and the own-cell power goal
        of 1.1 open in ``signoff/pending``
    * - 1.4
-     - ``4991883``
-     - release-6 (``release_1_4.rst``), with the locked files beside the
+     - ``a7641d2``
+     - release-7 (``release_1_4.rst``), with the locked files beside the
        checkout; the 1.0 GHz grade as in 1.3, and the 1.1 GHz grade
-       ``mlsd_tile_1100`` and ``pam4_mlsd_1100`` laid out at 908 ps
+       ``mlsd_tile_1100`` and ``pam4_mlsd_1100`` laid out at 908 ps; the
+       commit is ``4991883``, whose run release-6 lost two top runs to
+       memory, with the top runs one at a time
      - the commit that adds this row
-     - not signed off: SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd_metal``
-       and ``mlsd_tile_1100`` with ``lock`` compared; ``pam4_mlsd_1100``
-       OPEN on the locked testbench's ``hist`` run at 908 ps;
-       ``pam4_mlsd`` and ``pam4_mlsd_eco`` cut short by the kernel for
-       memory; 33 of 36 steps, every own check passing
+     - not signed off: SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``,
+       ``pam4_mlsd_eco``, ``pam4_mlsd_metal`` and ``mlsd_tile_1100`` with
+       ``lock`` compared; ``pam4_mlsd_1100`` OPEN on the locked
+       testbench's ``hist`` run at 908 ps; 35 of 36 steps, every own
+       check passing

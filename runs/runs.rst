@@ -622,3 +622,27 @@ Routed top and own checks
      - grade top 34,577, tile 29,161
      - 8,167 and 97,782 die
      - ``release_1_4.rst``
+   * - release-7
+     - all six
+     - ``make signoff`` from a clean clone of ``a7641d2``, tops one at a
+       time
+     - as release-6; ``pam4_mlsd`` +71.4, ``pam4_mlsd_eco`` +41.4
+     - 0
+     - as release-6; ``pam4_mlsd`` +10.6, ``pam4_mlsd_eco`` +10.6 (FF)
+     - 0
+     - 0
+     - as release-6
+     - 8,167 and 97,782 die
+     - ``release_1_4.rst``
+   * - ci-par-1 to ci-par-3
+     - CI
+     - ``.ci/run`` on clean clones, parts side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4.rst``: ci-par-1 failed (layout stages under the
+       jobs), ci-par-2 1,090 s, ci-par-3 1,043 s

@@ -19,9 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Release 1.4
 
-Release 1.4 is commit `4991883`, and comes in two grades of the same
-design. The commits after it add the release run's records and figures,
-and the top sign-off runs' memory setting (see below). Release 1.3 is
+Release 1.4 is commit `a7641d2`, and comes in two grades of the same
+design. It is commit `4991883` with the first release run's records and
+one setting of `make signoff`, which now runs the top sign-off runs one at
+a time; the commits after it add the second release run's records and
+run CI's parts side by side. Release 1.3 is
 commit `5d04f20`, release 1.2 commit `da9cec7`, release 1.1 commit
 `2000693` and release 1.0 commit `cc1669b`; releases are listed by commit
 in [runs/releases.rst](runs/releases.rst), and each release commit
@@ -31,8 +33,8 @@ rebuilds with `make signoff`.
   metal-only top `pam4_mlsd_metal`, with release 1.1's top `pam4_mlsd` and
   release 1.2's ECO top `pam4_mlsd_eco` on the way. Its RTL, constraints,
   scripts and databases are unchanged, and `make` still builds release
-  1.3's final DEF, database, netlist and SPEF byte for byte (release-6,
-  against the sums in [runs/release_1_3.rst](runs/release_1_3.rst)).
+  1.3's final DEF, database, netlist and SPEF byte for byte (release-6 and
+  release-7, against the sums in [runs/release_1_3.rst](runs/release_1_3.rst)).
 - **1.1 GHz speed grade**, `mlsd_tile_1100` and `pam4_mlsd_1100`
   (`make GRADE=1100`): release 1.2's function, `ERASED_COUNT` included,
   laid out again with `dsp_clk` at 908 ps at SS, as a drop-in for the 1.0
@@ -49,10 +51,10 @@ rebuilds with `make signoff`.
   and the integration notes have a section on what differs.
 
 **Not signed off.** Release 1.4 was made by one `make signoff` from a
-clean checkout of `4991883` with the locked limits, bench and vectors
-beside it (run release-6). The tile `mlsd_tile`, the metal-only top
-`pam4_mlsd_metal` and the grade's tile `mlsd_tile_1100` gave SIGNOFF PASS
-with `lock` compared. The grade's top
+clean checkout of `a7641d2` with the locked limits, bench and vectors
+beside it (run release-7). Five configurations gave SIGNOFF PASS with
+`lock` compared: `mlsd_tile`, `pam4_mlsd`, `pam4_mlsd_eco`,
+`pam4_mlsd_metal` and the grade's tile `mlsd_tile_1100`. The grade's top
 `pam4_mlsd_1100` gave SIGNOFF OPEN: 26 checks passed, and the only open
 items are the locked testbench's `hist` run at 908 ps and the checks that
 need every run to pass (coverage, mutants and the netlists' `hist` runs).
@@ -60,15 +62,10 @@ The testbench aims its AHB reads with a fixed fetch of 8 `dsp_clk` cycles
 after the address phase, which holds on its clock phases at 1.0 GHz but
 not at 908 ps, where the AHB data phase is 2.75 cycles (design review
 R59); the RTL is release 1.2's, cycle for cycle. Every own check passed
-on both grades: 33 of 36 steps, the three others being these sign-off
-runs. The runs of `pam4_mlsd` and
-`pam4_mlsd_eco`, two at a time beside a CI run, ran the machine out of
-memory: the kernel killed `pam4_mlsd`'s routing check, which alone failed
-(28 of 29 checks passed, its figures equal to release-5's), and
-`pam4_mlsd_eco`'s whole run; neither was run again here. Both tops'
-layouts are byte for byte release-5's, whose runs passed, and `make
-signoff` now runs the tops one at a time. The release record is
-[runs/release_1_4.rst](runs/release_1_4.rst).
+on both grades: 35 of 36 steps, the other being that sign-off run. The
+first release run, release-6 of `4991883`, ran two top sign-off runs at a
+time beside a CI run, and the kernel killed two of them for memory. The
+release record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
 ![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
@@ -100,7 +97,8 @@ signoff` now runs the tops one at a time. The release record is
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
 inside each, in both grades. Every figure comes from release-6 (`make
 signoff` from a clean checkout of commit `4991883`, and the analyses after
-it), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
+it), whose sign-off figures and own-check reports release-7 gave again
+(`make signoff` of `a7641d2`), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
 on the same layout), the 1.0 GHz own-cell power (release-5, the same
 layout and workload) and the clock-wire figures (runs f12-3 and
 grade-cs-1, the latter on the working build's grade-top-3, byte for byte
@@ -122,9 +120,6 @@ since, and the bench and its vectors are the locked ones. The RTL of 1.2,
   8 cycles after the AHB address phase holds only on its 1.0 GHz clock
   phases (run grade-probe-1, design review R59). The design's cycle
   behaviour is release 1.2's; the testbench is locked.
-- In release-6 the kernel killed `pam4_mlsd_eco`'s sign-off run and one
-  step of `pam4_mlsd`'s for memory; neither was run again. Their layouts
-  are release-5's byte for byte.
 - The crosstalk bound's hold at FF on the grade's top is not met: -26.2 ps
   on 1,773 endpoints in release-6, on the sign-off's parasitics (release
   1.3: -31.2 ps on 776), with setup at SS -115.1 ps (release 1.3: -45.4
@@ -239,9 +234,10 @@ Other targets:
     make GRADE=1100 handoff     # the grade's hand-off, in build/handoff_1100
     make GRADE=1100 crosstalk   # and the grade's other own checks and analyses, likewise
 
-`make signoff` took 197.7 minutes on 15 cores in release-6, six
-configurations with the four tops two at a time, its first 50 minutes
-beside a CI run (152.0 minutes for four in release-5). With the tops one
-at a time, as it now runs them, it takes about an hour more.
+`make signoff` took 235.2 minutes on 15 cores in release-7, six
+configurations with the four tops one at a time, its first hour beside
+three CI runs (197.7 minutes in release-6 with the tops two at a time,
+152.0 minutes for four configurations in release-5). A top sign-off run
+alone kept the machine's memory in use under 29.2 GB.
 Everything is built under `build/`, which may be a link to a folder
 outside the checkout; nothing under it is committed.
