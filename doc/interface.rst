@@ -202,6 +202,41 @@ read as whatever the SRAM holds.
 Requests that meet
 ------------------
 
+A read of a dsp-domain register, of ``HIST0`` or of the log takes its word on
+the dsp side at a time set by the read crossing. Counted from the
+``ahb_clk`` edge that samples the address phase (A0):
+
+* The read request rises at A2, the second ``ahb_clk`` edge after A0.
+* The synchronizer's first stage takes it at D1, the first ``dsp_clk`` edge
+  after A2, and its second stage at D2.
+* The fetch starts at D3. A status word and the ``HIST0`` snapshot are
+  taken as they stand in the ``dsp_clk`` cycle that D3 starts, and a log
+  read reads the SRAM in that cycle. This is the fetch cycle of the table
+  below.
+
+This holds while ``DSP_READY`` is 1 for a read whose address phase comes
+after the previous read's handshake has closed, with its acknowledge seen
+low on the AHB side. A read that comes earlier waits for that.
+
+A request edge that falls inside the window around a ``dsp_clk`` edge can
+be taken by the first stage at that edge or at the next one, so the fetch
+can come one cycle later. The window covers the first stage's setup and
+hold, the request's path and the difference between the two clock trees'
+insertion delays, at SS and FF with the constraints' derates and clock
+uncertainty. We derived it from each final layout (``make
+crossing-window``, run aim-1):
+
+==============  ==============================  ========================
+Layout          Opens before a dsp_clk edge     Closes after the edge
+==============  ==============================  ========================
+1.0 GHz         0.13 ns                         0.08 ns
+1.1 GHz grade   0.05 ns                         0.14 ns
+==============  ==============================  ========================
+
+Outside the window the fetch cycle follows from the clock edges alone. The
+AHB side cannot aim a read closer than that, because the two clocks are
+asynchronous.
+
 The table gives the outcome wherever two requests can meet on one address or resource,
 and the bench run that shows it, as "Test vectors" names the runs.
 

@@ -1,7 +1,7 @@
 diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
 --- a/tb/pam4_mlsd_tb.sv
 +++ b/tb/pam4_mlsd_tb.sv
-@@ -24,12 +24,12 @@
+@@ -30,12 +30,12 @@
    localparam int ENTRY_DELAY = 20;         // beat n + 1 to the log entry of beat n
  
    // BENCH LIMITS
@@ -16,7 +16,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    localparam int MAX_STATUS = 64;
    localparam int MAX_HOLDS = 16;
    localparam int MAX_CONFIGS = 16;
-@@ -51,6 +51,7 @@
+@@ -57,6 +57,7 @@
    localparam logic [11:0] CW_COUNT = 12'h08C;
    localparam logic [11:0] CW_DROPPED = 12'h090;
    localparam logic [11:0] LOG_STATUS = 12'h094;
@@ -24,7 +24,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    localparam logic [11:0] HIST0 = 12'h100;
    localparam logic [11:0] HIST_INFO = 12'h120;
    localparam logic [11:0] LOG = 12'h800;
-@@ -144,8 +145,8 @@
+@@ -150,8 +151,8 @@
    logic [287:0]  beat_mem [MAX_BEATS];
    logic [431:0]  expect_mem [MAX_EXPECT];
    logic [127:0]  block_mem [MAX_BLOCKS];
@@ -35,7 +35,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    logic [319:0]  snapshot_mem [MAX_SNAPSHOTS];
    logic [95:0]   log_mem [MAX_LOG];
    logic [31:0]   config_mem [MAX_CONFIGS * CONFIG_WORDS];
-@@ -582,6 +583,7 @@
+@@ -609,6 +610,7 @@
      wait_loaded();
      expect_read(CFG_BEAT, 32'h0, "first load");
      expect_read(BEAT_COUNT, 32'h0, "first load");
@@ -43,7 +43,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    endtask
  
    // DSP DRIVER
-@@ -934,7 +936,7 @@
+@@ -990,7 +992,7 @@
    endtask
  
    // REGISTER CHECKS
@@ -52,7 +52,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      ahb_read(BEAT_COUNT, words[0]);
      ahb_read(CW_COUNT, words[1]);
      ahb_read(CW_DROPPED, words[2]);
-@@ -942,13 +944,15 @@
+@@ -998,13 +1000,15 @@
      ahb_read(CFG_BEAT, words[4]);
      ahb_read(STATUS, words[5]);
      words[5] = words[5] & 32'hF;
@@ -72,7 +72,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
        if (mask[i] && words[i] !== line[32 * i +: 32])
          fail($sformatf("%s: %s reads 0x%08h, model 0x%08h", where, names[i], words[i], line[32 * i +: 32]));
    endtask
-@@ -957,7 +961,7 @@
+@@ -1013,7 +1017,7 @@
    task automatic check_hold(input int index, input logic [31:0] skip = 32'h0);
      if (index >= n_holds) fail("hold status missing from holds.hex");
      repeat (80) @(posedge dsp_clk);
@@ -81,7 +81,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
                     $sformatf("hold %0d", index));
    endtask
  
-@@ -969,7 +973,39 @@
+@@ -1025,7 +1029,39 @@
          fail("final status depends on a switch that CFG_BEAT did not select");
        line = group_selected[status_group];
      end
@@ -122,7 +122,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    endtask
  
    // histogram copy against the model's snapshot of the codeword that HIST_INFO names
-@@ -1100,6 +1136,12 @@
+@@ -1156,6 +1192,12 @@
      queue_write(n, CW_COUNT, 32'h1);
      ahb_sequence(n);
      if (!seq_error[0]) fail("dsp register write during dsp reset answered OKAY");
@@ -135,7 +135,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      expect_read(LEVEL0, staged_level0, "staging register during dsp reset");
      if (commit_now) begin
        ahb_write(COMMIT, 32'h1);
-@@ -1127,7 +1169,8 @@
+@@ -1183,7 +1225,8 @@
  
    // DSP_READY stays low for at least 8 dsp cycles after the release, so a dsp register read
    // in the first cycle ends with ERROR. The read right behind the first DSP_READY of 1 must
@@ -145,7 +145,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
    task automatic first_access_after_dsp_reset();
      int n;
      int polls;
-@@ -1143,10 +1186,13 @@
+@@ -1199,10 +1242,13 @@
        n = 0;
        queue_read(n, COMMIT);
        queue_read(n, BEAT_COUNT);
@@ -160,7 +160,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
          if (seq_rdata[1] !== 32'h0) fail($sformatf("BEAT_COUNT after dsp reset reads %0d", seq_rdata[1]));
          break;
        end
-@@ -1188,6 +1234,7 @@
+@@ -1244,6 +1290,7 @@
    endtask
  
    task automatic test_workload();
@@ -168,7 +168,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_hist();
      if (hist_valid_reads != 0) fail("histogram VALID before any codeword");
      while (!driver_done) begin
-@@ -1195,6 +1242,7 @@
+@@ -1251,6 +1298,7 @@
        check_hist();
        check_some_log(1);
        check_beat_count();
@@ -176,7 +176,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      end
    endtask
  
-@@ -1268,6 +1316,10 @@
+@@ -1324,6 +1372,10 @@
    // The dsp reset comes just after the commit's request has risen, before the dsp side can
    // take it, so the commit copy is sent again after the reset.
    task automatic test_dsp_reset();
@@ -187,7 +187,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      wait_hold(0);
      ahb_write(COMMIT, 32'h1);
      @(posedge ahb_clk);
-@@ -1323,11 +1375,16 @@
+@@ -1379,11 +1431,16 @@
      int          index;
      int          n;
      int          commit_beat;
@@ -205,7 +205,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      @(negedge ahb_clk);
      #(0.4);
      ahb_reset_assert();
-@@ -1340,6 +1397,8 @@
+@@ -1396,6 +1453,8 @@
      if (seq_rdata[0] > beats_total || seq_rdata[0] < params[16] - 2)
        fail($sformatf("BEAT_COUNT after AHB reset reads %0d with %0d beats sent", seq_rdata[0], beats_total));
      if (seq_rdata[1] !== 32'h0) fail("LEVEL0 not at its default after AHB reset");
@@ -214,7 +214,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_ahb_defaults();
      ahb_read(COMMIT, data);
      if (data[0]) fail("COMMIT.BUSY set after AHB reset");
-@@ -1484,9 +1543,22 @@
+@@ -1540,9 +1599,22 @@
      log_reads++;
    endtask
  
@@ -238,7 +238,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
        check_hold(h);
        write_staging(h + 1);
        ahb_write(COMMIT, 32'h1);
-@@ -1495,13 +1567,13 @@
+@@ -1551,13 +1623,13 @@
        release_driver();
        check_hist();
      end
@@ -254,7 +254,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      logic [31:0] data;
      int          n;
  
-@@ -1517,6 +1589,8 @@
+@@ -1573,6 +1645,8 @@
      if (!data[0]) fail("write to STATUS changed LOADED");
      ahb_write(HIST_INFO, 32'hFFFF_FFFF);
      expect_read(HIST_INFO, 32'h0, "write to a read-only register");
@@ -263,7 +263,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
  
      // byte write of LEVEL5 back to its value, then a halfword read
      n = 0;
-@@ -1532,9 +1606,13 @@
+@@ -1588,9 +1662,13 @@
    // Back-to-back copies, so that some meet a codeword's end. At two holds the beat that
    // completes a codeword is released so that the HIST0 read takes its word at the edge of
    // the codeword's snapshot, and then one cycle after it. The first must still give the
@@ -279,7 +279,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      check_hist();
      for (int h = 0; h < 2; h++) begin
        while (!(holds_reached > h && driver_held)) check_hist();
-@@ -1544,6 +1622,21 @@
+@@ -1600,6 +1678,21 @@
          fail($sformatf("HIST0 read %0d cycles after the snapshot of codeword %0d named codeword %0d",
                         h, params[16 + h], last_hist_number));
      end
@@ -301,7 +301,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      while (!driver_done) check_hist();
      if (hist_valid_reads < 5 || hist_numbers < 3)
        fail($sformatf("%0d histogram reads over %0d codewords, too few", hist_valid_reads, hist_numbers));
-@@ -1606,6 +1699,8 @@
+@@ -1662,6 +1755,8 @@
      typed_checked = 0;
      hist_valid_reads = 0;
      hist_numbers = 0;
@@ -310,7 +310,7 @@ diff -ru a/tb/pam4_mlsd_tb.sv b/tb/pam4_mlsd_tb.sv
      last_hist_number = '0;
      log_epoch = 0;
      log_reads = 0;
-@@ -1683,6 +1778,9 @@
+@@ -1739,6 +1834,9 @@
      note($sformatf("%0d input beats sent, %0d output beats checked", beats_total, records_checked));
      if (hist_valid_reads > 0) note($sformatf("%0d histogram reads matched the model", hist_valid_reads));
      if (log_reads > 0) note($sformatf("%0d log entries matched the model", log_reads));

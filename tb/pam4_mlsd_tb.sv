@@ -16,10 +16,16 @@ module pam4_mlsd_tb;
   localparam int EXIT_LIMIT = 8;           // codeword's last write to its first output beat
 
   // AIMED READS
-  // On this bench's clock phases a dsp-side read takes its word at the dsp edge READ_FETCH
-  // cycles after its AHB address phase is sampled. The other two count from the cycle in
-  // which a beat is on the eq_ ports to the edge of the event it causes.
-  localparam int READ_FETCH = 8;
+  // A dsp-side read takes its word in the dsp cycle that starts READ_FETCH dsp edges after its
+  // request edge, the REQUEST_EDGE-th AHB edge after the one that samples its address phase. A
+  // request edge in the window around a dsp edge can be taken on either of two edges, so no
+  // read is aimed there. The window follows the layout's clock insertion delays, and
+  // +window_before_ns and +window_after_ns set it for another layout. The other two count from
+  // the cycle in which a beat is on the eq_ ports to the edge of the event it causes.
+  localparam int REQUEST_EDGE = 2;
+  localparam int READ_FETCH = 3;
+  localparam real WINDOW_BEFORE = 0.13;    // ns before a dsp edge, 1.0 GHz layouts
+  localparam real WINDOW_AFTER = 0.08;     // ns after it
   localparam int SNAPSHOT_DELAY = K_W + 6; // beat m + 86 to the snapshot of codeword m
   localparam int ENTRY_DELAY = 20;         // beat n + 1 to the log entry of beat n
 
@@ -186,14 +192,35 @@ module pam4_mlsd_tb;
   end
 
   // odd phase against dsp_clk
+  real           ahb_start;
+
   initial begin
     ahb_clk = 1'b0;
-    #0.37;
+    if (!$value$plusargs("ahb_start_ns=%f", ahb_start)) ahb_start = 0.37;
+    #(ahb_start);
     forever #(AHB_HALF) ahb_clk = ~ahb_clk;
   end
 
+  realtime       dsp_rise;
+  longint        dsp_rise_cycle;
+  real           window_before;
+  real           window_after;
+
   initial dsp_cycle = 0;
   always @(posedge dsp_clk) dsp_cycle <= dsp_cycle + 1;
+
+  // The cycle that an edge starts, kept with its time
+  initial begin
+    dsp_rise = 0.0;
+    dsp_rise_cycle = 0;
+    if (!$value$plusargs("window_before_ns=%f", window_before)) window_before = WINDOW_BEFORE;
+    if (!$value$plusargs("window_after_ns=%f", window_after)) window_after = WINDOW_AFTER;
+  end
+
+  always @(posedge dsp_clk) begin
+    dsp_rise = $realtime;
+    dsp_rise_cycle = dsp_cycle + 1;
+  end
 
   // AHB outputs are sampled just before the rising edge
   event    ahb_sample;
@@ -699,10 +726,25 @@ module pam4_mlsd_tb;
     return longint'($floor(t / dsp_period + 0.5));
   endfunction
 
+  // The dsp cycle in which a time falls, and the time of the edge that starts a cycle, from the
+  // last edge seen
+  function automatic longint cycle_seen(input realtime t);
+    return dsp_rise_cycle + longint'($floor((t - dsp_rise) / dsp_period));
+  endfunction
+
+  function automatic realtime edge_seen(input longint cycle);
+    return dsp_rise + (cycle - dsp_rise_cycle) * dsp_period;
+  endfunction
+
   // Runs the queued sequence and releases the held beat, so that an event 'delay' cycles after
-  // the beat falls 'offset' cycles before the dsp edge at which the first read takes its word.
+  // the beat falls 'offset' cycles before the dsp cycle in which the first read takes its word.
+  // The read waits for the first AHB cycle whose request edge lies outside the window.
   task automatic aimed_sequence(input int count, input int delay, input int offset);
-    realtime take;
+    realtime address_edge;
+    realtime request_edge;
+    realtime after_edge;
+    longint  request_cycle;
+    longint  address_cycle;
     longint  fetch;
     longint  beat_cycle;
     int      held;
@@ -710,20 +752,34 @@ module pam4_mlsd_tb;
     if (!driver_held) fail("aimed read with no beat held");
     held = beats_sent;
     @(negedge ahb_clk);
-    take = $realtime + (AHB_HALF - 0.1) + 24 * AHB_HALF;
-    fetch = cycle_at(take) + READ_FETCH;
+    address_edge = ahb_rise + 13 * 2 * AHB_HALF;
+    request_edge = address_edge + REQUEST_EDGE * 2 * AHB_HALF;
+    request_cycle = cycle_seen(request_edge);
+    after_edge = request_edge - edge_seen(request_cycle);
+    while (after_edge < window_after || after_edge > dsp_period - window_before) begin
+      if (address_edge > ahb_rise + 16 * 2 * AHB_HALF)
+        fail("aimed read: every request edge falls in the window around a dsp edge");
+      address_edge += 2 * AHB_HALF;
+      request_edge += 2 * AHB_HALF;
+      request_cycle = cycle_seen(request_edge);
+      after_edge = request_edge - edge_seen(request_cycle);
+    end
+    fetch = request_cycle + READ_FETCH;
+    address_cycle = cycle_at(address_edge - 0.1);
     beat_cycle = fetch - delay - offset;
     release_at = beat_cycle - 1 - longint'(beat_mem[held_index][256 +: 12]);
     driver_release = 1'b1;
-    #(take - (AHB_HALF - 0.1) - $realtime);
+    #(address_edge - AHB_HALF - $realtime);
     ahb_sequence(count, 1'b1);
     if (seq_aborted) fail("aimed read cut by an AHB reset");
-    if (cycle_at(seq_start[0]) + READ_FETCH != fetch)
-      fail($sformatf("aimed read of 0x%03h: address phase in cycle %0d, not %0d", seq_addr[0],
-                     cycle_at(seq_start[0]), fetch - READ_FETCH));
+    if (seq_start[0] < address_edge - 0.1005 || seq_start[0] > address_edge - 0.0995)
+      fail($sformatf("aimed read of 0x%03h: address phase sampled at %0.3f ns, not %0.3f", seq_addr[0],
+                     seq_start[0] + 0.1, address_edge));
     if (beats_sent <= held || accept_cycle[held] != beat_cycle)
       fail($sformatf("aimed read of 0x%03h: beat %0d on the ports in cycle %0d, not %0d", seq_addr[0],
                      held, accept_cycle[held], beat_cycle));
+    note($sformatf("aimed read of 0x%03h: address phase in cycle %0d, beat %0d in cycle %0d, fetch in cycle %0d",
+                   seq_addr[0], address_cycle, held, beat_cycle, fetch));
   endtask
 
   // OUTPUT MONITOR
