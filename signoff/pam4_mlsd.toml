@@ -8,6 +8,17 @@ synth = "build/top/synth/pam4_mlsd.v"
 def = "build/top/results/asap7/pam4_mlsd/eco/6_final.def"
 gds = "build/top/results/asap7/pam4_mlsd/eco/6_final.gds"
 
+# FAULTS
+# The read request through a third flop, and through one flop. Either moves every dsp-side
+# read's fetch by one cycle, which the hist run's aimed HIST0 reads see.
+[[fault]]
+patch = "tests/faults/read_request_three_stages.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_request_one_stage.patch"
+fails = "bench"
+
 # MODES
 [[mode]]
 name = "func"

@@ -29,6 +29,18 @@ patch = "tests/faults/erased_carry_high.patch"
 build = "make eco-sources && make GRADE=1100 grade-sources"
 fails = "bench"
 
+# The read request through a third flop, and through one flop. Either moves every dsp-side
+# read's fetch by one cycle, which the hist run's aimed HIST0 reads see.
+[[fault]]
+patch = "tests/faults/read_request_three_stages.patch"
+build = "make eco-sources && make GRADE=1100 grade-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_request_one_stage.patch"
+build = "make eco-sources && make GRADE=1100 grade-sources"
+fails = "bench"
+
 # MODES
 [[mode]]
 name = "func"
