@@ -305,18 +305,20 @@ reserved-tracks-top:
 # the patched model's self-test and the bench of release 1.2 on the patched sources, the
 # 1.1 GHz grade's lock, design and bench checks at both levels,
 # then the tile through placement with its floorplan check, equivalence and early
-# sign-off, the tile's views, the top placed on them with its early sign-off, and the
-# grade's tile through placement with its floorplan check and early sign-off.
+# sign-off, the tile's views, the top placed on them with its early sign-off, the
+# grade's tile through placement with its floorplan check and early sign-off, and the
+# aimed reads on every clock phase and against release 1.4's fixed fetch, on the RTL.
 # The parts run side by side, CI_JOBS at a time, the longest first: each writes a folder of
 # its own, the sign-off command runs the top's mutants apart from its bench and coverage,
 # and make prints each part's output when it ends.
 CI_JOBS ?= 4
-CI_PARTS := ci-top-mutants ci-layout ci-grade-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function
+CI_PARTS := ci-top-mutants ci-layout ci-grade-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function \
+  ci-aimed-reads
 .PHONY: ci ci-function $(CI_PARTS)
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-ci-function: ci-top-mutants ci-top-function ci-tile-function ci-eco-function ci-grade-function
+ci-function: ci-top-mutants ci-top-function ci-tile-function ci-eco-function ci-grade-function ci-aimed-reads
 
 ci-top-mutants: model
 	signoff run signoff/pam4_mlsd.toml --only mutants --out $(BUILD)/ci/pam4_mlsd_mutants
@@ -341,6 +343,9 @@ ci-grade-function: $(ECO_SOURCES_DONE) ci-grade-sources
 	signoff run signoff/mlsd_tile_1100.toml --only lock,design,bench --out $(BUILD)/ci/mlsd_tile_1100
 	signoff run signoff/pam4_mlsd_1100.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_1100
 
+ci-aimed-reads: $(ECO_SOURCES_DONE) ci-grade-sources
+	$(MAKE) bench-phases aim-compare PHASES_JOBS=2
+
 # The layout flow's stages run one after another, so the layout part takes no jobs from the others.
 ci-layout:
 	$(MAKE) -j1 place-tile check-tile equiv-tile early-tile check-bad-inputs
@@ -358,3 +363,4 @@ include flow/common/crosstalk.mk
 include flow/common/glitch.mk
 include flow/common/noise.mk
 include flow/common/clock_spacing.mk
+include flow/common/aimed_reads.mk

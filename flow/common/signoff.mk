@@ -242,9 +242,9 @@ SIGNOFF_TILE_RUNS := signoff-tile signoff-tile-1100
 SIGNOFF_TOP_RUNS := signoff-top signoff-eco signoff-metal signoff-top-1100
 SIGNOFF_CHECKS := eco-equivalence eco-frozen \
   reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff \
-  eco-abstract
+  eco-abstract bench-phases aim-compare crossing-window
 SIGNOFF_GRADE_CHECKS := $(addsuffix -1100,reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile \
-  scan-top resetx-tile resetx-top handoff abstract)
+  scan-top resetx-tile resetx-top handoff abstract bench-phases-netlist crossing-window)
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_LOGS := $(BUILD)/targets_signoff
 SIGNOFF_THREADS := 8
@@ -273,6 +273,9 @@ signoff_step_resetx-tile = $(MAKE) resetx-tile
 signoff_step_resetx-top = $(MAKE) resetx-top
 signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
 signoff_step_eco-abstract = $(MAKE) eco-abstract
+signoff_step_bench-phases = $(MAKE) bench-phases
+signoff_step_aim-compare = $(MAKE) aim-compare
+signoff_step_crossing-window = $(MAKE) crossing-window
 
 grade_step = $(MAKE) GRADE=1100 $(1)
 signoff_step_build-tile-1100 = $(call grade_step,route-tile views-tile THREADS=$(SIGNOFF_THREADS))
@@ -290,6 +293,8 @@ signoff_step_resetx-tile-1100 = $(call grade_step,resetx-tile)
 signoff_step_resetx-top-1100 = $(call grade_step,resetx-top)
 signoff_step_handoff-1100 = $(call grade_step,handoff THREADS=$(SIGNOFF_THREADS))
 signoff_step_abstract-1100 = $(call grade_step,eco-abstract)
+signoff_step_bench-phases-netlist-1100 = $(call grade_step,bench-phases-netlist)
+signoff_step_crossing-window-1100 = $(call grade_step,crossing-window)
 
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
