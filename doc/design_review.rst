@@ -623,7 +623,10 @@ Crosstalk and metal-only ECO
        within about 455 cycles.
      - medium
      - The period is 908 ps in the constraints, the design descriptions and
-       the testbench, and CI runs the grade's bench at both levels.
+       the testbench, and CI runs the grade's bench at both levels. This
+       assumed that the period changes the aimed reads only through the
+       drift. They also depend on the phase of ``ahb_clk`` against
+       dsp_clk, which R59 fixes.
      - ``make ci``
    * - R58
      - Grade plan review: the power-groups check holds the top's own cells
@@ -636,22 +639,31 @@ Crosstalk and metal-only ECO
      - ``make GRADE=1100 power-groups``
    * - R59
      - Grade, first bench run: at 908 ps the ``hist`` run fails its first
-       aimed HIST0 read. The testbench aims a read with a fixed fetch of 8
-       dsp_clk cycles after the AHB address phase, true on its clock
-       phases at 1.0 GHz. At 908 ps the AHB data phase of 2.5 ns is 2.75
-       dsp_clk cycles, and a read whose address phase falls more than
-       0.22 ns after a dsp_clk edge takes its word in the ninth cycle: the
-       fetch came in cycle 798, aimed at 797. By the crossing's timing seen
-       in that run, the aim holds only where the address phase falls 0.10
-       to 0.22 ns after a dsp_clk edge, about one phase in seven (worked
-       out from that run, not simulated phase by phase); at 1.0
-       GHz the testbench's reads all fall 0.12 ns after an edge.
+       aimed HIST0 read. The testbench aimed a read with a fixed fetch of 8
+       dsp_clk cycles after the AHB address phase, true on its two clock
+       phases at 1.0 GHz. At 908 ps the AHB clock's phase against dsp_clk
+       moves by 224 ps every cycle, and the fetch came in cycle 798, aimed
+       at 797 (grade-probe-1). The fixed fetch holds only where the address
+       phase falls 0.10 to 0.448 ns after a dsp_clk edge. The first
+       version of this row gave 0.22 ns as the upper end, worked out from
+       that run; the rule below gives 0.448 ns. The same testbench fails
+       at 1.0 GHz with ``ahb_clk`` started at 0.30 ns instead of 0.37 ns
+       (aim-2).
      - high
-     - None in the project: the testbench is locked and the RTL is
-       release 1.2's, cycle for cycle. The run stands in
-       ``signoff/pending`` with the checks that need every run to pass.
-       R57's premise holds for the drift but not for this fixed fetch.
-     - grade-probe-1; ``make ci``
+     - The interface description gives the read crossing's timing as a
+       rule on clock edges, with a window around each dsp_clk edge in
+       which the synchronizer's first stage can take the request on either
+       of two edges, derived from each final layout. The testbench
+       computes each aimed read's fetch cycle from that rule and the edge
+       times it sees, and aims no read whose request edge lies in the
+       window. A plusarg sets the start of ``ahb_clk``. The ``hist`` and
+       ``log`` runs pass with ``ahb_clk`` started at eight points over one
+       dsp_clk period on the RTL at both periods and on the grade's final
+       netlist, and two faults on the read request's synchronizer fail the
+       ``hist`` run at both periods.
+     - aim-1 to aim-5; ``make bench-phases``, ``make GRADE=1100
+       bench-phases-netlist``, ``make aim-compare``, ``make
+       crossing-window``
    * - R60
      - Reading of release 1.3: the metal-only ECO reports 5,788 nets
        rerouted, and 1,834 of them were neither routed again by its list
