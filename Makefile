@@ -360,6 +360,7 @@ include flow/common/checks.mk
 include flow/common/handoff.mk
 include flow/common/tile_coupling.mk
 include flow/common/crosstalk.mk
+include flow/common/coupling.mk
 include flow/common/glitch.mk
 include flow/common/noise.mk
 include flow/common/clock_spacing.mk
