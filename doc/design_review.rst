@@ -14,7 +14,8 @@ reading of release 1.2 added R40 to R42, and the review of the crosstalk
 method and metal-only ECO plan of release 1.3, made from the specification
 and that plan alone, added R43 to R55. The review of the 1.1 GHz speed
 grade's plan added R56 to R58, its first bench run R59, a reading of
-release 1.3 R60 to R68, and the grade's crosstalk bound R69. The last column names the test
+release 1.3 R60 to R68, the grade's crosstalk bound R69, and a reading of
+release 1.4 R70. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -771,6 +772,23 @@ Crosstalk and metal-only ECO
        (grade-xt-1 to grade-xt-3); the hold repair would need the bound's
        own per-endpoint shortfall as its margin.
      - ``make GRADE=1100 crosstalk``
+   * - R70
+     - Reading of release 1.4: the grade's crosstalk cures were judged on
+       the flow's parasitics, where the bound's hold reached -10.5 ps,
+       while the sign-off's give -26.2 ps on 1,773 endpoints for the same
+       layout. On the twenty worst hold paths the sign-off's extraction
+       gives the capture clocks 1.43 times the coupling and the data nets
+       a third less ground capacitance. The router's extraction drops
+       couplings under 0.1 fF to ground (7.7 ps of the gap), takes the
+       tile abstract's obstructions as grounded metal (3.0 ps), and has a
+       capacitance model of its own (5.0 ps).
+     - high
+     - A layout and every crosstalk cure are judged on OpenROAD's
+       extraction as the sign-off runs it, which OpenROAD reproduces from
+       the flow's final DEF in under a minute; the bound's default of
+       sign-off parasitics stays. The grade's hold margins must be sized
+       again against -26.2 ps. Recorded in the grade's closure record.
+     - grade-cc-1 to grade-cc-3; ``make GRADE=1100 coupling-compare``
 
 Status
 ------

@@ -153,6 +153,119 @@ The layout pictures ``runs/mlsd_tile_1100_routed.png`` and
 pictures-grade`` from grade-tile-3 and grade-top-3 in the working build,
 byte for byte release-6's layouts.
 
+Coupling in the flow's and the sign-off's parasitics
+----------------------------------------------------
+
+The grade's crosstalk cures were judged on the layout flow's SPEF, where
+the bound's hold at FF reached -10.5 ps on 142 endpoints (grade-xt-2). On
+the sign-off's parasitics the same layout reads -26.2 ps on 1,773
+endpoints. We took release-7's databases, made no new layout, and ran the
+bound on both sources again (grade-cc-1): the figures repeat release-6's,
+and the bound's report and ``.nets`` file are byte for byte release-6's
+apart from the session time. ``make GRADE=1100 coupling-compare`` lists
+the worst path to each of the twenty worst hold endpoints on the
+sign-off's parasitics and to the same endpoints on the flow's, and gives
+every net's coupling and ground capacitance in both SPEF files
+(grade-cc-2). None of the twenty paths has a net inside a tile. In fF,
+flow to sign-off, with the capture clock's coupling summed over the nets
+of the capture branch alone:
+
+===  ======================================================  ========  ========  ==============  ==============
+ #   Endpoint                                                Sign-off  Flow      Capture clock   Data ground
+                                                             (ps)      (ps)      coupling
+===  ======================================================  ========  ========  ==============  ==============
+ 1   ``u_feeder.held_dfe[56]$_DFF_P_/D``                     -26.2     -10.5     7.51 to 11.31   3.73 to 2.38
+ 2   ``u_burst.mk_rel[200]$_DFF_P_/D``                       -23.5     -5.8      12.48 to 17.01  3.98 to 2.52
+ 3   ``u_feeder.g_column[3].column_sample[6]$_DFF_P_/SI``    -22.5     -4.3      11.38 to 15.50  2.92 to 1.93
+ 4   ``u_feeder.g_column[2].column_sample[93]$_DFF_P_/D``    -22.4     -6.1      8.39 to 11.67   5.17 to 2.74
+ 5   ``u_feeder.g_column[2].column_sample[74]$_DFF_P_/D``    -22.3     -8.4      8.50 to 12.01   4.96 to 3.25
+ 6   ``u_realign.rec_beat[6]$_DFF_P_/SI``                    -22.2     -7.6      10.22 to 13.28  8.47 to 6.33
+ 7   ``u_feeder.g_column[3].column_sample[114]$_DFF_P_/SI``  -21.9     -7.2      7.55 to 11.00   2.34 to 1.37
+ 8   ``u_feeder.held_sample[175]$_SDFF_PP0_/D``              -21.7     -5.4      6.38 to 10.41   4.75 to 3.33
+ 9   ``u_feeder.g_column[0].column_sample[116]$_DFF_P_/SI``  -21.5     -7.0      11.93 to 15.55  5.66 to 3.92
+10   ``u_input.input_sample[136]$_DFF_P_/D``                 -21.2     +2.0      13.88 to 18.03  22.88 to 16.11
+11   ``u_feeder.g_column[2].column_sample[91]$_DFF_P_/D``    -21.2     -5.4      8.39 to 11.67   6.32 to 4.02
+12   ``u_feeder.g_column[3].column_dfe[12]$_DFF_P_/SI``      -21.1     -8.6      8.81 to 12.70   5.60 to 3.61
+13   ``u_feeder.g_column[3].column_sample[45]$_DFF_P_/D``    -21.1     -2.8      7.70 to 10.11   5.17 to 2.74
+14   ``u_burst.log_mask[0]$_DFF_P_/D``                       -21.0     -6.7      11.56 to 15.79  5.66 to 3.23
+15   ``u_feeder.g_column[2].column_sample[77]$_DFF_P_/D``    -20.9     -4.7      8.50 to 12.01   5.92 to 3.46
+16   ``u_control.u_log.u_sram.u_macro/ce_in``                -20.7     -1.0      11.67 to 14.71  11.95 to 7.68
+17   ``u_feeder.g_column[3].column_sample[102]$_DFF_P_/SI``  -20.5     -3.8      9.90 to 13.77   12.52 to 9.92
+18   ``u_burst.log_mask[1]$_DFF_P_/D``                       -20.4     -5.9      11.56 to 15.79  21.41 to 14.28
+19   ``u_feeder.g_column[2].column_sample[84]$_DFF_P_/D``    -20.4     -6.5      8.39 to 11.67   5.48 to 3.75
+20   ``u_input.input_sample[123]$_DFF_P_/D``                 -20.2     +6.9      13.88 to 18.03  29.10 to 18.90
+===  ======================================================  ========  ========  ==============  ==============
+
+Over the 179 nets of the twenty paths, each counted once for its role:
+
+====================================================  ====  ==============  =====  ==============
+Role (what the bound reads at hold)                   Nets  Coupling (fF)   Ratio  Ground (fF)
+====================================================  ====  ==============  =====  ==============
+Capture clock only (late: ground and twice coupling)  69    82.3 to 117.3   1.43   427.5 to 380.0
+Launch clock only (early: ground only)                62    67.4 to 103.6   1.54   351.5 to 304.6
+Data (early: ground only)                             44    185.9 to 218.0  1.17   168.8 to 112.7
+Common clock                                          4     4.5 to 5.3      1.18   30.1 to 29.5
+====================================================  ====  ==============  =====  ==============
+
+Each net's total capacitance hardly moves (within 7%), but the sign-off's
+extraction puts more of it into coupling. That works against hold from
+both sides under the bound: the data and the launch clock lose ground
+capacitance and get faster in early delays, and the capture clock gains
+coupling and gets slower in late ones. On the worst path the data arrives
+9.4 ps earlier and is required 6.3 ps later than on the flow's SPEF.
+
+Both extractions read the same layout (the flow's top DEF and the
+sign-off's are byte for byte equal), the same tile abstract, the same
+rules file with its one model, and a coupling threshold of 0.1 fF. The
+corner plays no part: the rules hold one model, the sign-off's SS, TT and
+FF files are byte for byte equal, and the flow's one SPEF is read at every
+corner. The difference lies in the extractors: the flow's SPEF is written
+by the router's own extraction, the sign-off's by OpenROAD's. We extracted
+the layout again step by step and ran the bound on each result
+(grade-cc-3):
+
+==========================================================  =======================  ==========  =========
+Parasitics of release-7's grade top                         Total / ground /         Hold at FF  Endpoints
+                                                            coupling (pF)            (ps)
+==========================================================  =======================  ==========  =========
+Flow, the router's extraction as run by the flow            97.7 / 61.2 / 36.5       -10.5       142
+Router's extraction, coupling threshold 0                   97.7 / 52.5 / 45.2       -18.2       1,000
+Same, tile abstract without its metal obstructions          96.5 / 51.2 / 45.4       -21.2       1,290
+Sign-off, OpenROAD's extraction                             89.5 / 42.4 / 47.1       -26.2       1,773
+==========================================================  =======================  ==========  =========
+
+* The threshold is applied differently (7.7 ps). The router's extraction
+  grounds every pair of nets whose coupling sums to less than 0.1 fF.
+  OpenROAD's keeps them: 283,477 such pairs, 4.06 pF. The clock nets,
+  routed at triple spacing, have many small neighbours and lose the most:
+  865 fF of coupling in the sign-off's file against 410 fF in the flow's.
+* The tiles are seen differently (3.0 ps). Neither sees a tile's wiring,
+  and the bound adds the same estimate of that coupling to both. The
+  router's extraction also takes the abstract's metal obstructions as
+  grounded metal, 1.3 pF of ground at the top, which OpenROAD's ignores,
+  so the flow's bound counts the tiles' nearness twice.
+* The rest (5.0 ps) is the two extractors' capacitance models: with the
+  same threshold and no obstructions the router's extraction still gives
+  7.9% more total and 21% more ground capacitance. We did not break this
+  down further.
+
+The three parts depend on the order in which the steps were taken.
+
+A later layout and every crosstalk cure must be judged on OpenROAD's
+extraction, as the sign-off runs it: the bound's default of sign-off
+parasitics stays, and a candidate layout needs no sign-off run for this,
+because OpenROAD's ``extract_parasitics`` on the flow's final DEF, with
+the kit's rules and model 0, gave the sign-off's top SPEF totals exactly
+in 42 s (grade-cc-3). Where the router's own extraction must steer
+repair inside a layout run, it should run with a coupling threshold of 0,
+and its hold under the bound still taken as about 8 ps optimistic on this
+design. The grade's hold margins, sized against -10.5 ps, must be sized
+again against the sign-off's -26.2 ps.
+
+Not checked: the shift mode, setup at SS, the glitch and noise estimates,
+the tiles' SPEF net by net (no tile net lies on the twenty paths), which
+extraction is nearer to silicon, and the 1.0 GHz layouts.
+
 Not done: the route guide that would keep the reset tree on M4 to M7
 (f3-3's third cure), a hold repair that takes the bound's own shortfall at
 each endpoint, and the grade's tile through placement in CI.
