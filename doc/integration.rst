@@ -542,6 +542,8 @@ Worst Liberty optimism against flat timing   1.81 ps                      1.25 p
 Power at TT on the workload, top             155.13 mW                    174.24 mW
 Power at TT on its windows, tile             12.77 mW                     14.43 mW
 Top's own cells, release 1.2's workload      11.01 mW                     12.68 mW (at most 13.06)
+Read request window around a ``dsp_clk``     0.13 ns before to 0.08 ns    0.05 ns before to 0.14 ns
+edge (interface, requests that meet)         after                        after
 ===========================================  ===========================  ===========================
 
 The period is 908 ps, not the 909 ps that the limits allow, so that the

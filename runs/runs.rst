@@ -646,3 +646,58 @@ Routed top and own checks
      - n/a
      - ``release_1_4.rst``: ci-par-1 failed (layout stages under the
        jobs), ci-par-2 1,090 s, ci-par-3 1,043 s
+   * - aim-1
+     - both grades' tops
+     - ``make crossing-window`` on release-7's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``: request windows inside the testbench's at SS and FF
+   * - aim-2
+     - bench
+     - release 1.4's bench with ``ahb_clk`` from 0.30 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``: ``log`` fails at 1.0 GHz
+   * - aim-3 to aim-5
+     - bench
+     - ``make bench-phases``, the grade's netlist phases, ``make aim-compare``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``: 48 of 48 and 16 of 16 pass; aimed reads equal at 1.0 GHz
+   * - aim-6 and aim-7
+     - bench
+     - the two read-request faults; the sign-off command's bench, coverage, mutants and faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``
+   * - grade-cc-1 to grade-cc-3
+     - ``pam4_mlsd_1100``
+     - the bound on both parasitics of release-7's layout, ``make GRADE=1100 coupling-compare``, extractions again
+     - n/a
+     - n/a
+     - bound -26.2 (sign-off), -10.5 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_1100.rst``
