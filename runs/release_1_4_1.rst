@@ -141,3 +141,153 @@ aim-7
   the pending row of its ``hist`` run, which nothing failed under any
   more; with the four rows removed, bench (16 of 16) and coverage (3 of 3)
   pass.
+
+ci16
+  ``.ci/run``'s test command, ``make ci``, on a clean clone of commit
+  ``0fcf06c`` with an empty ``HOME``, with the phase runs as a part of its
+  own (``ci-aimed-reads``, two jobs): passed in 1,198 s, on a machine
+  loaded by other runs.
+
+Release runs
+------------
+
+Release 1.4.1 is not made yet: no ``make signoff`` of the change has run
+from start to end.
+
+rel16-try1
+  ``make signoff`` of ``166fb02`` from a clean clone, on a machine loaded
+  by other runs (load about 30): ``build-eco`` failed, because the
+  equivalence diagnosis of the ECO left 2,130 points undecided. The same
+  inputs passed in release-7, release-8 and rc-1, the last two alone on the
+  machine, so the diagnosis depends on the machine's load. The run was stopped. This is a
+  weakness of the release run: it must run alone on the machine.
+
+release-8
+  ``make signoff`` of ``fe30772`` from a clean clone with an empty build
+  folder and an empty ``HOME``, alone on the machine. It was cut off when
+  the machine was shut down, after ``signoff-eco``; its build folder and
+  logs were lost with the machine, so its step times, as printed while it
+  ran, are all that is left of it: the six builds PASS (218, 401, 240, 137,
+  261 and 341 s), ``signoff-tile`` PASS (507 s), ``signoff-tile-1100``
+  PASS (661 s), ``signoff-top`` PASS (3,074 s, faults 2 of 2 and mutants
+  passing) and ``signoff-eco`` PASS (3,347 s).
+
+rc-1
+  ``make signoff`` of ``fe30772`` from a clean clone with an empty build
+  folder and an empty ``HOME``, alone on the machine, started at 14:03 on
+  a new machine. With the tops one at a time the run could not end inside
+  the session, so it was stopped on purpose once the tile runs had passed,
+  and the remaining steps were run one by one in the same checkout with
+  ``make signoff-step-NAME``, in this order: the grade's top sign-off run,
+  the grade's own checks, the 1.0 GHz own checks, the metal-only top's
+  sign-off run. ``power-groups`` and ``flat-timing`` read the metal-only
+  top's sign-off run, so they failed when run before it and passed when run
+  again after it. ``signoff-top`` and ``signoff-eco`` were not run in rc-1
+  (both passed in release-8 on the same commit). The locked files were
+  copied into the checkout (no file changed) but not placed beside it, so
+  the sign-off runs read ``lock`` as not applicable; ``signoff run --only
+  lock`` of each of the six configurations, with the locked files then
+  placed beside the checkout, passed. rc-1 is not a release run.
+
+  Steps (``build/targets_signoff/steps.txt`` of rc-1, the first tries of
+  ``power-groups`` and ``flat-timing`` left out)::
+
+      build-tile             PASS    130 s
+      build-top              PASS    179 s
+      build-eco              PASS    132 s
+      build-metal            PASS    106 s
+      build-tile-1100        PASS    224 s
+      build-top-1100         PASS    354 s
+      signoff-tile           PASS    518 s
+      signoff-tile-1100      PASS    409 s
+      signoff-top-1100       PASS   2238 s
+      reserved-tracks-tile-1100 PASS      2 s
+      reserved-tracks-top-1100 PASS      4 s
+      power-groups-1100      PASS      1 s
+      flat-timing-1100       PASS     68 s
+      targets-1100           PASS      3 s
+      scan-tile-1100         PASS      5 s
+      scan-top-1100          PASS     10 s
+      resetx-tile-1100       PASS      4 s
+      resetx-top-1100        PASS      8 s
+      handoff-1100           PASS    165 s
+      abstract-1100          PASS      1 s
+      bench-phases-netlist-1100 PASS    179 s
+      crossing-window-1100   PASS      3 s
+      eco-equivalence        PASS      3 s
+      eco-frozen             PASS      0 s
+      reserved-tracks-tile   PASS      1 s
+      reserved-tracks-top    PASS      4 s
+      targets                PASS      3 s
+      scan-tile              PASS      4 s
+      scan-top               PASS     11 s
+      resetx-tile            PASS      3 s
+      resetx-top             PASS      7 s
+      handoff                PASS     87 s
+      eco-abstract           PASS      1 s
+      bench-phases           PASS     10 s
+      aim-compare            PASS     17 s
+      crossing-window        PASS      7 s
+      signoff-metal          PASS   2356 s
+      power-groups           PASS      2 s
+      flat-timing            PASS     94 s
+
+  Verdicts::
+
+      SIGNOFF PASS mlsd_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS mlsd_tile_1100: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS pam4_mlsd_1100: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+      SIGNOFF PASS pam4_mlsd_metal: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+  The grade's top passed every check that release-7 left open: bench 16 of
+  16, coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2 and faults 4 of 4
+  (the two read-request faults and release 1.2's two). Its figures are
+  release-6's and release-7's: setup +60.9 ps at SS, hold +9.2 ps at FF,
+  174.24 mW, 24,069 synthesized cells; the metal-only top's too: +32.9 ps,
+  +8.5 ps, 155.13 mW. The bench's phase set passed 48 of 48 on the RTL and
+  16 of 16 on the grade's final netlist, and ``aim-compare`` found the
+  aimed reads unchanged at 1.0 GHz, with release 1.4's fixed fetch failing
+  three phase runs of sixteen, as in aim-5. Memory peaked at 33.1 GB
+  during the grade's top sign-off run.
+
+  Release 1.3's final metal-only files came out byte for byte against the
+  sums in the record of release 1.3::
+
+      fd9140699e8b12035735a31c31ff47c23ba504c862039a83c5242befdc48c10c  metal/6_final.def
+      a5ca0fb04a4a1a2fc09bd75597a3d252ad74dc26b718cae9b46db26cfeb9d282  metal/6_final.odb
+      f120e476c221ffd22e07fff8a81a72af9c3d9f26be91dfbd7933044761575745  metal/6_final.v
+      110e4d4cadd500a8207d80039b79c601aa82584dbc61e241b7736bf132e9c266  metal/6_final.spef
+
+  The grade's final files in rc-1 (the top's ECO stage and the tile's base
+  stage), against which the release run and later releases compare::
+
+      b1a6ee06f4f62d74b518ec55ac65b7fbfa4b9f7aae7f817974da1e18d428c6bf  top_1100/.../eco/6_final.def
+      d368882159ac7438f04aa9d9cc35aed53af87a2fe1b009338ea28f28d4347b3c  top_1100/.../eco/6_final.odb
+      bb2e7978170430a05379c1be6152edb4682310f17bdfca6ef2ed855cc643f31f  top_1100/.../eco/6_final.v
+      5910dbeb2f8a5a7e153f73e315935cb545e65649f66d78507620f445b16b2ba2  top_1100/.../eco/6_final.spef
+      d490f59608e05a5c0e89e3b9d41c7c3ce19bccc12b01732b4e14c5213b817b6c  top_1100/.../eco/6_final.gds
+      315e2ad18738f085800d0bad43669ae51c2c46787ad5e2f738e509cc95bb6c47  tile_1100/.../base/6_final.def
+      71ee91a9d8b7fb17997b56e83206777c29b4bd69ee23f41b0405afd805232cb3  tile_1100/.../base/6_final.odb
+      63e937de84109a33fe7fb712e8e163cbd9b6905bcf3c6afb1a337c129c5bc5c0  tile_1100/.../base/6_final.v
+      9a45085f4b14792595ba971f4c61c8e6e2f88178f2bf15fdb78f8740e7f87c01  tile_1100/.../base/6_final.spef
+      415af2c70fb0790ab4dbbd6548e3e4ab3c22884044cce69fb649d3881bb63f30  tile_1100/.../base/6_final.gds
+
+What the release run still needs
+--------------------------------
+
+One ``make signoff`` of the release commit from a clean clone, alone on
+the machine, with the locked files beside the checkout so that ``lock`` is
+compared, and with ``--record`` in its steps as committed. On a machine
+like rc-1's the steps above add up to about 2.0 hours without
+``signoff-top`` and ``signoff-eco``, which took 51 and 56 minutes in
+release-8, so the whole run takes about four hours.
+
+Weaknesses
+----------
+
+- The ECO's equivalence diagnosis in ``build-eco`` depends on the
+  machine's load (rel16-try1); the release run has to run alone.
+- The windows in the testbench are from the flow's parasitics of each
+  layout (aim-1), not the sign-off's.
+- The phase set on the grade's netlist runs in zero-delay simulation, so
+  it checks the aim against the netlist's cycles, not against its delays.

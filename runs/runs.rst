@@ -701,3 +701,25 @@ Routed top and own checks
      - n/a
      - n/a
      - ``grade_1100.rst``
+   * - ci16
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``0fcf06c``, with the phase runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``: passed in 1,198 s
+   * - rel16-try1, release-8 and rc-1
+     - all six
+     - ``make signoff`` of ``166fb02`` (stopped: ECO equivalence undecided under load) and of ``fe30772`` (release-8 cut off after ``signoff-eco``; rc-1 stopped after the tile runs, the rest step by step)
+     - ``pam4_mlsd_1100`` +60.9, ``pam4_mlsd_metal`` +32.9 (rc-1)
+     - 0
+     - ``pam4_mlsd_1100`` +9.2, ``pam4_mlsd_metal`` +8.5 (rc-1)
+     - 0
+     - 0
+     - as release-6
+     - 8,167 and 97,782 die
+     - ``release_1_4_1.rst``: SIGNOFF PASS for the four configurations run in rc-1, two more in release-8; not a release run

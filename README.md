@@ -50,6 +50,21 @@ rebuilds with `make signoff`.
   flat timing. The record is [runs/grade_1100.rst](runs/grade_1100.rst),
   and the integration notes have a section on what differs.
 
+**Release 1.4.1 is not made yet.** The commits after `a7641d2` change
+the top-level testbench and the interface description, not the design:
+the testbench times each aimed AHB read from the clock edges by the read
+crossing's rule, which the interface description gives under "Requests
+that meet", instead of a fixed fetch of 8 `dsp_clk` cycles (design review
+R59). In run rc-1, a `make signoff` of `fe30772` from a clean checkout
+stopped after the tile runs with the remaining steps run one by one in the
+same checkout, the grade's top `pam4_mlsd_1100` gave SIGNOFF PASS (bench
+16 of 16, coverage, gate-level simulation, mutants and faults passing),
+as did `mlsd_tile`, `mlsd_tile_1100` and `pam4_mlsd_metal`, and every own
+check of both grades passed; `pam4_mlsd` and `pam4_mlsd_eco` passed in
+release-8, which was cut off by the machine's shutdown. rc-1 compared no
+lock in its sign-off runs and is not a release run; the record is
+[runs/release_1_4_1.rst](runs/release_1_4_1.rst).
+
 **Not signed off.** Release 1.4 was made by one `make signoff` from a
 clean checkout of `a7641d2` with the locked limits, bench and vectors
 beside it (run release-7). Five configurations gave SIGNOFF PASS with
@@ -113,13 +128,12 @@ since, and the bench and its vectors are the locked ones. The RTL of 1.2,
 
 ## Open
 
-- The grade's top is not signed off: the locked testbench's `hist` run
-  fails at 908 ps at its first aimed HIST0 read, and coverage, mutants and
-  the netlists' `hist` runs, which need every run to pass, stand open with
-  it in [signoff/pending](signoff/pending). The testbench's fixed fetch of
-  8 cycles after the AHB address phase holds only on its 1.0 GHz clock
-  phases (run grade-probe-1, design review R59). The design's cycle
-  behaviour is release 1.2's; the testbench is locked.
+- The grade's top is not signed off in a release run. Release 1.4's
+  testbench failed its `hist` run at 908 ps because its fixed fetch of 8
+  cycles after the AHB address phase held only on its 1.0 GHz clock
+  phases (run grade-probe-1, design review R59). The changed testbench
+  passes on the grade (rc-1, SIGNOFF PASS), but release 1.4.1's `make
+  signoff`, run alone from start to end, is still to be made.
 - The crosstalk bound's hold at FF on the grade's top is not met: -26.2 ps
   on 1,773 endpoints in release-6, on the sign-off's parasitics (release
   1.3: -31.2 ps on 776), with setup at SS -115.1 ps (release 1.3: -45.4
@@ -205,13 +219,18 @@ both levels, at 908 ps; the tile through global placement with its floorplan
 and scan check, equivalence and early sign-off; the floorplan check on a
 faulty floorplan, where it must fail; the routed tile's views; the top
 placed on them with its early sign-off; and the grade's tile through
-placement with its floorplan check and early sign-off. These parts run
+placement with its floorplan check and early sign-off; and the `hist` and
+`log` runs with `ahb_clk` started at eight phases on the RTL at both
+periods (`make bench-phases`, two jobs). These parts run
 side by side, four at a time (`CI_JOBS`), the top's mutants apart from its
 bench and coverage. On a clean clone with an empty `HOME` it passed in
 1,043 s (17.4 minutes; 17.5 with the package step) at commit `ad737a9`,
 beside a top sign-off run of the release run on the same machine (run
-ci-par-3 in [runs/release_1_4.rst](runs/release_1_4.rst)). Run one part after another, it took 1,906 s (31.8 minutes) at
-commit `83b327b`.
+ci-par-3 in [runs/release_1_4.rst](runs/release_1_4.rst)). With the
+phase runs added it passed in 1,198 s (20.0 minutes) at commit `0fcf06c`,
+on a clean clone with an empty `HOME` under a load of other runs (run
+ci16 in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)). Run one part
+after another, it took 1,906 s (31.8 minutes) at commit `83b327b`.
 
 Other targets:
 
@@ -233,6 +252,11 @@ Other targets:
     make GRADE=1100 route-tile views-tile route-top   # the 1.1 GHz grade, in build/tile_1100 and build/top_1100
     make GRADE=1100 handoff     # the grade's hand-off, in build/handoff_1100
     make GRADE=1100 crosstalk   # and the grade's other own checks and analyses, likewise
+    make bench-phases           # hist and log runs with ahb_clk started at eight phases, RTL, both periods
+    make GRADE=1100 bench-phases-netlist   # the same sixteen runs on the grade's final netlist
+    make aim-compare            # aimed reads at 1.0 GHz under the rule and under release 1.4's fixed fetch
+    make crossing-window        # the read crossing's window from each final layout against the bench's
+    make GRADE=1100 coupling-compare       # coupling of the bound's worst hold paths, flow's and sign-off's SPEF
 
 `make signoff` took 235.2 minutes on 15 cores in release-7, six
 configurations with the four tops one at a time, its first hour beside
