@@ -175,8 +175,8 @@ release-8
 rc-1
   ``make signoff`` of ``fe30772`` from a clean clone with an empty build
   folder and an empty ``HOME``, alone on the machine, started at 14:03 on
-  a new machine. With the tops one at a time the run could not end inside
-  the session, so it was stopped on purpose once the tile runs had passed,
+  a new machine. With the tops one at a time the run could not end in the
+  time that was left, so it was stopped once the tile runs had passed,
   and the remaining steps were run one by one in the same checkout with
   ``make signoff-step-NAME``, in this order: the grade's top sign-off run,
   the grade's own checks, the 1.0 GHz own checks, the metal-only top's
