@@ -7,7 +7,9 @@ for program in signoff gatesyn laypnr eqcheck poppy openroad yosys verilator pyt
     status=1
   fi
 done
-if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7" ]; then
+# The same default as the makefiles take where FLOW_HOME is not set
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+if [ ! -d "$FLOW_HOME/platforms/asap7" ]; then
   echo "FLOW_HOME does not hold the asap7 platform"
   status=1
 fi
