@@ -852,3 +852,20 @@ negative (setup at SS -45.4 ps, hold at FF -31.2 ps; release 1.2: -57.6
 and -42.5 ps) and 26 judged nets of the top and 17 of the tile stay over
 their noise margin (25 and 15), both open in ``signoff/pending``. R47 and
 R55 stay open as stated limits of the bound.
+
+The release run of 1.4 (release-7, ``runs/release_1_4.rst``) shows R56 to
+R58 on the 1.1 GHz grade: both levels closed at 908 ps with no RTL change,
+and the power-groups check held the grade's top to its own bound. It gave
+SIGNOFF PASS for five configurations and left the grade's top open on the
+testbench's ``hist`` run at 908 ps, which R59 found to be the testbench's
+fixed fetch, not the design.
+
+The release run of 1.4.1 (release-9, ``runs/release_1_4_1.rst``) shows
+R59 and R70's record: with the testbench aiming its reads by the read
+crossing's rule, all six configurations gave SIGNOFF PASS with ``lock``
+compared, the grade's top with bench 16 of 16 and faults 4 of 4 (the two
+read-request faults among them), and every own check passed, the phase
+set (48 of 48 on the RTL, 16 of 16 on the grade's final netlist), the aim
+comparison and the crossing window included. R69 stays open with the
+grade's crosstalk bound, now to be judged on the sign-off's parasitics
+(R70).

@@ -565,15 +565,18 @@ Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
-release 1.4 the 1.1 GHz grade's top is not signed off: the locked
-testbench's ``hist`` run fails at 908 ps at its first aimed HIST0 read,
-because the testbench expects the dsp side to fetch 8 ``dsp_clk`` cycles
-after the AHB address phase, which its clock phases give at 1.0 GHz only,
-and coverage, mutants and the netlists' ``hist`` runs stand open with it
-(run grade-probe-1). The grade's crosstalk bound misses hold at FF by 26.2
-ps on 1,773 endpoints (release-6). At release 1.1 the list held one. The top's own cells draw 11.67 mW at the typical
-corner on the workload in release-3, against the 1.1 goal of at most
-10.9 mW, 20% below release 1.0's 13.6 mW.
+release 1.4.1 both grades are signed off: release-9 gave SIGNOFF PASS for
+all six configurations with the locked files compared, the 1.1 GHz grade's
+top included, once the top-level testbench aimed its AHB reads by the read
+crossing's rule (see "Requests that meet" in the interface description)
+instead of a fixed fetch of 8 ``dsp_clk`` cycles, which had failed its
+``hist`` run at 908 ps in release 1.4 (run grade-probe-1). Open are the
+crosstalk bound of both grades, the glitch estimate of both and the
+own-cell power goal of 1.1. The grade's crosstalk bound misses hold at FF
+by 26.2 ps on 1,773 endpoints (release-6). At release 1.1 the list held
+one. The top's own cells draw 11.67 mW at the typical corner on the
+workload in release-3, against the 1.1 goal of at most 10.9 mW, 20% below
+release 1.0's 13.6 mW.
 
 Release-3 signed off both levels with the locked files compared
 (``mlsd_tile`` with 27 checks passed, ``pam4_mlsd`` with 29, the rest not

@@ -151,8 +151,8 @@ ci16
 Release runs
 ------------
 
-Release 1.4.1 is not made yet: no ``make signoff`` of the change has run
-from start to end.
+Release 1.4.1 is commit ``7329758``, made by run release-9 below. The runs
+before it are kept as they happened.
 
 rel16-try1
   ``make signoff`` of ``166fb02`` from a clean clone, on a machine loaded
@@ -272,15 +272,107 @@ rc-1
       9a45085f4b14792595ba971f4c61c8e6e2f88178f2bf15fdb78f8740e7f87c01  tile_1100/.../base/6_final.spef
       415af2c70fb0790ab4dbbd6548e3e4ab3c22884044cce69fb649d3881bb63f30  tile_1100/.../base/6_final.gds
 
-What the release run still needs
---------------------------------
+release-9
+  ``make signoff`` of ``7329758`` from a clean clone, with an empty build
+  folder, an empty ``HOME`` and no environment but ``PATH``, ``HOME``, ``TERM``,
+  ``TMPDIR``, ``LANG``, ``PYTHON_EXE`` and ``FLOW_HOME``, with the locked
+  limits, benches and vectors beside the checkout (and copied into it, with
+  no file of the checkout changed), alone on the machine. Started
+  at 17:36:53 on a new machine of 15 cores and 47 GB, it ended at 19:37:16
+  with exit status 0: 120.4 minutes for all 41 steps, the four tops one at
+  a time. Memory in use peaked at 31.7 GB, during the top sign-off runs.
 
-One ``make signoff`` of the release commit from a clean clone, alone on
-the machine, with the locked files beside the checkout so that ``lock`` is
-compared, and with ``--record`` in its steps as committed. On a machine
-like rc-1's the steps above add up to about 2.0 hours without
-``signoff-top`` and ``signoff-eco``, which took 51 and 56 minutes in
-release-8, so the whole run takes about four hours.
+  Steps (``build/targets_signoff/steps.txt``)::
+
+      build-tile             PASS     89 s
+      build-top              PASS    141 s
+      build-eco              PASS     92 s
+      build-metal            PASS     50 s
+      build-tile-1100        PASS    104 s
+      build-top-1100         PASS    162 s
+      signoff-tile           PASS    211 s
+      signoff-tile-1100      PASS    248 s
+      signoff-top            PASS   1304 s
+      signoff-eco            PASS   1339 s
+      signoff-metal          PASS   1493 s
+      signoff-top-1100       PASS   1504 s
+      eco-equivalence        PASS      3 s
+      eco-frozen             PASS      1 s
+      reserved-tracks-tile   PASS      1 s
+      reserved-tracks-top    PASS      2 s
+      power-groups           PASS      1 s
+      flat-timing            PASS     42 s
+      targets                PASS      2 s
+      scan-tile              PASS      3 s
+      scan-top               PASS      8 s
+      resetx-tile            PASS      3 s
+      resetx-top             PASS      5 s
+      handoff                PASS     56 s
+      eco-abstract           PASS      1 s
+      bench-phases           PASS      7 s
+      aim-compare            PASS     12 s
+      crossing-window        PASS      5 s
+      reserved-tracks-tile-1100 PASS   2 s
+      reserved-tracks-top-1100 PASS    3 s
+      power-groups-1100      PASS      1 s
+      flat-timing-1100       PASS     53 s
+      targets-1100           PASS      3 s
+      scan-tile-1100         PASS      4 s
+      scan-top-1100          PASS     11 s
+      resetx-tile-1100       PASS      3 s
+      resetx-top-1100        PASS      6 s
+      handoff-1100           PASS    111 s
+      abstract-1100          PASS      1 s
+      bench-phases-netlist-1100 PASS 126 s
+      crossing-window-1100   PASS      1 s
+      signoff: 41 passed, 0 failed
+
+  Verdicts, each with ``lock`` passed (3 of 3 items at the tiles and the
+  two tops built from their sources, 2 of 2 at the ECO and metal-only
+  tops)::
+
+      SIGNOFF PASS mlsd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS pam4_mlsd: 30 passed; not applicable: frozen, antenna, rebuilt, record
+      SIGNOFF PASS pam4_mlsd_eco: 31 passed; not applicable: antenna, rebuilt, record
+      SIGNOFF PASS pam4_mlsd_metal: 31 passed; not applicable: antenna, rebuilt, record
+      SIGNOFF PASS mlsd_tile_1100: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS pam4_mlsd_1100: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+  ``pam4_mlsd``: bench 16 of 16, coverage 3 of 3, gatesim 24 of 24,
+  mutants 2 of 2, faults 2 of 2 (the two read-request faults).
+  ``pam4_mlsd_1100``: bench 16 of 16, coverage 3 of 3, gatesim 24 of 24,
+  mutants 2 of 2, faults 4 of 4 (the two read-request faults and release
+  1.2's two carries); ``pam4_mlsd_eco`` and ``pam4_mlsd_metal`` faults 2 of
+  2 (the carries). The figures that ``--record`` wrote into
+  ``runs/signoff.csv`` are the committed file's byte for byte, so every
+  sign-off figure of release 1.4 stands again: ``pam4_mlsd_1100`` setup
+  +60.9 ps at SS, hold +9.2 ps at FF, 174.24 mW; ``pam4_mlsd_metal``
+  +32.9 ps, +8.5 ps, 155.13 mW; ``mlsd_tile`` +37.8 ps, +8.7 ps, 12.77 mW;
+  ``mlsd_tile_1100`` +30.0 ps, +10.8 ps, 14.43 mW.
+
+  Own checks: the phase set passed 48 of 48 on the RTL (``bench-phases``,
+  three sets of 16) and 16 of 16 on the grade's final netlist;
+  ``aim-compare`` found 4 and 6 aimed reads in 12 runs each the same under
+  the rule and under release 1.4's fixed fetch, and the fixed fetch failing
+  3 of 16 phase runs (``hist`` from 0.30 ns, ``log`` from 0.30 and 0.80
+  ns), as in aim-5; ``crossing-window`` found 6 sessions of the 1.0 GHz
+  layouts and 2 of the grade's inside the bench's windows. Flat timing
+  passed in both modes and corners at both grades (1.0 GHz worst setup
+  +27.5 ps at SS into ``thr_t[3]``); the power groups add up to 155.13 and
+  174.24 mW, the top's own cells 11.01 and 12.68 mW; the hand-off
+  comparison passed 3,172 of 3,172 at each grade.
+
+  Release 1.3's final metal-only files came out byte for byte against the
+  sums above (``metal/6_final.def``, ``.odb``, ``.v`` and ``.spef``). The
+  grade's final DEF, ODB, netlist and SPEF of the top's ECO stage and the
+  tile's base stage equal rc-1's sums above byte for byte. Their GDS files
+  differ from rc-1's sums: a GDS holds the date and time it was written in
+  its library and cell headers (here 2026-12-22 17:47:14 for the top and
+  17:44:28 for the tile); rc-1's GDS files went with that machine, so no
+  layout comparison of the two GDS files was made. Release-9's GDS sums::
+
+      5cc694f1a9abb1ee52eed33905c0a98992d31be1267359f691b2c97d11ce9c19  top_1100/.../eco/6_final.gds
+      216c3ada263c46f1a60f426eb936c4cd45a2bf67284dfb0b4b0925c613bd411a  tile_1100/.../base/6_final.gds
 
 Weaknesses
 ----------

@@ -60,3 +60,14 @@ rebuilds its results with ``make signoff`` from a clean checkout.
        ``lock`` compared; ``pam4_mlsd_1100`` OPEN on the locked
        testbench's ``hist`` run at 908 ps; 35 of 36 steps, every own
        check passing
+   * - 1.4.1
+     - ``7329758``
+     - release-9 (``release_1_4_1.rst``), with the locked files beside the
+       checkout, alone on the machine; the top-level testbench times its
+       aimed reads by the read crossing's rule, the design as in 1.4
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``pam4_mlsd_eco``,
+       ``pam4_mlsd_metal``, ``mlsd_tile_1100`` and ``pam4_mlsd_1100`` with
+       ``lock`` compared, 41 of 41 steps; the crosstalk bound of both
+       grades, the glitch estimate and the own-cell power goal of 1.1
+       open in ``signoff/pending``

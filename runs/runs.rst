@@ -723,3 +723,14 @@ Routed top and own checks
      - as release-6
      - 8,167 and 97,782 die
      - ``release_1_4_1.rst``: SIGNOFF PASS for the four configurations run in rc-1, two more in release-8; not a release run
+   * - release-9
+     - all six
+     - ``make signoff`` from a clean clone of ``7329758``, locked files beside it, alone, tops one at a time (release 1.4.1)
+     - as release-6; ``pam4_mlsd_1100`` +60.9, ``pam4_mlsd_metal`` +32.9, ``pam4_mlsd`` +71.4, ``pam4_mlsd_eco`` +41.4
+     - 0
+     - ``pam4_mlsd_1100`` +9.2, ``pam4_mlsd_metal`` +8.5, ``pam4_mlsd`` +10.6, ``pam4_mlsd_eco`` +10.6 (FF)
+     - 0
+     - 0
+     - as release-6
+     - 8,167 and 97,782 die
+     - ``release_1_4_1.rst``: SIGNOFF PASS for all six with ``lock`` compared, 41 of 41 steps, 120.4 minutes

@@ -17,24 +17,28 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.4
+## Release 1.4.1
 
-Release 1.4 is commit `a7641d2`, and comes in two grades of the same
-design. It is commit `4991883` with the first release run's records and
-one setting of `make signoff`, which now runs the top sign-off runs one at
-a time; the commits after it add the second release run's records and
-run CI's parts side by side. Release 1.3 is
-commit `5d04f20`, release 1.2 commit `da9cec7`, release 1.1 commit
-`2000693` and release 1.0 commit `cc1669b`; releases are listed by commit
-in [runs/releases.rst](runs/releases.rst), and each release commit
-rebuilds with `make signoff`.
+Release 1.4.1 is commit `7329758`, and comes in two grades of the same
+design, both signed off. It changes the top-level testbench and the
+interface description, not the design: the testbench times each aimed AHB
+read from the clock edges by the read crossing's rule, which the
+interface description gives under "Requests that meet", instead of a fixed
+fetch of 8 `dsp_clk` cycles after the address phase (design review R59).
+No file under `rtl/`, `constraints/` or `flow/` changed since release 1.4,
+and `eco/` only in the context of release 1.2's bench patch. Release 1.4 is
+commit `a7641d2`, release 1.3 commit `5d04f20`, release 1.2 commit
+`da9cec7`, release 1.1 commit `2000693` and release 1.0 commit `cc1669b`;
+releases are listed by commit in [runs/releases.rst](runs/releases.rst),
+and each release commit rebuilds with `make signoff`.
 
 - **1.0 GHz**, as released in 1.3: the tile `mlsd_tile` and the
   metal-only top `pam4_mlsd_metal`, with release 1.1's top `pam4_mlsd` and
   release 1.2's ECO top `pam4_mlsd_eco` on the way. Its RTL, constraints,
   scripts and databases are unchanged, and `make` still builds release
-  1.3's final DEF, database, netlist and SPEF byte for byte (release-6 and
-  release-7, against the sums in [runs/release_1_3.rst](runs/release_1_3.rst)).
+  1.3's final DEF, database, netlist and SPEF byte for byte (release-6,
+  release-7 and release-9, against the sums in
+  [runs/release_1_3.rst](runs/release_1_3.rst)).
 - **1.1 GHz speed grade**, `mlsd_tile_1100` and `pam4_mlsd_1100`
   (`make GRADE=1100`): release 1.2's function, `ERASED_COUNT` included,
   laid out again with `dsp_clk` at 908 ps at SS, as a drop-in for the 1.0
@@ -48,39 +52,27 @@ rebuilds with `make signoff`.
   that take the equalizer's samples and the tiles' results 30 ps more hold
   margin, and repair hold in the tile at 20 ps; its views are written from
   flat timing. The record is [runs/grade_1100.rst](runs/grade_1100.rst),
-  and the integration notes have a section on what differs.
+  and the integration notes have a section on what differs. Its final
+  DEF, database, netlist and SPEF are byte for byte those of the runs
+  before (sums in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)).
 
-**Release 1.4.1 is not made yet.** The commits after `a7641d2` change
-the top-level testbench and the interface description, not the design:
-the testbench times each aimed AHB read from the clock edges by the read
-crossing's rule, which the interface description gives under "Requests
-that meet", instead of a fixed fetch of 8 `dsp_clk` cycles (design review
-R59). In run rc-1, a `make signoff` of `fe30772` from a clean checkout
-stopped after the tile runs with the remaining steps run one by one in the
-same checkout, the grade's top `pam4_mlsd_1100` gave SIGNOFF PASS (bench
-16 of 16, coverage, gate-level simulation, mutants and faults passing),
-as did `mlsd_tile`, `mlsd_tile_1100` and `pam4_mlsd_metal`, and every own
-check of both grades passed; `pam4_mlsd` and `pam4_mlsd_eco` passed in
-release-8, which was cut off by the machine's shutdown. rc-1 compared no
-lock in its sign-off runs and is not a release run; the record is
-[runs/release_1_4_1.rst](runs/release_1_4_1.rst).
-
-**Not signed off.** Release 1.4 was made by one `make signoff` from a
-clean checkout of `a7641d2` with the locked limits, bench and vectors
-beside it (run release-7). Five configurations gave SIGNOFF PASS with
+**Signed off.** Release 1.4.1 was made by one `make signoff` from a clean
+checkout of `7329758` with an empty build folder, an empty `HOME` and the
+locked limits, benches and vectors beside it, alone on the machine (run
+release-9, 120.4 minutes). All six configurations gave SIGNOFF PASS with
 `lock` compared: `mlsd_tile`, `pam4_mlsd`, `pam4_mlsd_eco`,
-`pam4_mlsd_metal` and the grade's tile `mlsd_tile_1100`. The grade's top
-`pam4_mlsd_1100` gave SIGNOFF OPEN: 26 checks passed, and the only open
-items are the locked testbench's `hist` run at 908 ps and the checks that
-need every run to pass (coverage, mutants and the netlists' `hist` runs).
-The testbench aims its AHB reads with a fixed fetch of 8 `dsp_clk` cycles
-after the address phase, which holds on its clock phases at 1.0 GHz but
-not at 908 ps, where the AHB data phase is 2.75 cycles (design review
-R59); the RTL is release 1.2's, cycle for cycle. Every own check passed
-on both grades: 35 of 36 steps, the other being that sign-off run. The
-first release run, release-6 of `4991883`, ran two top sign-off runs at a
-time beside a CI run, and the kernel killed two of them for memory. The
-release record is [runs/release_1_4.rst](runs/release_1_4.rst).
+`pam4_mlsd_metal`, `mlsd_tile_1100` and `pam4_mlsd_1100`, the grade's top
+with bench 16 of 16, coverage, gate-level simulation, mutants and faults 4
+of 4 passing. All 41 steps passed, every own check of both grades among
+them: the `hist` and `log` runs with `ahb_clk` started at eight phases
+(48 of 48 on the RTL at both periods, 16 of 16 on the grade's final
+netlist), the aimed reads at 1.0 GHz the same as under release 1.4's bench,
+and the read crossing's window of each final layout inside the bench's. The
+items that stay open are listed in [signoff/pending](signoff/pending) and
+under "Open" below. The record is
+[runs/release_1_4_1.rst](runs/release_1_4_1.rst); release 1.4's, where the
+grade's top stood open on the bench's fixed fetch, is
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
 ![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
@@ -113,7 +105,8 @@ Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
 inside each, in both grades. Every figure comes from release-6 (`make
 signoff` from a clean checkout of commit `4991883`, and the analyses after
 it), whose sign-off figures and own-check reports release-7 gave again
-(`make signoff` of `a7641d2`), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
+(`make signoff` of `a7641d2`) and release-9 once more (`make signoff` of
+`7329758`, its recorded sign-off figures byte for byte), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
 on the same layout), the 1.0 GHz own-cell power (release-5, the same
 layout and workload) and the clock-wire figures (runs f12-3 and
 grade-cs-1, the latter on the working build's grade-top-3, byte for byte
@@ -123,17 +116,14 @@ Liberty views. Release 1.3's own table, with release 1.2 beside it, is in
 the README of commit `4f3d2ac`.
 
 **RTL freeze** at commit `72ed292`; the checkout's RTL has not changed
-since, and the bench and its vectors are the locked ones. The RTL of 1.2,
+since. The tile, scan and reset benches, the memory models and the vectors
+are the locked ones; the top-level testbench is release 1.4.1's, which
+changed from release 1.4's in its aimed reads only (the diff by hunk is in
+[runs/release_1_4_1.rst](runs/release_1_4_1.rst)). The RTL of 1.2,
 1.3 and the 1.1 GHz grade is that RTL with `eco/rtl.patch`.
 
 ## Open
 
-- The grade's top is not signed off in a release run. Release 1.4's
-  testbench failed its `hist` run at 908 ps because its fixed fetch of 8
-  cycles after the AHB address phase held only on its 1.0 GHz clock
-  phases (run grade-probe-1, design review R59). The changed testbench
-  passes on the grade (rc-1, SIGNOFF PASS), but release 1.4.1's `make
-  signoff`, run alone from start to end, is still to be made.
 - The crosstalk bound's hold at FF on the grade's top is not met: -26.2 ps
   on 1,773 endpoints in release-6, on the sign-off's parasitics (release
   1.3: -31.2 ps on 776), with setup at SS -115.1 ps (release 1.3: -45.4
@@ -258,8 +248,10 @@ Other targets:
     make crossing-window        # the read crossing's window from each final layout against the bench's
     make GRADE=1100 coupling-compare       # coupling of the bound's worst hold paths, flow's and sign-off's SPEF
 
-`make signoff` took 235.2 minutes on 15 cores in release-7, six
-configurations with the four tops one at a time, its first hour beside
+`make signoff` took 120.4 minutes on 15 cores in release-9, six
+configurations with the four tops one at a time, alone on a new machine,
+with memory in use under 31.7 GB; it took 235.2 minutes in
+release-7 on another machine, its first hour beside
 three CI runs (197.7 minutes in release-6 with the tops two at a time,
 152.0 minutes for four configurations in release-5). A top sign-off run
 alone kept the machine's memory in use under 29.2 GB.
