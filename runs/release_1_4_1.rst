@@ -148,6 +148,13 @@ ci16
   own (``ci-aimed-reads``, two jobs): passed in 1,198 s, on a machine
   loaded by other runs.
 
+ci19
+  ``.ci/run``'s test command, ``make ci``, on a clean clone of commit
+  ``cd2cf6d`` (release 1.4.1's records) with an empty ``HOME`` and no other
+  environment than ``PATH``, ``HOME``, ``TERM`` and ``LANG``, alone on
+  release-9's machine: passed in 640 s (10.7 minutes with the package
+  step).
+
 Release runs
 ------------
 

@@ -734,3 +734,14 @@ Routed top and own checks
      - as release-6
      - 8,167 and 97,782 die
      - ``release_1_4_1.rst``: SIGNOFF PASS for all six with ``lock`` compared, 41 of 41 steps, 120.4 minutes
+   * - ci19
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``cd2cf6d``, empty ``HOME``, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4_1.rst``: passed in 640 s

@@ -219,7 +219,9 @@ beside a top sign-off run of the release run on the same machine (run
 ci-par-3 in [runs/release_1_4.rst](runs/release_1_4.rst)). With the
 phase runs added it passed in 1,198 s (20.0 minutes) at commit `0fcf06c`,
 on a clean clone with an empty `HOME` under a load of other runs (run
-ci16 in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)). Run one part
+ci16 in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)), and in 640 s
+(10.7 minutes) at commit `cd2cf6d`, alone on release-9's machine (run
+ci19). Run one part
 after another, it took 1,906 s (31.8 minutes) at commit `83b327b`.
 
 Other targets:
