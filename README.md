@@ -183,6 +183,14 @@ changed from release 1.4's in its aimed reads only (the diff by hunk is in
   each is in [tests/README.rst](tests/README.rst).
 - No scan test patterns or fault coverage were made, and DRC runs on
   sampled windows.
+- `make signoff` must run alone on the machine: the equivalence diagnosis
+  of release 1.2's ECO stage left 2,130 points undecided under a load of
+  other runs and failed `build-eco` (run rel16-try1), where the same inputs
+  passed alone.
+- The testbench's read-crossing windows come from the flow's parasitics of
+  each final layout (run aim-1), not the sign-off's, and the phase set on
+  the grade's final netlist runs without delays, so it checks the aim
+  against the netlist's cycles, not its timing.
 
 ## Tools
 
