@@ -23,10 +23,10 @@ bench-%: designs/%.json
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
-# A grade's RTL is release 1.2's patched RTL with the grade's own patches in grade/GRADE/,
-# each applied to a copy without offset or fuzz, as the ECO's are.
+# A grade's RTL is the checkout's, with the grade's own patches in grade/GRADE/ where it has
+# any, each applied to a copy without offset or fuzz.
 GRADE_SRC := $(BUILD)/grade$(GRADE_SUFFIX)/src
-GRADE_PATCHES := eco/rtl.patch $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE)/*.patch))
 GRADE_SOURCES_DONE := $(GRADE_SRC)/sources.done
 grade_rtl = $(if $(GRADE),$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(1)),$(1))
 
@@ -235,32 +235,20 @@ clean::
 include flow/eco/eco.mk
 include flow/metal/metal.mk
 
-# DELIVERED TOP OF A SPEED GRADE
-# A grade's own checks and hand-off read its top as the scripted ECO stage leaves it. The chain
-# lengths come from the first stitching; restitching along the tree keeps them.
-ifneq ($(GRADE),)
+# DELIVERED TOP
+# The own checks and the hand-off of both grades read the top as its scripted ECO stage leaves
+# it. The chain lengths come from the first stitching; restitching along the tree keeps them.
+# The release 1.2 and 1.3 stages included above run from commit 7329758, whose RTL they match.
 TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
 TOP_FINAL_LEVEL := $(TOP_LEVEL)
 TOP_FINAL_CONFIG := signoff/$(TOP_LEVEL).toml
 TOP_FINAL_STITCHING := $(TOP_BUILD)/logs/asap7/pam4_mlsd/base/3_1_place_gp_skip_io.log
 TOP_FINAL_RTL := $(TOP_SOURCES)
-endif
 
 # PICTURES
-# The layout pictures committed under runs/, reduced to 64 colours.
+# The routed tile and top committed under runs/, reduced to 64 colours, for either grade
 .PHONY: pictures
-pictures: $(TILE_BUILD)/mlsd_tile.png $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd.png $(ECO_BUILD)/pam4_mlsd_eco.png \
-  $(BUILD)/metal/pam4_mlsd_metal.png
-	convert $(TILE_BUILD)/mlsd_tile.png -colors 64 runs/mlsd_tile_placed.png
-	convert $(TILE_BUILD)/mlsd_tile_routed.png -colors 64 runs/mlsd_tile_routed.png
-	convert $(TOP_BUILD)/pam4_mlsd.png -colors 64 runs/pam4_mlsd_placed.png
-	convert $(TOP_BUILD)/pam4_mlsd.png -resize 1200x -colors 64 runs/pam4_mlsd_small.png
-	convert $(ECO_BUILD)/pam4_mlsd_eco.png -colors 64 runs/pam4_mlsd_eco.png
-	convert $(BUILD)/metal/pam4_mlsd_metal.png -colors 64 runs/pam4_mlsd_metal.png
-
-# The speed grade's routed tile and top, with GRADE set
-.PHONY: pictures-grade
-pictures-grade: $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd_routed.png
+pictures: $(TILE_BUILD)/mlsd_tile_routed.png $(TOP_BUILD)/pam4_mlsd_routed.png
 	convert $(TILE_BUILD)/mlsd_tile_routed.png -colors 64 runs/mlsd_tile$(GRADE_SUFFIX)_routed.png
 	convert $(TOP_BUILD)/pam4_mlsd_routed.png -resize 1200x -colors 64 runs/pam4_mlsd$(GRADE_SUFFIX)_routed.png
 
@@ -301,9 +289,9 @@ reserved-tracks-top:
 	  REPORT=$(RESERVED_REPORTS)/reserved_tracks_top$(GRADE_SUFFIX).txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 
 # CONTINUOUS INTEGRATION
-# The test command: the model's self-test and the function checks of both levels,
-# the patched model's self-test and the bench of release 1.2 on the patched sources, the
-# 1.1 GHz grade's lock, design and bench checks at both levels,
+# The test command: the model's self-test, the patched model's self-test and the vectors it
+# writes for the top's bench, the function checks of both levels, the 1.1 GHz grade's lock,
+# design and bench checks at both levels,
 # then the tile through placement with its floorplan check, equivalence and early
 # sign-off, the tile's views, the top placed on them with its early sign-off, the
 # grade's tile through placement with its floorplan check and early sign-off, and the
@@ -312,27 +300,25 @@ reserved-tracks-top:
 # its own, the sign-off command runs the top's mutants apart from its bench and coverage,
 # and make prints each part's output when it ends.
 CI_JOBS ?= 4
-CI_PARTS := ci-top-mutants ci-layout ci-grade-layout ci-top-function ci-tile-function ci-eco-function ci-grade-function \
+CI_PARTS := ci-top-mutants ci-layout ci-grade-layout ci-top-function ci-tile-function ci-model-vectors ci-grade-function \
   ci-aimed-reads
 .PHONY: ci ci-function $(CI_PARTS)
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-ci-function: ci-top-mutants ci-top-function ci-tile-function ci-eco-function ci-grade-function ci-aimed-reads
+ci-function: ci-top-mutants ci-top-function ci-tile-function ci-model-vectors ci-grade-function ci-aimed-reads
 
-ci-top-mutants: model
+ci-top-mutants: model $(ECO_SOURCES_DONE)
 	signoff run signoff/pam4_mlsd.toml --only mutants --out $(BUILD)/ci/pam4_mlsd_mutants
 
-ci-top-function: model
+ci-top-function: model $(ECO_SOURCES_DONE)
 	signoff run signoff/pam4_mlsd.toml --only lock,design,bench,coverage --out $(BUILD)/ci/pam4_mlsd
 
 ci-tile-function: model
 	signoff run signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlsd_tile
 
-ci-eco-function: $(ECO_SOURCES_DONE)
+ci-model-vectors: $(ECO_SOURCES_DONE)
 	python3 $(ECO_SRC)/model/test_model.py
-	signoff run signoff/pam4_mlsd_eco.toml --only lock,design,bench --out $(BUILD)/ci/pam4_mlsd_eco
-	signoff run signoff/pam4_mlsd_metal.toml --only lock,design --out $(BUILD)/ci/pam4_mlsd_metal
 
 # The grade's sources are made once, before either grade part reads them.
 .PHONY: ci-grade-sources

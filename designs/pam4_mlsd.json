@@ -65,26 +65,26 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=lock",
-      "+test=commit",
-      "+test=dsp_reset",
-      "+test=ahb_reset",
-      "+test=overflow",
-      "+test=gaps",
-      "+test=hist",
-      "+test=log",
-      "+test=params",
-      "+test=gray",
-      "+test=stress"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=lock +cases=build/eco/src/tests/cases",
+      "+test=commit +cases=build/eco/src/tests/cases",
+      "+test=dsp_reset +cases=build/eco/src/tests/cases",
+      "+test=ahb_reset +cases=build/eco/src/tests/cases",
+      "+test=overflow +cases=build/eco/src/tests/cases",
+      "+test=gaps +cases=build/eco/src/tests/cases",
+      "+test=hist +cases=build/eco/src/tests/cases",
+      "+test=log +cases=build/eco/src/tests/cases",
+      "+test=params +cases=build/eco/src/tests/cases",
+      "+test=gray +cases=build/eco/src/tests/cases",
+      "+test=stress +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/mlsd.py",
+  "model": "build/eco/src/model/mlsd.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",

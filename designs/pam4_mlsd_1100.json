@@ -59,10 +59,10 @@
   "bench": {
     "top": "pam4_mlsd_tb",
     "files": [
-      "build/eco/src/tb/pam4_mlsd_tb.sv"
+      "tb/pam4_mlsd_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "tb"
     ],
     "data": [
       "build/eco/src/tests/cases"

@@ -66,7 +66,7 @@ module mlsd_ahb_slave #(
   logic crossing;
 
   assign is_config = address[9:5] == 5'h00 && (address[4] == 1'b0 || address[3:2] == 2'b00);
-  assign is_status = address[9:3] == 7'h04 && address[2:0] <= 3'd5;
+  assign is_status = address[9:3] == 7'h04 && address[2:0] <= 3'd6;
   assign is_hist0  = address == 10'h040;
   assign is_hist   = address[9:4] == 6'h04 && address[3:0] <= 4'h8;
   assign is_log    = address[9];

@@ -16,6 +16,7 @@ module mlsd_read_dsp (
   input  logic [31:0]  st_cfg_beat,
   input  logic [31:0]  st_beat_count,
   input  logic [31:0]  st_cw_count,
+  input  logic [31:0]  st_erased_count,
   input  logic [31:0]  st_cw_dropped,
   input  logic [159:0] st_hist_bins,
   input  logic [15:0]  st_hist_cw,
@@ -113,6 +114,7 @@ module mlsd_read_dsp (
       3'd3:    status_word = st_cw_count;
       3'd4:    status_word = st_cw_dropped;
       3'd5:    status_word = {log_lost_count, 7'd0, log_entry_count};
+      3'd6:    status_word = st_erased_count;
       default: status_word = 32'd0;
     endcase
   end

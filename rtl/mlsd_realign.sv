@@ -32,10 +32,12 @@ module mlsd_realign (
   output logic [4:0]   hist_erase_max,
   input  logic         thr_valid,
   input  logic [4:0]   thr_t,
+  input  logic [4:0]   thr_erased,
 
   // status
   output logic         st_framing,
   output logic [31:0]  st_cw_count,
+  output logic [31:0]  st_erased_count,
   output logic [31:0]  st_cw_dropped,
   output logic [159:0] st_hist_bins,
   output logic [15:0]  st_hist_cw,
@@ -340,17 +342,19 @@ module mlsd_realign (
 
   always_ff @(posedge clk_snapshot) begin
     if (!dsp_srst_n) begin
-      st_cw_count   <= 32'd0;
-      st_hist_bins  <= '0;
-      st_hist_cw    <= 16'd0;
-      st_hist_t     <= 5'd0;
-      st_hist_valid <= 1'b0;
+      st_cw_count     <= 32'd0;
+      st_erased_count <= 32'd0;
+      st_hist_bins    <= '0;
+      st_hist_cw      <= 16'd0;
+      st_hist_t       <= 5'd0;
+      st_hist_valid   <= 1'b0;
     end else begin
-      st_cw_count   <= st_cw_count + 32'd1;
-      st_hist_bins  <= hist_bins;
-      st_hist_cw    <= st_cw_count[15:0] + 16'd1;
-      st_hist_t     <= thr_t;
-      st_hist_valid <= 1'b1;
+      st_cw_count     <= st_cw_count + 32'd1;
+      st_erased_count <= st_erased_count + 32'(thr_erased);
+      st_hist_bins    <= hist_bins;
+      st_hist_cw      <= st_cw_count[15:0] + 16'd1;
+      st_hist_t       <= thr_t;
+      st_hist_valid   <= 1'b1;
     end
   end
 

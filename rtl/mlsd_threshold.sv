@@ -9,7 +9,8 @@ module mlsd_threshold (
   input  logic [4:0]   hist_erase_max,
 
   output logic         thr_valid,
-  output logic [4:0]   thr_t
+  output logic [4:0]   thr_t,
+  output logic [4:0]   thr_erased      // RS symbols below T, at most E
 );
 
   // The limit is at most 31, so every count is kept saturated at 32.
@@ -67,11 +68,15 @@ module mlsd_threshold (
   end
 
   // THRESHOLD
-  // The counts only grow with v, so T is the number of entries within the limit.
+  // The counts only grow with v, so T is the number of entries within the limit,
+  // and the symbols below T are counted by the last entry within it. That entry is
+  // at most the limit, which the saturation at 32 never reaches.
 
   logic [15:0][5:0] level_three;
   logic [15:0][5:0] level_four;
+  logic [16:0]      fits;
   logic [4:0]       threshold;
+  logic [4:0]       erased;
   logic             clk_threshold;
 
   always_comb begin
@@ -79,7 +84,15 @@ module mlsd_threshold (
     level_four  = prefix_step(level_three, 8);
     threshold   = 5'd0;
     for (int v = 0; v < 16; v++) begin
-      threshold = threshold + 5'(level_four[v] <= {1'b0, erase_max_q});
+      fits[v] = level_four[v] <= {1'b0, erase_max_q};
+      threshold = threshold + 5'(fits[v]);
+    end
+    fits[16] = 1'b0;
+    erased     = 5'd0;
+    for (int v = 0; v < 16; v++) begin
+      if (fits[v] && !fits[v + 1]) begin
+        erased = erased | level_four[v][4:0];
+      end
     end
   end
 
@@ -92,9 +105,11 @@ module mlsd_threshold (
 
   always_ff @(posedge clk_threshold) begin
     if (!dsp_srst_n) begin
-      thr_t <= 5'd0;
+      thr_t      <= 5'd0;
+      thr_erased <= 5'd0;
     end else begin
-      thr_t <= threshold;
+      thr_t      <= threshold;
+      thr_erased <= erased;
     end
   end
 

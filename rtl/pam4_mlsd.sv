@@ -79,6 +79,7 @@ module pam4_mlsd
   logic [31:0]  st_cfg_beat;
   logic [31:0]  st_beat_count;
   logic [31:0]  st_cw_count;
+  logic [31:0]  st_erased_count;
   logic [31:0]  st_cw_dropped;
   logic [159:0] st_hist_bins;
   logic [15:0]  st_hist_cw;
@@ -121,6 +122,7 @@ module pam4_mlsd
     .st_cfg_beat    (st_cfg_beat),
     .st_beat_count  (st_beat_count),
     .st_cw_count    (st_cw_count),
+    .st_erased_count (st_erased_count),
     .st_cw_dropped  (st_cw_dropped),
     .st_hist_bins   (st_hist_bins),
     .st_hist_cw     (st_hist_cw),
@@ -451,6 +453,7 @@ module pam4_mlsd
   logic [4:0]   hist_erase_max;
   logic         thr_valid;
   logic [4:0]   thr_t;
+  logic [4:0]   thr_erased;
 
   logic         out_valid;
   logic         out_strobe;
@@ -486,8 +489,10 @@ module pam4_mlsd
     .hist_erase_max (hist_erase_max),
     .thr_valid      (thr_valid),
     .thr_t          (thr_t),
+    .thr_erased     (thr_erased),
     .st_framing     (st_framing),
     .st_cw_count    (st_cw_count),
+    .st_erased_count (st_erased_count),
     .st_cw_dropped  (st_cw_dropped),
     .st_hist_bins   (st_hist_bins),
     .st_hist_cw     (st_hist_cw),
@@ -503,7 +508,8 @@ module pam4_mlsd
     .hist_bins      (hist_bins),
     .hist_erase_max (hist_erase_max),
     .thr_valid      (thr_valid),
-    .thr_t          (thr_t)
+    .thr_t          (thr_t),
+    .thr_erased     (thr_erased)
   );
 
   mlsd_cwbuf u_cwbuf (

@@ -9,6 +9,18 @@ def = "build/top/results/asap7/pam4_mlsd/eco/6_final.def"
 gds = "build/top/results/asap7/pam4_mlsd/eco/6_final.gds"
 
 # FAULTS
+# The accumulator with its carry into bit 3 cut. Most runs count well past 8 erased symbols.
+[[fault]]
+patch = "tests/faults/erased_carry.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# The accumulator with its carry into bit 11 cut. Only the params run counts past 2047.
+[[fault]]
+patch = "tests/faults/erased_carry_high.patch"
+build = "make eco-sources"
+fails = "bench"
+
 # The read request through a third flop, and through one flop. Either moves every dsp-side
 # read's fetch by one cycle, which the hist run's aimed HIST0 reads see.
 [[fault]]

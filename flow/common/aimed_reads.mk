@@ -2,8 +2,8 @@
 # The testbench aims a dsp-side read at an event by the rule of the read crossing's timing in the
 # interface description, and skips a request edge that falls in the window around a dsp_clk
 # edge. The hist and log runs hold the aimed HIST0, log and status reads. They run with ahb_clk
-# started at eight points over one dsp_clk period: on the RTL of releases 1.1 and 1.2 at 1.0 GHz,
-# on the grade's RTL at 908 ps, and on the grade's final netlist at 908 ps.
+# started at eight points over one dsp_clk period: on the RTL at 1.0 GHz and at 908 ps, and on
+# the grade's final netlist at 908 ps.
 PHASES_BUILD := $(BUILD)/bench_phases
 PHASES_TESTS := hist,log
 PHASES_JOBS ?= 8
@@ -15,8 +15,6 @@ PHASE_STARTS_1100 := $(call phase_starts,0.908)
 bench-phases: $(ECO_SOURCES_DONE)
 	$(MAKE) GRADE=1100 grade-sources
 	$(call bench,designs/pam4_mlsd.json,$(PHASES_BUILD)/rtl_1000) --tests $(PHASES_TESTS) \
-	  --starts $(PHASE_STARTS_1000) --jobs $(PHASES_JOBS)
-	$(call bench,designs/pam4_mlsd_eco.json,$(PHASES_BUILD)/rtl_eco_1000) --tests $(PHASES_TESTS) \
 	  --starts $(PHASE_STARTS_1000) --jobs $(PHASES_JOBS)
 	$(call bench,designs/pam4_mlsd_1100.json,$(PHASES_BUILD)/rtl_1100) --tests $(PHASES_TESTS) \
 	  --starts $(PHASE_STARTS_1100) --jobs $(PHASES_JOBS)
@@ -40,20 +38,14 @@ AIM_BUILD := $(BUILD)/aim_compare
 
 aim-compare: $(ECO_SOURCES_DONE) tests/aim/fixed_fetch.patch scripts/aim_compare.py
 	rm -rf $(AIM_BUILD)
-	mkdir -p $(AIM_BUILD)/bench $(AIM_BUILD)/bench_eco
+	mkdir -p $(AIM_BUILD)/bench
 	cp tb/pam4_mlsd_tb.sv $(AIM_BUILD)/bench/
-	cp $(ECO_SRC)/tb/pam4_mlsd_tb.sv $(AIM_BUILD)/bench_eco/
 	patch -F 0 --no-backup-if-mismatch $(AIM_BUILD)/bench/pam4_mlsd_tb.sv < tests/aim/fixed_fetch.patch
-	patch -F 0 --no-backup-if-mismatch $(AIM_BUILD)/bench_eco/pam4_mlsd_tb.sv < tests/aim/fixed_fetch.patch
 	$(call bench,designs/pam4_mlsd.json,$(AIM_BUILD)/rule) --jobs $(PHASES_JOBS)
 	$(call bench,designs/pam4_mlsd.json,$(AIM_BUILD)/fixed) --bench $(AIM_BUILD)/bench/pam4_mlsd_tb.sv \
 	  --jobs $(PHASES_JOBS)
-	$(call bench,designs/pam4_mlsd_eco.json,$(AIM_BUILD)/rule_eco) --jobs $(PHASES_JOBS)
-	$(call bench,designs/pam4_mlsd_eco.json,$(AIM_BUILD)/fixed_eco) --bench $(AIM_BUILD)/bench_eco/pam4_mlsd_tb.sv \
-	  --jobs $(PHASES_JOBS)
 	python3 scripts/aim_compare.py $(AIM_BUILD)/rule $(AIM_BUILD)/fixed
-	python3 scripts/aim_compare.py $(AIM_BUILD)/rule_eco $(AIM_BUILD)/fixed_eco
-	! $(call bench,designs/pam4_mlsd_eco.json,$(AIM_BUILD)/fixed_phases) --bench $(AIM_BUILD)/bench_eco/pam4_mlsd_tb.sv \
+	! $(call bench,designs/pam4_mlsd.json,$(AIM_BUILD)/fixed_phases) --bench $(AIM_BUILD)/bench/pam4_mlsd_tb.sv \
 	  --tests $(PHASES_TESTS) --starts $(PHASE_STARTS_1000) --jobs $(PHASES_JOBS) > $(AIM_BUILD)/fixed_phases.txt
 	cat $(AIM_BUILD)/fixed_phases.txt
 	grep -h 'BENCH FAIL' $(AIM_BUILD)/fixed_phases/*.log
@@ -66,11 +58,8 @@ aim-compare: $(ECO_SOURCES_DONE) tests/aim/fixed_fetch.patch scripts/aim_compare
 WINDOW_BUILD := $(BUILD)/crossing_window$(GRADE_SUFFIX)
 WINDOW_LIBS_SS = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/mlsd_tile_slow.lib
 WINDOW_LIBS_FF = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/mlsd_tile_fast.lib
-WINDOW_LEVELS := $(if $(GRADE),pam4_mlsd_$(GRADE),pam4_mlsd pam4_mlsd_eco pam4_mlsd_metal)
-WINDOW_RESULTS_pam4_mlsd := $(TOP_ECO_RESULTS)
-WINDOW_RESULTS_pam4_mlsd_eco := $(ECO_RESULTS)
-WINDOW_RESULTS_pam4_mlsd_metal := $(METAL_RESULTS)
-WINDOW_RESULTS_pam4_mlsd_1100 := $(TOP_FINAL_RESULTS)
+WINDOW_LEVELS := $(TOP_LEVEL)
+WINDOW_RESULTS_$(TOP_LEVEL) := $(TOP_FINAL_RESULTS)
 WINDOW_BENCH := $(if $(GRADE),--design designs/pam4_mlsd_$(GRADE).json,--bench tb/pam4_mlsd_tb.sv)
 WINDOW_REPORTS := $(foreach level,$(WINDOW_LEVELS),$(foreach corner,SS FF,$(WINDOW_BUILD)/$(level)_$(corner).txt))
 

@@ -157,9 +157,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_sdc_rule,$(mode))))
 # reads them.
 # Through the tile's view the top's timer drives the top's net from the tile's output pin as a
 # table, and the scan outputs that leave the tiles came out up to 1.35 ps late at SS, which the
-# comparison reads as optimism for hold (run f4-1). Release 1.3's views were written at 0, and
-# the speed grade's are written at 1.
-HANDOFF_VIEW_FLAT ?= $(if $(GRADE),1,0)
+# comparison reads as optimism for hold (run f4-1), so both grades' views are written at 1.
+HANDOFF_VIEW_FLAT ?= 1
 ifeq ($(filter 0 1,$(HANDOFF_VIEW_FLAT)),)
 $(error HANDOFF_VIEW_FLAT is "$(HANDOFF_VIEW_FLAT)", not 0 or 1)
 endif

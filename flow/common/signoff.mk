@@ -237,12 +237,11 @@ worst-paths-bad-inputs:
 # runs of the tops read their tiles' runs, so the tiles' go first. A top's run can take over 20 GB
 # at once, and two side by side ran out of 47 GB in release-6, so the tops run one at a time
 # unless SIGNOFF_TOP_JOBS says otherwise.
-SIGNOFF_BUILDS := build-tile build-top build-eco build-metal build-tile-1100 build-top-1100
+SIGNOFF_BUILDS := build-tile build-top build-tile-1100 build-top-1100
 SIGNOFF_TILE_RUNS := signoff-tile signoff-tile-1100
-SIGNOFF_TOP_RUNS := signoff-top signoff-eco signoff-metal signoff-top-1100
-SIGNOFF_CHECKS := eco-equivalence eco-frozen \
-  reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile resetx-top handoff \
-  eco-abstract bench-phases aim-compare crossing-window
+SIGNOFF_TOP_RUNS := signoff-top signoff-top-1100
+SIGNOFF_CHECKS := reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile scan-top resetx-tile \
+  resetx-top handoff bench-phases aim-compare crossing-window
 SIGNOFF_GRADE_CHECKS := $(addsuffix -1100,reserved-tracks-tile reserved-tracks-top power-groups flat-timing targets scan-tile \
   scan-top resetx-tile resetx-top handoff abstract bench-phases-netlist crossing-window)
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_TILE_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS)
@@ -252,14 +251,8 @@ SIGNOFF_TOP_JOBS ?= 1
 
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
 signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
-signoff_step_build-eco = $(MAKE) eco-layout THREADS=$(SIGNOFF_THREADS)
-signoff_step_build-metal = $(MAKE) metal-layout THREADS=$(SIGNOFF_THREADS)
 signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml --record
 signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml --record
-signoff_step_signoff-eco = signoff run $(ECO_CONFIG) --record
-signoff_step_signoff-metal = signoff run $(TOP_FINAL_CONFIG) --record
-signoff_step_eco-equivalence = $(MAKE) eco-equivalence THREADS=$(SIGNOFF_THREADS)
-signoff_step_eco-frozen = $(MAKE) eco-frozen
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
   REPORT=$(SIGNOFF_LOGS)/reserved_tracks_tile.txt $(LAYOUT_SHELL) scripts/check_reserved_tracks.tcl
 signoff_step_reserved-tracks-top = LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" DEF=$(TOP_FINAL_RESULTS)/6_final.def TILE_MASTER=mlsd_tile \
@@ -272,7 +265,6 @@ signoff_step_scan-top = $(MAKE) scan-top
 signoff_step_resetx-tile = $(MAKE) resetx-tile
 signoff_step_resetx-top = $(MAKE) resetx-top
 signoff_step_handoff = $(MAKE) handoff THREADS=$(SIGNOFF_THREADS)
-signoff_step_eco-abstract = $(MAKE) eco-abstract
 signoff_step_bench-phases = $(MAKE) bench-phases
 signoff_step_aim-compare = $(MAKE) aim-compare
 signoff_step_crossing-window = $(MAKE) crossing-window
@@ -299,8 +291,6 @@ signoff_step_crossing-window-1100 = $(call grade_step,crossing-window)
 # The sign-off command exits 0 on SIGNOFF OPEN too, so its steps pass on SIGNOFF PASS alone.
 signoff_verdict_signoff-tile = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile.log
 signoff_verdict_signoff-top = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top.log
-signoff_verdict_signoff-eco = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-eco.log
-signoff_verdict_signoff-metal = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-metal.log
 signoff_verdict_signoff-tile-1100 = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-tile-1100.log
 signoff_verdict_signoff-top-1100 = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-top-1100.log
 

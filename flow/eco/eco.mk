@@ -1,10 +1,11 @@
 # RELEASE 1.2 ECO
-# The erased-symbol count, added to the routed top of release 1.1. The RTL, model and testbench
-# changes are patches in eco/, applied to copies under the build folder, so that the checkout's
-# own sources and the locked testbench and vectors stay as they are.
+# The erased-symbol count, added to the routed top of release 1.1. Its RTL and testbench patches
+# in eco/ are part of rtl/ and tb/ since release 1.5, and the ECO's layout stages below run from
+# commit 7329758. The model's patch is still applied to a copy under the build folder, whose
+# model writes the top testbench's vectors, so that the locked vectors stay as they are.
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_PATCHES := eco/model.patch
 
 # $(call apply_patches,FOLDER,PATCHES): each patch in turn, failing on an offset or fuzz
 apply_patches = for patch in $(2); do \
@@ -15,8 +16,8 @@ apply_patches = for patch in $(2); do \
 	done
 
 # PATCHED SOURCES
-# One copy of the RTL, model, testbench and test cases, patched; the patched model then writes
-# the test vectors of the copy. Each patch must apply without offset or fuzz.
+# One copy of the RTL, model, testbench and test cases, with the model patched; the patched model
+# then writes the test vectors of the copy. Each patch must apply without offset or fuzz.
 ECO_SOURCES_DONE := $(ECO_SRC)/sources.done
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
 
@@ -169,7 +170,8 @@ $(ECO_BUILD)/pam4_mlsd_eco.png: $(ECO_RESULTS)/6_final.odb flow/eco/picture.tcl
 # written from its final database by the same script as the hand-off's.
 ECO_LEF_BUILD := $(ECO_BUILD)/abstract
 HANDOFF_TOP_LEF = $(HANDOFF)/pam4_mlsd/pam4_mlsd.lef
-# Release 1.1's routed top, whose abstract every later top keeps, the speed grade's included
+# The 1.0 GHz top, laid out from the same floorplan and pin scripts as release 1.1's, whose
+# abstract the speed grade's must keep
 ECO_ABSTRACT_REFERENCE := $(BUILD)/top/results/asap7/pam4_mlsd/eco/6_final.odb
 
 .PHONY: eco-abstract eco-abstract-bad-inputs
