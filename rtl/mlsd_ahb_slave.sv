@@ -39,18 +39,26 @@ module mlsd_ahb_slave #(
   // ADDRESS PHASE
   // A transfer accepted while the internal reset is still active is held
   // here and served once it ends, so the capture wins over the reset and
-  // the address has no reset at all. The reset clears pending only in
-  // cycles without a capture, so it is never left unknown from power-up.
+  // the address has no reset at all. A data phase that is open when the
+  // reset begins is abandoned: the reset clears pending at its edges until
+  // the first one with ahb_hready high, which takes a new address phase or
+  // none. From then on pending holds what that edge or a later one took,
+  // and the transfer's own wait states, with ahb_hready low, keep it.
+  // in_reset_taken is set by such an edge and cleared at every edge out of
+  // reset. Where ahb_hready is high at an edge of the reset, both registers
+  // are known after it, also from an unknown power-up state.
   logic       pending;
+  logic       in_reset_taken;
   logic [9:0] address;
   logic       write;
 
   always_ff @(posedge ahb_clk) begin
     if (ahb_hready) begin
       pending <= ahb_hsel & ahb_htrans_seq;
-    end else if (!ahb_srst_n) begin
+    end else if (!ahb_srst_n && !in_reset_taken) begin
       pending <= 1'b0;
     end
+    in_reset_taken <= ~ahb_srst_n & (ahb_hready | in_reset_taken);
     if (ahb_hready && ahb_hsel && ahb_htrans_seq) begin
       address <= ahb_haddr[11:2];
       write   <= ahb_hwrite;

@@ -15,7 +15,6 @@ module mlsd_burst (
   input  logic         side_cw_lock,
   input  logic [6:0]   side_cw_beat,
   input  logic [4:0]   side_cw_offset,
-  input  logic         side_tag,
   input  logic         side_log_arm,
   input  logic [3:0]   side_burst_len,
   input  logic [1:0]   side_shift,
@@ -30,7 +29,6 @@ module mlsd_burst (
   output logic [6:0]   mk_cw_beat,
   output logic [4:0]   mk_cw_offset,
   output logic [4:0]   mk_erase_max,
-  output logic         mk_tag,
 
   // burst log
   output logic         log_valid,
@@ -48,7 +46,6 @@ module mlsd_burst (
   logic         captured_cw_lock;
   logic [6:0]   captured_cw_beat;
   logic [4:0]   captured_cw_offset;
-  logic         captured_tag;
   logic         captured_log_arm;
   logic [3:0]   captured_burst_len;
   logic [1:0]   captured_shift;
@@ -92,7 +89,6 @@ module mlsd_burst (
     captured_cw_lock   <= side_cw_lock;
     captured_cw_beat   <= side_cw_beat;
     captured_cw_offset <= side_cw_offset;
-    captured_tag       <= side_tag;
     captured_log_arm   <= side_log_arm;
     captured_burst_len <= side_burst_len;
     captured_shift     <= side_shift;
@@ -176,7 +172,6 @@ module mlsd_burst (
     mk_cw_beat   <= captured_cw_beat;
     mk_cw_offset <= captured_cw_offset;
     mk_erase_max <= captured_erase_max;
-    mk_tag       <= captured_tag;
     log_beat     <= captured_number;
     log_mask     <= flags;
   end

@@ -27,8 +27,12 @@ module mlsd_cfg_load #(
     .q   (request_sync)
   );
 
-  // Only a request that rises after the reset ends is taken, so one left
-  // high from before the reset is never loaded twice.
+  // Only a request that rises after dsp_ready has risen is taken. The AHB
+  // side sees dsp_ready fall at every reset of this domain and drops its
+  // request, so a request raised before or during the reset, which
+  // request_sync can still show low in the first cycles after it, neither
+  // arms this side nor is loaded, and the copy is loaded once, when the AHB
+  // side sends it again.
   logic request_armed;
   logic pending;
   logic take;
@@ -36,12 +40,12 @@ module mlsd_cfg_load #(
   always_ff @(posedge dsp_clk) begin
     if (!dsp_srst_n) begin
       request_armed <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync && dsp_ready) begin
       request_armed <= 1'b1;
     end
   end
 
-  assign take = dsp_srst_n & request_sync & request_armed & ~cfg_acknowledge & ~pending
+  assign take = dsp_srst_n & dsp_ready & request_sync & request_armed & ~cfg_acknowledge & ~pending
               & cfg_load_ready;
 
   // LOADED CONFIGURATION

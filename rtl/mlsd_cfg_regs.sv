@@ -127,7 +127,7 @@ module mlsd_cfg_regs #(
 
   // COMMIT COPY
   // Reset only while the dsp domain is in reset too, so that a later dsp
-  // reset alone reloads the configuration the detector runs on.
+  // reset alone loads the last commit written.
   logic copy_reset;
   logic copy_clk;
 

@@ -194,6 +194,7 @@ module mlsd_control (
     .read_address     (read_address),
     .read_acknowledge (read_acknowledge),
     .read_word        (read_word),
+    .dsp_ready        (dsp_ready),
     .st_loaded        (st_loaded),
     .st_framing       (st_framing),
     .st_cfg_beat      (st_cfg_beat),

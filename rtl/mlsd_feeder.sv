@@ -16,7 +16,6 @@ module mlsd_feeder
   input  logic [6:0]            beat_cw_beat,
   input  logic [4:0]            beat_cw_offset,
   input  logic                  beat_bank,
-  input  logic                  beat_tag,
   input  logic                  beat_log_arm,
   input  logic [3:0]            beat_burst_len,
   input  logic [1:0]            beat_shift,
@@ -35,14 +34,13 @@ module mlsd_feeder
   output logic                  side_cw_lock,
   output logic [6:0]            side_cw_beat,
   output logic [4:0]            side_cw_offset,
-  output logic                  side_tag,
   output logic                  side_log_arm,
   output logic [3:0]            side_burst_len,
   output logic [1:0]            side_shift,
   output logic [4:0]            side_erase_max
 );
 
-  localparam int SIDE_WIDTH  = 65;
+  localparam int SIDE_WIDTH  = 64;
   localparam int EDGE_BITS   = 6 * OVERLAP;
   localparam int STREAM_BITS = 192 + 2 * EDGE_BITS;    // previous tail, current beat, next head
   localparam int COLUMN_BITS = 6 * (8 + 2 * OVERLAP);
@@ -51,7 +49,7 @@ module mlsd_feeder
   logic [SIDE_WIDTH-1:0] beat_side;
 
   assign beat_side = {beat_number, beat_mod85, beat_cw_lock, beat_cw_beat, beat_cw_offset,
-                      beat_tag, beat_log_arm, beat_burst_len, beat_shift, beat_erase_max};
+                      beat_log_arm, beat_burst_len, beat_shift, beat_erase_max};
 
   // BEAT HOLD
 
@@ -179,6 +177,6 @@ module mlsd_feeder
   );
 
   assign {side_number, side_mod85, side_cw_lock, side_cw_beat, side_cw_offset,
-          side_tag, side_log_arm, side_burst_len, side_shift, side_erase_max} = side_data;
+          side_log_arm, side_burst_len, side_shift, side_erase_max} = side_data;
 
 endmodule

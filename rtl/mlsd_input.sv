@@ -1,5 +1,7 @@
 // Input registers, beat acceptance, beat numbering and configuration loads.
-module mlsd_input (
+module mlsd_input
+  import mlsd_pkg::*;
+(
   input  logic         dsp_clk,
   input  logic         dsp_srst_n,
   input  logic         scan_en,
@@ -21,7 +23,6 @@ module mlsd_input (
   input  logic [1:0]   cfg_shift,
   input  logic [4:0]   cfg_erase_max,
   output logic         cfg_load_ready,
-  input  logic         rl_tag_seen,
 
   // status
   output logic         st_loaded,
@@ -38,7 +39,6 @@ module mlsd_input (
   output logic [6:0]   beat_cw_beat,
   output logic [4:0]   beat_cw_offset,
   output logic         beat_bank,
-  output logic         beat_tag,
   output logic         beat_log_arm,
   output logic [3:0]   beat_burst_len,
   output logic [1:0]   beat_shift,
@@ -90,7 +90,7 @@ module mlsd_input (
   logic       bank;
   logic       tag_pending;         // loaded, no beat accepted under it yet
   logic       arm_pending;
-  logic       tag_in_flight;       // tagged beat accepted, realigner has not seen it
+  logic [4:0] flight;              // cycles until the beats before the tagged one have left the tiles
   logic [31:0] cfg_beat;
   logic       config_clk;
 
@@ -137,20 +137,38 @@ module mlsd_input (
     end
   end
 
-  // tag and load handshake
+  // TAG AND LOAD HANDSHAKE
+  // A load toggles the bank back to the one that the beats before the
+  // previous load's tagged beat read in the tiles, so it waits until the
+  // last of them has left the tiles. That beat is launched into the tiles
+  // in the cycle after the tagged beat is accepted, and the tiles take a
+  // fixed number of cycles, so the wait is counted from that acceptance and
+  // never depends on later beats. FLIGHT is the number of cycles from the
+  // acceptance to the realigner's register that takes the tagged beat when
+  // the next beat follows at once: the launch register and the next beat's
+  // acceptance (2), the column register and the tile (TILE_LATENCY + 1),
+  // the spine capture and the marking stage (2), and the realigner's input
+  // register (1). The beat before the tagged one reaches that register a
+  // cycle earlier.
+  localparam int FLIGHT = TILE_LATENCY + 6;
+
   always_ff @(posedge dsp_clk) begin
     if (!dsp_srst_n) begin
-      tag_pending   <= 1'b0;
-      arm_pending   <= 1'b0;
-      tag_in_flight <= 1'b0;
+      tag_pending <= 1'b0;
+      arm_pending <= 1'b0;
+      flight      <= 5'd0;
     end else begin
-      tag_pending   <= current_tag & ~accept;
-      arm_pending   <= current_arm & ~accept;
-      tag_in_flight <= (tag_in_flight & ~rl_tag_seen) | (accept & current_tag);
+      tag_pending <= current_tag & ~accept;
+      arm_pending <= current_arm & ~accept;
+      if (accept && current_tag) begin
+        flight <= 5'(FLIGHT);
+      end else if (flight != 5'd0) begin
+        flight <= flight - 5'd1;
+      end
     end
   end
 
-  assign cfg_load_ready = ~tag_in_flight;
+  assign cfg_load_ready = flight == 5'd0;
 
   // BEAT COUNTERS
 
@@ -198,7 +216,6 @@ module mlsd_input (
   assign beat_cw_beat   = input_cw_beat;
   assign beat_cw_offset = input_cw_offset;
   assign beat_bank      = current_bank;
-  assign beat_tag       = current_tag;
   assign beat_log_arm   = current_arm;
   assign beat_burst_len = cfg_load ? cfg_burst_len : burst_len;
   assign beat_shift     = cfg_load ? cfg_shift : shift;

@@ -9,6 +9,7 @@ module mlsd_read_dsp (
   input  logic [9:0]   read_address,       // ahb_clk word address, held while the request is high
   output logic         read_acknowledge,
   output logic [181:0] read_word,
+  input  logic         dsp_ready,          // from the configuration crossing's dsp end
 
   // status
   input  logic         st_loaded,
@@ -44,7 +45,10 @@ module mlsd_read_dsp (
     .q   (request_sync)
   );
 
-  // Only a request that rises after the reset ends is served
+  // Only a request that rises after dsp_ready has risen is served. The AHB
+  // side answers ERROR to a read that dsp_ready's fall cuts and drops its
+  // request, so a request raised before or during a reset of this domain is
+  // never served after it.
   logic request_armed;
   logic fetch;           // status words are taken, or the SRAM is read
   logic log_wait;        // SRAM data arrives
@@ -54,12 +58,12 @@ module mlsd_read_dsp (
   always_ff @(posedge dsp_clk) begin
     if (!dsp_srst_n) begin
       request_armed <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync && dsp_ready) begin
       request_armed <= 1'b1;
     end
   end
 
-  assign start = dsp_srst_n & request_sync & request_armed & ~read_acknowledge
+  assign start = dsp_srst_n & dsp_ready & request_sync & request_armed & ~read_acknowledge
                & ~fetch & ~log_wait & ~loaded;
 
   // ADDRESS

@@ -13,8 +13,6 @@ module mlsd_realign (
   input  logic [6:0]   mk_cw_beat,
   input  logic [4:0]   mk_cw_offset,
   input  logic [4:0]   mk_erase_max,
-  input  logic         mk_tag,
-  output logic         rl_tag_seen,
 
   // record to the codeword buffer, in its write cycle
   output logic         rec_write,
@@ -88,7 +86,6 @@ module mlsd_realign (
 
   always_ff @(posedge dsp_clk) begin
     in_valid    <= dsp_srst_n & mk_valid;
-    rl_tag_seen <= dsp_srst_n & mk_valid & mk_tag;
   end
 
   // FRAMING STATE

@@ -136,8 +136,6 @@ module pam4_mlsd
 
   // INPUT STAGE
 
-  logic         rl_tag_seen;
-
   logic         beat_valid;
   logic [191:0] beat_sample;
   logic [63:0]  beat_dfe;
@@ -147,7 +145,6 @@ module pam4_mlsd
   logic [6:0]   beat_cw_beat;
   logic [4:0]   beat_cw_offset;
   logic         beat_bank;
-  logic         beat_tag;
   logic         beat_log_arm;
   logic [3:0]   beat_burst_len;
   logic [1:0]   beat_shift;
@@ -175,7 +172,6 @@ module pam4_mlsd
     .cfg_shift      (cfg_shift),
     .cfg_erase_max  (cfg_erase_max),
     .cfg_load_ready (cfg_load_ready),
-    .rl_tag_seen    (rl_tag_seen),
     .st_loaded      (st_loaded),
     .st_cfg_beat    (st_cfg_beat),
     .st_beat_count  (st_beat_count),
@@ -188,7 +184,6 @@ module pam4_mlsd
     .beat_cw_beat   (beat_cw_beat),
     .beat_cw_offset (beat_cw_offset),
     .beat_bank      (beat_bank),
-    .beat_tag       (beat_tag),
     .beat_log_arm   (beat_log_arm),
     .beat_burst_len (beat_burst_len),
     .beat_shift     (beat_shift),
@@ -211,7 +206,6 @@ module pam4_mlsd
   logic                  side_cw_lock;
   logic [6:0]            side_cw_beat;
   logic [4:0]            side_cw_offset;
-  logic                  side_tag;
   logic                  side_log_arm;
   logic [3:0]            side_burst_len;
   logic [1:0]            side_shift;
@@ -230,7 +224,6 @@ module pam4_mlsd
     .beat_cw_beat   (beat_cw_beat),
     .beat_cw_offset (beat_cw_offset),
     .beat_bank      (beat_bank),
-    .beat_tag       (beat_tag),
     .beat_log_arm   (beat_log_arm),
     .beat_burst_len (beat_burst_len),
     .beat_shift     (beat_shift),
@@ -245,7 +238,6 @@ module pam4_mlsd
     .side_cw_lock   (side_cw_lock),
     .side_cw_beat   (side_cw_beat),
     .side_cw_offset (side_cw_offset),
-    .side_tag       (side_tag),
     .side_log_arm   (side_log_arm),
     .side_burst_len (side_burst_len),
     .side_shift     (side_shift),
@@ -403,7 +395,6 @@ module pam4_mlsd
   logic [6:0]   mk_cw_beat;
   logic [4:0]   mk_cw_offset;
   logic [4:0]   mk_erase_max;
-  logic         mk_tag;
 
   mlsd_burst u_burst (
     .dsp_clk        (dsp_clk),
@@ -417,7 +408,6 @@ module pam4_mlsd
     .side_cw_lock   (side_cw_lock),
     .side_cw_beat   (side_cw_beat),
     .side_cw_offset (side_cw_offset),
-    .side_tag       (side_tag),
     .side_log_arm   (side_log_arm),
     .side_burst_len (side_burst_len),
     .side_shift     (side_shift),
@@ -430,7 +420,6 @@ module pam4_mlsd
     .mk_cw_beat     (mk_cw_beat),
     .mk_cw_offset   (mk_cw_offset),
     .mk_erase_max   (mk_erase_max),
-    .mk_tag         (mk_tag),
     .log_valid      (log_valid),
     .log_beat       (log_beat),
     .log_mask       (log_mask),
@@ -474,8 +463,6 @@ module pam4_mlsd
     .mk_cw_beat     (mk_cw_beat),
     .mk_cw_offset   (mk_cw_offset),
     .mk_erase_max   (mk_erase_max),
-    .mk_tag         (mk_tag),
-    .rl_tag_seen    (rl_tag_seen),
     .rec_write      (rec_write),
     .rec_pass       (rec_pass),
     .rec_first      (rec_first),
