@@ -141,11 +141,22 @@ module pam4_mlsd_tb;
     .scan_out      (scan_out)
   );
 
-  // The only slave on the bus, so its own ready closes the previous transfer.
-  assign ahb_hready = ahb_hreadyout;
+  // The only slave on the bus, so its own ready closes the previous transfer. With shared_bus
+  // set the bus has other slaves too, and its multiplexor gives this slave's ready only in the
+  // slave's own data phases and 1 otherwise, also while the slave is in reset.
+  bit            shared_bus;
+  logic          bus_data_phase;       // this slave's data phase, as the multiplexor keeps it
+
+  always @(posedge ahb_clk or negedge ahb_rst_n)
+    if (!ahb_rst_n) bus_data_phase <= 1'b0;
+    else if (ahb_hready) bus_data_phase <= ahb_hsel;
+
+  assign ahb_hready = (shared_bus && !bus_data_phase) ? 1'b1 : ahb_hreadyout;
 
   // VECTORS
   string         test_name;
+  bit            directed;             // the ahb_reset run's directed parts follow its own test
+  bit            driver_stopped;       // the vectors' driver leaves the eq_ ports to the stream
   bit            trace;                // +trace lists every AHB transfer
   string         case_dir;             // +cases=DIR replaces tests/cases
   logic [287:0]  beat_mem [MAX_BEATS];
@@ -234,8 +245,11 @@ module pam4_mlsd_tb;
 
   always @(posedge ahb_clk) ahb_rise = $realtime;
 
+  // The ahb_reset run goes on with three directed parts, whose dsp_reset_request part sweeps
+  // 72 resets, each followed by 200 cycles of beats, so that run is given three times the time.
   initial begin
     #(WATCHDOG_NS);
+    if (directed) #(2 * WATCHDOG_NS);
     fail("watchdog: run did not finish");
   end
 
@@ -360,6 +374,8 @@ module pam4_mlsd_tb;
   logic [31:0]   seq_rdata [MAX_SEQ];
   bit            seq_error [MAX_SEQ];
   bit            seq_done [MAX_SEQ];
+  bit            seq_in_reset [MAX_SEQ];  // address phase taken with ahb_hreadyout low
+  int            seq_waits [MAX_SEQ];
   realtime       seq_start [MAX_SEQ];
   realtime       seq_end [MAX_SEQ];
   bit            seq_aborted;
@@ -426,7 +442,7 @@ module pam4_mlsd_tb;
         ahb_busy = 1'b0;
         return;
       end
-      ready = ahb_hreadyout;
+      ready = ahb_hready;
       resp = ahb_hresp;
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail("ahb_hreadyout or ahb_hresp unknown while a transfer is open");
@@ -438,14 +454,17 @@ module pam4_mlsd_tb;
           seq_error[d] = resp;
           seq_done[d] = 1'b1;
           seq_end[d] = $realtime;
+          seq_waits[d] = waits;
           if (trace)
             note($sformatf("%s 0x%03h %s 0x%08h after %0d waits, beat %0d of segment %0d",
                            seq_write[d] ? "write" : "read ", seq_addr[d], resp ? "ERROR" : "OKAY ",
                            seq_write[d] ? seq_wdata[d] : ahb_hrdata, waits, beats_sent, segment_in));
           if (!resp && !seq_write[d] && $isunknown(ahb_hrdata))
             fail($sformatf("read of 0x%03h returned unknown data", seq_addr[d]));
-          if (zero_wait(seq_addr[d]) && waits != 0)
-            fail($sformatf("access to 0x%03h took %0d wait states, expected none", seq_addr[d], waits));
+          // one taken in the internal reset's last cycle ends in the first cycle after it
+          if (zero_wait(seq_addr[d]) && waits != int'(seq_in_reset[d]))
+            fail($sformatf("access to 0x%03h took %0d wait states, expected %0d", seq_addr[d], waits,
+                           int'(seq_in_reset[d])));
           d = -1;
         end else begin
           waits++;
@@ -459,6 +478,7 @@ module pam4_mlsd_tb;
       if (ready && a < count) begin
         d = a;
         seq_start[a] = $realtime;
+        seq_in_reset[a] = !ahb_hreadyout;
         a++;
         waits = 0;
         error_first = 1'b0;
@@ -711,7 +731,7 @@ module pam4_mlsd_tb;
     driver_done = 1'b1;
     forever begin
       @(negedge dsp_clk);
-      drive_junk(1'b0);
+      if (!driver_stopped) drive_junk(1'b0);
     end
   endtask
 
@@ -1706,6 +1726,376 @@ module pam4_mlsd_tb;
     end
   endtask
 
+  // BEAT STREAM OF THE DIRECTED PARTS
+  // A stream of beats with every sample at level L[0][0] of the first configuration and every
+  // DFE decision at level 3. Both configurations have L[0][0] as their only level at that
+  // value, so each accepted beat disagrees in its symbols and gives a burst log entry, and
+  // entry k of a log armed at beat 0 holds beat k.
+  bit            stream_on;          // a beat in every cycle
+  int            stream_burst;       // beats still to send, one a cycle, while stream_on is low
+  int            stream_beats;       // cycles with eq_valid high
+  logic [5:0]    stream_sample;
+
+  function automatic logic [5:0] level_sample(input logic [31:0] level_word);
+    int level;
+    level = int'($signed(level_word[6:0]));
+    if (level < -32) level = -32;
+    if (level > 31) level = 31;
+    return 6'(level);
+  endfunction
+
+  task automatic stream_driver();
+    forever begin
+      @(negedge dsp_clk);
+      eq_valid = stream_on || stream_burst > 0;
+      if (!stream_on && stream_burst > 0) stream_burst--;
+      eq_sample = {32{stream_sample}};
+      eq_dfe = '1;
+      cw_lock = 1'b0;
+      cw_beat = '0;
+      cw_offset = '0;
+      if (eq_valid) stream_beats++;
+    end
+  endtask
+
+  // A swept part notes each trial that fails and goes on, then fails once with the count.
+  int            trials_run;
+  int            trials_failed;
+  bit            trial_bad;
+
+  task automatic trial_fail(input string message);
+    note(message);
+    trial_bad = 1'b1;
+  endtask
+
+  task automatic trial_end();
+    trials_run++;
+    if (trial_bad) trials_failed++;
+    trial_bad = 1'b0;
+  endtask
+
+  task automatic trials_verdict();
+    if (trials_failed > 0) fail($sformatf("%0d of %0d trials failed", trials_failed, trials_run));
+    note($sformatf("%0d trials passed", trials_run));
+  endtask
+
+  // TRANSFERS TAKEN IN THE AHB RESET
+  // On a shared bus ahb_hready is 1 while this slave is in reset. ahb_rst_n rises between
+  // edges E0 and E1, and a transfer presented at once is taken at E1, while the two-flop
+  // synchronizer still holds the internal reset at E1 and E2. It must be served from E2 on.
+  task automatic ahb_reset_pulse(input int cycles, input real phase);
+    @(negedge ahb_clk);
+    #(0.4);
+    ahb_reset_assert();
+    repeat (cycles) @(posedge ahb_clk);
+    #(phase);
+    ahb_rst_n = 1'b1;
+  endtask
+
+  task automatic taken_in_reset(input string what);
+    if (seq_aborted || !seq_done[0]) fail($sformatf("%s: transfer in the AHB reset not ended", what));
+    if (!seq_in_reset[0]) fail($sformatf("%s: address phase not taken in the internal reset", what));
+  endtask
+
+  // The word comes from a handshake that starts no earlier than E6, four cycles after the
+  // internal reset ends, and with a beat in every cycle BEAT_COUNT grows by one a cycle, so
+  // the read just before the reset bounds it from both sides.
+  task automatic capture_read(input int cycles, input real phase, input string what);
+    logic [31:0] previous;
+    realtime     previous_start;
+    realtime     previous_end;
+    realtime     holdoff_end;
+    int          low;
+    int          high;
+    int          n;
+
+    ahb_read(BEAT_COUNT, previous);
+    previous_start = seq_start[0];
+    previous_end = seq_end[0];
+    ahb_reset_pulse(cycles, phase);
+    n = 0;
+    queue_read(n, BEAT_COUNT);
+    ahb_sequence(n, 1'b1);
+    taken_in_reset(what);
+    holdoff_end = seq_start[0] + 0.1 + 5 * 2 * AHB_HALF;
+    low = int'(previous) + int'($floor((holdoff_end - previous_end) / dsp_period));
+    high = int'(previous) + int'($ceil((seq_end[0] - previous_start) / dsp_period)) + 1;
+    if (seq_error[0])
+      trial_fail($sformatf("%s: BEAT_COUNT read answered ERROR", what));
+    else if (int'(seq_rdata[0]) < low || int'(seq_rdata[0]) > high)
+      trial_fail($sformatf("%s: BEAT_COUNT read %0d after %0d waits, expected %0d to %0d (%0d before)",
+                           what, seq_rdata[0], seq_waits[0], low, high, previous));
+  endtask
+
+  task automatic capture_erase(input int cycles, input real phase, input string what);
+    logic [31:0] data;
+    int          n;
+
+    ahb_reset_pulse(cycles, phase);
+    n = 0;
+    queue_write(n, ERASE, 32'h15);
+    ahb_sequence(n, 1'b1);
+    taken_in_reset(what);
+    if (seq_error[0]) trial_fail($sformatf("%s: ERASE write answered ERROR", what));
+    ahb_read(ERASE, data);
+    if (data !== 32'h15) trial_fail($sformatf("%s: ERASE reads 0x%02h after a write of 0x15", what, data));
+  endtask
+
+  // The reset has put the staging registers back to their defaults, whose ENABLE of 0 stops
+  // the beats once loaded: BEAT_COUNT then stands still at CFG_BEAT. The first configuration
+  // is committed again afterwards.
+  task automatic capture_commit(input int cycles, input real phase, input string what);
+    logic [31:0] data;
+    logic [31:0] count;
+    int          n;
+
+    ahb_reset_pulse(cycles, phase);
+    n = 0;
+    queue_write(n, COMMIT, 32'h1);
+    queue_read(n, COMMIT);
+    ahb_sequence(n, 1'b1);
+    taken_in_reset(what);
+    if (seq_error[0] || seq_error[1]) fail($sformatf("%s: ERROR response to COMMIT", what));
+    if (!seq_rdata[1][0]) trial_fail($sformatf("%s: COMMIT.BUSY clear right after the commit", what));
+    wait_commit_done();
+
+    // defaults loaded
+    ahb_read(BEAT_COUNT, count);
+    repeat (50) @(posedge dsp_clk);
+    ahb_read(STATUS, data);
+    if (!data[0]) fail($sformatf("%s: STATUS.LOADED clear", what));
+    ahb_read(CFG_BEAT, data);
+    if (data !== count)
+      trial_fail($sformatf("%s: CFG_BEAT %0d, BEAT_COUNT %0d: defaults not loaded", what, data, count));
+    ahb_read(BEAT_COUNT, data);
+    if (data !== count)
+      trial_fail($sformatf("%s: BEAT_COUNT moved from %0d to %0d under ENABLE 0", what, count, data));
+
+    // back to the first configuration
+    write_staging(0);
+    ahb_write(COMMIT, 32'h1);
+    wait_commit_done();
+  endtask
+
+  task automatic test_ahb_reset_capture();
+    real   phase;
+    int    cycles;
+    string what;
+
+    shared_bus = 1'b1;
+    stream_on = 1'b1;
+    repeat (20) @(posedge dsp_clk);
+    for (int p = 0; p < 6; p++) begin
+      phase = 0.1 + 0.4 * p;
+      cycles = 1 + p % 3;
+      what = $sformatf("reset of %0d cycles released %0.1f ns after E0", cycles, phase);
+      capture_read(cycles, phase, what);
+      trial_end();
+      capture_erase(cycles, phase, what);
+      trial_end();
+      capture_commit(cycles, phase, what);
+      trial_end();
+    end
+    trials_verdict();
+  endtask
+
+  // COMMIT AFTER A LONE BEAT
+  // A load waits until the last beats under the previous configuration have left the tiles.
+  // Once the equalizer has stopped, that wait must not depend on later beats. A commit
+  // written 100 cycles after the beats under A must finish as fast as one with no beat.
+  localparam int COMMIT_READS = 31;
+
+  // COMMIT, then a COMMIT read in each of the next cycles. Gives the first read that finds
+  // BUSY clear, or -1.
+  task automatic timed_commit(output int clear_read);
+    int n;
+    n = 0;
+    queue_write(n, COMMIT, 32'h1);
+    for (int i = 0; i < COMMIT_READS; i++) queue_read(n, COMMIT);
+    ahb_sequence(n);
+    if (seq_aborted) fail("timed commit cut by an AHB reset");
+    clear_read = -1;
+    for (int i = 1; i < n; i++)
+      if (!seq_rdata[i][0]) begin
+        clear_read = i;
+        break;
+      end
+  endtask
+
+  task automatic test_commit_idle();
+    int          reference;
+    int          clear_read;
+    int          first;
+    int          sent;
+    int          n;
+    logic [31:0] data;
+
+    for (int beats = 0; beats <= 2; beats++) begin
+      // A with no beat under the last load: loads at once and gives the reference
+      if (beats > 0) begin
+        n = 0;
+        queue_staging_changes(n, 1, 0);
+        ahb_sequence(n);
+      end
+      timed_commit(reference);
+      if (reference < 0) fail("commit with no beat under the last load still busy after 31 cycles");
+      ahb_read(CFG_BEAT, data);
+      first = int'(data);
+      expect_read(BEAT_COUNT, 32'(first), "first beat under A");
+
+      // beats under A, then the equalizer stops
+      sent = stream_beats;
+      stream_burst = beats;
+      wait (stream_beats == sent + beats);
+      repeat (100) @(posedge dsp_clk);
+      expect_read(BEAT_COUNT, 32'(first + beats), "beats under A");
+
+      // Two cycles of margin over the reference: each synchronizer of the handshake can take
+      // its level one ahb_clk cycle later, as the dsp_clk phase differs.
+      n = 0;
+      queue_staging_changes(n, 0, 1);
+      ahb_sequence(n);
+      sent = stream_beats;
+      timed_commit(clear_read);
+      if (stream_beats != sent) fail("eq_valid high during the commit");
+      if (clear_read < 0)
+        fail($sformatf("COMMIT.BUSY still set %0d cycles after the commit, %0d beats under A, eq_valid low",
+                       COMMIT_READS, beats));
+      if (clear_read > reference + 2)
+        fail($sformatf("COMMIT.BUSY clear %0d cycles after the commit, %0d beats under A; %0d with none",
+                       clear_read, beats, reference));
+      ahb_read(STATUS, data);
+      if (!data[0]) fail("STATUS.LOADED clear after the commit");
+      expect_read(CFG_BEAT, 32'(first + beats), $sformatf("commit after %0d beats under A", beats));
+      note($sformatf("%0d beats under A: BUSY clear at read %0d after COMMIT, %0d with no beat",
+                     beats, clear_read, reference));
+    end
+  endtask
+
+  // DSP RESET AND A CONFIGURATION REQUEST
+  // A request raised across a dsp reset must not be loaded. The one load after the reset is
+  // the resend once DSP_READY has risen, before any beat, so CFG_BEAT is 0 and the log armed
+  // by it keeps the entries from beat 0. A second load with LOG_ARM would re-arm the log at
+  // its tagged beat.
+  task automatic check_one_load(input string what);
+    logic [31:0] data;
+    int          count;
+    int          lost;
+
+    // the commit copy waits to be sent again
+    ahb_read(COMMIT, data);
+    if (!data[0]) fail($sformatf("%s: COMMIT.BUSY clear with the commit copy to send", what));
+    wait_dsp_ready();
+    wait_commit_done();
+    repeat (200) @(posedge dsp_clk);
+
+    ahb_read(CFG_BEAT, data);
+    if (data !== 32'h0) trial_fail($sformatf("%s: CFG_BEAT reads %0d, expected 0", what, data));
+    ahb_read(STATUS, data);
+    if (!data[2]) trial_fail($sformatf("%s: STATUS.LOG_ARMED clear", what));
+    log_count(count, lost);
+    if (count < 23) trial_fail($sformatf("%s: %0d log entries after 200 beats", what, count));
+
+    // entries of beats 0 and 22, the first and the last that a load at beat 23 would drop
+    for (int k = 0; k <= 22; k += 22) begin
+      ahb_read(LOG + 12'(8 * k), data);
+      if (data !== 32'(k))
+        trial_fail($sformatf("%s: log entry %0d holds beat %0d, expected beat %0d", what, k, data, k));
+    end
+    trial_end();
+  endtask
+
+  // The commit's data phase ends at edge W, and the reset starts 'delay' after W.
+  task automatic request_commit_trial(input int to, input real delay, input real width);
+    string what;
+    int    n;
+
+    what = $sformatf("commit, reset %0.2f ns after W for %0.2f ns", delay, width);
+    n = 0;
+    queue_staging_changes(n, 1 - to, to);
+    ahb_sequence(n);
+    for (int i = 0; i < n; i++)
+      if (seq_error[i]) fail($sformatf("ERROR response to a write of 0x%03h", seq_addr[i]));
+    fork
+      ahb_write(COMMIT, 32'h1);
+      begin
+        @(ahb_address_taken);
+        #(0.1 + 2 * AHB_HALF + delay);
+        dsp_reset_assert();
+        #(width);
+        dsp_rst_n = 1'b1;
+      end
+    join
+    check_one_load(what);
+  endtask
+
+  // The second reset starts 'gap' after the first release, as DSP_READY rises and the
+  // resend starts.
+  task automatic request_resend_trial(input real first, input real gap, input real second);
+    string what;
+
+    what = $sformatf("resets of %0.2f ns and %0.2f ns, %0.2f ns apart", first, second, gap);
+    @(negedge dsp_clk);
+    #(0.13);
+    dsp_reset_assert();
+    #(first);
+    dsp_rst_n = 1'b1;
+    #(gap);
+    dsp_reset_assert();
+    #(second);
+    dsp_rst_n = 1'b1;
+    check_one_load(what);
+  endtask
+
+  task automatic test_dsp_reset_request();
+    int to;
+
+    stream_on = 1'b1;
+    repeat (20) @(posedge dsp_clk);
+
+    // commit met by a reset of one to two cycles
+    to = 1;
+    for (int d = 0; d < 6; d++)
+      for (int w = 0; w < 4; w++) begin
+        request_commit_trial(to, 0.48 * d, dsp_period * (1.0 + 0.3 * w));
+        to = 1 - to;
+      end
+
+    // resend met by a second reset
+    for (int f = 0; f < 4; f++)
+      for (int g = 8; g < 12; g++)
+        for (int s = 0; s < 3; s++)
+          request_resend_trial(3.0 + 1.3 * f, g * dsp_period, 2.0 + 2.0 * s);
+    trials_verdict();
+  endtask
+
+  task automatic directed_part(input string name);
+    test_name = name;
+    stream_on = 1'b0;
+    stream_burst = 0;
+    shared_bus = 1'b0;
+    trials_run = 0;
+    trials_failed = 0;
+    trial_bad = 1'b0;
+    repeat (20) @(posedge dsp_clk);
+    #(0.3);
+    dsp_rst_n = 1'b0;
+    ahb_rst_n = 1'b0;
+    repeat (10) @(posedge dsp_clk);
+    #(0.3);
+    ahb_rst_n = 1'b1;
+    #(3.1);
+    dsp_rst_n = 1'b1;
+    bring_up();
+    stream_sample = level_sample(config_word(0, 0));
+    case (name)
+      "ahb_reset_capture": test_ahb_reset_capture();
+      "commit_idle":       test_commit_idle();
+      default:             test_dsp_reset_request();
+    endcase
+    note("part passed");
+  endtask
+
   // MAIN
   initial begin
     int expected;
@@ -1716,6 +2106,8 @@ module pam4_mlsd_tb;
       fail("no +test given");
     end
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    directed = test_name == "ahb_reset";
+
     case_dir = {case_dir, "/", test_name};
     trace = $test$plusargs("trace");
     if (!$value$plusargs("latency_limit=%d", latency_limit)) latency_limit = LATENCY_LIMIT;
@@ -1761,6 +2153,7 @@ module pam4_mlsd_tb;
     log_epoch = 0;
     log_reads = 0;
     driver_done = 1'b0;
+    driver_stopped = 1'b0;
     driver_held = 1'b0;
     driver_release = 1'b0;
     release_at = 0;
@@ -1778,6 +2171,13 @@ module pam4_mlsd_tb;
     seq_aborted = 1'b0;
     staged_level0 = 32'h0;
     ahb_rise = 0.0;
+    shared_bus = 1'b0;
+    stream_on = 1'b0;
+    stream_burst = 0;
+    stream_beats = 0;
+    trials_run = 0;
+    trials_failed = 0;
+    trial_bad = 1'b0;
 
     load_vectors();
 
@@ -1838,6 +2238,21 @@ module pam4_mlsd_tb;
       note($sformatf("%0d ERASED_COUNT reads matched the model, the last at %0d", erased_reads,
                      erased_last));
     if ((flags[FLAG_GRAY] || flags[FLAG_OVERFLOW]) && typed_checked == 0) fail("no typed beat checked");
+
+    // DIRECTED PARTS
+    // Each starts from a reset of both domains, with a beat stream made here and the output
+    // monitor off, and takes the run's two configurations, both with ENABLE and LOG_ARM set.
+    if (directed) begin
+      monitor_on = 1'b0;
+      driver_stopped = 1'b1;
+      fork
+        stream_driver();
+      join_none
+      directed_part("ahb_reset_capture");
+      directed_part("commit_idle");
+      directed_part("dsp_reset_request");
+      test_name = "ahb_reset";
+    end
 
     if (flags[FLAG_TIMING]) begin
       if (codewords_seen < 6) fail($sformatf("only %0d codewords in the workload", codewords_seen));
