@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases",
-      "+test=lock +cases=build/eco/src/tests/cases",
-      "+test=commit +cases=build/eco/src/tests/cases",
-      "+test=dsp_reset +cases=build/eco/src/tests/cases",
-      "+test=ahb_reset +cases=build/eco/src/tests/cases",
-      "+test=overflow +cases=build/eco/src/tests/cases",
-      "+test=gaps +cases=build/eco/src/tests/cases",
-      "+test=hist +cases=build/eco/src/tests/cases",
-      "+test=log +cases=build/eco/src/tests/cases",
-      "+test=params +cases=build/eco/src/tests/cases",
-      "+test=gray +cases=build/eco/src/tests/cases",
-      "+test=stress +cases=build/eco/src/tests/cases"
+      "+test=workload +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=lock +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=commit +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=dsp_reset +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=ahb_reset +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=overflow +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=gaps +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=hist +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=log +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=params +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=gray +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11",
+      "+test=stress +cases=build/eco/src/tests/cases +window_before_ns=0.13 +window_after_ns=0.11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -223,14 +223,16 @@ be taken by the first stage at that edge or at the next one, so the fetch
 can come one cycle later. The window covers the first stage's setup and
 hold, the request's path and the difference between the two clock trees'
 insertion delays, at SS and FF with the constraints' derates and clock
-uncertainty. We derived it from each final layout (``make
-crossing-window``, run aim-1):
+uncertainty. We derived it from each final layout of release 1.5 (``make
+crossing-window``, run window-1, whose layouts the release run rebuilt).
+The testbench keeps its aimed requests out of these windows, which hold
+the derived ones:
 
 ==============  ==============================  ========================
 Layout          Opens before a dsp_clk edge     Closes after the edge
 ==============  ==============================  ========================
-1.0 GHz         0.13 ns                         0.08 ns
-1.1 GHz grade   0.05 ns                         0.14 ns
+1.0 GHz         0.13 ns                         0.11 ns
+1.1 GHz grade   0.09 ns                         0.09 ns
 ==============  ==============================  ========================
 
 Outside the window the fetch cycle follows from the clock edges alone. The

@@ -60,7 +60,7 @@ WINDOW_LIBS_SS = $(KIT_SS_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/mlsd_tile_slow.lib
 WINDOW_LIBS_FF = $(KIT_FF_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/mlsd_tile_fast.lib
 WINDOW_LEVELS := $(TOP_LEVEL)
 WINDOW_RESULTS_$(TOP_LEVEL) := $(TOP_FINAL_RESULTS)
-WINDOW_BENCH := $(if $(GRADE),--design designs/pam4_mlsd_$(GRADE).json,--bench tb/pam4_mlsd_tb.sv)
+WINDOW_BENCH := --design designs/$(TOP_LEVEL).json
 WINDOW_REPORTS := $(foreach level,$(WINDOW_LEVELS),$(foreach corner,SS FF,$(WINDOW_BUILD)/$(level)_$(corner).txt))
 
 define window_session
