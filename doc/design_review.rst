@@ -14,8 +14,9 @@ reading of release 1.2 added R40 to R42, and the review of the crosstalk
 method and metal-only ECO plan of release 1.3, made from the specification
 and that plan alone, added R43 to R55. The review of the 1.1 GHz speed
 grade's plan added R56 to R58, its first bench run R59, a reading of
-release 1.3 R60 to R68, the grade's crosstalk bound R69, and a reading of
-release 1.4 R70. The last column names the test
+release 1.3 R60 to R68, the grade's crosstalk bound R69, a reading of
+release 1.4 R70, and simulation of the top at its ports R71 and R72, with
+a new failing case of R5. The last column names the test
 or run that must show the fix; its state is given in "Status" below the
 tables.
 
@@ -74,10 +75,14 @@ tables.
        at random.
      - high
      - Address phase in flops without reset and ``ahb_hreadyout`` low
-       until the internal reset ends. The dsp side clears its acknowledge
-       and word only once the request is low. A transfer to the dsp domain
-       in or entering its reset ends with ERROR.
-     - bench ``ahb_reset``
+       until the internal reset ends. The reset clears a captured address
+       phase only at its edges before the first one with ``ahb_hready``
+       high, so a data phase open when the reset begins is abandoned and
+       one taken during the reset keeps through its own wait states. The
+       dsp side clears its acknowledge and word only once the request is
+       low. A transfer to the dsp domain in or entering its reset ends
+       with ERROR.
+     - bench ``ahb_reset`` with its ``ahb_reset_capture`` part
    * - R6
      - With 9-bit modulo path sums, levels -64 where the previous or
        current level is 3 and 31 elsewhere, and every sample 31, the best
@@ -789,6 +794,44 @@ Crosstalk and metal-only ECO
        sign-off parasitics stays. The grade's hold margins must be sized
        again against -26.2 ps. Recorded in the grade's closure record.
      - grade-cc-1 to grade-cc-3; ``make GRADE=1100 coupling-compare``
+
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R71
+     - A commit after exactly one beat under the last configuration, with
+       the equalizer then idle, kept ``COMMIT.BUSY`` set until beats came
+       again. The load waited for the tagged beat to reach the realigner,
+       and the feeder holds a beat until its successor is accepted.
+     - high
+     - The load waits for the beats before the tagged one, which are the
+       ones that read the other level bank, and those leave the tiles a
+       fixed number of cycles after the tagged beat is accepted. The input
+       stage counts that time, so a load that waits comes at
+       ``a(n) + 24`` and never waits for later beats.
+     - bench ``ahb_reset``, its ``commit_idle`` part; ``commit``
+   * - R72
+     - A dsp reset of one to two ``dsp_clk`` cycles that met a commit's
+       request loaded the request before ``DSP_READY`` rose, with beats
+       accepted under it, and loaded the resend again 23 beats later. With
+       LOG_ARM set the second load threw the log's entries of beats 0 to
+       22 away.
+     - high
+     - The dsp ends of the configuration and read crossings arm only on a
+       request seen low while ``dsp_ready`` is 1, and take one only while
+       it is 1. The AHB side drops its request when it sees ``DSP_READY``
+       fall, so the one load after the reset is the resend.
+     - bench ``ahb_reset``, its ``dsp_reset_request`` part;
+       ``dsp_reset``, ``lock``
 
 Status
 ------

@@ -172,9 +172,10 @@ staging registers as they are then. Writes to the staging registers while a
 commit is open change only the staging copy. The commit copy changes only
 while no handshake is open.
 
-The dsp domain loads a configuration whole, at the input stage. A load
-waits until the beat tagged by the previous load has reached the realigner,
-because the tiles keep only two level banks. A load that comes before any
+The dsp domain loads a configuration whole, at the input stage. The tiles
+keep only two level banks, so a load waits until the beats accepted before
+the previous load's tagged beat ``n`` have left the tiles. It takes effect
+at edge ``a(n) + 24`` at the earliest, whether or not more beats come. A load that comes before any
 beat has been accepted under the previous one replaces it at once, and the
 same beat is then the first under the new configuration. A load writes
 only the level bank that its tagged beat will use, and leaves the other
@@ -269,6 +270,12 @@ Staging writes during an open commit            Only the staging copy changes. T
                                                 ``DSP_READY`` rises. ``BUSY`` stays set until it is loaded.
 dsp reset during an open commit                 The handshake ends, ``BUSY`` stays set, and the commit copy is sent again       ``dsp_reset``
                                                 once ``DSP_READY`` rises.
+Commit with the equalizer idle                  The commit loads at the later of D4 and ``a(n) + 24``, ``n`` being the          ``ahb_reset``, its
+                                                previous load's tagged beat, also when no beat follows ``n``, and ``BUSY``      ``commit_idle`` part
+                                                clears.
+dsp reset as a commit's request rises           The request is never loaded. The resend once ``DSP_READY`` rises is the one     ``ahb_reset``, its
+                                                load after the reset and comes before any beat, so ``CFG_BEAT`` reads 0 and     ``dsp_reset_request`` part
+                                                the log keeps its entries from beat 0.
 dsp reset during a dsp-domain read              Order free. The read ends with ERROR, or with OKAY and its word if the word     ``ahb_reset``
                                                 arrived first.
 dsp reset while codewords are counted           ``ERASED_COUNT`` is cleared with ``CW_COUNT`` on one edge. Reads and writes of  ``dsp_reset``, ``lock``, ``ahb_reset``
@@ -279,7 +286,8 @@ AHB reset alone while codewords are counted     ``ERASED_COUNT`` keeps its value
 AHB reset during a transfer                     The transfer is abandoned, and a read's open handshake with it.                 ``ahb_reset``
 AHB reset during a commit                       Order free. A commit not yet taken by the dsp side is abandoned, and            ``ahb_reset``
                                                 ``CFG_BEAT`` tells whether it was loaded. ``BUSY`` is clear after the reset.
-Access in the first cycle after the AHB reset   Served normally. Its address phase is taken during the internal reset.          ``ahb_reset``
+Access in the first cycle after the AHB reset   Served normally. Its address phase is taken during the internal reset, also     ``ahb_reset``, its
+                                                on a bus that holds ``ahb_hready`` high outside this slave's data phases.       ``ahb_reset_capture`` part
 Access in the first cycle after a dsp reset     Served normally. A dsp-domain register answers ERROR while ``DSP_READY`` is 0.  ``lock``, ``dsp_reset``, ``ahb_reset``
 ==============================================  ==============================================================================  ======================================
 
@@ -329,9 +337,10 @@ Transfers around resets
     its word when the dsp domain enters reset, unless the word arrives first;
     the two outcomes are equally allowed. The AHB side then starts no new
     handshake until the dsp side's acknowledge is low.
-  * The dsp side acts only on a request that rises after its reset ends,
-    and clears its acknowledge and read word only once it sees the request
-    low.
+  * The dsp side acts only on a request that rises after ``DSP_READY`` has
+    risen, so a request raised before or during its reset is never served
+    or loaded. It clears its acknowledge and read word only once it sees the
+    request low.
   * After the AHB internal reset ends the AHB side starts no handshake for
     4 ``ahb_clk`` cycles, so that the acknowledge of a request cut short by
     the reset has reached it.

@@ -231,6 +231,12 @@ of its beat ``m``. While the enable is 0 no beat is accepted. A load with
 the log arm bit set re-arms the log from the tagged beat on. The detector
 accepts no beat until its first load after a reset.
 
+The tiles keep two level banks, and a load toggles back to the bank that
+the beats before the previous load's tagged beat ``n`` read. Those beats
+have left the tiles from edge ``a(n) + 22`` on (see "Pipeline and
+latency"), whether or not more beats come, so a load waits for that edge
+and takes effect at ``a(n) + 24`` at the earliest.
+
 Stream end and long gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -378,9 +384,9 @@ with the unit whose flip-flops it feeds, or the one it feeds most.
      - 2,362
      - The beat is held and launched with its neighbours' edge samples
        (754 flip-flops) and split into four column registers (552). Its
-       65-bit sideband (beat number, ``cw_*`` values and configuration)
-       runs beside the tiles through 16 stages, 1,056 flip-flops and
-       2,142 cells on its own.
+       sideband (beat number, ``cw_*`` values and configuration), 65 bits
+       in this run and 64 since, runs beside the tiles through 16 stages,
+       here 1,056 flip-flops and 2,142 cells on its own.
    * - ``u_control``
      - 2,700
      - 926
