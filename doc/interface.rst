@@ -101,36 +101,46 @@ with an OKAY response. Bits that no field names read 0. ``ahb_hburst`` and ``ahb
 Configuration registers are a staging copy on the AHB side. They take effect
 only through a commit.
 
-=================  ==========  ===  ===========================================================  =======
-Register           Address     R/W  Fields                                                       Reset
-=================  ==========  ===  ===========================================================  =======
-``LEVEL0-15``      0x000-03C   RW   ``[6:0]`` level ``L[p][c]``, register ``4p + c``               0
-``CTRL``           0x040       RW   ``[0]`` ENABLE, ``[1]`` LOG_ARM                               0
-``BURST``          0x044       RW   ``[3:0]`` burst length B, ``[5:4]`` shift S                   0
-``ERASE``          0x048       RW   ``[4:0]`` erasure limit E                                     0
-``COMMIT``         0x04C       RW   write: ``[0]`` = 1 requests a commit; read: ``[0]`` BUSY,       0
-                                    ``[1]`` DSP_READY
-``STATUS``         0x080       R    ``[0]`` LOADED, ``[1]`` FRAMING, ``[2]`` LOG_ARMED,             dsp
-                                    ``[3]`` LOG_FULL
-``CFG_BEAT``       0x084       R    number of the first beat under the last loaded                dsp
-                                    configuration
-``BEAT_COUNT``     0x088       R    beats accepted                                                dsp
-``CW_COUNT``       0x08C       R    codewords completed                                           dsp
-``CW_DROPPED``     0x090       R    codewords dropped by loss of lock                             dsp
-``LOG_STATUS``     0x094       R    ``[8:0]`` entries written (0 to 256), ``[31:16]`` entries     dsp
-                                    lost, saturating at 65535
-``ERASED_COUNT``   0x098       R    RS symbols erased in the codewords that ``CW_COUNT``          dsp
-                                    counts, from release 1.2
-``HIST0``          0x100       R    ``[9:0]`` bin 0, ``[25:16]`` bin 1; a read takes a new         dsp
-                                    snapshot copy
-``HIST1-7``        0x104-11C   R    bins ``2w`` and ``2w+1`` of the copy, as ``HIST0``              0
-``HIST_INFO``      0x120       R    ``[15:0]`` codeword number of the copy, ``[20:16]`` T,          0
-                                    ``[31]`` VALID
-``LOG``            0x800-FFF   R    entry ``k`` at ``0x800 + 8k``: beat number, then mask          SRAM
-=================  ==========  ===  ===========================================================  =======
+================  =========  ===  ===========================================================  =====  ===========================================
+Register          Address    R/W  Fields                                                       Reset  Moves at (``dsp_clk`` edge)
+================  =========  ===  ===========================================================  =====  ===========================================
+``LEVEL0-15``     0x000-03C  RW   ``[6:0]`` level ``L[p][c]``, register ``4p + c``             0
+``CTRL``          0x040      RW   ``[0]`` ENABLE, ``[1]`` LOG_ARM                              0
+``BURST``         0x044      RW   ``[3:0]`` burst length B, ``[5:4]`` shift S                  0
+``ERASE``         0x048      RW   ``[4:0]`` erasure limit E                                    0
+``COMMIT``        0x04C      RW   write: ``[0]`` = 1 requests a commit; read: ``[0]`` BUSY,    0
+                                  ``[1]`` DSP_READY
+``STATUS``        0x080      R    ``[0]`` LOADED, ``[1]`` FRAMING, ``[2]`` LOG_ARMED,          dsp    LOADED: the load; FRAMING: ``a(n+2) + 21``,
+                                  ``[3]`` LOG_FULL                                                    ``n`` the beat that starts framing or
+                                                                                                      carries ``cw_lock`` = 0; LOG_ARMED:
+                                                                                                      ``a(n+1) + 20``, ``n`` the tagged beat;
+                                                                                                      LOG_FULL: as ``LOG_STATUS``
+``CFG_BEAT``      0x084      R    number of the first beat under the last loaded               dsp    the load
+                                  configuration
+``BEAT_COUNT``    0x088      R    beats accepted                                               dsp    ``a(n) + 1``
+``CW_COUNT``      0x08C      R    codewords completed                                          dsp    the codeword's first ``fec_strobe``
+``CW_DROPPED``    0x090      R    codewords dropped by loss of lock                            dsp    ``a(n+2) + 21``, ``n`` the beat with
+                                                                                                      ``cw_lock`` = 0
+``LOG_STATUS``    0x094      R    ``[8:0]`` entries written (0 to 256), ``[31:16]`` entries    dsp    ``a(n+1) + 20``, ``n`` the entry's beat,
+                                  lost, saturating at 65535                                           later for an entry held in the holding
+                                                                                                      register
+``ERASED_COUNT``  0x098      R    RS symbols erased in the codewords that ``CW_COUNT``         dsp    as ``CW_COUNT``
+                                  counts, from release 1.2
+``HIST0``         0x100      R    ``[9:0]`` bin 0, ``[25:16]`` bin 1; a read takes a new       dsp    snapshot as ``CW_COUNT``
+                                  snapshot copy
+``HIST1-7``       0x104-11C  R    bins ``2w`` and ``2w+1`` of the copy, as ``HIST0``           0
+``HIST_INFO``     0x120      R    ``[15:0]`` codeword number of the copy, ``[20:16]`` T,       0
+                                  ``[31]`` VALID
+``LOG``           0x800-FFF  R    entry ``k`` at ``0x800 + 8k``: beat number, then mask        SRAM
+================  =========  ===  ===========================================================  =====  ===========================================
 
 "dsp" marks registers kept in the dsp domain, which are cleared by its
-reset. Counters are 32 bits and wrap. The codeword number of a snapshot is
+reset. The last column gives the ``dsp_clk`` edge from which a field shows
+its new value in the dsp domain, counted from ``a(n)``, the edge that
+samples beat ``n``, as the design plan counts it under "Pipeline and
+latency", or from the load, the edge on which a configuration loads (see
+"Requests that meet"). A read takes the value as the read crossing's
+timing gives it. Counters are 32 bits and wrap. The codeword number of a snapshot is
 the low 16 bits of ``CW_COUNT`` once that codeword was counted, so the first
 codeword after a reset is number 1. FRAMING is 1 only while codewords are
 being framed, not while the realigner waits for its first codeword start. VALID is 0
@@ -155,7 +165,10 @@ the log crosses to the dsp domain by a four-phase handshake, and
 ``ahb_hreadyout`` stays low until the word is back. ``HIST0`` copies the
 whole snapshot (bins, T, codeword number and VALID) to the AHB side in one
 handshake, so that ``HIST0`` to ``HIST_INFO`` read in order always describe
-one codeword. An ERROR response takes two cycles, as AHB-Lite requires.
+one codeword. A ``HIST0`` read that ends with ERROR leaves the copy as it
+was. A write to a dsp-domain register, ``HIST0`` or the log while
+``DSP_READY`` is 1 is ignored with a zero-wait OKAY. An ERROR response
+takes two cycles, as AHB-Lite requires.
 
 Configuration
 -------------
@@ -163,8 +176,9 @@ Configuration
 A write of 1 to ``COMMIT[0]`` copies the staging registers into the commit
 copy and sends it to the dsp domain by a four-phase handshake. A commit
 written while the dsp domain is in reset copies the staging registers at
-once and is sent when the domain leaves reset. ``BUSY`` stays set through a
-reset of the dsp domain until the resend has closed. Nothing is loaded at
+once and is sent when the domain leaves reset. With a commit copy held,
+``BUSY`` is set from the ``ahb_clk`` cycle after ``DSP_READY`` falls until
+the resend has closed, also with no commit open. Nothing is loaded at
 power-up: ``STATUS.LOADED`` stays 0 until the first commit. ``BUSY`` is
 set from the write until the handshake has closed. A commit written while
 ``BUSY`` is set is held and starts when the handshake closes, with the
@@ -188,8 +202,8 @@ Burst log
 A load with LOG_ARM set arms the log from its tagged beat: the entry count
 and the lost count return to 0 and entries are written from index 0. The
 entry of the beat before the tagged one still goes to the old log. A load
-with LOG_ARM clear leaves the log as it is. The
-log stays armed until a reset of the dsp domain. It is full (LOG_FULL) once
+with LOG_ARM clear leaves the log as it is. An arming stands when its load
+is replaced before any beat. The log stays armed until a reset of the dsp domain. It is full (LOG_FULL) once
 256 entries are written, and then holds. While the log is not armed no
 entry is written or counted. A log read takes the SRAM; an entry that meets
 a read waits in a holding register and is written in a later cycle without
@@ -218,6 +232,14 @@ the dsp side at a time set by the read crossing. Counted from the
 This holds while ``DSP_READY`` is 1 for a read whose address phase comes
 after the previous read's handshake has closed, with its acknowledge seen
 low on the AHB side. A read that comes earlier waits for that.
+
+A commit loads at D4, counted in the same way from the ``ahb_clk`` edge
+that samples the ``COMMIT`` write's address phase, when no commit
+handshake is open and no load waits for the tiles (see "Configuration").
+``CFG_BEAT`` and LOADED move on that edge, and the next accepted beat is
+the first under the new configuration. A load that waits for the tiles
+comes at ``a(n) + 24`` instead, ``n`` being the previous load's tagged
+beat. The window below applies to D1 in the same way.
 
 A request edge that falls inside the window around a ``dsp_clk`` edge can
 be taken by the first stage at that edge or at the next one, so the fetch
@@ -267,7 +289,9 @@ Staging writes during an open commit            Only the staging copy changes. T
 ``COMMIT`` write during an open commit          Held, then started once the handshake closes, with the staging registers as     ``commit``
                                                 they are then.
 ``COMMIT`` write during a dsp reset             The staging registers are copied at once, and the copy is sent once             ``lock``
-                                                ``DSP_READY`` rises. ``BUSY`` stays set until it is loaded.
+                                                ``DSP_READY`` rises. ``BUSY`` stays set until it is loaded. A ``COMMIT``
+                                                written before the resend has started replaces the copy and is the only
+                                                send. One written later is held until the resend closes.
 dsp reset during an open commit                 The handshake ends, ``BUSY`` stays set, and the commit copy is sent again       ``dsp_reset``
                                                 once ``DSP_READY`` rises.
 Commit with the equalizer idle                  The commit loads at the later of D4 and ``a(n) + 24``, ``n`` being the          ``ahb_reset``, its
@@ -284,8 +308,10 @@ dsp reset while codewords are counted           ``ERASED_COUNT`` is cleared with
 AHB reset alone while codewords are counted     ``ERASED_COUNT`` keeps its value, and the first access after the reset is       ``ahb_reset``
                                                 served normally.
 AHB reset during a transfer                     The transfer is abandoned, and a read's open handshake with it.                 ``ahb_reset``
-AHB reset during a commit                       Order free. A commit not yet taken by the dsp side is abandoned, and            ``ahb_reset``
-                                                ``CFG_BEAT`` tells whether it was loaded. ``BUSY`` is clear after the reset.
+AHB reset during a commit                       Order free. A commit not yet loaded by the dsp side is abandoned, unless the    ``ahb_reset``
+                                                dsp side has taken it, which it does at most 22 ``dsp_clk`` cycles before the
+                                                load. ``CFG_BEAT`` tells whether it was loaded. ``BUSY`` is clear after the
+                                                reset.
 Access in the first cycle after the AHB reset   Served normally. Its address phase is taken during the internal reset, also     ``ahb_reset``, its
                                                 on a bus that holds ``ahb_hready`` high outside this slave's data phases.       ``ahb_reset_capture`` part
 Access in the first cycle after a dsp reset     Served normally. A dsp-domain register answers ERROR while ``DSP_READY`` is 0.  ``lock``, ``dsp_reset``, ``ahb_reset``
@@ -296,7 +322,8 @@ Resets
 
 Each domain has an active-low reset that asserts asynchronously and
 releases through a two-flop synchronizer. Inside, flops have a synchronous
-reset or none.
+reset or none. Each reset must be held low for at least one cycle of its
+own clock.
 
 Reset of the dsp domain alone
   The pipeline, the codeword buffer, the realigner, the histogram, the
@@ -313,10 +340,9 @@ Reset of the dsp domain alone
 Reset of the AHB domain alone
   The staging registers return to their defaults, the histogram copy is
   cleared, and open handshakes and commits not yet sent are abandoned and
-  not restarted. The commit copy keeps the last
-  commit, so that a later reset of the dsp domain alone reloads the
-  configuration the detector runs on; it is reset only when the dsp domain is
-  in reset too. The detector keeps running on the configuration it last
+  not restarted. The commit copy keeps the last commit written, also one
+  that the reset abandoned, and a later reset of the dsp domain alone loads
+  it. It is reset only when the dsp domain is in reset too. The detector keeps running on the configuration it last
   loaded.
 
 Transfers around resets

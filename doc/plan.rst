@@ -163,7 +163,8 @@ It starts in pass-through after a reset, with lock disarmed.
 * In waiting, the first beat ``m`` whose number modulo 85 equals CB (the
   beat that captured may itself be ``m``) starts a codeword at its symbol
   CO, and the realigner moves to framing. A ``cw_beat`` of 85 or more never
-  matches.
+  matches. In waiting, a beat with ``cw_lock`` = 0 returns to pass-through
+  even when its number matches CB.
 * A codeword is the 2720 symbols from symbol CO of beat ``m`` onwards. Its
   aligned beat ``i`` (0 to 84) is symbols ``CO .. 31`` of beat ``m + i``
   followed by symbols ``0 .. CO-1`` of beat ``m + i + 1``. Codeword bit
@@ -252,11 +253,14 @@ Pipeline and latency
 Let ``a(n)`` be the cycle in which beat ``n`` is on the ``eq_`` ports with
 ``eq_valid`` high, counted in rising edges of ``dsp_clk``; the stage table
 counts the cycles that the beat which completes a record spends in each
-stage. A beat is launched into the tiles once its successor has
-been accepted, and its record is written once the tiles' results for the
-beat after it have reached the realigner. Every record, pass-through or
-aligned, whose first symbol lies in beat ``n`` is written to the buffer in
-cycle ``a(n+2) + K_W``.
+stage. ``a(n)`` is the ``dsp_clk`` edge that samples beat ``n``, and what
+is written or output in cycle ``c`` appears from edge ``c`` on, so a
+pass-through record of beat ``n``, with nothing older in the buffer, is on
+the ``fec_`` ports from edge ``a(n+2) + 30``. A beat is launched into the
+tiles once its successor has been accepted, and its record is written once
+the tiles' results for the beat after it have reached the realigner. Every
+record, pass-through or aligned, whose first symbol lies in beat ``n`` is
+written to the buffer in cycle ``a(n+2) + K_W``.
 
 =========================================================  ===========================
 Stage                                                      Cycles
@@ -289,7 +293,9 @@ minimum of ``v`` or less grow with ``v``, so the erased count is the count at
 ``v = T - 1``, taken where the compare with ``E`` passes at ``v`` and fails at
 ``v + 1``, and 0 when ``T`` is 0. The snapshot stage takes ``T`` one cycle
 later. On that edge ``CW_COUNT`` is incremented and the erased count added to
-``ERASED_COUNT``, so the two always cover the same codewords.
+``ERASED_COUNT``, so the two always cover the same codewords. ``CW_COUNT``,
+``ERASED_COUNT`` and the snapshot move on the edge that puts the codeword's
+``fec_strobe`` on the ports.
 
 A codeword is read only once its last record is written, and the reader
 starts two cycles later, so at most 87 of the 128 buffer entries are in
@@ -324,8 +330,9 @@ Crossing                                       Structure
 configuration request, acknowledge             level handshake, each into a two-flop synchronizer
 read request, acknowledge                      level handshake, each into a two-flop synchronizer
 dsp ready level                                two-flop synchronizer
-commit copy (125 bits) to the dsp side         held while the request is high, taken once the
-                                               synchronized request is seen
+commit copy (125 bits) to the dsp side         held while the request is high, taken when the
+                                               dsp side can load it, at most 22 cycles before
+                                               the load
 read address to the dsp side                   held with the request, taken as the configuration
 read word (182 bits) to the AHB side           held while the acknowledge is high, taken once the
                                                synchronized acknowledge is seen
