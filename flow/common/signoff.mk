@@ -142,8 +142,8 @@ POWER_BUILD := $(BUILD)/power_groups$(GRADE_SUFFIX)
 POWER_TOP_RUN ?= $(BUILD)/signoff/$(TOP_FINAL_LEVEL)
 POWER_TILE_RUN ?= $(BUILD)/signoff/$(TILE_LEVEL)
 POWER_INSTANCES ?= $(POWER_TOP_RUN)/power/instances.tsv
-# The ECO may add 0.2 mW to the 11.67 mW of release 1.1's own cells (release-3). The speed grade
-# scales that bound by its clock, to 13.06 mW.
+# The 1.0 GHz top's own cells may draw 0.2 mW more than release 1.1's 11.67 mW (release-3), for
+# ERASED_COUNT. The speed grade scales that bound by its clock, to 13.06 mW.
 POWER_OWN_AT_MOST ?= $(if $(GRADE),13.06,11.87)
 
 # $(call power_groups,INSTANCES,REPORT)
