@@ -76,10 +76,12 @@ tables.
      - high
      - Address phase in flops without reset and ``ahb_hreadyout`` low
        until the internal reset ends. The reset clears a captured address
-       phase only at its edges before the first one with ``ahb_hready``
-       high, so a data phase open when the reset begins is abandoned and
-       one taken during the reset keeps through its own wait states. The
-       dsp side clears its acknowledge and word only once the request is
+       phase at its edges with ``ahb_hready`` low, but not at the first one
+       after the capture, which is the transfer's own wait state. So a
+       transfer taken at one of the reset's last two edges, once
+       ``ahb_rst_n`` has risen, is served, and a data phase open earlier is
+       abandoned, with ``pending`` known from the reset's second edge on.
+       The dsp side clears its acknowledge and word only once the request is
        low. A transfer to the dsp domain in or entering its reset ends
        with ERROR.
      - bench ``ahb_reset`` with its ``ahb_reset_capture`` part

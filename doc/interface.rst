@@ -349,9 +349,11 @@ Transfers around resets
   * While the AHB internal reset is active, ``ahb_hreadyout`` is low. This
     departs on purpose from AHB-Lite, which has a slave drive it high in
     reset: it holds off a transfer that the logic behind the port could not
-    yet serve. An address phase presented while ``ahb_hready`` is high is
-    captured all the same (the address flops have no reset) and served once
-    the reset ends.
+    yet serve. An address phase sampled with ``ahb_hready`` high at one of
+    the internal reset's last two ``ahb_clk`` edges, which are the two after
+    ``ahb_rst_n`` rises, is captured all the same (the address flops have no
+    reset) and served once the reset ends. An earlier one is abandoned with
+    OKAY, as is a data phase open when the reset begins.
   * ``fec_valid``, ``fec_strobe``, ``ahb_hreadyout`` and ``ahb_hresp`` are
     known (0 or 1) from the first clock edge of their domain in reset
     onwards, even from an unknown power-up state.

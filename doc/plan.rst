@@ -319,8 +319,9 @@ Both resets assert asynchronously and release through a two-flop reset
 synchronizer in their own domain; ``scan_mode`` bypasses the synchronizers.
 Every other flop has a synchronous reset or none, because ASAP7's scan
 flops have no asynchronous reset. The address-phase flops of the AHB slave
-have no reset, so that a transfer presented during the internal reset is
-kept and served once it ends.
+have no reset, so that a transfer presented in the cycles after
+``ahb_rst_n`` rises, while the internal reset is still active, is kept and
+served once it ends.
 
 Signals cross between the domains only through these structures:
 

@@ -39,26 +39,25 @@ module mlsd_ahb_slave #(
   // ADDRESS PHASE
   // A transfer accepted while the internal reset is still active is held
   // here and served once it ends, so the capture wins over the reset and
-  // the address has no reset at all. A data phase that is open when the
-  // reset begins is abandoned: the reset clears pending at its edges until
-  // the first one with ahb_hready high, which takes a new address phase or
-  // none. From then on pending holds what that edge or a later one took,
-  // and the transfer's own wait states, with ahb_hready low, keep it.
-  // in_reset_taken is set by such an edge and cleared at every edge out of
-  // reset. Where ahb_hready is high at an edge of the reset, both registers
-  // are known after it, also from an unknown power-up state.
+  // the address has no reset at all. The reset clears pending at its edges
+  // with ahb_hready low, except at the first one after a capture: that is
+  // the captured transfer's own wait state. So a transfer taken at one of
+  // the reset's last two edges, once ahb_rst_n has risen, is kept, and a
+  // data phase open earlier in the reset is abandoned. The exception reads
+  // only the last edge's ahb_hready, so pending is known from the reset's
+  // second edge on, also from an unknown power-up state.
   logic       pending;
-  logic       in_reset_taken;
+  logic       ready_before;        // ahb_hready at the last edge
   logic [9:0] address;
   logic       write;
 
   always_ff @(posedge ahb_clk) begin
     if (ahb_hready) begin
       pending <= ahb_hsel & ahb_htrans_seq;
-    end else if (!ahb_srst_n && !in_reset_taken) begin
+    end else if (!ahb_srst_n && !ready_before) begin
       pending <= 1'b0;
     end
-    in_reset_taken <= ~ahb_srst_n & (ahb_hready | in_reset_taken);
+    ready_before <= ahb_hready;
     if (ahb_hready && ahb_hsel && ahb_htrans_seq) begin
       address <= ahb_haddr[11:2];
       write   <= ahb_hwrite;
