@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=lock +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=commit +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=dsp_reset +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=ahb_reset +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=overflow +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=gaps +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=hist +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=log +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=params +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=gray +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09",
-      "+test=stress +cases=build/eco/src/tests/cases +window_before_ns=0.09 +window_after_ns=0.09"
+      "+test=workload +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=lock +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=commit +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=dsp_reset +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=ahb_reset +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=overflow +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=gaps +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=hist +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=log +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=params +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=gray +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12",
+      "+test=stress +cases=build/eco/src/tests/cases +window_before_ns=0.07 +window_after_ns=0.12"
     ]
   },
   "spec": "doc/plan.rst",

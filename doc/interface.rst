@@ -255,7 +255,7 @@ the derived ones:
 Layout          Opens before a dsp_clk edge     Closes after the edge
 ==============  ==============================  ========================
 1.0 GHz         0.13 ns                         0.11 ns
-1.1 GHz grade   0.09 ns                         0.09 ns
+1.1 GHz grade   0.07 ns                         0.12 ns
 ==============  ==============================  ========================
 
 Outside the window the fetch cycle follows from the clock edges alone. The
