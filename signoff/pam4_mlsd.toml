@@ -25,10 +25,12 @@ fails = "bench"
 # read's fetch by one cycle, which the hist run's aimed HIST0 reads see.
 [[fault]]
 patch = "tests/faults/read_request_three_stages.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/read_request_one_stage.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # MODES

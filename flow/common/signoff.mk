@@ -232,7 +232,8 @@ worst-paths-bad-inputs:
 # then the project's own checks and the hand-off views. A step that fails does not stop the
 # rest. Each level is built by a make of its own, because the top reads the tile's views only
 # when they exist as the makefile is read. The layout runs on a fixed thread count, so that
-# the run repeats.
+# the run repeats. The top's step also writes the patched model's vectors, which both tops' benches
+# read.
 # The speed grade's steps end in -1100 and run the same targets with GRADE=1100. The sign-off
 # runs of the tops read their tiles' runs, so the tiles' go first. A top's run can take over 20 GB
 # at once, and two side by side ran out of 47 GB in release-6, so the tops run one at a time
@@ -250,7 +251,7 @@ SIGNOFF_THREADS := 8
 SIGNOFF_TOP_JOBS ?= 1
 
 signoff_step_build-tile = $(MAKE) route-tile views-tile THREADS=$(SIGNOFF_THREADS)
-signoff_step_build-top = $(MAKE) route-top THREADS=$(SIGNOFF_THREADS)
+signoff_step_build-top = $(MAKE) route-top eco-sources THREADS=$(SIGNOFF_THREADS)
 signoff_step_signoff-tile = signoff run signoff/mlsd_tile.toml --record
 signoff_step_signoff-top = signoff run signoff/pam4_mlsd.toml --record
 signoff_step_reserved-tracks-tile = LEFS="$(KIT_LEFS)" DEF=$(TILE_RESULTS)/6_final.def \
