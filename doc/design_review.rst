@@ -914,3 +914,15 @@ set (48 of 48 on the RTL, 16 of 16 on the grade's final netlist), the aim
 comparison and the crossing window included. R69 stays open with the
 grade's crosstalk bound, now to be judged on the sign-off's parasitics
 (R70).
+
+The release run of 1.5 (release-12, ``runs/release_1_5.rst``) shows R71,
+R72 and R5's second failing case: SIGNOFF PASS for ``mlsd_tile``,
+``pam4_mlsd``, ``mlsd_tile_1100`` and ``pam4_mlsd_1100`` with ``lock``
+compared, each top's bench passing its twelve runs with the ``ahb_reset``
+run's three directed parts, and 33 of 34 steps: the grade's top
+Liberty reads 2.14 ps optimistic at ``scan_in[5]``, over its 2 ps. Each
+part fails on the RTL with its own repair taken back, at both periods
+(run fail-1). The 1.0 GHz top is laid out again without release 1.3's
+metal-only cures, and its crosstalk bound reads -191.2 ps of setup and
+-41.1 ps of hold (run xt-15), which stays open with the grade's (-230.3
+and -38.6 ps).

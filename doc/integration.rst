@@ -37,7 +37,28 @@ crosstalk plan (``doc/crosstalk.rst``) and the attempts in
 
 Release 1.4 adds a 1.1 GHz speed grade of release 1.2's design, laid out
 again at a 908 ps clock in the same outlines; what differs is in "1.1 GHz
-speed grade" below. The 1.0 GHz macro is release 1.3's, unchanged.
+speed grade" below.
+
+Release 1.5 repairs three faults at the top's reset and commit crossings
+(design review R5, R71 and R72) in both grades, and lays the top out again
+from the repaired RTL at 1.0 GHz and at 908 ps. The tiles, their views,
+the SRAMs, the ports, the pins, the outline and the abstract are those of
+the releases before (838 pins and the outline against release 1.1's, no
+difference, run abstract-1). Software sees three changes: a transfer
+presented in the first cycle after ``ahb_rst_n`` rises is served on a bus
+that holds ``ahb_hready`` high outside this slave's data phases, a commit
+completes when the equalizer stops after one beat, and a commit's request
+that meets a short dsp reset is loaded once, after ``DSP_READY`` rises, so
+the burst log keeps its entries from beat 0. A load that waits for the
+tiles now comes at ``a(n) + 24``, ``n`` being the previous load's tagged
+beat, where it waited for ``n`` to reach the realigner, which needs the
+beat after ``n``. In a continuous stream that is the same cycle. The 1.0 GHz top is no longer
+release 1.3's metal-only top: its netlist, SPEF, GDS, Liberty (written from
+flat timing, as the grade's) and scan chain lengths are new, so test
+patterns and timing models of earlier releases do not fit. Its figures,
+and the grade's, come from release 1.5's release run, release-10, in
+``runs/release_1_5.rst``; figures below that name earlier runs describe
+the layouts of releases 1.1 to 1.4.
 
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
@@ -419,10 +440,10 @@ top, dsp domain                ``[35:32]``                      dsp_clk    4    
 top, AHB domain                ``[36]``                         ahb_clk    1       502
 =============================  ===============================  =========  ======  ==================
 
-The counts are those of the final netlists of release 1.2 (release-4).
-The ECO spliced its 37 new flip-flops into the top's dsp chains, which had
-1,967 flops each in release 1.1: chains 32, 33 and 35 have 1,976 and chain
-34 has 1,977, so patterns made for release 1.1 do not fit. The scan
+The counts are those of the final netlists of release 1.5 (release-12):
+the top's four dsp chains hold 1,972 flops each and its AHB chain 503, at
+both grades, so patterns made for earlier releases (1,967 in release 1.1,
+1,976 and 1,977 in 1.2 and 1.3) do not fit. The scan
 simulations found every scan flop on a complete chain and passed a flush
 pattern and a random load through every chain. A chain can invert its
 data, so each chain's parity must be taken from the netlist, as the scan
@@ -520,31 +541,32 @@ floorplan. Its function is release 1.2's,
 cycle as there, since the grade has no RTL change of its own. ``make
 GRADE=1100 handoff`` writes its GDS, LEF, Liberty at SS and FF in both
 modes, netlists, SPEF and SDC of both levels into a folder of their own
-(``build/handoff_1100``). Figures of the grade come from release-6, and
-the 1.0 GHz arrivals from release 1.1's tree, which 1.2 and 1.3 keep.
+(``build/handoff_1100``). Figures of both grades come from release 1.5's
+release run, release-12.
 
-===========================================  ===========================  ===========================
-What differs                                 1.0 GHz (release 1.3)        1.1 GHz grade
-===========================================  ===========================  ===========================
-``dsp_clk`` period                           1000 ps                      908 ps
-Crossings and reset inputs bounded to        1000 ps                      908 ps
-Scan port budgets, 40% of the period         400 ps                       363.2 ps
-Other port budgets                           eq 400 ps, cw and fec 450    the same, in ns
-                                             ps, AHB 1.25 ns
-SRAM power taken for IR drop                 2.0 and 1.5 mW               2.2 and 1.65 mW
-Mean ``dsp_clk`` arrival at registers, SS    356.2 ps (341.5 to 375.3)    365.7 ps (357.2 to 376.0)
-Mean ``dsp_clk`` arrival at registers, FF    211.8 ps (199.6 to 231.8)    218.8 ps (208.0 to 230.2)
-Top's clock nets                             kept at triple spacing by    at triple spacing from the
-                                             the metal-only ECO           first global route
-Top's Liberty written from                   the layout, each tile as     flat timing, each tile's
-                                             its Liberty view             netlist and SPEF
-Worst Liberty optimism against flat timing   1.81 ps                      1.25 ps
-Power at TT on the workload, top             155.13 mW                    174.24 mW
-Power at TT on its windows, tile             12.77 mW                     14.43 mW
-Top's own cells, release 1.2's workload      11.01 mW                     12.68 mW (at most 13.06)
-Read request window around a ``dsp_clk``     0.13 ns before to 0.08 ns    0.05 ns before to 0.14 ns
-edge (interface, requests that meet)         after                        after
-===========================================  ===========================  ===========================
+==============================================  ===========================  ============================
+What differs                                    1.0 GHz                      1.1 GHz grade
+==============================================  ===========================  ============================
+``dsp_clk`` period                              1000 ps                      908 ps
+Crossings and reset inputs bounded to           1000 ps                      908 ps
+Scan port budgets, 40% of the period            400 ps                       363.2 ps
+Other port budgets                              eq 400 ps, cw and fec 450    the same, in ns
+                                                ps, AHB 1.25 ns
+SRAM power taken for IR drop                    2.0 and 1.5 mW               2.2 and 1.65 mW
+Mean ``dsp_clk`` arrival at port registers, SS  362.6 ps                     387.4 ps
+Mean ``dsp_clk`` arrival at port registers, FF  218.1 ps                     234.7 ps
+Top's clock nets                                the clock tree's own rule    at triple spacing from the
+                                                                             first global route
+Top's setup repair                              every move                   no buffering move
+Top's Liberty written from                      flat timing, each tile's     the same
+                                                netlist and SPEF
+Worst Liberty optimism against flat timing      1.65 ps                      2.14 ps at ``scan_in[5]``
+Power at TT on the workload, top                155.59 mW                    174.46 mW
+Power at TT on its windows, tile                12.77 mW                     14.43 mW
+Top's own cells, on the workload                11.49 mW (at most 11.87)     12.88 mW (at most 13.06)
+Read request window around a ``dsp_clk``        0.13 ns before to 0.11 ns    0.07 ns before to 0.12 ns
+edge (interface, requests that meet)            after                        after
+==============================================  ===========================  ============================
 
 The period is 908 ps, not the 909 ps that the limits allow, so that the
 testbench's 1 ps resolution holds it exactly. The port budgets stay in ns
@@ -553,7 +575,7 @@ macro's own share of each port path is 92 ps shorter. Each SRAM is taken
 at its 1.0 GHz power scaled by the clock.
 
 The grade's top Liberty is written from flat timing. Written through the
-tile's own Liberty view, as release 1.3's is, the top's timer drives the
+tile's own Liberty view, as release 1.3's was, the top's timer drives the
 top's net from the tile's output pin as a table and the tile's clock pin
 as a lumped load, and the scan outputs that leave the tiles came out up to
 1.35 ps late at SS (run f4-1). A part of 0.4 to 1.0 ps at every output and
@@ -602,20 +624,20 @@ These weaknesses remain, as the sign-off notes and these notes give them:
   (see "Views").
 * Crosstalk is covered by the project's own analysis, not by the sign-off,
   which has no noise or crosstalk-delay check (run release-5, ``make
-  crosstalk``). The bound times the whole die with every coupling
+  crosstalk``, and run xt-15 on release 1.5). The bound times the whole die with every coupling
   capacitance doubled in late delays and dropped in early ones, the clock
   paths included, and the coupling of the top's wires over a tile to the
   tile's own wires added from an estimate by the kit's extraction rules (620
-  fF over the eight tiles in release 1.3, 678 fF in 1.2). It reads setup at
-  SS -45.4 ps and hold at FF -31.2 ps on release 1.3 (release 1.2: -57.6 and
-  -42.5 ps), so the bound is not met: the late capture clock through the
-  top's clock branches, half of whose capacitance is coupling, carries the
-  hold misses, and one hold path inside the tile reads -1.4 ps. The glitch
-  estimate (Devgan's bound or charge sharing, the smaller, with the timer's
-  edges and the receiving cells' DC noise margins from the kit's transistor
-  netlists) finds 26 judged nets of the top and 17 of the tile over their
-  margin, most of them clock-gate enables; the reset, set and synchronizer
-  nets pass. Neither analysis counts timing windows, noise propagated
+  fF over the eight tiles in release 1.3, 697 fF in release 1.5's 1.0 GHz
+  top). It reads setup at SS -191.2 ps and hold at FF -41.1 ps on release
+  1.5's 1.0 GHz top, which has none of release 1.3's metal-only cures
+  (release 1.3: -45.4 and -31.2 ps), so the bound is not met, and one hold
+  path inside the tile reads -1.4 ps. The glitch estimate (Devgan's bound
+  or charge sharing, the smaller, with the timer's edges and the receiving
+  cells' DC noise margins from the kit's transistor netlists) finds 17
+  judged nets of the 1.0 GHz top and 14 of the tile over their margin,
+  most of them clock-gate enables; the reset, set and synchronizer nets
+  pass. Neither analysis counts timing windows, noise propagated
   through a stage, or the inside of the SRAMs. Since release 1.1 the router
   does not buffer the top's nets against noise, and the reset nets are
   routed at double spacing.

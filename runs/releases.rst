@@ -71,3 +71,18 @@ rebuilds its results with ``make signoff`` from a clean checkout.
        ``lock`` compared, 41 of 41 steps; the crosstalk bound of both
        grades, the glitch estimate and the own-cell power goal of 1.1
        open in ``signoff/pending``
+   * - 1.5
+     - ``4a6c85f``
+     - release-12 (``release_1_5.rst``), with the locked files beside the
+       checkout; three repairs at the top's reset and commit crossings,
+       the 1.0 GHz top laid out again from the repaired RTL in place of
+       release 1.3's metal-only top, and the grade's top laid out again;
+       release-10 of ``906b7d0`` was stopped on its missing vectors and
+       release-11 of ``e978e1b`` failed ``power-groups-1100``
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``mlsd_tile_1100`` and
+       ``pam4_mlsd_1100`` with ``lock`` compared, 33 of 34 steps: the
+       grade's top Liberty 2.14 ps optimistic at ``scan_in[5]``
+       (``handoff-1100``); that, the crosstalk bound and glitch estimate
+       of both grades and the own-cell power goal of 1.1 open in
+       ``signoff/pending``

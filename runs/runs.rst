@@ -745,3 +745,80 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_4_1.rst``: passed in 640 s
+   * - fix-1 and fix-2
+     - both tops
+     - ``make route-top`` at both grades on the first and the final form of the repairs (``1f05381``, ``18b4484``), on the tiles of release 1.4.1
+     - fix-2: 1.0 GHz +38.2, grade +62.3 (scripted ECO stage)
+     - 0
+     - fix-2: +9.7 and +10.3 (FF)
+     - 0
+     - 0
+     - n/a
+     - 97,782 die
+     - ``release_1_5.rst``: both closed at their first layout; fix-2's layouts are release-11's
+   * - fn-1, fn-2 and fn-3
+     - ``pam4_mlsd``, ``pam4_mlsd_1100``
+     - the sign-off command's function checks on the working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5.rst``: bench 12 of 12 at both grades; gatesim 0 of 24 on the first form of the address capture (fn-2), 24 of 24 on the final one (fn-3)
+   * - window-1 and window-2
+     - both tops
+     - ``make crossing-window`` on fix-1's and fix-2's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5.rst``: the bench's windows set to 0.13/0.11 ns (1.0 GHz) and 0.07/0.12 ns (grade)
+   * - release-10 and release-11
+     - all four
+     - ``make signoff`` of ``906b7d0`` (stopped: no vectors for the tops' benches) and of ``e978e1b``
+     - release-11: 1.0 GHz +47.0, grade +73.0
+     - 0
+     - release-11: +8.8 and +9.4 (FF)
+     - 0
+     - 0
+     - n/a
+     - 97,782 die
+     - ``release_1_5.rst``: release-11 SIGNOFF PASS for all four, 33 of 34 steps, ``power-groups-1100`` at 13.13 mW
+   * - grade-power-1
+     - ``pam4_mlsd_1100``
+     - the grade's top from the clock tree on, setup repair without its buffering move, and the sign-off's power check
+     - +37.3 (scripted ECO stage)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - n/a
+     - 97,782 die
+     - ``release_1_5.rst``: own cells 12.88 mW against 13.13 mW
+   * - release-12
+     - all four
+     - ``make signoff`` from a clean clone of ``4a6c85f``, locked files beside it (release 1.5)
+     - 1.0 GHz +47.0, grade +46.9
+     - 0
+     - +8.8 and +9.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 8,167 and 97,782 die
+     - ``release_1_5.rst``: SIGNOFF PASS for all four with ``lock`` compared, 33 of 34 steps (``handoff-1100``: 2.14 ps at ``scan_in[5]``), 69.8 minutes
+   * - ci20
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``924e6b3``, empty ``HOME``, beside other runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5.rst``: passed in 1,121 s

@@ -9,7 +9,7 @@ the bits to RS(544,514) codewords, and sends each codeword to the FEC with
 a 4-bit reliability and an erasure flag per bit. An AHB-Lite slave holds
 the configuration, the status counters, a histogram and the burst log.
 
-![Routed top level: eight tiles around the spine, buffer SRAMs at the east end](runs/pam4_mlsd_small.png)
+![Routed 1.0 GHz top level: eight tiles around the spine, buffer SRAMs at the east end](runs/pam4_mlsd_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst). Integration notes are in
@@ -17,180 +17,190 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.4.1
+## Release 1.5
 
-Release 1.4.1 is commit `7329758`, and comes in two grades of the same
-design, both signed off. It changes the top-level testbench and the
-interface description, not the design: the testbench times each aimed AHB
-read from the clock edges by the read crossing's rule, which the
-interface description gives under "Requests that meet", instead of a fixed
-fetch of 8 `dsp_clk` cycles after the address phase (design review R59).
-No file under `rtl/`, `constraints/` or `flow/` changed since release 1.4,
-and `eco/` only in the context of release 1.2's bench patch. Release 1.4 is
-commit `a7641d2`, release 1.3 commit `5d04f20`, release 1.2 commit
-`da9cec7`, release 1.1 commit `2000693` and release 1.0 commit `cc1669b`;
-releases are listed by commit in [runs/releases.rst](runs/releases.rst),
-and each release commit rebuilds with `make signoff`.
+Release 1.5 is commit `4a6c85f`, and comes in two grades of the same
+design, both signed off. It repairs three faults at the top's reset and
+commit crossings, which simulation of the top at its ports found at both
+grades, and lays the top out again from the repaired RTL at 1.0 GHz and at
+908 ps; the tiles do not change.
 
-- **1.0 GHz**, as released in 1.3: the tile `mlsd_tile` and the
-  metal-only top `pam4_mlsd_metal`, with release 1.1's top `pam4_mlsd` and
-  release 1.2's ECO top `pam4_mlsd_eco` on the way. Its RTL, constraints,
-  scripts and databases are unchanged, and `make` still builds release
-  1.3's final DEF, database, netlist and SPEF byte for byte (release-6,
-  release-7 and release-9, against the sums in
-  [runs/release_1_3.rst](runs/release_1_3.rst)).
+- A transfer presented in the first cycle after `ahb_rst_n` rises, on a
+  bus that holds `ahb_hready` high outside this slave's data phases, ended
+  OKAY without being performed. It is now served (design review R5).
+- A commit after exactly one beat under the last configuration, with the
+  equalizer then idle, kept `COMMIT.BUSY` set until beats came again. A
+  load now waits a fixed time from the previous load's tagged beat, and
+  never for later beats (R71).
+- A commit's request that met a dsp reset of one or two cycles was loaded
+  before `DSP_READY` rose and again after it, and with LOG_ARM set the
+  second load threw away the log's first 23 entries. The dsp side now
+  arms only while `DSP_READY` is 1 (R72).
+
+The `ahb_reset` run of the top-level testbench goes on with three directed
+parts, one for each fault, which fail on the RTL with that repair taken
+back and pass on the repaired RTL at both periods. The interface
+description and the plan also close twelve gaps, among them the
+`dsp_clk` edge at which each status field moves and the one at which a
+commit loads. The record is [runs/release_1_5.rst](runs/release_1_5.rst).
+
+Both grades are now built the same way: `make route-top` lays the top out
+from the checkout's RTL, which holds release 1.2's `ERASED_COUNT`, and
+finishes it with its scripted ECO stage.
+
+- **1.0 GHz**, `mlsd_tile` and `pam4_mlsd`: the tile of releases 1.1 to
+  1.4, and a new top laid out with release 1.1's flow settings, in place
+  of release 1.3's metal-only top. Its Liberty is written from flat
+  timing, as the grade's is.
 - **1.1 GHz speed grade**, `mlsd_tile_1100` and `pam4_mlsd_1100`
-  (`make GRADE=1100`): release 1.2's function, `ERASED_COUNT` included,
-  laid out again with `dsp_clk` at 908 ps at SS, as a drop-in for the 1.0
-  GHz macro. The top keeps release 1.1's outline, ports, pin sides, pin
-  order and abstract, and the tile its outline, pin edge and floorplan.
-  Synthesis and repair closed both levels at 908 ps, so the grade has no
-  RTL change and keeps release 1.2's cycle behaviour. Its own flow
-  settings route the top's clock nets at triple spacing from the first
-  global route, keep top M6 out of a 5 um band along each tile's pin edge,
-  route the reset tree into the tiles at double spacing, give the registers
-  that take the equalizer's samples and the tiles' results 30 ps more hold
-  margin, and repair hold in the tile at 20 ps; its views are written from
-  flat timing. The record is [runs/grade_1100.rst](runs/grade_1100.rst),
-  and the integration notes have a section on what differs. Its final
-  DEF, database, netlist and SPEF are byte for byte those of the runs
-  before (sums in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)).
+  (`make GRADE=1100`): the grade's tile of release 1.4, and its top laid
+  out again with the grade's own flow settings (triple-spaced clock nets
+  from the first global route, top M6 kept 5 um off each tile's pin edge,
+  the reset tree into the tiles at double spacing, 30 ps more hold margin
+  at the registers that take the equalizer's samples and the tiles'
+  results). The record of the grade is
+  [runs/grade_1100.rst](runs/grade_1100.rst), and the integration notes
+  have a section on what differs.
 
-**Signed off.** Release 1.4.1 was made by one `make signoff` from a clean
-checkout of `7329758` with an empty build folder, an empty `HOME` and the
-locked limits, benches and vectors beside it, alone on the machine (run
-release-9, 120.4 minutes). All six configurations gave SIGNOFF PASS with
-`lock` compared: `mlsd_tile`, `pam4_mlsd`, `pam4_mlsd_eco`,
-`pam4_mlsd_metal`, `mlsd_tile_1100` and `pam4_mlsd_1100`, the grade's top
-with bench 16 of 16, coverage, gate-level simulation, mutants and faults 4
-of 4 passing. All 41 steps passed, every own check of both grades among
-them: the `hist` and `log` runs with `ahb_clk` started at eight phases
-(48 of 48 on the RTL at both periods, 16 of 16 on the grade's final
-netlist), the aimed reads at 1.0 GHz the same as under release 1.4's bench,
-and the read crossing's window of each final layout inside the bench's. The
-items that stay open are listed in [signoff/pending](signoff/pending) and
-under "Open" below. The record is
-[runs/release_1_4_1.rst](runs/release_1_4_1.rst); release 1.4's, where the
-grade's top stood open on the bench's fixed fetch, is
-[runs/release_1_4.rst](runs/release_1_4.rst).
+Both tops keep release 1.1's outline, ports, pin sides, pin order and
+abstract (838 pins and the outline, no difference, run abstract-1), so
+either drops into the chip's floorplan as before. Release 1.3's metal-only
+ECO and release 1.2's ECO, their scripts, patches and sign-off
+configurations stay in the tree, outside `make signoff` and CI, and run
+from commit `7329758`. Release 1.4.1 is commit `7329758`, 1.4 `a7641d2`,
+1.3 `5d04f20`, 1.2 `da9cec7`, 1.1 `2000693` and 1.0 `cc1669b`; releases
+are listed by commit in [runs/releases.rst](runs/releases.rst), and each
+release commit rebuilds with `make signoff`.
+
+**Signed off.** Release 1.5 was made by one `make signoff` from a clean
+checkout of `4a6c85f` with an empty build folder, an empty `HOME` and
+the locked limits, benches and vectors beside it (run release-12, 69.8
+minutes). All four configurations gave SIGNOFF PASS with `lock` compared:
+`mlsd_tile`, `pam4_mlsd`, `mlsd_tile_1100` and `pam4_mlsd_1100`, each top
+with bench 12 of 12, coverage, gate-level simulation, mutants and faults 4
+of 4 passing. 33 of the 34 steps passed; `handoff-1100` failed, because
+the grade's top Liberty reads 2.14 ps optimistic against flat timing for
+the input hold requirement of `scan_in[5]` at FF, over its 2 ps, at one of
+3,172 port checks (release 1.4.1's grade top: 1.25 ps at the same port).
+Every other own check of both grades passed, among them the `hist` and
+`log` runs with `ahb_clk` started at eight phases (32 of 32 on the RTL, 16
+of 16 on the grade's final netlist), the aim comparison and the read
+crossing's window of each final layout. The items that stay open are
+listed in [signoff/pending](signoff/pending) and under "Open" below.
 
 ![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
-| Target | Limit | 1.0 GHz, release 1.3's design | 1.1 GHz grade |
+| Target | Limit | 1.0 GHz | 1.1 GHz grade |
 |---|---|---|---|
 | `dsp_clk` period at SS | 1.0 GHz; the grade at most 909 ps | 1000 ps | 908 ps |
 | Throughput | at least 32 symbols a cycle | 32.00 | 32.00 |
 | Latency, port to buffer write | at most 34 cycles, asserted in the workload run | 26 | 26 |
 | Exit, last write to first output | at most 8 beats, asserted in the workload run | 7 | 7 |
 | Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.8 ps, +8.7 ps | +30.0 ps, +10.8 ps |
-| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | metal-only top +32.9 ps, +8.5 ps | +60.9 ps, +9.2 ps |
-| Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +27.5 ps, +8.5 ps | +29.1 ps, +9.1 ps |
-| Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-45.4 ps, -31.2 ps, missed** (release-5) | **-115.1 ps, -26.2 ps, missed** |
-| Glitch estimate, judged nets over their margin | none | **top 26, tile 17, missed** (release-5) | **top 21, tile 16, missed**; no clock net over |
-| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +249 ps, hold +55 ps | output setup +198 ps, hold +34 ps |
+| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +47.0 ps, +8.8 ps | +46.9 ps, +9.8 ps |
+| Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +35.8 ps, +8.7 ps | +29.1 ps, +9.8 ps |
+| Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-191.2 ps, -41.1 ps, missed** | **-230.3 ps, -38.6 ps, missed** |
+| Glitch estimate, judged nets over their margin | none | **top 17, tile 14, missed** | **top 16, tile 14, missed** |
+| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +272 ps at SS, hold +15 ps at FF | output setup +178 ps at SS, hold +44 ps at FF |
 | Static IR drop, VDD and VSS | tile 1.0%, top 2.0% | tile 0.25%, 0.29%; top 1.23%, 1.34% | tile 0.30%, 0.27%; top 1.39%, 1.51% |
 | Die area | tile at most 8,350 um2, top at most 100,000 um2 | 8,167 and 97,782 um2 | 8,167 and 97,782 um2 |
 | Tile utilization | 54%; the grade keeps the 1.0 GHz outline | 53.99% at the floorplan, 57.7% routed | 54.19% at the floorplan, 59.6% routed |
 | Channels between tiles | at most 10 um | 6.112 um | 6.112 um |
-| SLVT share | at most 32% of cells | tile 4.6%, top 5.2%, whole 4.7% | tile 7.6%, top 4.8%, whole 7.3% |
-| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,845 shapes off a free track | 0 of 19,599 shapes off a free track |
-| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.13 mW | tile 14.43 mW, top 174.24 mW |
-| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.01 mW (patched workload) | 12.68 mW |
-| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.81 ps at `scan_out[27]` | +1.25 ps at `scan_in[5]`, scan outputs at most 1.22 ps |
+| SLVT share | at most 32% of cells | tile 4.6%, top 3.9%, whole 4.5% | tile 7.6%, top 9.2%, whole 7.8% |
+| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,931 shapes off a free track | 0 of 19,875 shapes off a free track |
+| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.59 mW | tile 14.43 mW, top 174.46 mW |
+| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.49 mW | 12.88 mW |
+| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | **+2.14 ps at `scan_in[5]`, input hold at FF, missed**; every other port at most 1.68 ps |
 | Top's abstract against 1.1 | same pins and outline | 838 pins and the outline, 0 differences | 838 pins and the outline, 0 differences |
 | Wrong count fails the bench | a cut carry must fail | carries into bits 3 and 11 caught | carries into bits 3 and 11 caught |
-| Clock wire closer than its rule | (analysis) | 5,936.6 um, 556.3 um with no reason (f12-3) | 138.0 um, 2.3 um with no reason (grade-cs-1) |
+| Fault repairs, `ahb_reset` run's parts | each fails with its repair taken back | 3 of 3 | 3 of 3 |
+| Clock wire closer than its rule | (analysis) | 17.9 um, 1.4 um with no reason | 174.8 um, 0.7 um with no reason |
 
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
-inside each, in both grades. Every figure comes from release-6 (`make
-signoff` from a clean checkout of commit `4991883`, and the analyses after
-it), whose sign-off figures and own-check reports release-7 gave again
-(`make signoff` of `a7641d2`) and release-9 once more (`make signoff` of
-`7329758`, its recorded sign-off figures byte for byte), except the 1.0 GHz crosstalk bound and glitch figures (release-5,
-on the same layout), the 1.0 GHz own-cell power (release-5, the same
-layout and workload) and the clock-wire figures (runs f12-3 and
-grade-cs-1, the latter on the working build's grade-top-3, byte for byte
-release-6's top). Flat timing and the bound are the whole die with each
-tile's netlist and parasitics; the tops' own figures read the tiles'
-Liberty views. Release 1.3's own table, with release 1.2 beside it, is in
-the README of commit `4f3d2ac`.
+inside each, in both grades. Every figure comes from release-12 (`make
+signoff` from a clean checkout of `4a6c85f`, and the analyses after
+it), except the top's abstract against release 1.1 (run abstract-1, on the
+same layouts), the fault repairs (run fail-1, in the simulator) and the
+clock-wire figures (run cs-1). The tiles' figures are those of release
+1.4.1, whose tiles make builds again byte for byte. Flat timing and the
+bound are the whole die with each tile's netlist and parasitics; the tops'
+own figures read the tiles' Liberty views. Release 1.4.1's table, with
+release 1.3's 1.0 GHz top, is in the README of commit `0073f9f`.
 
-**RTL freeze** at commit `72ed292`; the checkout's RTL has not changed
-since. The tile, scan and reset benches, the memory models and the vectors
-are the locked ones; the top-level testbench is release 1.4.1's, which
-changed from release 1.4's in its aimed reads only (the diff by hunk is in
-[runs/release_1_4_1.rst](runs/release_1_4_1.rst)). The RTL of 1.2,
-1.3 and the 1.1 GHz grade is that RTL with `eco/rtl.patch`.
+**RTL freeze** at commit `72ed292`, changed since by release 1.2's patch,
+which `rtl/` now holds, and by release 1.5's three repairs. The tile, scan
+and reset benches, the memory models and the vectors are the locked ones.
+The top-level testbench holds release 1.2's bench patch, the aimed reads
+of release 1.4.1 and the `ahb_reset` run's three directed parts; its
+vectors are written by the reference model with release 1.2's patch
+(`make eco-sources`).
 
 ## Open
 
-- The crosstalk bound's hold at FF on the grade's top is not met: -26.2 ps
-  on 1,773 endpoints in release-6, on the sign-off's parasitics (release
-  1.3: -31.2 ps on 776), with setup at SS -115.1 ps (release 1.3: -45.4
-  ps) at the 908 ps clock. Three attempts on the flow's parasitics (runs
-  grade-xt-1 to grade-xt-3): spacing the clock nets, more hold margin at
-  the port and capture registers and the tile-edge cures took the hold
-  from -21.3 to -10.5 ps there, and a 22 ps hold margin everywhere left
-  -17.6 ps for 4,051 more hold cells. What remains spreads over the top's
-  own register paths, the worst from `u_input` into `u_feeder`. It stands
-  in [signoff/pending](signoff/pending). The grade's glitch estimate finds
-  21 judged nets of the top (17 clock-gate enables, 9 mode constants, 1
-  SRAM enable; some are both, no clock net) and 16 of the tile over their
-  margin (release 1.3: 26 and 17).
-- The crosstalk bound is not met on the 1.3 top: setup at SS -45.4 ps on
-  the threshold unit's compare path into `thr_t[3]`, hold at FF -31.2 ps
-  (776 endpoints), both modes. The hold misses come from the coupling of
-  the top's clock branches in the late capture clock: counted as shielded,
-  they would leave -8.2 ps (run xt-2). Wider spacing reaches only the
-  clock nets' side neighbours, not the wires that cross them, and moving the
-  clock nets broke their skew (run metal-1). One hold path inside the
-  tile reads -1.4 ps, which no ECO of the top reaches. The bound doubles
-  every coupling regardless of timing windows, counts no aggressor faster
-  than its victim beyond a factor of two, and credits 2.5 ps of crosstalk
-  on the common clock path back to setup.
-- 26 judged nets of the top (20 clock-gate enables, 4 clock nets, 4 mode
-  constants, 1 SRAM enable; some are both) and 17 clock-gate enables inside
-  the tile stay over their DC noise margin in the glitch estimate. Most sit
-  at the estimate's charge-sharing limit; keeping 23 of them at triple
-  spacing left 23 at the top and cost 18 ps of setup bound (run metal-7).
-  The estimate has no timing windows, no pulse width and no noise
+- The crosstalk bound is not met on either top. On the 1.0 GHz top it
+  reads setup at SS -191.2 ps and hold at FF -41.1 ps (1,623 endpoints),
+  against -45.4 and -31.2 ps on release 1.3's metal-only top: the top is
+  laid out again with release 1.1's flow settings and has neither release
+  1.3's metal-only cures nor the grade's (run xt-15). On the grade's top
+  it reads setup at SS -230.3 ps and hold at FF -38.6 ps (1,075 endpoints) (run xt-15; release 1.4: -115.1 and
+  -26.2 ps). One hold path inside the tile reads -1.4 ps at 1.0 GHz. The
+  bound doubles every coupling regardless of timing windows, counts no
+  aggressor faster than its victim beyond a factor of two, and credits
+  2.5 ps of crosstalk on the common clock path back to setup. Both stand
+  in [signoff/pending](signoff/pending).
+- The glitch estimate finds 17 judged nets of the 1.0 GHz top (2 clock
+  nets, 9 clock-gate enables, 3 mode constants, 3 SRAM pins) and 14 of
+  its tile over their DC noise margin, and 16 of the top (13 clock-gate enables, 5 mode constants, 1 SRAM pin; some are both, no clock net) and 14 of its tile at the
+  grade. The estimate has no timing windows, no pulse width and no noise
   propagated through a stage, and the SRAMs' pins take a stated 10% of the
   supply as their margin.
-- The top's own cells draw 11.67 mW in 1.1 (11.68 mW in 1.2 and 11.62 mW
-  in 1.3 on the same workload) against the 1.1 goal of 10.9 mW. Flip-flops
-  and the clock tree take 8.2 mW of it, set by the RTL's clock gates and
-  the workload; three tries on the rest fell short
-  ([runs/top_area.rst](runs/top_area.rst)). The item stands in
+- The top's own cells draw 11.49 mW at 1.0 GHz against the 1.1 goal of
+  10.9 mW (release 1.1: 11.67 mW); the 8,395 flip-flops take 5.16 mW and
+  the clock tree 2.91 mW. Three tries on the rest fell short
+  ([runs/top_area.rst](runs/top_area.rst)). The grade's own cells keep
+  0.18 mW under their bound of 13.06 mW, with setup repair kept
+  from buffering (run grade-power-1); release-11's layout, with it, drew
+  13.13 mW.
+- The grade's top Liberty reads 2.14 ps optimistic for the input hold
+  requirement of `scan_in[5]` at FF, over its 2 ps (run release-12, step
+  `handoff-1100`); every other port is within 1.68 ps. Release 1.4.1's
+  grade top read 1.25 ps at the same port; setup repair without
+  buffering, which keeps the grade's own cells under their bound, moved
+  it, and no cure was tried. It stands in
   [signoff/pending](signoff/pending).
-- The 1.0 GHz scan outputs' Liberty reads 1.4 to 2.0 ps optimistic
-  against flat timing at SS, worst 1.81 ps at `scan_out[27]`. The cause is
-  that the view is written through the tile's Liberty view (run f4-1); the
-  grade's views are written from flat timing and read at most 1.25 ps, and
-  release 1.3's stay as they were written.
+- A transfer whose address phase is sampled while `ahb_rst_n` is still
+  low is abandoned with OKAY, as the interface description says; only one
+  sampled at the internal reset's last two edges, after `ahb_rst_n` rises,
+  is served.
+- The 1.0 GHz bench window closes 0.11 ns after a `dsp_clk` edge, 1.4 ps
+  past the layout's 108.6 ps at SS; a wider one would take in the request
+  edges that the default `ahb_clk` start puts 0.12 ns after an edge. The
+  windows come from the flow's parasitics of each final layout (run
+  window-2), not the sign-off's, and the phase set on the grade's final
+  netlist runs without delays, so it checks the aim against the netlist's
+  cycles, not its timing.
+- The `ahb_reset` run's directed parts drive a beat stream of their own
+  with the output monitor off, borrow the run's two configurations (their
+  log checks rely on `L[0][0]` being the only level at its value in both),
+  and bound the word of a read served after the AHB reset from both sides
+  by `BEAT_COUNT`, with a beat in every cycle; the reset trials' edges may
+  fall on clock edges.
 - The erased-symbol count's wrap is not reached in simulation; the model's
   self-test covers it and equivalence the netlist. Software cannot tell
-  release 1.1 from 1.2 or 1.3 by a register.
-- The worst setup path of the top and of flat timing is the threshold
-  unit's path into `thr_t[3]` (+27.5 ps flat, target 25).
+  release 1.1 from 1.2 or later by a register.
+- The worst setup path of both tops is the threshold unit's path into
+  `thr_t`; at the grade it stood at -334 ps after the clock tree before
+  repair.
 - The SRAMs have typical-only timing views, so every SRAM timing and
   power figure is an estimate.
 - The 1.0 GHz tile's power is 0.06 mW under its limit, a margin that rests
-  on the threshold voltages that setup repair chose. The grade's top keeps
-  0.38 mW under its own-cell bound of 13.06 mW.
-- The top keeps 3,749 hold cells, 2,351 of them between registers under
-  separate clock gates.
+  on the threshold voltages that setup repair chose.
+- The 1.0 GHz top keeps 6,147 hold cells and the grade's 6,397.
 - Seven of the top's mutants cannot be shown at any port; the argument for
   each is in [tests/README.rst](tests/README.rst).
 - No scan test patterns or fault coverage were made, and DRC runs on
-  sampled windows.
-- `make signoff` must run alone on the machine: the equivalence diagnosis
-  of release 1.2's ECO stage left 2,130 points undecided under a load of
-  other runs and failed `build-eco` (run rel16-try1), where the same inputs
-  passed alone.
-- The testbench's read-crossing windows come from the flow's parasitics of
-  each final layout (run aim-1), not the sign-off's, and the phase set on
-  the grade's final netlist runs without delays, so it checks the aim
-  against the netlist's cycles, not its timing.
+  sampled windows. The top's four dsp chains now hold 1,972 flip-flops
+  each at 1.0 GHz, so patterns made for earlier releases do not fit.
 
 ## Tools
 
@@ -207,48 +217,38 @@ The test command, which CI runs:
 
     make ci
 
-It runs the reference model's self-test; the function checks of both
-levels with coverage and mutants (`signoff run --only
-lock,design,bench,coverage,mutants`); the patched sources of release 1.2,
-their model's self-test, the ECO configuration's lock, design and bench
-checks and the metal-only configuration's lock and design checks (its
-bench is the ECO's); the 1.1 GHz grade's lock, design and bench checks at
-both levels, at 908 ps; the tile through global placement with its floorplan
-and scan check, equivalence and early sign-off; the floorplan check on a
-faulty floorplan, where it must fail; the routed tile's views; the top
-placed on them with its early sign-off; and the grade's tile through
-placement with its floorplan check and early sign-off; and the `hist` and
-`log` runs with `ahb_clk` started at eight phases on the RTL at both
-periods (`make bench-phases`, two jobs). These parts run
-side by side, four at a time (`CI_JOBS`), the top's mutants apart from its
-bench and coverage. On a clean clone with an empty `HOME` it passed in
-1,043 s (17.4 minutes; 17.5 with the package step) at commit `ad737a9`,
-beside a top sign-off run of the release run on the same machine (run
-ci-par-3 in [runs/release_1_4.rst](runs/release_1_4.rst)). With the
-phase runs added it passed in 1,198 s (20.0 minutes) at commit `0fcf06c`,
-on a clean clone with an empty `HOME` under a load of other runs (run
-ci16 in [runs/release_1_4_1.rst](runs/release_1_4_1.rst)), and in 640 s
-(10.7 minutes) at commit `cd2cf6d`, alone on release-9's machine (run
-ci19). Run one part
-after another, it took 1,906 s (31.8 minutes) at commit `83b327b`.
+It runs the reference model's self-test; the patched model's self-test,
+whose model writes the top-level bench's vectors (`make eco-sources`); the
+function checks of both levels with coverage and mutants (`signoff run
+--only lock,design,bench,coverage,mutants`); the 1.1 GHz grade's lock,
+design and bench checks at both levels, at 908 ps; the tile through global
+placement with its floorplan and scan check, equivalence and early
+sign-off; the floorplan check on a faulty floorplan, where it must fail;
+the routed tile's views; the top placed on them with its early sign-off;
+the grade's tile through placement with its floorplan check and early
+sign-off; and the `hist` and `log` runs with `ahb_clk` started at eight
+phases on the RTL at both periods, with the aim comparison (`make
+bench-phases aim-compare`, two jobs). These parts run side by side, four
+at a time (`CI_JOBS`), the top's mutants apart from its bench and
+coverage. On a clean clone with an empty `HOME` it passed in 1,121 s
+(18.7 minutes) at commit `924e6b3`, beside other runs on the machine (run
+ci20 in [runs/release_1_5.rst](runs/release_1_5.rst)); release 1.4.1's
+structure passed in 640 s alone (run ci19). Run one part after another,
+it took 1,906 s (31.8 minutes) at commit `83b327b`.
 
 Other targets:
 
     make model                  # reference model self-test
-    python3 model/gen_cases.py  # regenerate the bench vectors
+    make eco-sources            # the patched model's copy, which writes the top bench's vectors
     make route-tile views-tile  # tile to GDS and its views for the top
-    make route-top              # release 1.1's top to GDS, with its ECO stage
-    make eco-layout             # release 1.2: the ECO on 1.1's routed top, to GDS
-    make metal-layout           # release 1.3: the metal-only ECO on 1.2's routed top, to GDS
-    make handoff                # GDS, LEF, Liberty, netlists, SPEF and SDC of the tile and the delivered top
-    make signoff                # every level from its sources, both ECOs, sign-off, own checks, hand-off
-    make crosstalk              # the crosstalk bound and glitch estimate of the delivered top (after signoff)
-    make crosstalk-1-2          # the same on release 1.2's top
+    make route-top              # the 1.0 GHz top to GDS, with its scripted ECO stage
+    make handoff                # GDS, LEF, Liberty, netlists, SPEF and SDC of the tile and the top
+    make signoff                # every level of both grades from its sources, sign-off, own checks, hand-off
+    make crosstalk              # the crosstalk bound and glitch estimate of the top (after signoff)
     make crosstalk-bad-inputs   # every script of the analysis on its bad inputs
     make parallel-runs          # wires side by side at minimum spacing on M6 and M7
-    make metal-changes          # every net the metal-only ECO changed, by cause
-    make metal-spacing          # kept nets' M6 and M7 wire closer than their rule, by cause
     make clock-spacing          # clock wire closer than its rule on a routed top (CLOCK_SPACING_DEF)
+    make pictures               # the routed tile and top under runs/, with GRADE for the grade's
     make GRADE=1100 route-tile views-tile route-top   # the 1.1 GHz grade, in build/tile_1100 and build/top_1100
     make GRADE=1100 handoff     # the grade's hand-off, in build/handoff_1100
     make GRADE=1100 crosstalk   # and the grade's other own checks and analyses, likewise
@@ -258,12 +258,17 @@ Other targets:
     make crossing-window        # the read crossing's window from each final layout against the bench's
     make GRADE=1100 coupling-compare       # coupling of the bound's worst hold paths, flow's and sign-off's SPEF
 
-`make signoff` took 120.4 minutes on 15 cores in release-9, six
-configurations with the four tops one at a time, alone on a new machine,
-with memory in use under 31.7 GB; it took 235.2 minutes in
-release-7 on another machine, its first hour beside
-three CI runs (197.7 minutes in release-6 with the tops two at a time,
-152.0 minutes for four configurations in release-5). A top sign-off run
-alone kept the machine's memory in use under 29.2 GB.
+Release 1.2's ECO (`make eco-layout`, with `eco/`, `flow/eco/` and
+`signoff/pam4_mlsd_eco.toml`) and release 1.3's metal-only ECO (`make
+metal-layout`, `make metal-changes`, `make metal-spacing`, `make
+crosstalk-1-2`, with `flow/metal/` and `signoff/pam4_mlsd_metal.toml`)
+run from commit `7329758`, whose RTL they were made for; they stay in the
+tree as records and are not part of `make signoff` or CI.
+
+`make signoff` took 69.8 minutes on 15 cores in release-12, four
+configurations with the two tops one at a time (64.5 minutes in
+release-11); release 1.4.1's six configurations took 120.4 minutes
+(release-9). A top sign-off run alone kept the machine's memory in use
+under 29.2 GB, and two side by side ran out of 47 GB in release-6.
 Everything is built under `build/`, which may be a link to a folder
 outside the checkout; nothing under it is committed.
