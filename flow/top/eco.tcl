@@ -107,6 +107,12 @@ if {$replaced == 0} {
   error "ECO: no reset bypass multiplexer with a consensus term was found"
 }
 
+# GRADE
+# A grade's own changes, which add the nets that they route again to touched
+if {[info exists ::env(ECO_GRADE_SCRIPT)] && $::env(ECO_GRADE_SCRIPT) ne ""} {
+  source $::env(ECO_GRADE_SCRIPT)
+}
+
 # PLACEMENT AND ROUTING
 detailed_placement
 check_placement -verbose

@@ -167,14 +167,16 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_GDS)
 
 # ECO
 # A scripted change of the routed database, which the flow's own final report and GDS finish
-# as the variant eco. Sign-off reads this variant.
+# as the variant eco. Sign-off reads this variant. A grade adds a part of its own,
+# flow/top/eco_GRADE.tcl, which the 1.0 GHz top does not have.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/eco
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco
+TOP_ECO_GRADE_SCRIPT := $(if $(GRADE),flow/top/eco_$(GRADE).tcl)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/global_route.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/global_route.tcl $(TOP_ECO_GRADE_SCRIPT)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
-	LAYOUT_ODB=$< ECO_ODB=$@ ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/eco_drc.rpt \
+	LAYOUT_ODB=$< ECO_ODB=$@ ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/eco_drc.rpt ECO_GRADE_SCRIPT=$(TOP_ECO_GRADE_SCRIPT) \
 	  $(LAYOUT_SHELL) flow/top/eco.tcl > $(TOP_ECO_REPORTS)/eco.log 2>&1 || (tail -20 $(TOP_ECO_REPORTS)/eco.log; rm -f $@; false)
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
 	grep -h '^ECO:\|Number of violations' $(TOP_ECO_REPORTS)/eco.log | tail -3
