@@ -926,3 +926,12 @@ part fails on the RTL with its own repair taken back, at both periods
 metal-only cures, and its crosstalk bound reads -191.2 ps of setup and
 -41.1 ps of hold (run xt-15), which stays open with the grade's (-230.3
 and -38.6 ps).
+
+The release run of 1.5.1 (release-13, ``runs/release_1_5_1.rst``) closes
+the hand-off miss of 1.5: with the grade's port nets over the tiles routed
+again at twice the spacing, the grade's top Liberty reads at most 1.62 ps
+optimistic, 1.25 ps at ``scan_in[5]``, whose 2.14 ps came from coupling
+to ``scan_out[3]``'s wire (run port-0). All four configurations gave
+SIGNOFF PASS with ``lock`` compared, and all 34 steps passed. The
+crosstalk bound and glitch estimate of both grades stay open (run xt-16
+for the grade).

@@ -56,9 +56,19 @@ beat after ``n``. In a continuous stream that is the same cycle. The 1.0 GHz top
 release 1.3's metal-only top: its netlist, SPEF, GDS, Liberty (written from
 flat timing, as the grade's) and scan chain lengths are new, so test
 patterns and timing models of earlier releases do not fit. Its figures,
-and the grade's, come from release 1.5's release run, release-10, in
+and the grade's, come from release 1.5's release run, release-12, in
 ``runs/release_1_5.rst``; figures below that name earlier runs describe
 the layouts of releases 1.1 to 1.4.
+
+Release 1.5.1 changes only the 1.1 GHz grade's top: its scripted ECO stage
+routes the port nets that cross a tile, from a pin on the die edge to the
+port buffer in the spine, again at twice each layer's spacing. The grade's
+netlist, SPEF, GDS and Liberty are new; its ports, pins, outline and
+abstract are not. Its Liberty gives those ports less pin capacitance, and
+reads at most 1.62 ps optimistic against flat timing, where release 1.5's
+read 2.14 ps at ``scan_in[5]``, whose wire coupled to ``scan_out[3]``'s.
+The 1.0 GHz top is release 1.5's, byte for byte. Figures of 1.5.1 come
+from its release run, release-13, in ``runs/release_1_5_1.rst``.
 
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
@@ -541,8 +551,8 @@ floorplan. Its function is release 1.2's,
 cycle as there, since the grade has no RTL change of its own. ``make
 GRADE=1100 handoff`` writes its GDS, LEF, Liberty at SS and FF in both
 modes, netlists, SPEF and SDC of both levels into a folder of their own
-(``build/handoff_1100``). Figures of both grades come from release 1.5's
-release run, release-12.
+(``build/handoff_1100``). Figures of both grades come from release 1.5.1's
+release run, release-13.
 
 ==============================================  ===========================  ============================
 What differs                                    1.0 GHz                      1.1 GHz grade
@@ -558,9 +568,10 @@ Mean ``dsp_clk`` arrival at port registers, FF  218.1 ps                     234
 Top's clock nets                                the clock tree's own rule    at triple spacing from the
                                                                              first global route
 Top's setup repair                              every move                   no buffering move
+Top's port nets over the tiles                  the router's own spacing     twice the spacing, ECO stage
 Top's Liberty written from                      flat timing, each tile's     the same
                                                 netlist and SPEF
-Worst Liberty optimism against flat timing      1.65 ps                      2.14 ps at ``scan_in[5]``
+Worst Liberty optimism against flat timing      1.65 ps at ``scan_in[5]``    1.62 ps at ``ahb_hrdata[1]``
 Power at TT on the workload, top                155.59 mW                    174.46 mW
 Power at TT on its windows, tile                12.77 mW                     14.43 mW
 Top's own cells, on the workload                11.49 mW (at most 11.87)     12.88 mW (at most 13.06)
@@ -587,6 +598,9 @@ Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
+release 1.5.1 both grades are signed off with every own check passing
+(release-13); open are the crosstalk bound and the glitch estimate of both
+grades and the own-cell power goal of 1.1. At
 release 1.4.1 both grades are signed off: release-9 gave SIGNOFF PASS for
 all six configurations with the locked files compared, the 1.1 GHz grade's
 top included, once the top-level testbench aimed its AHB reads by the read

@@ -86,3 +86,13 @@ rebuilds its results with ``make signoff`` from a clean checkout.
        (``handoff-1100``); that, the crosstalk bound and glitch estimate
        of both grades and the own-cell power goal of 1.1 open in
        ``signoff/pending``
+   * - 1.5.1
+     - ``13174dd``
+     - release-13 (``release_1_5_1.rst``), with the locked files beside the
+       checkout; release 1.5 with the grade's port nets over the tiles
+       routed again at double spacing in its scripted ECO stage
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``mlsd_tile_1100`` and
+       ``pam4_mlsd_1100`` with ``lock`` compared, 34 of 34 steps; the
+       crosstalk bound and glitch estimate of both grades and the own-cell
+       power goal of 1.1 open in ``signoff/pending``

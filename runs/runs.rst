@@ -822,3 +822,58 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_5.rst``: passed in 1,121 s
+   * - port-0
+     - ``pam4_mlsd_1100``
+     - release-12's hand-off files: ``scan_in[5]``'s hold path flat with drivers, flat with the Liberty session's pin slews, and through the Liberty
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_1.rst``: 2.14 ps = data driver term +3.48, clock driver term -1.58, model table +0.24; wire 14.0 fF, 6.7 fF of it coupling to ``scan_out[3]``
+   * - port-1
+     - ``pam4_mlsd_1100``
+     - release-12's grade top with its ECO stage run again, port nets over the tiles at double spacing; hand-off and sign-off
+     - +48.7
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 97,782 die
+     - ``release_1_5_1.rst``: hand-off 3,172 of 3,172 in both modes, worst 1.62 ps, ``scan_in[5]`` 1.25 ps; SIGNOFF PASS
+   * - xt-16
+     - ``pam4_mlsd_1100``
+     - ``make GRADE=1100 crosstalk`` on port-1's layout
+     - -230.3 (bound)
+     - n/a
+     - -38.6 (bound, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_1.rst``: as release 1.5 at 1,083 hold and 113 setup endpoints; glitch 16 and 14
+   * - cs-2
+     - ``pam4_mlsd_1100``
+     - ``make GRADE=1100 clock-spacing`` on port-1's top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_1.rst``: 144.6 um, 4.2 um with no reason
+   * - release-13
+     - all four
+     - ``make signoff`` from a clean clone of ``13174dd``, locked files beside it (release 1.5.1)
+     - 1.0 GHz +47.0, grade +48.7
+     - 0
+     - +8.8 and +9.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 8,167 and 97,782 die
+     - ``release_1_5_1.rst``: SIGNOFF PASS for all four with ``lock`` compared, 34 of 34 steps, 65.4 minutes

@@ -51,10 +51,10 @@ pam4_mlsd_1100,hold_slack_ns,0.009821
 pam4_mlsd_1100,max_delays_ns,0.908
 pam4_mlsd_1100,period_ns,0.908
 pam4_mlsd_1100,power_mw,174.464
-pam4_mlsd_1100,setup_slack_ns,0.046887
+pam4_mlsd_1100,setup_slack_ns,0.048655
 pam4_mlsd_1100,synth_cells,23816
 pam4_mlsd_1100,timed_endpoints,47612
-pam4_mlsd_1100,wire_length_um,532875
+pam4_mlsd_1100,wire_length_um,533057
 pam4_mlsd_eco,bench_exit_cycles,7
 pam4_mlsd_eco,bench_latency_cycles,26
 pam4_mlsd_eco,bench_symbols_per_cycle,32

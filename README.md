@@ -17,13 +17,24 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.5
+## Release 1.5.1
 
-Release 1.5 is commit `4a6c85f`, and comes in two grades of the same
-design, both signed off. It repairs three faults at the top's reset and
-commit crossings, which simulation of the top at its ports found at both
-grades, and lays the top out again from the repaired RTL at 1.0 GHz and at
-908 ps; the tiles do not change.
+Release 1.5.1 is commit `13174dd`, and comes in two grades of the same
+design, both signed off with every own check passing. It is release 1.5
+with one change to the 1.1 GHz grade's scripted ECO stage: the grade's
+port nets that cross a tile, from a pin on the die edge to the port buffer
+in the spine, are routed again at twice each layer's spacing. In release
+1.5 the wire of `scan_in[5]` ran 64 um beside that of `scan_out[3]`, and
+the grade's top Liberty read its input hold requirement 2.14 ps
+optimistic at FF, over the 2 ps allowed; it now reads 1.25 ps, and no port
+more than 1.62 ps. The RTL, the testbench, both tiles and the 1.0 GHz top
+are release 1.5's. The record is
+[runs/release_1_5_1.rst](runs/release_1_5_1.rst).
+
+Release 1.5, commit `4a6c85f`, repaired three faults at the top's reset
+and commit crossings, which simulation of the top at its ports found at
+both grades, and laid the top out again from the repaired RTL at 1.0 GHz
+and at 908 ps; the tiles did not change.
 
 - A transfer presented in the first cycle after `ahb_rst_n` rises, on a
   bus that holds `ahb_hready` high outside this slave's data phases, ended
@@ -37,7 +48,7 @@ grades, and lays the top out again from the repaired RTL at 1.0 GHz and at
   second load threw away the log's first 23 entries. The dsp side now
   arms only while `DSP_READY` is 1 (R72).
 
-The `ahb_reset` run of the top-level testbench goes on with three directed
+The `ahb_reset` run of the top-level testbench went on with three directed
 parts, one for each fault, which fail on the RTL with that repair taken
 back and pass on the repaired RTL at both periods. The interface
 description and the plan also close twelve gaps, among them the
@@ -58,7 +69,8 @@ finishes it with its scripted ECO stage.
   from the first global route, top M6 kept 5 um off each tile's pin edge,
   the reset tree into the tiles at double spacing, 30 ps more hold margin
   at the registers that take the equalizer's samples and the tiles'
-  results). The record of the grade is
+  results, and since release 1.5.1 the port nets over the tiles at
+  double spacing). The record of the grade is
   [runs/grade_1100.rst](runs/grade_1100.rst), and the integration notes
   have a section on what differs.
 
@@ -67,26 +79,25 @@ abstract (838 pins and the outline, no difference, run abstract-1), so
 either drops into the chip's floorplan as before. Release 1.3's metal-only
 ECO and release 1.2's ECO, their scripts, patches and sign-off
 configurations stay in the tree, outside `make signoff` and CI, and run
-from commit `7329758`. Release 1.4.1 is commit `7329758`, 1.4 `a7641d2`,
+from commit `7329758`. Release 1.5 is commit `4a6c85f`, 1.4.1 `7329758`, 1.4 `a7641d2`,
 1.3 `5d04f20`, 1.2 `da9cec7`, 1.1 `2000693` and 1.0 `cc1669b`; releases
 are listed by commit in [runs/releases.rst](runs/releases.rst), and each
 release commit rebuilds with `make signoff`.
 
-**Signed off.** Release 1.5 was made by one `make signoff` from a clean
-checkout of `4a6c85f` with an empty build folder, an empty `HOME` and
-the locked limits, benches and vectors beside it (run release-12, 69.8
-minutes). All four configurations gave SIGNOFF PASS with `lock` compared:
-`mlsd_tile`, `pam4_mlsd`, `mlsd_tile_1100` and `pam4_mlsd_1100`, each top
-with bench 12 of 12, coverage, gate-level simulation, mutants and faults 4
-of 4 passing. 33 of the 34 steps passed; `handoff-1100` failed, because
-the grade's top Liberty reads 2.14 ps optimistic against flat timing for
-the input hold requirement of `scan_in[5]` at FF, over its 2 ps, at one of
-3,172 port checks (release 1.4.1's grade top: 1.25 ps at the same port).
-Every other own check of both grades passed, among them the `hist` and
-`log` runs with `ahb_clk` started at eight phases (32 of 32 on the RTL, 16
-of 16 on the grade's final netlist), the aim comparison and the read
-crossing's window of each final layout. The items that stay open are
-listed in [signoff/pending](signoff/pending) and under "Open" below.
+**Signed off.** Release 1.5.1 was made by one `make signoff` from a
+clean checkout of `13174dd` with an empty build folder, an empty `HOME`
+and the locked limits, benches and vectors beside it (run release-13,
+65.4 minutes). All four configurations gave SIGNOFF PASS with `lock`
+compared: `mlsd_tile`, `pam4_mlsd`, `mlsd_tile_1100` and
+`pam4_mlsd_1100`, each top with bench 12 of 12, coverage, gate-level
+simulation, mutants and faults 4 of 4 passing, and all 34 steps passed,
+every own check of both grades among them: the hand-off's 3,172 port
+checks in each mode at each grade, the `hist` and `log` runs with
+`ahb_clk` started at eight phases (32 of 32 on the RTL, 16 of 16 on the
+grade's final netlist), the aim comparison and the read crossing's window
+of each final layout. The 1.0 GHz top's final DEF is release-12's byte
+for byte. The items that stay open are listed in
+[signoff/pending](signoff/pending) and under "Open" below.
 
 ![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
@@ -97,7 +108,7 @@ listed in [signoff/pending](signoff/pending) and under "Open" below.
 | Latency, port to buffer write | at most 34 cycles, asserted in the workload run | 26 | 26 |
 | Exit, last write to first output | at most 8 beats, asserted in the workload run | 7 | 7 |
 | Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.8 ps, +8.7 ps | +30.0 ps, +10.8 ps |
-| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +47.0 ps, +8.8 ps | +46.9 ps, +9.8 ps |
+| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +47.0 ps, +8.8 ps | +48.7 ps, +9.8 ps |
 | Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +35.8 ps, +8.7 ps | +29.1 ps, +9.8 ps |
 | Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-191.2 ps, -41.1 ps, missed** | **-230.3 ps, -38.6 ps, missed** |
 | Glitch estimate, judged nets over their margin | none | **top 17, tile 14, missed** | **top 16, tile 14, missed** |
@@ -107,21 +118,25 @@ listed in [signoff/pending](signoff/pending) and under "Open" below.
 | Tile utilization | 54%; the grade keeps the 1.0 GHz outline | 53.99% at the floorplan, 57.7% routed | 54.19% at the floorplan, 59.6% routed |
 | Channels between tiles | at most 10 um | 6.112 um | 6.112 um |
 | SLVT share | at most 32% of cells | tile 4.6%, top 3.9%, whole 4.5% | tile 7.6%, top 9.2%, whole 7.8% |
-| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,931 shapes off a free track | 0 of 19,875 shapes off a free track |
+| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,931 shapes off a free track | 0 of 19,972 shapes off a free track |
 | Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.59 mW | tile 14.43 mW, top 174.46 mW |
 | Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.49 mW | 12.88 mW |
-| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | **+2.14 ps at `scan_in[5]`, input hold at FF, missed**; every other port at most 1.68 ps |
+| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | +1.62 ps at `ahb_hrdata[1]`; `scan_in[5]` +1.25 ps (release 1.5: +2.14 ps) |
 | Top's abstract against 1.1 | same pins and outline | 838 pins and the outline, 0 differences | 838 pins and the outline, 0 differences |
 | Wrong count fails the bench | a cut carry must fail | carries into bits 3 and 11 caught | carries into bits 3 and 11 caught |
 | Fault repairs, `ahb_reset` run's parts | each fails with its repair taken back | 3 of 3 | 3 of 3 |
-| Clock wire closer than its rule | (analysis) | 17.9 um, 1.4 um with no reason | 174.8 um, 0.7 um with no reason |
+| Clock wire closer than its rule | (analysis) | 17.9 um, 1.4 um with no reason | 144.6 um, 4.2 um with no reason |
 
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
-inside each, in both grades. Every figure comes from release-12 (`make
-signoff` from a clean checkout of `4a6c85f`, and the analyses after
-it), except the top's abstract against release 1.1 (run abstract-1, on the
-same layouts), the fault repairs (run fail-1, in the simulator) and the
-clock-wire figures (run cs-1). The tiles' figures are those of release
+inside each, in both grades. Every figure comes from release-13 (`make
+signoff` from a clean checkout of `13174dd`), except the crosstalk bound
+and glitch estimate (run xt-15 on the 1.0 GHz top, which release-13
+rebuilt byte for byte, and run xt-16 on the grade's, whose wires
+release-13 rebuilt unchanged), the top's abstract against release 1.1
+(run abstract-1, on release 1.5's layouts; release-13's `abstract-1100`
+step found the grade's abstract equal to the unchanged 1.0 GHz top's), the fault repairs
+(run fail-1, in the simulator) and the clock-wire figures (run cs-1 at
+1.0 GHz, cs-2 at the grade). The tiles' figures are those of release
 1.4.1, whose tiles make builds again byte for byte. Flat timing and the
 bound are the whole die with each tile's netlist and parasitics; the tops'
 own figures read the tiles' Liberty views. Release 1.4.1's table, with
@@ -142,8 +157,11 @@ vectors are written by the reference model with release 1.2's patch
   against -45.4 and -31.2 ps on release 1.3's metal-only top: the top is
   laid out again with release 1.1's flow settings and has neither release
   1.3's metal-only cures nor the grade's (run xt-15). On the grade's top
-  it reads setup at SS -230.3 ps and hold at FF -38.6 ps (1,075 endpoints) (run xt-15; release 1.4: -115.1 and
-  -26.2 ps). One hold path inside the tile reads -1.4 ps at 1.0 GHz. The
+  it reads setup at SS -230.3 ps and hold at FF -38.6 ps (1,083
+  endpoints; run xt-16; release 1.4: -115.1 and -26.2 ps). One hold path
+  inside the tile reads -1.4 ps at 1.0 GHz, and at the grade the hold
+  paths from `scan_in` into the tiles read down to -2.5 ps (release 1.5:
+  -0.2 ps), made faster by the lighter port nets. The
   bound doubles every coupling regardless of timing windows, counts no
   aggressor faster than its victim beyond a factor of two, and credits
   2.5 ps of crosstalk on the common clock path back to setup. Both stand
@@ -161,13 +179,11 @@ vectors are written by the reference model with release 1.2's patch
   0.18 mW under their bound of 13.06 mW, with setup repair kept
   from buffering (run grade-power-1); release-11's layout, with it, drew
   13.13 mW.
-- The grade's top Liberty reads 2.14 ps optimistic for the input hold
-  requirement of `scan_in[5]` at FF, over its 2 ps (run release-12, step
-  `handoff-1100`); every other port is within 1.68 ps. Release 1.4.1's
-  grade top read 1.25 ps at the same port; setup repair without
-  buffering, which keeps the grade's own cells under their bound, moved
-  it, and no cure was tried. It stands in
-  [signoff/pending](signoff/pending).
+- Each top's Liberty keeps the driver term of its long port wires: the
+  pins face the tiles, so their port buffers sit in the spine some 65 um
+  away. The 1.0 GHz top's port nets stay at minimum spacing, and its
+  Liberty reads up to 1.65 ps optimistic at `scan_in[5]`; the grade's,
+  at double spacing, 1.62 ps at `ahb_hrdata[1]`.
 - A transfer whose address phase is sampled while `ahb_rst_n` is still
   low is abandoned with OKAY, as the interface description says; only one
   sampled at the internal reset's last two edges, after `ahb_rst_n` rises,
@@ -265,9 +281,9 @@ crosstalk-1-2`, with `flow/metal/` and `signoff/pam4_mlsd_metal.toml`)
 run from commit `7329758`, whose RTL they were made for; they stay in the
 tree as records and are not part of `make signoff` or CI.
 
-`make signoff` took 69.8 minutes on 15 cores in release-12, four
-configurations with the two tops one at a time (64.5 minutes in
-release-11); release 1.4.1's six configurations took 120.4 minutes
+`make signoff` took 65.4 minutes on 15 cores in release-13, four
+configurations with the two tops one at a time (69.8 minutes in
+release-12); release 1.4.1's six configurations took 120.4 minutes
 (release-9). A top sign-off run alone kept the machine's memory in use
 under 29.2 GB, and two side by side ran out of 47 GB in release-6.
 Everything is built under `build/`, which may be a link to a folder
