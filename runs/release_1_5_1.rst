@@ -170,8 +170,10 @@ cs-2
 CI
 --
 
-Not run by this record: the stop's CI runs ``.ci/run`` on the landed
-commit. The change touches no part of ``make ci``.
+ci21
+  ``.ci/run`` (``make ci``) on a clean clone of ``0e4532f``, the release
+  records' commit, with an empty ``HOME``, alone on the machine: passed in
+  644 s.
 
 Weaknesses
 ----------

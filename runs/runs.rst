@@ -877,3 +877,14 @@ Routed top and own checks
      - n/a
      - 8,167 and 97,782 die
      - ``release_1_5_1.rst``: SIGNOFF PASS for all four with ``lock`` compared, 34 of 34 steps, 65.4 minutes
+   * - ci21
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``0e4532f``, empty ``HOME``, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_1.rst``: passed in 644 s
