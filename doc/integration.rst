@@ -148,8 +148,9 @@ while the reset is held.
        falls. The log SRAM and the tiles' level banks keep their contents.
      - Staging registers, histogram copy, open handshakes and commits not
        yet sent. The commit copy is kept. ``ahb_hreadyout`` is low during
-       the reset, on purpose, and an address phase presented then is
-       served afterwards.
+       the reset, on purpose. An address phase sampled at one of the two
+       ``ahb_clk`` edges after the port rises is served afterwards, and
+       one sampled earlier is abandoned with OKAY.
    * - Seen by the other domain
      - ``COMMIT.DSP_READY`` reads 0 during the reset and for at least 8
        ``dsp_clk`` cycles after it, plus the synchronizer. Transfers to

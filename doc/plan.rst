@@ -253,10 +253,11 @@ Pipeline and latency
 Let ``a(n)`` be the cycle in which beat ``n`` is on the ``eq_`` ports with
 ``eq_valid`` high, counted in rising edges of ``dsp_clk``; the stage table
 counts the cycles that the beat which completes a record spends in each
-stage. ``a(n)`` is the ``dsp_clk`` edge that samples beat ``n``, and what
-is written or output in cycle ``c`` appears from edge ``c`` on, so a
-pass-through record of beat ``n``, with nothing older in the buffer, is on
-the ``fec_`` ports from edge ``a(n+2) + 30``. A beat is launched into the
+stage. ``a(n)`` is the ``dsp_clk`` edge that samples beat ``n``, which ends
+cycle ``a(n)``. A register written in cycle ``c`` holds its value from
+edge ``c`` on, and an output of cycle ``c`` is on the ports from edge
+``c - 1``, so a pass-through record of beat ``n``, with nothing older in
+the buffer, is on the ``fec_`` ports from edge ``a(n+2) + 29``. A beat is launched into the
 tiles once its successor has been accepted, and its record is written once
 the tiles' results for the beat after it have reached the realigner. Every
 record, pass-through or aligned, whose first symbol lies in beat ``n`` is
