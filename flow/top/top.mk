@@ -173,13 +173,34 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pam4_mlsd/eco
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pam4_mlsd/eco
 TOP_ECO_GRADE_SCRIPT := $(if $(GRADE),flow/top/eco_$(GRADE).tcl)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/global_route.tcl $(TOP_ECO_GRADE_SCRIPT)
+$(TOP_ECO_RESULTS)/6_1_eco.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/global_route.tcl $(TOP_ECO_GRADE_SCRIPT)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
 	LAYOUT_ODB=$< ECO_ODB=$@ ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/eco_drc.rpt ECO_GRADE_SCRIPT=$(TOP_ECO_GRADE_SCRIPT) \
 	  $(LAYOUT_SHELL) flow/top/eco.tcl > $(TOP_ECO_REPORTS)/eco.log 2>&1 || (tail -20 $(TOP_ECO_REPORTS)/eco.log; rm -f $@; false)
-	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
 	grep -h '^ECO:\|Number of violations' $(TOP_ECO_REPORTS)/eco.log | tail -3
+
+# CROSSTALK REPAIR
+# The ECO's routed database repaired against the crosstalk bound (flow/top/crosstalk_repair.tcl),
+# in the functional mode with each corner's tile view. Setup at SS is repaired by sizing to 20
+# ps under the bound as the router's extraction reads it, and hold at FF where it misses by more
+# than 5 ps. Each round moves the wires that the next one reads: in trial xr-1 the first round's
+# new routes took hold at FF from -2.1 to -8.9 ps, and a second round, changing 92 cells against
+# the first's 779, brought it back to -2.1 ps.
+TOP_XT_ROUNDS := 2
+TOP_XT_SETUP_MARGIN := 20
+TOP_XT_HOLD_MARGIN := -5
+TOP_XT_SETUP_MOVES := size,swap,vt_swap
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_1_eco.odb flow/top/crosstalk_repair.tcl flow/top/global_route.tcl \
+    $(TOP_FUNC_SDC) $(TILE_VIEW_SLOW_LIB) $(TILE_VIEW_FAST_LIB)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	LAYOUT_ODB=$< XT_ODB=$@ XT_DRC_REPORT=$(TOP_ECO_REPORTS)/crosstalk_drc.rpt XT_WORK=$(TOP_ECO_REPORTS)/crosstalk \
+	  XT_SLOW_LIBS="$(TOP_TIMING_LIBS_SS)" XT_FAST_LIBS="$(TOP_TIMING_LIBS_FF)" XT_SDC=$(TOP_FUNC_SDC) \
+	  XT_RC=$(KIT_DIR)/setRC.tcl XT_RC_RULES=$(KIT_DIR)/rcx_patterns.rules XT_RC_MODEL=0 XT_ROUNDS=$(TOP_XT_ROUNDS) \
+	  XT_SETUP_MARGIN=$(TOP_XT_SETUP_MARGIN) XT_HOLD_MARGIN=$(TOP_XT_HOLD_MARGIN) XT_SETUP_MOVES=$(TOP_XT_SETUP_MOVES) \
+	  $(LAYOUT_SHELL) flow/top/crosstalk_repair.tcl > $(TOP_ECO_REPORTS)/crosstalk_repair.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_REPORTS)/crosstalk_repair.log; rm -f $@; false)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(@:.odb=.def) $(LAYOUT_SHELL) flow/common/write_def.tcl > $(@:.odb=.def.log) 2>&1
+	grep -h '^Crosstalk repair:\|Number of violations' $(TOP_ECO_REPORTS)/crosstalk_repair.log | tail -4
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/top/final_layers.tcl flow/common/final_spef.tcl \
     $(TOP_ROUTE_SETTINGS)
