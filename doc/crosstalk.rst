@@ -1,5 +1,5 @@
-Release 1.3: crosstalk analysis and metal-only ECO
-==================================================
+Crosstalk analysis, the tops' crosstalk repair and release 1.3's metal-only ECO
+===============================================================================
 
 Since release 1.1 the top's nets carry no cures against crosstalk, and
 release 1.2's ECO added long nets beside old ones. Release 1.2 passed
@@ -76,6 +76,37 @@ What the bound leaves out:
   two apart and no tile pin shapes.
 * The tile's Liberty view. The bound reads the tile's netlist, so it says
   nothing about the view's own accuracy.
+
+Crosstalk repair of the tops
+----------------------------
+
+Both tops are repaired against the bound inside their layout flow, in a
+stage after the scripted ECO (``flow/top/crosstalk_repair.tcl``, settings
+in ``flow/top/top.mk``). The stage times the top in the functional mode at
+the slow and the fast corner, each with the tile's Liberty view of that
+corner, on parasitics that the router extracts from the routed wires with
+no coupling threshold and that the timer reads as the bound does: every
+coupling capacitance doubled in late delays and dropped in early ones. A
+round then
+
+* sizes cells, swaps pins and changes threshold voltages on the paths
+  whose setup slack at SS is under 20 ps, adding no buffer, so that no net
+  is cut and the extracted wires stay true of every net;
+* pads with hold cells the ends whose hold at FF misses by more than 5 ps,
+  up to that margin, with setup under the bound kept;
+* legalizes the changed and new cells with every other cell locked, and
+  routes every net of a changed or new cell again.
+
+Two rounds are run, since the first round's new routes move the slack
+that the second one reads. The stage's own reading is kinder than the
+bound's, by some 20 ps of hold on this design: the router's extraction
+gives the clock nets less coupling than the sign-off's, and a tile's view
+keeps its own wires at their nominal coupling, which flat timing under the
+bound doubles. The bound itself is therefore still judged by ``make
+crosstalk`` on the sign-off's parasitics, and its figures are in the run
+records. Padding every end to no miss at all in the stage's own reading
+took 6,006 hold cells in a trial (xr-1), more than the grade's bound on
+the top's own power leaves room for.
 
 Glitch estimate
 ---------------

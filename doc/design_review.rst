@@ -935,3 +935,12 @@ to ``scan_out[3]``'s wire (run port-0). All four configurations gave
 SIGNOFF PASS with ``lock`` compared, and all 34 steps passed. The
 crosstalk bound and glitch estimate of both grades stay open (run xt-16
 for the grade).
+
+The release run of 1.5.2 (release-14, ``runs/release_1_5_2.rst``) takes
+both tops through a crosstalk repair stage after their scripted ECO
+stage. The crosstalk bound reads setup at SS -33.9 ps and hold at FF
+-27.5 ps at 1.0 GHz (release 1.5.1: -191.2 and -41.1 ps) and hold at FF
+-22.8 ps at the grade (-38.6 ps), better than release 1.4.1's -45.4, -31.2
+and -26.2 ps but still negative (runs xt-19 and xt-20). All four
+configurations gave SIGNOFF PASS with ``lock`` compared, and all 34 steps
+passed.

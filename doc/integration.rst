@@ -70,6 +70,14 @@ read 2.14 ps at ``scan_in[5]``, whose wire coupled to ``scan_out[3]``'s.
 The 1.0 GHz top is release 1.5's, byte for byte. Figures of 1.5.1 come
 from its release run, release-13, in ``runs/release_1_5_1.rst``.
 
+Release 1.5.2 changes both tops' layouts alone: a crosstalk repair stage
+after each top's scripted ECO stage resizes 146 cells and adds 700 hold
+cells at 1.0 GHz, 247 and 381 at the grade, and routes their nets again
+(``doc/crosstalk.rst``, "Crosstalk repair of the tops"). The netlists,
+SPEF, GDS and Liberty of both tops are new; their ports, pins, outline and
+abstract are not (run abstract-2), nor are the tiles. Figures of 1.5.2
+come from its release run, release-14, in ``runs/release_1_5_2.rst``.
+
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
 copy for each cluster of at most 32 registers and sized to its load, so the
@@ -552,8 +560,9 @@ floorplan. Its function is release 1.2's,
 cycle as there, since the grade has no RTL change of its own. ``make
 GRADE=1100 handoff`` writes its GDS, LEF, Liberty at SS and FF in both
 modes, netlists, SPEF and SDC of both levels into a folder of their own
-(``build/handoff_1100``). Figures of both grades come from release 1.5.1's
-release run, release-13.
+(``build/handoff_1100``). Figures of both grades come from release 1.5.2's
+release run, release-14, except the mean ``dsp_clk`` arrivals, which come
+from an earlier release and were not measured again.
 
 ==============================================  ===========================  ============================
 What differs                                    1.0 GHz                      1.1 GHz grade
@@ -570,12 +579,13 @@ Top's clock nets                                the clock tree's own rule    at 
                                                                              first global route
 Top's setup repair                              every move                   no buffering move
 Top's port nets over the tiles                  the router's own spacing     twice the spacing, ECO stage
+Top's crosstalk repair stage                    the same settings            the same settings
 Top's Liberty written from                      flat timing, each tile's     the same
                                                 netlist and SPEF
-Worst Liberty optimism against flat timing      1.65 ps at ``scan_in[5]``    1.62 ps at ``ahb_hrdata[1]``
-Power at TT on the workload, top                155.59 mW                    174.46 mW
+Worst Liberty optimism against flat timing      1.65 ps at ``scan_in[5]``    1.61 ps at ``ahb_hrdata[24]``
+Power at TT on the workload, top                155.63 mW                    174.49 mW
 Power at TT on its windows, tile                12.77 mW                     14.43 mW
-Top's own cells, on the workload                11.49 mW (at most 11.87)     12.88 mW (at most 13.06)
+Top's own cells, on the workload                11.52 mW (at most 11.87)     12.90 mW (at most 13.06)
 Read request window around a ``dsp_clk``        0.13 ns before to 0.11 ns    0.07 ns before to 0.12 ns
 edge (interface, requests that meet)            after                        after
 ==============================================  ===========================  ============================
@@ -599,9 +609,11 @@ Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
-release 1.5.1 both grades are signed off with every own check passing
-(release-13); open are the crosstalk bound and the glitch estimate of both
-grades and the own-cell power goal of 1.1. At
+release 1.5.2 both grades are signed off with every own check passing
+(release-14); open are the crosstalk bound and the glitch estimate of both
+grades and the own-cell power goal of 1.1. The bound reads setup at SS
+-33.9 ps and hold at FF -27.5 ps at 1.0 GHz, and hold at FF -22.8 ps at
+the grade (runs xt-19 and xt-20). At
 release 1.4.1 both grades are signed off: release-9 gave SIGNOFF PASS for
 all six configurations with the locked files compared, the 1.1 GHz grade's
 top included, once the top-level testbench aimed its AHB reads by the read
@@ -639,15 +651,15 @@ These weaknesses remain, as the sign-off notes and these notes give them:
   (see "Views").
 * Crosstalk is covered by the project's own analysis, not by the sign-off,
   which has no noise or crosstalk-delay check (run release-5, ``make
-  crosstalk``, and run xt-15 on release 1.5). The bound times the whole die with every coupling
+  crosstalk``, and run xt-19 on release 1.5.2). The bound times the whole die with every coupling
   capacitance doubled in late delays and dropped in early ones, the clock
   paths included, and the coupling of the top's wires over a tile to the
   tile's own wires added from an estimate by the kit's extraction rules (620
   fF over the eight tiles in release 1.3, 697 fF in release 1.5's 1.0 GHz
-  top). It reads setup at SS -191.2 ps and hold at FF -41.1 ps on release
-  1.5's 1.0 GHz top, which has none of release 1.3's metal-only cures
-  (release 1.3: -45.4 and -31.2 ps), so the bound is not met, and one hold
-  path inside the tile reads -1.4 ps. The glitch estimate (Devgan's bound
+  top). On release 1.5.2's 1.0 GHz top, after its crosstalk repair stage,
+  it reads setup at SS -33.9 ps and hold at FF -27.5 ps (release 1.3:
+  -45.4 and -31.2 ps), so the bound is not met, and one hold path inside
+  the tile reads -1.4 ps. The glitch estimate (Devgan's bound
   or charge sharing, the smaller, with the timer's edges and the receiving
   cells' DC noise margins from the kit's transistor netlists) finds 17
   judged nets of the 1.0 GHz top and 14 of the tile over their margin,

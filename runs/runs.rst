@@ -888,3 +888,102 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_5_1.rst``: passed in 644 s
+   * - xt-17
+     - ``pam4_mlsd``
+     - ``make crosstalk-bound`` on the working build of ``40fdf50`` (release-13's layouts, rebuilt byte for byte)
+     - -191.2 (bound)
+     - n/a
+     - -41.1 (bound, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: repeats xt-15, 92 setup and 1,623 hold endpoints
+   * - xt-18
+     - ``pam4_mlsd_1100``
+     - ``make GRADE=1100 crosstalk-bound`` on the same build
+     - -230.3 (bound)
+     - n/a
+     - -38.6 (bound, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: repeats xt-16, 1,083 hold endpoints
+   * - xr-1
+     - both tops
+     - trials of the crosstalk repair stage in a copy of its script, on the working build's ECO databases
+     - 0.0 (stage's reading, trial c)
+     - n/a
+     - -5.1 (stage's reading, FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: trial a 6,012 cells added, b 1,100, c 701; c's settings committed
+   * - xr-2
+     - both tops
+     - the committed stage (``e716a69``) in the working build; ``--only slack``, ``crosstalk-bound``; pw-1: ``--only power``
+     - 1.0 GHz -33.9 (bound)
+     - n/a
+     - -27.5 and -22.8 (bound, FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: own cells 11.52 and 12.90 mW; final DEFs equal to release-14's
+   * - release-14
+     - all four
+     - ``make signoff`` from a clean clone of ``e716a69``, locked files beside it (release 1.5.2)
+     - 1.0 GHz +52.5, grade +75.7
+     - 0
+     - +8.8 and +9.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 8,167 and 97,782 die
+     - ``release_1_5_2.rst``: SIGNOFF PASS for all four with ``lock`` compared, 34 of 34 steps, 89.3 minutes
+   * - xt-19
+     - ``pam4_mlsd``
+     - ``make crosstalk`` on release-14's layout
+     - -33.9 (bound)
+     - n/a
+     - -27.5 (bound, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: 1 setup and 1,371 hold endpoints; glitch 17 and 14
+   * - xt-20
+     - ``pam4_mlsd_1100``
+     - ``make GRADE=1100 crosstalk`` on release-14's layout
+     - -129.5 (bound, not judged)
+     - n/a
+     - -22.8 (bound, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: 854 hold endpoints; glitch 16 and 14
+   * - abstract-2
+     - both tops
+     - release 1.5.1's 1.0 GHz top before its ECO against release-14's hand-off LEFs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: 838 pins and the outline, 0 differences, both
+   * - cs-3 and cs-4
+     - both tops
+     - ``make clock-spacing`` at each grade on release-14's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: 18.6 um, 2.0 with no reason; grade 270.8 um, 94.8 with no reason

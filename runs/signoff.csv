@@ -26,35 +26,35 @@ mlsd_tile_1100,wire_length_um,166145
 pam4_mlsd,bench_exit_cycles,7
 pam4_mlsd,bench_latency_cycles,26
 pam4_mlsd,bench_symbols_per_cycle,32
-pam4_mlsd,cell_area_um2,5206.23
+pam4_mlsd,cell_area_um2,5247.94
 pam4_mlsd,core_area_um2,96190.8
 pam4_mlsd,die_area_um2,97781.6
 pam4_mlsd,excepted_endpoints,1424
 pam4_mlsd,exceptions,22
-pam4_mlsd,hold_slack_ns,0.00883
+pam4_mlsd,hold_slack_ns,0.008787
 pam4_mlsd,max_delays_ns,1
 pam4_mlsd,period_ns,1
-pam4_mlsd,power_mw,155.589
-pam4_mlsd,setup_slack_ns,0.046952
+pam4_mlsd,power_mw,155.625
+pam4_mlsd,setup_slack_ns,0.052509
 pam4_mlsd,synth_cells,23785
 pam4_mlsd,timed_endpoints,47612
-pam4_mlsd,wire_length_um,522515
+pam4_mlsd,wire_length_um,523566
 pam4_mlsd_1100,bench_exit_cycles,7
 pam4_mlsd_1100,bench_latency_cycles,26
 pam4_mlsd_1100,bench_symbols_per_cycle,32
-pam4_mlsd_1100,cell_area_um2,5271.72
+pam4_mlsd_1100,cell_area_um2,5297.53
 pam4_mlsd_1100,core_area_um2,96190.8
 pam4_mlsd_1100,die_area_um2,97781.6
 pam4_mlsd_1100,excepted_endpoints,1424
 pam4_mlsd_1100,exceptions,22
-pam4_mlsd_1100,hold_slack_ns,0.009821
+pam4_mlsd_1100,hold_slack_ns,0.009776
 pam4_mlsd_1100,max_delays_ns,0.908
 pam4_mlsd_1100,period_ns,0.908
-pam4_mlsd_1100,power_mw,174.464
-pam4_mlsd_1100,setup_slack_ns,0.048655
+pam4_mlsd_1100,power_mw,174.492
+pam4_mlsd_1100,setup_slack_ns,0.075668
 pam4_mlsd_1100,synth_cells,23816
 pam4_mlsd_1100,timed_endpoints,47612
-pam4_mlsd_1100,wire_length_um,533057
+pam4_mlsd_1100,wire_length_um,534206
 pam4_mlsd_eco,bench_exit_cycles,7
 pam4_mlsd_eco,bench_latency_cycles,26
 pam4_mlsd_eco,bench_symbols_per_cycle,32

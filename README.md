@@ -17,19 +17,30 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.5.1
+## Release 1.5.2
 
-Release 1.5.1 is commit `13174dd`, and comes in two grades of the same
-design, both signed off with every own check passing. It is release 1.5
-with one change to the 1.1 GHz grade's scripted ECO stage: the grade's
-port nets that cross a tile, from a pin on the die edge to the port buffer
-in the spine, are routed again at twice each layer's spacing. In release
-1.5 the wire of `scan_in[5]` ran 64 um beside that of `scan_out[3]`, and
-the grade's top Liberty read its input hold requirement 2.14 ps
-optimistic at FF, over the 2 ps allowed; it now reads 1.25 ps, and no port
-more than 1.62 ps. The RTL, the testbench, both tiles and the 1.0 GHz top
-are release 1.5's. The record is
-[runs/release_1_5_1.rst](runs/release_1_5_1.rst).
+Release 1.5.2 is commit `e716a69`, and comes in two grades of the same
+design, both signed off with every own check passing. It adds a crosstalk
+repair stage to the layout flow of both tops, after their scripted ECO
+stage: on the router's extraction of the routed wires, read with every
+coupling doubled in late delays and dropped in early ones as the
+project's crosstalk bound reads it, the stage sizes cells on the paths
+that miss setup at SS, pads the ends that miss hold at FF by more than
+5 ps, and routes the changed nets again, in two rounds
+([doc/crosstalk.rst](doc/crosstalk.rst), "Crosstalk repair of the tops").
+The bound on the final layouts reads setup at SS -33.9 ps and hold at FF
+-27.5 ps at 1.0 GHz (release 1.5.1: -191.2 and -41.1 ps), and hold at FF
+-22.8 ps at the grade (-38.6 ps), each better than the best figures
+released before (release 1.4.1: -45.4, -31.2 and -26.2 ps). It is still
+negative, and stays open. The stage resized 146 cells and added 700 hold
+cells at 1.0 GHz, and 247 and 381 at the grade. The RTL, the testbench,
+the tiles, the ports, the pins, the outline and the abstract are release
+1.5.1's. The record is [runs/release_1_5_2.rst](runs/release_1_5_2.rst).
+
+Release 1.5.1, commit `13174dd`, routed the grade's port nets that cross
+a tile again at twice each layer's spacing in the grade's scripted ECO
+stage, which brought the grade's top Liberty at `scan_in[5]` from 2.14 ps
+optimistic to 1.25 ps ([runs/release_1_5_1.rst](runs/release_1_5_1.rst)).
 
 Release 1.5, commit `4a6c85f`, repaired three faults at the top's reset
 and commit crossings, which simulation of the top at its ports found at
@@ -57,11 +68,11 @@ commit loads. The record is [runs/release_1_5.rst](runs/release_1_5.rst).
 
 Both grades are now built the same way: `make route-top` lays the top out
 from the checkout's RTL, which holds release 1.2's `ERASED_COUNT`, and
-finishes it with its scripted ECO stage.
+finishes it with its scripted ECO stage and its crosstalk repair stage.
 
 - **1.0 GHz**, `mlsd_tile` and `pam4_mlsd`: the tile of releases 1.1 to
-  1.4, and a new top laid out with release 1.1's flow settings, in place
-  of release 1.3's metal-only top. Its Liberty is written from flat
+  1.4, and a top laid out with release 1.1's flow settings and the
+  crosstalk repair, in place of release 1.3's metal-only top. Its Liberty is written from flat
   timing, as the grade's is.
 - **1.1 GHz speed grade**, `mlsd_tile_1100` and `pam4_mlsd_1100`
   (`make GRADE=1100`): the grade's tile of release 1.4, and its top laid
@@ -79,25 +90,24 @@ abstract (838 pins and the outline, no difference, run abstract-1), so
 either drops into the chip's floorplan as before. Release 1.3's metal-only
 ECO and release 1.2's ECO, their scripts, patches and sign-off
 configurations stay in the tree, outside `make signoff` and CI, and run
-from commit `7329758`. Release 1.5 is commit `4a6c85f`, 1.4.1 `7329758`, 1.4 `a7641d2`,
+from commit `7329758`. Release 1.5.1 is commit `13174dd`, 1.5 `4a6c85f`, 1.4.1 `7329758`, 1.4 `a7641d2`,
 1.3 `5d04f20`, 1.2 `da9cec7`, 1.1 `2000693` and 1.0 `cc1669b`; releases
 are listed by commit in [runs/releases.rst](runs/releases.rst), and each
 release commit rebuilds with `make signoff`.
 
-**Signed off.** Release 1.5.1 was made by one `make signoff` from a
-clean checkout of `13174dd` with an empty build folder, an empty `HOME`
-and the locked limits, benches and vectors beside it (run release-13,
-65.4 minutes). All four configurations gave SIGNOFF PASS with `lock`
-compared: `mlsd_tile`, `pam4_mlsd`, `mlsd_tile_1100` and
-`pam4_mlsd_1100`, each top with bench 12 of 12, coverage, gate-level
-simulation, mutants and faults 4 of 4 passing, and all 34 steps passed,
-every own check of both grades among them: the hand-off's 3,172 port
-checks in each mode at each grade, the `hist` and `log` runs with
-`ahb_clk` started at eight phases (32 of 32 on the RTL, 16 of 16 on the
-grade's final netlist), the aim comparison and the read crossing's window
-of each final layout. The 1.0 GHz top's final DEF is release-12's byte
-for byte. The items that stay open are listed in
-[signoff/pending](signoff/pending) and under "Open" below.
+**Signed off.** Release 1.5.2 was made by one `make signoff` from a
+clean checkout of `e716a69` with an empty build folder, an empty `HOME`
+and the locked limits, benches and vectors beside it (run release-14,
+89.3 minutes, part of it beside a crosstalk analysis). All four
+configurations gave SIGNOFF PASS with `lock` compared: `mlsd_tile`,
+`pam4_mlsd`, `mlsd_tile_1100` and `pam4_mlsd_1100`, each top with bench
+12 of 12, coverage, gate-level simulation, mutants and faults 4 of 4
+passing, and all 34 steps passed, every own check of both grades among
+them: the hand-off's 3,172 port checks in each mode at each grade, the
+`hist` and `log` runs with `ahb_clk` started at eight phases (32 of 32 on
+the RTL, 16 of 16 on the grade's final netlist), the aim comparison and
+the read crossing's window of each final layout. The items that stay open
+are listed in [signoff/pending](signoff/pending) and under "Open" below.
 
 ![The 1.1 GHz grade's routed top](runs/pam4_mlsd_1100_routed.png)
 
@@ -108,39 +118,41 @@ for byte. The items that stay open are listed in
 | Latency, port to buffer write | at most 34 cycles, asserted in the workload run | 26 | 26 |
 | Exit, last write to first output | at most 8 beats, asserted in the workload run | 7 | 7 |
 | Setup and hold, tile, SS and FF | met with 30 and 8 ps uncertainty | +37.8 ps, +8.7 ps | +30.0 ps, +10.8 ps |
-| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +47.0 ps, +8.8 ps | +48.7 ps, +9.8 ps |
+| Setup and hold, top, SS and FF | met with 30 and 8 ps uncertainty | +52.5 ps, +8.8 ps | +75.7 ps, +9.8 ps |
 | Setup and hold, flat across both levels, both modes | 1.0 GHz at least +25 and +5 ps; the grade +10 and +5 ps | +35.8 ps, +8.7 ps | +29.1 ps, +9.8 ps |
-| Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-191.2 ps, -41.1 ps, missed** | **-230.3 ps, -38.6 ps, missed** |
+| Crosstalk bound, flat, setup SS and hold FF | not negative (the grade: hold) | **-33.9 ps, -27.5 ps, missed** (release 1.4.1: -45.4, -31.2 ps) | **hold -22.8 ps, missed** (release 1.4.1: -26.2 ps); setup -129.5 ps |
 | Glitch estimate, judged nets over their margin | none | **top 17, tile 14, missed** | **top 16, tile 14, missed** |
-| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +272 ps at SS, hold +15 ps at FF | output setup +178 ps at SS, hold +44 ps at FF |
+| Port budgets (eq 400, cw 450, fec 450 ps, AHB 1.25 ns) | met | output setup +272 ps at SS, hold +15 ps at FF | output setup +163 ps at SS, hold +44 ps at FF |
 | Static IR drop, VDD and VSS | tile 1.0%, top 2.0% | tile 0.25%, 0.29%; top 1.23%, 1.34% | tile 0.30%, 0.27%; top 1.39%, 1.51% |
 | Die area | tile at most 8,350 um2, top at most 100,000 um2 | 8,167 and 97,782 um2 | 8,167 and 97,782 um2 |
 | Tile utilization | 54%; the grade keeps the 1.0 GHz outline | 53.99% at the floorplan, 57.7% routed | 54.19% at the floorplan, 59.6% routed |
 | Channels between tiles | at most 10 um | 6.112 um | 6.112 um |
-| SLVT share | at most 32% of cells | tile 4.6%, top 3.9%, whole 4.5% | tile 7.6%, top 9.2%, whole 7.8% |
-| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 19,931 shapes off a free track | 0 of 19,972 shapes off a free track |
-| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.59 mW | tile 14.43 mW, top 174.46 mW |
-| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.49 mW | 12.88 mW |
-| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | +1.62 ps at `ahb_hrdata[1]`; `scan_in[5]` +1.25 ps (release 1.5: +2.14 ps) |
+| SLVT share | at most 32% of cells | tile 4.6%, top 4.0%, whole 4.5% | tile 7.6%, top 9.2%, whole 7.8% |
+| Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 20,046 shapes off a free track | 0 of 20,160 shapes off a free track |
+| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.63 mW | tile 14.43 mW, top 174.49 mW |
+| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.52 mW | 12.90 mW |
+| Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | +1.61 ps at `ahb_hrdata[24]`; `scan_in[5]` +1.27 ps (release 1.5: +2.14 ps) |
 | Top's abstract against 1.1 | same pins and outline | 838 pins and the outline, 0 differences | 838 pins and the outline, 0 differences |
 | Wrong count fails the bench | a cut carry must fail | carries into bits 3 and 11 caught | carries into bits 3 and 11 caught |
 | Fault repairs, `ahb_reset` run's parts | each fails with its repair taken back | 3 of 3 | 3 of 3 |
-| Clock wire closer than its rule | (analysis) | 17.9 um, 1.4 um with no reason | 144.6 um, 4.2 um with no reason |
+| Clock wire closer than its rule | (analysis) | 18.6 um, 2.0 um with no reason | 270.8 um, 94.8 um with no reason |
 
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
-inside each, in both grades. Every figure comes from release-13 (`make
-signoff` from a clean checkout of `13174dd`), except the crosstalk bound
-and glitch estimate (run xt-15 on the 1.0 GHz top, which release-13
-rebuilt byte for byte, and run xt-16 on the grade's, whose wires
-release-13 rebuilt unchanged), the top's abstract against release 1.1
-(run abstract-1, on release 1.5's layouts; release-13's `abstract-1100`
-step found the grade's abstract equal to the unchanged 1.0 GHz top's), the fault repairs
-(run fail-1, in the simulator) and the clock-wire figures (run cs-1 at
-1.0 GHz, cs-2 at the grade). The tiles' figures are those of release
-1.4.1, whose tiles make builds again byte for byte. Flat timing and the
+inside each, in both grades. Every figure comes from release-14 (`make
+signoff` from a clean checkout of `e716a69`), except the crosstalk bound
+and glitch estimate (runs xt-19 at 1.0 GHz and xt-20 at the grade, on
+release-14's layouts and sign-off parasitics), the top's abstract against
+release 1.1 (run abstract-1 on release 1.5's layouts, and abstract-2,
+which found release-14's abstracts of both tops equal to release 1.5.1's
+1.0 GHz top before its ECO), the fault repairs (run fail-1, in the
+simulator) and the clock-wire figures (runs cs-3 at 1.0 GHz and cs-4 at
+the grade, on release-14's layouts). The
+tiles' figures are those of release 1.4.1, whose tiles make builds again
+byte for byte. Flat timing and the
 bound are the whole die with each tile's netlist and parasitics; the tops'
-own figures read the tiles' Liberty views. Release 1.4.1's table, with
-release 1.3's 1.0 GHz top, is in the README of commit `0073f9f`.
+own figures read the tiles' Liberty views. Release 1.5.1's table is in
+the README of commit `09cb034`, and release 1.4.1's, with release 1.3's
+1.0 GHz top, in that of commit `0073f9f`.
 
 **RTL freeze** at commit `72ed292`, changed since by release 1.2's patch,
 which `rtl/` now holds, and by release 1.5's three repairs. The tile, scan
@@ -152,38 +164,43 @@ vectors are written by the reference model with release 1.2's patch
 
 ## Open
 
-- The crosstalk bound is not met on either top. On the 1.0 GHz top it
-  reads setup at SS -191.2 ps and hold at FF -41.1 ps (1,623 endpoints),
-  against -45.4 and -31.2 ps on release 1.3's metal-only top: the top is
-  laid out again with release 1.1's flow settings and has neither release
-  1.3's metal-only cures nor the grade's (run xt-15). On the grade's top
-  it reads setup at SS -230.3 ps and hold at FF -38.6 ps (1,083
-  endpoints; run xt-16; release 1.4: -115.1 and -26.2 ps). One hold path
-  inside the tile reads -1.4 ps at 1.0 GHz, and at the grade the hold
-  paths from `scan_in` into the tiles read down to -2.5 ps (release 1.5:
-  -0.2 ps), made faster by the lighter port nets. The
-  bound doubles every coupling regardless of timing windows, counts no
-  aggressor faster than its victim beyond a factor of two, and credits
-  2.5 ps of crosstalk on the common clock path back to setup. Both stand
-  in [signoff/pending](signoff/pending).
+- The crosstalk bound is not met on either top, though both tops now
+  read better than any release before. On the 1.0 GHz top it reads setup
+  at SS -33.9 ps on one endpoint and hold at FF -27.5 ps on 1,371 (run
+  xt-19; release 1.5.1: -191.2 and -41.1 ps; release 1.4.1: -45.4 and
+  -31.2 ps); on the grade's, hold at FF -22.8 ps on 854 endpoints (run
+  xt-20; release 1.5.1: -38.6 ps; release 1.4.1: -26.2 ps), and setup at
+  SS, which the grade's target does not judge, -129.5 ps. The worst hold
+  paths run from the tiles' results into the burst tracker, whose launch
+  inside a tile the crosstalk repair reads only through the tile's view;
+  padding every end further would cost more own-cell power than the
+  grade's bound leaves (0.16 mW). One hold path inside the tile reads
+  -1.4 ps at 1.0 GHz. The bound doubles every coupling regardless of
+  timing windows, counts no aggressor faster than its victim beyond a
+  factor of two, and credits 2.5 ps of crosstalk on the common clock path
+  back to setup. Both stand in [signoff/pending](signoff/pending).
 - The glitch estimate finds 17 judged nets of the 1.0 GHz top (2 clock
   nets, 9 clock-gate enables, 3 mode constants, 3 SRAM pins) and 14 of
   its tile over their DC noise margin, and 16 of the top (13 clock-gate enables, 5 mode constants, 1 SRAM pin; some are both, no clock net) and 14 of its tile at the
   grade. The estimate has no timing windows, no pulse width and no noise
   propagated through a stage, and the SRAMs' pins take a stated 10% of the
   supply as their margin.
-- The top's own cells draw 11.49 mW at 1.0 GHz against the 1.1 goal of
+- The top's own cells draw 11.52 mW at 1.0 GHz against the 1.1 goal of
   10.9 mW (release 1.1: 11.67 mW); the 8,395 flip-flops take 5.16 mW and
   the clock tree 2.91 mW. Three tries on the rest fell short
   ([runs/top_area.rst](runs/top_area.rst)). The grade's own cells keep
-  0.18 mW under their bound of 13.06 mW, with setup repair kept
+  0.16 mW under their bound of 13.06 mW, with setup repair kept
   from buffering (run grade-power-1); release-11's layout, with it, drew
   13.13 mW.
 - Each top's Liberty keeps the driver term of its long port wires: the
   pins face the tiles, so their port buffers sit in the spine some 65 um
   away. The 1.0 GHz top's port nets stay at minimum spacing, and its
   Liberty reads up to 1.65 ps optimistic at `scan_in[5]`; the grade's,
-  at double spacing, 1.62 ps at `ahb_hrdata[1]`.
+  at double spacing, 1.61 ps at `ahb_hrdata[24]`.
+- The grade's clock nets keep their triple spacing less well than in
+  release 1.5.1: 94.8 um of their wire lies closer to another net than
+  the rule asks with no reason but the router (run cs-4; release 1.5.1:
+  4.2 um), mostly on M6 beside the crosstalk repair's new wires.
 - A transfer whose address phase is sampled while `ahb_rst_n` is still
   low is abandoned with OKAY, as the interface description says; only one
   sampled at the internal reset's last two edges, after `ahb_rst_n` rises,
@@ -211,7 +228,8 @@ vectors are written by the reference model with release 1.2's patch
   power figure is an estimate.
 - The 1.0 GHz tile's power is 0.06 mW under its limit, a margin that rests
   on the threshold voltages that setup repair chose.
-- The 1.0 GHz top keeps 6,147 hold cells and the grade's 6,397.
+- The 1.0 GHz top keeps 6,847 hold cells and the grade's 6,778, 700 and
+  381 of them from the crosstalk repair.
 - Seven of the top's mutants cannot be shown at any port; the argument for
   each is in [tests/README.rst](tests/README.rst).
 - No scan test patterns or fault coverage were made, and DRC runs on
@@ -258,7 +276,7 @@ Other targets:
     make model                  # reference model self-test
     make eco-sources            # the patched model's copy, which writes the top bench's vectors
     make route-tile views-tile  # tile to GDS and its views for the top
-    make route-top              # the 1.0 GHz top to GDS, with its scripted ECO stage
+    make route-top              # the 1.0 GHz top to GDS, with its scripted ECO and crosstalk repair stages
     make handoff                # GDS, LEF, Liberty, netlists, SPEF and SDC of the tile and the top
     make signoff                # every level of both grades from its sources, sign-off, own checks, hand-off
     make crosstalk              # the crosstalk bound and glitch estimate of the top (after signoff)
@@ -282,9 +300,9 @@ crosstalk-1-2`, with `flow/metal/` and `signoff/pam4_mlsd_metal.toml`)
 run from commit `7329758`, whose RTL they were made for; they stay in the
 tree as records and are not part of `make signoff` or CI.
 
-`make signoff` took 65.4 minutes on 15 cores in release-13, four
-configurations with the two tops one at a time (69.8 minutes in
-release-12); release 1.4.1's six configurations took 120.4 minutes
+`make signoff` took 89.3 minutes on 15 cores in release-14, four
+configurations with the two tops one at a time, part of it beside a
+crosstalk analysis (65.4 minutes alone in release-13); release 1.4.1's six configurations took 120.4 minutes
 (release-9). A top sign-off run alone kept the machine's memory in use
 under 29.2 GB, and two side by side ran out of 47 GB in release-6.
 Everything is built under `build/`, which may be a link to a folder
