@@ -104,9 +104,11 @@ gives the clock nets less coupling than the sign-off's, and a tile's view
 keeps its own wires at their nominal coupling, which flat timing under the
 bound doubles. The bound itself is therefore still judged by ``make
 crosstalk`` on the sign-off's parasitics, and its figures are in the run
-records. Padding every end to no miss at all in the stage's own reading
-took 6,006 hold cells in a trial (xr-1), more than the grade's bound on
-the top's own power leaves room for.
+records. Padding to a hold margin of 0 in the stage's own reading took
+6,006 hold cells on the 1.0 GHz top in a trial (xr-1). At the grade's mean
+of 0.09 uW a hold cell (0.64 mW for 6,778 cells in release-14), as many
+would draw some 0.5 mW, where the grade's own cells have 0.16 mW left
+under their bound.
 
 Glitch estimate
 ---------------

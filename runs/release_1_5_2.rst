@@ -12,7 +12,7 @@ of the routed wires and routes the changed nets again
 (``flow/top/crosstalk_repair.tcl``, the method in ``doc/crosstalk.rst``,
 "Crosstalk repair of the tops"). The RTL, the testbench, the tiles, the
 ports, the pins, the outline and the abstract are release 1.5.1's, and the
-stages before the crosstalk repair build byte for byte as in release-13.
+stages up to the ECO stage are unchanged.
 
 Figures in ps; the bound's summary columns are: mode, corner, judged
 check, setup and hold over the die, setup and hold of the paths ending in
@@ -50,8 +50,9 @@ xt-17
   of a long wire, 100 to 156 ps a stage under the bound) and a slew buffer
   into ``u_tile_7``; setup repair had chosen the chain on the normal
   parasitics, where it met timing. Doubled coupling on weakly driven long
-  wires is what the setup bound loses. The hold misses are at the ends of
-  the longest clock branches, whose late capture clock the bound slows.
+  wires is what the setup bound loses. A hold check loses on both sides
+  under the bound: its late capture clock takes the coupling doubled, its
+  early launch clock and data take none.
 
 xt-18
   The same on the grade's top; it repeats xt-16::
@@ -75,7 +76,7 @@ Trials
 xr-1
   A copy of the stage's script outside the project, run on the working
   build's ECO database of each top (the ECO stage's output, before the
-  final report), in one laypnr session a trial. The stage's own reading
+  final report), in one session of the router a trial. The stage's own reading
   (router's extraction at no coupling threshold, coupling x2 late and x0
   early, each tile by its Liberty view) of the 1.0 GHz top before repair:
   setup at SS -157.6 ps on 74 ends, hold at FF -28.3 ps on 722 ends,
@@ -131,8 +132,9 @@ xr-2
   run --only slack`` on both tops and ``make crosstalk-bound`` at both
   grades (``crosstalk-bound`` alone, since the slack-only runs leave no
   other files of the sign-off). The final DEFs are release-14's byte for
-  byte. Own cells from ``signoff run --only power`` (run pw-1): 11.52 mW at
-  1.0 GHz (bound 11.87) and 12.90 mW at the grade (bound 13.06).
+  byte. Own cells, the top's power less its macros' in ``signoff run --only
+  power`` (run pw-1): 11.52 mW at 1.0 GHz (bound 11.87) and 12.90 mW at
+  the grade (bound 13.06).
 
 After
 -----
@@ -276,8 +278,9 @@ release-14
   are release-14's, reduced by ``make pictures``' conversion.
 
 abstract-2
-  The top's abstract written from the working build's 1.0 GHz top before
-  its ECO stage (whose DEF xt-17's build wrote as release-13's) against
+  The top's abstract written from the 1.0 GHz top's database before its
+  ECO stage, in the working build whose final DEF xt-17 found equal to
+  release-13's, against
   release-14's hand-off LEF of each top, by ``scripts/lef_compare.py``::
 
       lef_compare: 838 pins and the outline of pam4_mlsd compared, 0 differences   (1.0 GHz)
@@ -305,22 +308,26 @@ CI
 --
 
 ci22
-  ``.ci/run`` (``make ci``) on a clean clone of the release records' commit,
-  with an empty ``HOME``: CI_RESULT
+  ``.ci/run`` (``make ci``) on a clean clone of ``b4caef2``, the release
+  records' first commit, with an empty ``HOME``, alone on the machine:
+  passed in 620 s (625 s with the package installs).
 
 Weaknesses
 ----------
 
-- The bound is still negative at both grades. Padding every end to no
-  miss in the stage's reading took 6,006 hold cells in trial xr-1 a, and
+- The bound is still negative at both grades. Padding to a hold margin of
+  0 in the stage's reading took 6,006 hold cells in trial xr-1 a, and
   that reading is kinder than the bound's by some 20 ps of hold (-5.8
   against -27.5 ps at 1.0 GHz, -3.4 against -22.8 ps at the grade),
-  so a non-negative bound would need more still; the grade's own cells
-  have 0.16 mW left under their bound.
+  so a non-negative bound would need more still. At the grade's mean of
+  0.09 uW a hold cell, 6,000 more would draw some 0.5 mW, and the grade's
+  own cells have 0.16 mW left under their bound.
 - The stage reads each tile through its Liberty view, so it cannot see
-  the coupling inside a tile: the paths out of the tiles into the burst
-  tracker, and the setup path into ``u_tile_7`` whose last stages lie in
-  the tile, keep most of what remains.
+  the coupling inside a tile. The worst hold ends lie on the paths out of
+  the tiles into the burst tracker, and the worst setup end, into
+  ``u_tile_7``, met its 20 ps margin in the stage's reading and reads
+  -33.9 ps under the bound; how much of that gap lies inside the tile was
+  not measured.
 - The setup repair sizes only; the inverter chain of the worst 1.0 GHz
   setup path stays, and the grade's setup at SS, which its targets do not
   judge, still reads -129.5 ps on the paths into its tiles.

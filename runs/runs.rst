@@ -987,3 +987,14 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_5_2.rst``: 18.6 um, 2.0 with no reason; grade 270.8 um, 94.8 with no reason
+   * - ci22
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``b4caef2``, empty ``HOME``, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_2.rst``: passed in 620 s

@@ -264,9 +264,10 @@ sign-off; and the `hist` and `log` runs with `ahb_clk` started at eight
 phases on the RTL at both periods, with the aim comparison (`make
 bench-phases aim-compare`, two jobs). These parts run side by side, four
 at a time (`CI_JOBS`), the top's mutants apart from its bench and
-coverage. On a clean clone with an empty `HOME` it passed in 644 s
-(10.7 minutes) at commit `0e4532f`, alone on the machine (run ci21 in
-[runs/release_1_5_1.rst](runs/release_1_5_1.rst)), and in 1,121 s at
+coverage. On a clean clone with an empty `HOME` it passed in 620 s
+(10.3 minutes) at commit `b4caef2`, alone on the machine (run ci22 in
+[runs/release_1_5_2.rst](runs/release_1_5_2.rst)), in 644 s at commit
+`0e4532f` (run ci21), and in 1,121 s at
 commit `924e6b3` beside other runs (run ci20); release 1.4.1's
 structure passed in 640 s alone (run ci19). Run one part after another,
 it took 1,906 s (31.8 minutes) at commit `83b327b`.
