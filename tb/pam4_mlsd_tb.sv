@@ -490,6 +490,170 @@ module pam4_mlsd_tb;
     ahb_busy = 1'b0;
   endtask
 
+  // DSP_READY TIMING
+  // The rule of the interface description, under "Transfers around resets": the dsp side's
+  // ready level rises at the tenth dsp_clk edge that finds dsp_rst_n high, two through the
+  // reset synchronizer and eight counted, and falls at the first edge after dsp_rst_n has been
+  // low. COMMIT.DSP_READY gives that level through two ahb_clk flops, so a transfer whose
+  // address phase is sampled at the second ahb_clk edge after the level moved, or later, sees
+  // the new level, and one sampled earlier sees the old. A transfer to a dsp-domain register,
+  // HIST0 or the log ends with ERROR exactly when it sees the level low. An ahb_clk edge within
+  // READY_WINDOW of a move may take either level, and where one did, either answer is accepted.
+  // Every COMMIT read and every transfer to those addresses is checked, but one whose address
+  // phase comes before the third ahb_clk edge after an AHB reset or that such a reset cuts,
+  // and, for an ERROR, one that a dsp reset may cut. Each run must check some with the level
+  // low and some with it high.
+  localparam int READY_EDGES = 10;
+  localparam real READY_WINDOW = 0.25;
+  localparam int READY_QUIET = 3;
+  localparam int READY_POLLS = 8;         // COMMIT reads back to back after a dsp reset
+  // Levels are 0, 1, or READY_EITHER where the rule allows either; the simulators that run
+  // the bench need not keep an X.
+  localparam int READY_EITHER = -1;
+  int          ready_level;       // the dsp side's ready level by the rule, either before a reset
+  realtime     ready_moved;       // when it last moved
+  int          ready_count;       // dsp_clk edges that found dsp_rst_n high since it was low
+  bit          ready_reset_seen;  // dsp_rst_n has fallen since the last dsp_clk edge
+  int          ready_meta;        // the two ahb_clk flops, either where an edge may take either level
+  int          ready_sync;
+  realtime     dsp_reset_fall;
+  realtime     dsp_reset_rise;
+  int          ahb_quiet;         // ahb_clk edges that found ahb_rst_n high, up to 8
+  bit          ahb_reset_seen;    // ahb_rst_n has fallen since the last ahb_clk edge
+  int          ready_checks [2];  // transfers checked, by the level they see
+
+  // bus as sampled before each ahb_clk edge
+  logic        bus_ready;
+  logic        bus_resp;
+  logic [31:0] bus_rdata;
+  logic        bus_take;
+  logic [11:0] bus_addr;
+  logic        bus_write;
+
+  // the transfer in its data phase
+  bit          ready_open;
+  logic [11:0] ready_addr;
+  logic        ready_write;
+  realtime     ready_edge;        // the edge that sampled its address phase
+  int          ready_seen;        // the level it sees
+  bit          ready_skip;
+
+  initial begin
+    ready_level = READY_EITHER;
+    ready_moved = -1.0e6;
+    ready_count = 0;
+    ready_reset_seen = 1'b0;
+    ready_meta = READY_EITHER;
+    ready_sync = READY_EITHER;
+    dsp_reset_fall = -1.0e6;
+    dsp_reset_rise = -1.0e6;
+    ahb_quiet = 0;
+    ahb_reset_seen = 1'b0;
+    ready_checks[0] = 0;
+    ready_checks[1] = 0;
+    ready_open = 1'b0;
+  end
+
+  function automatic bit dsp_side_address(input logic [11:0] addr);
+    logic [9:0] word;
+    word = addr[11:2];
+    return (word[9:3] == 7'h04 && word[2:0] <= 3'd6) || word == 10'h040 || word[9];
+  endfunction
+
+  function automatic string ready_times();
+    return $sformatf(" (dsp_rst_n rose at %0t ps and fell at %0t ps, the ready level moved at %0t ps)",
+                     dsp_reset_rise, dsp_reset_fall, ready_moved);
+  endfunction
+
+  always @(negedge dsp_rst_n) begin
+    ready_reset_seen = 1'b1;
+    dsp_reset_fall = $realtime;
+  end
+
+  always @(posedge dsp_rst_n) dsp_reset_rise = $realtime;
+
+  always @(posedge dsp_clk) begin
+    if (!dsp_rst_n || ready_reset_seen) begin
+      if (ready_level != 0) begin
+        ready_level = 0;
+        ready_moved = $realtime;
+      end
+      ready_count = dsp_rst_n ? 1 : 0;
+      ready_reset_seen = 1'b0;
+    end else if (ready_level == 0 && ready_count < READY_EDGES) begin
+      ready_count++;
+      if (ready_count == READY_EDGES) begin
+        ready_level = 1;
+        ready_moved = $realtime;
+      end
+    end
+  end
+
+  always @(negedge ahb_rst_n) ahb_reset_seen = 1'b1;
+
+  always @(ahb_sample) begin
+    bus_ready = ahb_hready;
+    bus_resp = ahb_hresp;
+    bus_rdata = ahb_hrdata;
+    bus_take = ahb_hready && ahb_hsel && ahb_htrans[1];
+    bus_addr = ahb_haddr;
+    bus_write = ahb_hwrite;
+  end
+
+  always @(posedge ahb_clk) begin : ready_monitor
+    realtime edge_time;
+    bit      take;
+    bit      in_reset;
+    edge_time = $realtime;
+    in_reset = ahb_rst_n !== 1'b1 || ahb_reset_seen;
+    ahb_reset_seen = 1'b0;
+    if (in_reset) ahb_quiet = 0;
+    else if (ahb_quiet < 8) ahb_quiet++;
+
+    // the data phase ends
+    if (in_reset) begin
+      ready_open = 1'b0;
+    end else if (ready_open && bus_ready) begin
+      ready_open = 1'b0;
+      if (!ready_skip && ready_seen != READY_EITHER) begin
+        if (!ready_write && ready_addr == COMMIT && int'(bus_rdata[1]) != ready_seen)
+          fail({$sformatf("COMMIT.DSP_READY reads %b in the read sampled at %0t ps, the rule gives %b",
+                          bus_rdata[1], ready_edge, ready_seen[0]), ready_times()});
+        if (dsp_side_address(ready_addr) && ready_seen == 0 && !bus_resp)
+          fail({$sformatf("%s of 0x%03h sampled at %0t ps answered OKAY while DSP_READY reads 0 by the rule",
+                          ready_write ? "write" : "read", ready_addr, ready_edge), ready_times()});
+        if (dsp_side_address(ready_addr) && ready_seen == 1 && bus_resp &&
+            dsp_reset_fall < ready_edge - 6 * AHB_HALF)
+          fail({$sformatf("%s of 0x%03h sampled at %0t ps answered ERROR while DSP_READY reads 1 by the rule",
+                          ready_write ? "write" : "read", ready_addr, ready_edge), " and no dsp reset came",
+                ready_times()});
+        if (ready_addr == COMMIT || dsp_side_address(ready_addr)) ready_checks[ready_seen]++;
+      end
+    end
+    take = bus_take === 1'b1 && !in_reset;
+
+    // the synchronizer's flops take the level
+    #(READY_WINDOW);
+    ready_sync = ready_meta;
+    ready_meta = (ready_moved > edge_time - READY_WINDOW) ? READY_EITHER : ready_level;
+    if (take) begin
+      ready_open = 1'b1;
+      ready_addr = bus_addr;
+      ready_write = bus_write;
+      ready_edge = edge_time;
+      ready_seen = ready_sync;
+      ready_skip = ahb_quiet < READY_QUIET;
+    end
+  end
+
+  task automatic ready_verdict();
+    if (ready_checks[0] == 0 || ready_checks[1] == 0)
+      fail($sformatf("DSP_READY timing checked on %0d transfers seeing it low and %0d seeing it high",
+                     ready_checks[0], ready_checks[1]));
+    note($sformatf("DSP_READY timing checked on %0d transfers seeing it low and %0d seeing it high",
+                   ready_checks[0], ready_checks[1]));
+  endtask
+
   logic [31:0] staged_level0;
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -610,8 +774,19 @@ module pam4_mlsd_tb;
     end while (!data[0]);
   endtask
 
+  // COMMIT read in every cycle for READY_POLLS cycles, for the DSP_READY timing monitor
+  task automatic ready_polls();
+    int n;
+    n = 0;
+    for (int i = 0; i < READY_POLLS; i++) queue_read(n, COMMIT);
+    ahb_sequence(n, 1'b1);
+    if (seq_aborted) fail("COMMIT reads cut by an AHB reset");
+  endtask
+
+  // Both domains have just left reset.
   task automatic bring_up();
     logic [31:0] data;
+    ready_polls();
     wait_dsp_ready();
 
     // reset values, and nothing loaded before the first commit
@@ -1244,15 +1419,17 @@ module pam4_mlsd_tb;
   endtask
 
   // DSP_READY stays low for at least 8 dsp cycles after the release, so a dsp register read
-  // in the first cycle ends with ERROR. The read right behind the first DSP_READY of 1 must
-  // be served. No beat is accepted before the reload, so every ERASED_COUNT read that is
-  // served here must give 0.
+  // in the first cycle ends with ERROR. COMMIT is then read in every cycle for READY_POLLS
+  // cycles, so that the DSP_READY timing monitor sees the rise whatever the clocks' phase.
+  // The read right behind the first DSP_READY of 1 must be served. No beat is accepted before
+  // the reload, so every ERASED_COUNT read that is served here must give 0.
   task automatic first_access_after_dsp_reset();
     int n;
     int polls;
     n = 0;
     queue_read(n, BEAT_COUNT);
     queue_read(n, LEVEL0);
+    for (int i = 0; i < READY_POLLS; i++) queue_read(n, COMMIT);
     ahb_sequence(n, 1'b1);
     if (!seq_error[0]) fail("dsp register read right after dsp reset answered OKAY");
     if (seq_error[1] || seq_rdata[1] !== staged_level0)
@@ -2262,6 +2439,7 @@ module pam4_mlsd_tb;
       $display("FIGURE latency_cycles %0d", worst_latency);
       $display("FIGURE exit_cycles %0d", worst_exit);
     end
+    ready_verdict();
     $display("BENCH PASS");
     $finish;
   end
