@@ -33,6 +33,13 @@ patch = "tests/faults/read_request_one_stage.patch"
 build = "make eco-sources"
 fails = "bench"
 
+# The dsp side's ready level raised at the first dsp_clk edge after its reset, seven cycles
+# early. Every run's DSP_READY timing monitor sees COMMIT.DSP_READY read 1 too soon.
+[[fault]]
+patch = "tests/faults/dsp_ready_early.patch"
+build = "make eco-sources"
+fails = "bench"
+
 # MODES
 [[mode]]
 name = "func"
