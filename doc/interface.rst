@@ -358,13 +358,24 @@ Transfers around resets
     known (0 or 1) from the first clock edge of their domain in reset
     onwards, even from an unknown power-up state.
   * A transfer, read or write, to a dsp-domain register, ``HIST0`` or the
-    log while ``COMMIT.DSP_READY`` is 0 ends with ERROR. DSP_READY is 0
-    during the dsp domain's reset and for 8 ``dsp_clk`` cycles after it, plus
-    the synchronizer's delay; writes to those addresses are otherwise
-    ignored with OKAY. So does a read that is waiting for
-    its word when the dsp domain enters reset, unless the word arrives first;
-    the two outcomes are equally allowed. The AHB side then starts no new
-    handshake until the dsp side's acknowledge is low.
+    log while ``COMMIT.DSP_READY`` is 0 ends with ERROR, and so does a read
+    that is waiting for its word when the dsp domain enters reset, unless
+    the word arrives first; the two outcomes are equally allowed. Writes to
+    those addresses are otherwise ignored with OKAY. The AHB side then
+    starts no new handshake until the dsp side's acknowledge is low.
+  * ``COMMIT.DSP_READY`` is a level of the dsp domain seen through two
+    ``ahb_clk`` flops. The level falls at the first ``dsp_clk`` edge after
+    ``dsp_rst_n`` falls, and rises at the tenth ``dsp_clk`` edge after
+    ``dsp_rst_n`` rises and stays high: two edges through the reset
+    synchronizer, then 8 cycles counted. So DSP_READY is 0 during the dsp
+    domain's reset and for 8 ``dsp_clk`` cycles after it, plus the
+    synchronizer's delay. Outside the AHB reset, a transfer whose address
+    phase is sampled at the second ``ahb_clk`` edge after the level moves,
+    or later, sees the new value, both in a ``COMMIT`` read and in the
+    choice of ERROR; one sampled earlier sees the old value. Where an
+    ``ahb_clk`` edge comes within a fraction of a nanosecond of the
+    ``dsp_clk`` edge at which the level moves, the layout's clock delays
+    decide on which side of it that ``ahb_clk`` edge falls.
   * The dsp side acts only on a request that rises after ``DSP_READY`` has
     risen, so a request raised before or during its reset is never served
     or loaded. It clears its acknowledge and read word only once it sees the
