@@ -107,8 +107,9 @@ crosstalk`` on the sign-off's parasitics, and its figures are in the run
 records. Padding to a hold margin of 0 in the stage's own reading took
 6,006 hold cells on the 1.0 GHz top in a trial (xr-1). At the grade's mean
 of 0.09 uW a hold cell (0.64 mW for 6,778 cells in release-14), as many
-would draw some 0.5 mW, where the grade's own cells have 0.16 mW left
-under their bound.
+would draw some 0.5 mW, where the grade's own cells have 0.28 mW left
+under their bound (release-15; 0.16 mW in release-14, with release 1.5.2's
+bench).
 
 Glitch estimate
 ---------------

@@ -944,3 +944,9 @@ stage. The crosstalk bound reads setup at SS -33.9 ps and hold at FF
 and -26.2 ps but still negative (runs xt-19 and xt-20). All four
 configurations gave SIGNOFF PASS with ``lock`` compared, and all 34 steps
 passed.
+
+The release run of 1.5.3 (release-15, ``runs/release_1_5_3.rst``) adds
+the top-level testbench's check of ``DSP_READY``'s timing, which catches a
+ready level raised seven cycles early that every test had passed before;
+the layouts are release 1.5.2's. All four configurations gave SIGNOFF
+PASS with ``lock`` compared, and all 34 steps passed.

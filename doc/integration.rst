@@ -78,6 +78,15 @@ SPEF, GDS and Liberty of both tops are new; their ports, pins, outline and
 abstract are not (run abstract-2), nor are the tiles. Figures of 1.5.2
 come from its release run, release-14, in ``runs/release_1_5_2.rst``.
 
+Release 1.5.3 changes the top-level testbench alone: every run checks the
+timing of ``COMMIT.DSP_READY``, which the interface description now gives
+edge by edge under "Transfers around resets", and a ready level raised
+seven cycles early is planted as a fault that the bench must catch. The
+design, its views and its hand-off files are release 1.5.2's; the final
+DEFs are release-14's byte for byte. The workload's power moved a little
+with the bench's cycles (155.57 and 174.37 mW). Figures of 1.5.3 come from
+its release run, release-15, in ``runs/release_1_5_3.rst``.
+
 Release 1.1 keeps the RTL, the ports and the constraints of release 1.0 and
 changes the layouts. The tile's clock gates are copied at the leaves, one
 copy for each cluster of at most 32 registers and sized to its load, so the
@@ -560,8 +569,8 @@ floorplan. Its function is release 1.2's,
 cycle as there, since the grade has no RTL change of its own. ``make
 GRADE=1100 handoff`` writes its GDS, LEF, Liberty at SS and FF in both
 modes, netlists, SPEF and SDC of both levels into a folder of their own
-(``build/handoff_1100``). Figures of both grades come from release 1.5.2's
-release run, release-14, except the mean ``dsp_clk`` arrivals, which come
+(``build/handoff_1100``). Figures of both grades come from release 1.5.3's
+release run, release-15, whose layouts are release-14's byte for byte, except the mean ``dsp_clk`` arrivals, which come
 from an earlier release and were not measured again.
 
 ==============================================  ===========================  ============================
@@ -583,9 +592,9 @@ Top's crosstalk repair stage                    the same settings            the
 Top's Liberty written from                      flat timing, each tile's     the same
                                                 netlist and SPEF
 Worst Liberty optimism against flat timing      1.65 ps at ``scan_in[5]``    1.61 ps at ``ahb_hrdata[24]``
-Power at TT on the workload, top                155.63 mW                    174.49 mW
+Power at TT on the workload, top                155.57 mW                    174.37 mW
 Power at TT on its windows, tile                12.77 mW                     14.43 mW
-Top's own cells, on the workload                11.52 mW (at most 11.87)     12.90 mW (at most 13.06)
+Top's own cells, on the workload                11.46 mW (at most 11.87)     12.78 mW (at most 13.06)
 Read request window around a ``dsp_clk``        0.13 ns before to 0.11 ns    0.07 ns before to 0.12 ns
 edge (interface, requests that meet)            after                        after
 ==============================================  ===========================  ============================
@@ -609,6 +618,8 @@ Open items
 ----------
 
 The open items are those that ``signoff/pending`` lists at the release. At
+release 1.5.3 (release-15) both grades are signed off with every own check
+passing, and the open items are those of 1.5.2, on the same layouts. At
 release 1.5.2 both grades are signed off with every own check passing
 (release-14); open are the crosstalk bound and the glitch estimate of both
 grades and the own-cell power goal of 1.1. The bound reads setup at SS

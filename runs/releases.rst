@@ -101,9 +101,21 @@ rebuilds its results with ``make signoff`` from a clean checkout.
      - release-14 (``release_1_5_2.rst``), with the locked files beside the
        checkout; release 1.5.1 with a crosstalk repair stage after each
        top's scripted ECO stage
-     - the commit that adds this row
+     - ``dc9b785``
      - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``mlsd_tile_1100`` and
        ``pam4_mlsd_1100`` with ``lock`` compared, 34 of 34 steps; the
        crosstalk bound (-33.9 and -27.5 ps at 1.0 GHz, hold -22.8 ps at the
        grade) and glitch estimate of both grades and the own-cell power
        goal of 1.1 open in ``signoff/pending``
+   * - 1.5.3
+     - ``5e9f425``
+     - release-15 (``release_1_5_3.rst``), with the locked files beside the
+       checkout; release 1.5.2 with the top-level testbench's check of
+       ``DSP_READY``'s timing and the fault it must catch, the layouts
+       release-14's byte for byte
+     - the commit that adds this row
+     - SIGNOFF PASS for ``mlsd_tile``, ``pam4_mlsd``, ``mlsd_tile_1100`` and
+       ``pam4_mlsd_1100`` with ``lock`` compared, 34 of 34 steps, faults 5
+       of 5 at each top; the crosstalk bound and glitch estimate of both
+       grades and the own-cell power goal of 1.1 open in
+       ``signoff/pending``

@@ -998,3 +998,69 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_5_2.rst``: passed in 620 s
+   * - ready-0
+     - ``pam4_mlsd`` and ``pam4_mlsd_1100``
+     - earlier versions of the ``DSP_READY`` timing check, simulator and Verilator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: the monitor alone caught the early ready level in 1 of 12 runs at 908 ps; the X-valued version failed under Verilator
+   * - ready-1
+     - ``pam4_mlsd`` and ``pam4_mlsd_1100``
+     - the committed bench (``cac6c7b``) on the RTL, twelve runs at nine ``ahb_clk`` starts, simulator and Verilator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: every run passed at both periods
+   * - ready-2
+     - ``pam4_mlsd`` and ``pam4_mlsd_1100``
+     - the same with ``tests/faults/dsp_ready_early.patch``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: every run failed at both periods, on the monitor
+   * - ready-3
+     - ``pam4_mlsd`` and ``pam4_mlsd_1100``
+     - the same with the ready level raised one cycle early, simulator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: 3 of 12 and 14 of 96 failed at 1.0 GHz, 1 of 12 and 8 of 96 at 908 ps
+   * - gs-1
+     - ``pam4_mlsd`` and ``pam4_mlsd_1100``
+     - ``signoff run --only gatesim`` with the committed bench on the working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: 24 of 24 items passed at each grade
+   * - release-15
+     - all four
+     - ``make signoff`` from a clean clone of ``5e9f425``, locked files beside it (release 1.5.3)
+     - 1.0 GHz +52.5, grade +75.7
+     - 0
+     - +8.8 and +9.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 8,167 and 97,782 die
+     - ``release_1_5_3.rst``: SIGNOFF PASS for all four with ``lock`` compared, 34 of 34 steps, 64.5 minutes; faults 5 of 5 at each top

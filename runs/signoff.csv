@@ -34,7 +34,7 @@ pam4_mlsd,exceptions,22
 pam4_mlsd,hold_slack_ns,0.008787
 pam4_mlsd,max_delays_ns,1
 pam4_mlsd,period_ns,1
-pam4_mlsd,power_mw,155.625
+pam4_mlsd,power_mw,155.568
 pam4_mlsd,setup_slack_ns,0.052509
 pam4_mlsd,synth_cells,23785
 pam4_mlsd,timed_endpoints,47612
@@ -50,7 +50,7 @@ pam4_mlsd_1100,exceptions,22
 pam4_mlsd_1100,hold_slack_ns,0.009776
 pam4_mlsd_1100,max_delays_ns,0.908
 pam4_mlsd_1100,period_ns,0.908
-pam4_mlsd_1100,power_mw,174.492
+pam4_mlsd_1100,power_mw,174.37
 pam4_mlsd_1100,setup_slack_ns,0.075668
 pam4_mlsd_1100,synth_cells,23816
 pam4_mlsd_1100,timed_endpoints,47612

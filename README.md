@@ -17,10 +17,26 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs/runs.rst).
 
-## Release 1.5.2
+## Release 1.5.3
 
-Release 1.5.2 is commit `e716a69`, and comes in two grades of the same
-design, both signed off with every own check passing. It adds a crosstalk
+Release 1.5.3 is commit `5e9f425`, and comes in two grades of the same
+design, both signed off with every own check passing. It adds a test to
+the top-level testbench: every run now checks the timing of
+`COMMIT.DSP_READY` against the rule that the interface description states
+under "Transfers around resets" (the dsp side's ready level rises at the
+tenth `dsp_clk` edge after `dsp_rst_n` rises and is seen through two
+`ahb_clk` flops), in every `COMMIT` read and in the ERROR of every
+transfer to a dsp-domain register, `HIST0` or the log, and reads `COMMIT`
+in every cycle after each reset release. A ready level raised seven
+`dsp_clk` cycles early, which had passed every test of CI, now fails every
+run at both grades and at nine `ahb_clk` phases (run ready-2); it is
+planted at both tops as a fault that the sign-off command must see fail. A
+rise one cycle early fails only some runs (run ready-3). The RTL, the
+tiles, both tops' layouts, the ports and the abstract are release 1.5.2's,
+and the final DEFs are its byte for byte. The record is
+[runs/release_1_5_3.rst](runs/release_1_5_3.rst).
+
+Release 1.5.2, commit `e716a69`, adds a crosstalk
 repair stage to the layout flow of both tops, after their scripted ECO
 stage: on the router's extraction of the routed wires, read with every
 coupling doubled in late delays and dropped in early ones as the
@@ -90,18 +106,18 @@ abstract (838 pins and the outline, no difference, run abstract-1), so
 either drops into the chip's floorplan as before. Release 1.3's metal-only
 ECO and release 1.2's ECO, their scripts, patches and sign-off
 configurations stay in the tree, outside `make signoff` and CI, and run
-from commit `7329758`. Release 1.5.1 is commit `13174dd`, 1.5 `4a6c85f`, 1.4.1 `7329758`, 1.4 `a7641d2`,
+from commit `7329758`. Release 1.5.2 is commit `e716a69`, 1.5.1 `13174dd`, 1.5 `4a6c85f`, 1.4.1 `7329758`, 1.4 `a7641d2`,
 1.3 `5d04f20`, 1.2 `da9cec7`, 1.1 `2000693` and 1.0 `cc1669b`; releases
 are listed by commit in [runs/releases.rst](runs/releases.rst), and each
 release commit rebuilds with `make signoff`.
 
-**Signed off.** Release 1.5.2 was made by one `make signoff` from a
-clean checkout of `e716a69` with an empty build folder, an empty `HOME`
-and the locked limits, benches and vectors beside it (run release-14,
-89.3 minutes, part of it beside a crosstalk analysis). All four
+**Signed off.** Release 1.5.3 was made by one `make signoff` from a
+clean checkout of `5e9f425` with an empty build folder, an empty `HOME`
+and the locked limits, benches and vectors beside it (run release-15,
+64.5 minutes, alone but for two gate-level runs in its first minutes). All four
 configurations gave SIGNOFF PASS with `lock` compared: `mlsd_tile`,
 `pam4_mlsd`, `mlsd_tile_1100` and `pam4_mlsd_1100`, each top with bench
-12 of 12, coverage, gate-level simulation, mutants and faults 4 of 4
+12 of 12, coverage, gate-level simulation, mutants and faults 5 of 5
 passing, and all 34 steps passed, every own check of both grades among
 them: the hand-off's 3,172 port checks in each mode at each grade, the
 `hist` and `log` runs with `ahb_clk` started at eight phases (32 of 32 on
@@ -129,19 +145,22 @@ are listed in [signoff/pending](signoff/pending) and under "Open" below.
 | Channels between tiles | at most 10 um | 6.112 um | 6.112 um |
 | SLVT share | at most 32% of cells | tile 4.6%, top 4.0%, whole 4.5% | tile 7.6%, top 9.2%, whole 7.8% |
 | Reserved M6 tracks over the tiles | all top M6 wiring on them | 0 of 20,046 shapes off a free track | 0 of 20,160 shapes off a free track |
-| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.63 mW | tile 14.43 mW, top 174.49 mW |
-| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.52 mW | 12.90 mW |
+| Power at TT, workload | the grade: tile at most 15.0 mW, top at most 180 mW | tile 12.77 mW, top 155.57 mW | tile 14.43 mW, top 174.37 mW |
+| Top's own cells, TT, workload | 1.0 GHz at most 11.87 mW; the grade 13.06 mW | 11.46 mW | 12.78 mW |
 | Top Liberty against flat timing, both modes | no optimism over 2 ps | +1.65 ps at `scan_in[5]` | +1.61 ps at `ahb_hrdata[24]`; `scan_in[5]` +1.27 ps (release 1.5: +2.14 ps) |
 | Top's abstract against 1.1 | same pins and outline | 838 pins and the outline, 0 differences | 838 pins and the outline, 0 differences |
 | Wrong count fails the bench | a cut carry must fail | carries into bits 3 and 11 caught | carries into bits 3 and 11 caught |
 | Fault repairs, `ahb_reset` run's parts | each fails with its repair taken back | 3 of 3 | 3 of 3 |
+| `DSP_READY` raised seven cycles early | fails the bench | 12 of 12 runs | 12 of 12 runs |
 | Clock wire closer than its rule | (analysis) | 18.6 um, 2.0 um with no reason | 270.8 um, 94.8 um with no reason |
 
 Die: tile 127.808 x 63.904 um, top 565.866 x 172.800 um; cores 1.08 um
-inside each, in both grades. Every figure comes from release-14 (`make
-signoff` from a clean checkout of `e716a69`), except the crosstalk bound
+inside each, in both grades. Every figure comes from release-15 (`make
+signoff` from a clean checkout of `5e9f425`), except the crosstalk bound
 and glitch estimate (runs xt-19 at 1.0 GHz and xt-20 at the grade, on
-release-14's layouts and sign-off parasitics), the top's abstract against
+release-14's layouts and sign-off parasitics; release-15's final DEFs are
+release-14's byte for byte), the early `DSP_READY` (run ready-2, in the
+simulator and Verilator; release-15's faults check planted it too), the top's abstract against
 release 1.1 (run abstract-1 on release 1.5's layouts, and abstract-2,
 which found release-14's abstracts of both tops equal to release 1.5.1's
 1.0 GHz top before its ECO), the fault repairs (run fail-1, in the
@@ -158,7 +177,8 @@ the README of commit `09cb034`, and release 1.4.1's, with release 1.3's
 which `rtl/` now holds, and by release 1.5's three repairs. The tile, scan
 and reset benches, the memory models and the vectors are the locked ones.
 The top-level testbench holds release 1.2's bench patch, the aimed reads
-of release 1.4.1 and the `ahb_reset` run's three directed parts; its
+of release 1.4.1, the `ahb_reset` run's three directed parts and release
+1.5.3's check of `DSP_READY`'s timing; its
 vectors are written by the reference model with release 1.2's patch
 (`make eco-sources`).
 
@@ -174,7 +194,7 @@ vectors are written by the reference model with release 1.2's patch
   paths run from the tiles' results into the burst tracker, whose launch
   inside a tile the crosstalk repair reads only through the tile's view;
   padding every end further would cost more own-cell power than the
-  grade's bound leaves (0.16 mW). One hold path inside the tile reads
+  grade's bound leaves (0.28 mW in release-15). One hold path inside the tile reads
   -1.4 ps at 1.0 GHz. The bound doubles every coupling regardless of
   timing windows, counts no aggressor faster than its victim beyond a
   factor of two, and credits 2.5 ps of crosstalk on the common clock path
@@ -185,11 +205,14 @@ vectors are written by the reference model with release 1.2's patch
   grade. The estimate has no timing windows, no pulse width and no noise
   propagated through a stage, and the SRAMs' pins take a stated 10% of the
   supply as their margin.
-- The top's own cells draw 11.52 mW at 1.0 GHz against the 1.1 goal of
-  10.9 mW (release 1.1: 11.67 mW); the 8,395 flip-flops take 5.16 mW and
-  the clock tree 2.91 mW. Three tries on the rest fell short
+- The top's own cells draw 11.46 mW at 1.0 GHz (release-15; 11.52 mW on
+  the same layout with release 1.5.2's bench, whose bring-up reads took
+  other cycles, so the workload's activity moved) against the 1.1 goal of
+  10.9 mW (release 1.1: 11.67 mW); the clock tree takes 2.90 mW, and the
+  8,395 flip-flops took 5.16 mW in release 1.5.2's reading. Three tries on the rest fell short
   ([runs/top_area.rst](runs/top_area.rst)). The grade's own cells keep
-  0.16 mW under their bound of 13.06 mW, with setup repair kept
+  0.28 mW under their bound of 13.06 mW (12.78 mW; 12.90 mW with release
+  1.5.2's bench), with setup repair kept
   from buffering (run grade-power-1); release-11's layout, with it, drew
   13.13 mW.
 - Each top's Liberty keeps the driver term of its long port wires: the
@@ -232,6 +255,10 @@ vectors are written by the reference model with release 1.2's patch
   381 of them from the crosstalk repair.
 - Seven of the top's mutants cannot be shown at any port; the argument for
   each is in [tests/README.rst](tests/README.rst).
+- The bench's `DSP_READY` check catches a rise one `dsp_clk` cycle early
+  only at some clock phases (3 of 12 runs at 1.0 GHz, 1 of 12 at the
+  grade, run ready-3), since the AHB side samples the level every 2.5 ns;
+  the rise seven cycles early fails every run.
 - No scan test patterns or fault coverage were made, and DRC runs on
   sampled windows. The top's four dsp chains now hold 1,972 flip-flops
   each at 1.0 GHz, so patterns made for earlier releases do not fit.
