@@ -193,6 +193,11 @@ release-15
 CI
 --
 
+ci23
+  ``.ci/run`` (``make ci``) on a clean clone of ``203fdbb``, the release
+  records' first commit, with an empty ``HOME``, alone on the machine:
+  passed in 616 s (621 s with the package installs).
+
 Weaknesses
 ----------
 

@@ -1064,3 +1064,14 @@ Routed top and own checks
      - n/a
      - 8,167 and 97,782 die
      - ``release_1_5_3.rst``: SIGNOFF PASS for all four with ``lock`` compared, 34 of 34 steps, 64.5 minutes; faults 5 of 5 at each top
+   * - ci23
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``203fdbb``, empty ``HOME``, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: passed in 616 s

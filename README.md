@@ -291,9 +291,10 @@ sign-off; and the `hist` and `log` runs with `ahb_clk` started at eight
 phases on the RTL at both periods, with the aim comparison (`make
 bench-phases aim-compare`, two jobs). These parts run side by side, four
 at a time (`CI_JOBS`), the top's mutants apart from its bench and
-coverage. On a clean clone with an empty `HOME` it passed in 620 s
-(10.3 minutes) at commit `b4caef2`, alone on the machine (run ci22 in
-[runs/release_1_5_2.rst](runs/release_1_5_2.rst)), in 644 s at commit
+coverage. On a clean clone with an empty `HOME` it passed in 616 s
+(10.3 minutes) at commit `203fdbb`, alone on the machine (run ci23 in
+[runs/release_1_5_3.rst](runs/release_1_5_3.rst)), in 620 s at commit
+`b4caef2` (run ci22), in 644 s at commit
 `0e4532f` (run ci21), and in 1,121 s at
 commit `924e6b3` beside other runs (run ci20); release 1.4.1's
 structure passed in 640 s alone (run ci19). Run one part after another,
