@@ -947,6 +947,5 @@ passed.
 
 The release run of 1.5.3 (release-15, ``runs/release_1_5_3.rst``) adds
 the top-level testbench's check of ``DSP_READY``'s timing, which catches a
-ready level raised seven cycles early that every test had passed before;
-the layouts are release 1.5.2's. All four configurations gave SIGNOFF
+ready level raised seven cycles early in every run; the layouts are release 1.5.2's. All four configurations gave SIGNOFF
 PASS with ``lock`` compared, and all 34 steps passed.

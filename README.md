@@ -28,8 +28,7 @@ tenth `dsp_clk` edge after `dsp_rst_n` rises and is seen through two
 `ahb_clk` flops), in every `COMMIT` read and in the ERROR of every
 transfer to a dsp-domain register, `HIST0` or the log, and reads `COMMIT`
 in every cycle after each reset release. A ready level raised seven
-`dsp_clk` cycles early, which had passed every test of CI, now fails every
-run at both grades and at nine `ahb_clk` phases (run ready-2); it is
+`dsp_clk` cycles early fails every run at both grades and at nine `ahb_clk` phases (run ready-2); it is
 planted at both tops as a fault that the sign-off command must see fail. A
 rise one cycle early fails only some runs (run ready-3). The RTL, the
 tiles, both tops' layouts, the ports and the abstract are release 1.5.2's,
