@@ -198,6 +198,10 @@ ci23
   records' first commit, with an empty ``HOME``, alone on the machine:
   passed in 616 s (621 s with the package installs).
 
+ci24
+  The same on a clean clone of ``6ef5173``, the last wording commit of
+  the records: passed in 614 s (617 s with the package installs).
+
 Weaknesses
 ----------
 

@@ -1075,3 +1075,14 @@ Routed top and own checks
      - n/a
      - n/a
      - ``release_1_5_3.rst``: passed in 616 s
+   * - ci24
+     - CI
+     - ``.ci/run``'s ``make ci`` on a clean clone of ``6ef5173``, empty ``HOME``, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_5_3.rst``: passed in 614 s
